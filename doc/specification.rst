@@ -1,0 +1,167 @@
+Augite-PFP specification
+========================
+
+Augite-PFP is the photon-counting frame processor of one detector module. It takes the 512 x 1024 frame from the readout tier as eight 32-bit pixel streams, removes the common-mode offset and the slow baseline drift of each readout group, finds photon clusters, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. The core runs at 1.05 GHz (952 ps) on ASAP7. The design is eight copies of the hardened partition ``pfp_part`` under the top ``pfp_top``. Ports and registers are listed in the interface note (doc/interface.rst).
+
+Frame and row format
+--------------------
+
+A frame has ``FRAME_ROWS`` rows (1 to 512, default 512). Stream k carries strip k, which is columns 128k to 128k+127 of the frame. Each beat of a stream carries one pixel of each 64-column readout group: bits 15:0 are strip column i (group 0) and bits 31:16 are strip column 64+i (group 1), for beat i = 0 to 63. Pixels are signed 16-bit ADU, with pedestal and gain already removed.
+
+- A row is 64 beats on 64 consecutive clocks with ``pix_valid`` high. ``pix_sol`` marks beat 0, and ``pix_sof`` also marks beat 0 of row 0.
+- At least 8 idle clocks separate two rows of one stream, so a row starts at most every 72 clocks. A frame of 512 rows takes 36,864 clocks (28.5 kHz at 1.05 GHz).
+- The streams of one row may be skewed by up to ``SKEW_MAX`` = 4 clocks.
+
+Numeric formats
+---------------
+
+================================ ======================================================
+Quantity                         Format
+================================ ======================================================
+pixel x                          signed 16 bit, ADU
+baseline b4                      signed 20 bit, 1/16 ADU (reset value 0)
+segment sum                      signed 24 bit
+segment count                    unsigned 8 bit (0 to 128)
+reciprocal recip(n)              unsigned 16 bit, floor((65536 + n) / (2n)), n = 1 to 128
+row mean m4                      signed 20 bit, 1/16 ADU, saturated
+subtrahend                       signed 16 bit, ADU
+corrected pixel y                signed 16 bit, saturated
+cluster sum S                    signed 20 bit
+count                            unsigned 8 bit, saturated
+================================ ======================================================
+
+Saturation means clamping to the format's range. ``>>>`` is an arithmetic shift right (rounding toward minus infinity).
+
+First pass
+----------
+
+The first pass runs once for each admitted row, on both lanes in parallel. For pixel x at beat i of lane L, with the baseline b4 of the segment that holds it:
+
+- The pixel is a hit when 16x - b4 > 16 ``HIT_THRESHOLD``.
+- A beat with ``pix_valid`` low inside a row reads as x = 0, is never a hit, is excluded from the sum and the count, and marks the row malformed.
+- The dilated mask of beat i is the OR of the hits at beats i-1, i and i+1 of this row and of the row above, in the same lane. Beats below 0 or above 63 are absent. The row above is present only when the partition's previous admitted row has the same frame tag and the row number one lower. Otherwise it reads as no hits.
+- Every pixel outside the mask is photon-free. The segment's sum is the sum of its photon-free pixels, and its count is their number.
+
+Segments and baseline units
+---------------------------
+
+``BASELINE_UNITS`` (1, 2 or 4; 2 is built) baseline units share the strip. Each unit owns one segment of every row and keeps one baseline b4.
+
+================ ===============================================================
+Units            Segments of a row
+================ ===============================================================
+1                unit 0: both lanes, beats 0 to 63 (128 pixels)
+2                unit L: lane L, beats 0 to 63
+4                unit 2L: lane L beats 0 to 31; unit 2L+1: lane L beats 32 to 63
+================ ===============================================================
+
+At the end of a segment with sum s and count n, and with ``MIN_COUNT`` read as 1 when it is 0:
+
+- When n >= ``MIN_COUNT``: m4 = sat20((s x recip(n) + 1024) >>> 11), d = m4 - b4, dc = d clamped to +-16 ``CLAMP``, and the new b4 = sat20(b4 + (dc >>> ``SHIFT``)). The segment's subtrahend is (m4 + 8) >>> 4.
+- When n < ``MIN_COUNT`` (a segment covered by hits, count 0 included): b4 is held, the segment is counted as held in status, and the subtrahend is (b4 + 8) >>> 4 with the old b4.
+- The new b4 is used by the first pass from the first beat of the next row of the same columns. This baseline loop is at most 9 clocks, from the first pass's compare of the segment's last pixel to the compare of the next segment's first pixel, so it fits the 8-clock row gap at every ``BASELINE_UNITS`` value.
+
+Second pass
+-----------
+
+The second pass corrects each stored row and forms the counts. A corrected pixel is y = sat16(x - sub), where sub is the subtrahend of the pixel's segment in that row. The window is the whole 128-column strip, so columns 63 and 64 are neighbours.
+
+For centre pixel (r, c) with value v, the neighbours are the eight pixels at rows r-1 to r+1 and columns c-1 to c+1. A neighbour is absent when its column is outside 0 to 127, or its row is not present. Row r-1 is present when it was stored before row r in the same frame. Row r+1 is present when the next row stored after r has the same frame tag and the number r+1.
+
+- (r, c) is a local maximum when v > y for every present neighbour before it in raster order ((r-1, c-1), (r-1, c), (r-1, c+1), (r, c-1)), v >= y for every present neighbour after it ((r, c+1), (r+1, c-1), (r+1, c), (r+1, c+1)), and v >= ``CLUSTER_THRESHOLD``.
+- At a local maximum, S is the sum of v and its present neighbours, and the count is (S x ``ENERGY_RECIP`` + 32768) >>> 16, saturated to 0 to 255.
+- Every other pixel gets count 0.
+
+Each stored row gives exactly one output row, in the order stored. A row's pass runs when the next row is stored, or when the frame ends (``pix_eof``) with the row still waiting, in which case row r+1 is absent.
+
+Partition buffers
+-----------------
+
+========================== ============================ ==============================================
+Memory (macro)             Contents                     Use
+========================== ============================ ==============================================
+row buffer, two            16 rows of 64 raw pixels,    written 4 pixels a word as the row arrives,
+(``fakeram_256x64``)       one buffer per group         read by the second pass; writes win, reads
+                                                        take free cycles
+window memory              two corrected rows of 128    32 writes and 64 reads a pass; a read and a
+(``fakeregfile_64x64``)    pixels                       write never meet on one address in a cycle
+count buffer               8 rows of 128 counts         16 writes and 16 reads a row
+(``fakeregfile_128x64``)
+========================== ============================ ==============================================
+
+- The row buffer occupancy (``sts_rows``) counts rows that are being written or wait for their pass. A row arriving with 16 rows occupied is not stored, and its output row is missing.
+- A pass starts only when a count-buffer row is free, so back-pressure on ``cnt_ready`` first fills the count buffer and then the row buffer.
+- Every read result of a macro is registered before any arithmetic.
+
+Top level: frame control
+------------------------
+
+Each stream is registered in an input bank beside its pins. The frame controller beside the banks assigns every row a common frame tag and row number, and decides admission.
+
+- Row windows. The first ``pix_sol`` of any stream while no window is open opens the window of a row. A stream whose ``pix_sol`` arrives in the window (on the opening clock or one of the next ``SKEW_MAX`` clocks) takes that row. A ``pix_sol`` that arrives later than ``SKEW_MAX`` clocks after the window opened and less than 72 - ``SKEW_MAX`` clocks after, is outside the skew bound: the row is not forwarded, and the stream is flagged in status.
+- Frames. A window opened by a ``pix_sof`` opens a frame: the frame tag (4 bits) advances and the row number is 0. Every later window of the frame takes the next row number. After the window of row ``FRAME_ROWS`` - 1 closes, or when a ``pix_sof`` opens a window inside a frame (a short frame, counted in status), the frame ends and ``pix_eof`` is sent to every partition.
+- Format. A stream's ``pix_sol`` less than 72 clocks after its previous one, a ``pix_sol`` without ``pix_sof`` while no frame is open, and a ``pix_sof`` that joins a window opened by a plain ``pix_sol`` (or the reverse) are format errors. The row is not forwarded, and the error is counted. A row whose beats are not all valid is forwarded and marked malformed by the partition. ``pix_valid`` outside a row is ignored.
+- Admission. At each window, the row is admitted only when the frame is admitted and not cut, and every partition's row buffer holds fewer than ``HIGH_MARK`` = 12 rows. A frame is admitted at its opening window only when enable is set and every row buffer holds at most ``OPEN_MARK`` = 4 rows. Otherwise the whole frame is dropped and counted, nothing of it is sent, and no ``pix_eof`` follows.
+- Cut. When an admitted frame's row is refused by ``HIGH_MARK``, the frame is cut from that row on: its later rows are dropped in every strip, ``pix_eof`` is sent at once, and the cut is counted. The next admitted frame carries ``pix_cut``, so its row 0 is flagged in ``axis_tuser[1]``. Because the decision is made when the window opens, no stream has started the first dropped row, and every strip ends at the same row.
+- The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 3 clocks or less after its window opened.
+
+Top level: merge
+----------------
+
+Each partition's count rows pass through a FIFO at the top. The merge sends one output row at a time, as 64 beats.
+
+- The next output row is the oldest (frame, row) among the FIFO heads, frame tags compared modulo 16 (a tag up to 7 ahead is newer).
+- A strip whose head is older is stale and its row is discarded. A strip whose head is newer has no slice for this row. A strip with an empty FIFO is waited for until 72 clocks after the output row was chosen, then it has no slice, and it is marked absent. An absent strip is not waited for again until its FIFO holds a slice.
+- A strip with no slice reads as counts of zero, and the row gets ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
+- Beat j is the concatenation of beat j of every strip. ``axis_tlast`` marks beat 63 and ``axis_tuser[0]`` every beat of row 0. ``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` hold while ``axis_tvalid`` is high and ``axis_tready`` is low.
+- A two-entry skid buffer drives the output, so ``axis_tready`` goes to a register first. At full input rate the output is busy 64 of 72 clocks.
+
+Settings, commit and apply
+--------------------------
+
+The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD``, ``ENERGY_RECIP``, ``FILTER``, ``MIN_COUNT``) are written into staging registers in the ``apb_pclk`` domain. They take effect only through a commit.
+
+- A write of 1 to ``COMMIT`` bit 0 copies the staging registers into a transfer register and starts one request-acknowledge handshake to the core. ``COMMIT`` reads bit 0 (busy) as 1 from that write until the acknowledge returns. A commit written while busy is ignored and answered with ``apb_pslverr``.
+- On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The settings are then written to every partition's shadow registers over the ``cfg`` bus, the top's own fields are held for the next frame, and the acknowledge is raised.
+- The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. A set that no frame has applied yet is replaced by a later commit.
+- In each partition, each stage (first pass, baseline units, second pass) loads the shadow registers when it starts the first row of the applied frame. A second pass that has no row of an older frame left also loads it at once. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
+
+Status and counters
+-------------------
+
+Status lives in the core domain. A free-running handshake copies it to the register port about every 20 ``apb_pclk`` cycles, and carries clear requests the other way. A read therefore shows status that is at most a few hundred nanoseconds old.
+
+Resets
+------
+
+====================== ===================================================== ====================
+Reset                  Effect when it acts alone                             Minimum length
+====================== ===================================================== ====================
+``core_rst_n``         Clears every core register: frame controller, merge,  16 ``core_clk``
+                       banks, partitions (baselines to 0, shadow and active  cycles
+                       settings to their reset values, buffers empty). The
+                       register port keeps its staging registers, so the
+                       settings must be committed again. ``axis_tvalid`` is
+                       low and pixel input is ignored during reset and for
+                       the synchronizer's 2 cycles after. A commit that was
+                       in flight is repeated from the start once the core
+                       leaves reset.
+``apb_presetn``        Clears the staging, transfer and status copies and    4 ``apb_pclk``
+                       ``apb_pready``. The core keeps running with the       cycles
+                       settings it has. A commit in flight completes on the
+                       core side if its request had been seen, else not at
+                       all.
+both                   Both of the above.                                    both lengths
+====================== ===================================================== ====================
+
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. The synchronized core reset reaches the partitions through two registered stages, so the partition's reset is synchronous. Every register other than a synchronizer stage has a synchronous reset, so that it can be a scan flop. The clock-gate wrapper ORs the reset into the functional enable, so that gated registers see clock edges while the reset is held. The 16-cycle minimum covers the synchronizer (2), the reset stages (2), the gate latency (1) and the handshake synchronizers (2), with margin.
+
+Clocks and test
+---------------
+
+``core_clk`` clocks everything but the register port, which runs on ``apb_pclk``. There are no generated or divided clocks. The crossings are the settings handshake, the status handshake and the two resets. Each uses two-flop synchronizers and is bounded by one ``core_clk`` period.
+
+- In ``shift`` mode, ``scan_en`` and ``test_mode`` are 1 and both clock ports run at 10 ns.
+- ``test_mode`` bypasses the reset synchronizers, so the reset pins drive the resets directly.
+- Every flip-flop but the synchronizer stages is a scan flop. Chains are per clock domain, at most 3,000 flops each, four per partition and four at the top.
+- Clock gates are kit ICG cells behind the wrapper ``pfp_clock_gate``, with the test enable tied to ``scan_en``. They gate the baseline units, the second pass, the row subtrahend table and the settings registers.
