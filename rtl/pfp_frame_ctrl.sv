@@ -7,7 +7,6 @@ module pfp_frame_ctrl (
   input  logic [7:0]      row_start,
   input  logic [7:0]      row_sof,
   input  logic [7:0]      row_spaced,
-  output logic [7:0]      row_take,
   output logic [7:0]      row_forward,
 
   // Partition occupancy
@@ -85,11 +84,13 @@ module pfp_frame_ctrl (
   logic       window_join;
   logic [7:0] start_good;
   logic [7:0] openers;
+  logic [7:0] first_opener;
   logic       opening;
   logic       opening_sof;
   logic       kind_sof;
   logic [7:0] join_match;
   logic [7:0] start_late;
+  logic [7:0] row_take;
   logic       load_settings;
   logic       enable_now;
   logic       admit_frame;
@@ -109,7 +110,11 @@ module pfp_frame_ctrl (
   // between frames cannot push the next frame's streams out of the skew bound.
   assign openers = window_idle ? (start_good & (row_sof | {8{frame_open}})) : 8'd0;
   assign opening = |openers;
-  assign opening_sof = |(openers & row_sof);
+
+  // Among streams that start on the same clock, the lowest numbered one sets
+  // the kind of window, as if it had come first.
+  assign first_opener = openers & (~openers + 8'd1);
+  assign opening_sof = |(first_opener & row_sof);
   assign kind_sof = opening ? opening_sof : window_sof;
 
   always_comb begin

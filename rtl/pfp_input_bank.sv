@@ -8,9 +8,8 @@ module pfp_input_bank (
   input  logic        pin_sof,
   output logic        row_start,    // row start in the pin register
   output logic        row_sof,      // that row start also opens a frame
-  output logic        row_spaced,   // a full row period since the last taken start
-  input  logic        row_take,     // start taken by the frame controller
-  input  logic        row_forward,  // start taken and its row admitted
+  output logic        row_spaced,   // a full row period since the last row start
+  input  logic        row_forward,  // row start taken and its row admitted
   output logic [31:0] part_data,
   output logic        part_valid,
   output logic        part_sol
@@ -23,7 +22,7 @@ module pfp_input_bank (
   logic        pin_valid_q;
   logic        pin_sol_q;
   logic        pin_sof_q;
-  logic [6:0]  since_start;  // clocks since the last taken start, saturating
+  logic [6:0]  since_start;  // clocks since the last row start, saturating
   logic        forwarding;
 
   // PIN REGISTER
@@ -44,14 +43,16 @@ module pfp_input_bank (
   end
 
   // ROW SPACING
-  assign row_start = pin_valid_q & pin_sol_q;
-  assign row_sof = row_start & pin_sof_q;
+  // A row starts on pix_sol even when its first beat is not valid, which
+  // then only makes the row malformed.
+  assign row_start = pin_sol_q;
+  assign row_sof = pin_sol_q & pin_sof_q;
   assign row_spaced = (since_start == 7'(ROW_PERIOD));
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       since_start <= 7'(ROW_PERIOD);
-    end else if (row_take) begin
+    end else if (row_start) begin
       since_start <= 7'd1;
     end else if (!row_spaced) begin
       since_start <= since_start + 7'd1;
@@ -59,10 +60,12 @@ module pfp_input_bank (
   end
 
   // ROW FORWARDING
+  // A refused row start ends the row being forwarded, because the stream has
+  // moved on to new beats.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forwarding <= 1'b0;
-    end else if (row_take) begin
+    end else if (row_start) begin
       forwarding <= row_forward;
     end else if (since_start == 7'(ROW_BEATS - 1)) begin
       forwarding <= 1'b0;

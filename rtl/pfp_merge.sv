@@ -62,18 +62,25 @@ module pfp_merge (
   logic [3:0]       pair_valid;
   logic [3:0][12:0] pair_key;
   logic [3:0]       pair_first;
+  logic [3:0]       pair_stale;
+  logic [3:0]       pick_low;
+  logic [3:0][12:0] pick_key;
 
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pick_low[p] = visible[2*p] && (!visible[2*p+1] || !key_newer(head_key[2*p], head_key[2*p+1]));
+      pick_key[p] = pick_low[p] ? head_key[2*p] : head_key[2*p+1];
+    end
+  end
+
+  // A row that was already sent comes back only as a late slice. Any such
+  // head is also the oldest, so it is purged instead of being sent twice.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
-      if (visible[2*p] && (!visible[2*p+1] || !key_newer(head_key[2*p], head_key[2*p+1]))) begin
-        pair_valid[p] <= visible[2*p];
-        pair_key[p] <= head_key[2*p];
-        pair_first[p] <= head_first[2*p];
-      end else begin
-        pair_valid[p] <= visible[2*p+1];
-        pair_key[p] <= head_key[2*p+1];
-        pair_first[p] <= head_first[2*p+1];
-      end
+      pair_valid[p] <= visible[2*p] | visible[2*p+1];
+      pair_key[p] <= pick_key[p];
+      pair_first[p] <= pick_low[p] ? head_first[2*p] : head_first[2*p+1];
+      pair_stale[p] <= sent_valid & ~key_newer(pick_key[p], sent_key);
     end
   end
 
@@ -109,9 +116,7 @@ module pfp_merge (
     end
   end
 
-  // A row that was already sent comes back only as a late slice, so it is
-  // purged instead of being sent a second time.
-  assign final_stale = sent_valid & ~key_newer(final_key, sent_key);
+  assign final_stale = |(pair_valid & pair_stale);
 
   // SLICE RESOLUTION
   logic [7:0] head_match;
@@ -194,9 +199,6 @@ module pfp_merge (
               state <= CHOOSE_PAIRS;
             end
           end
-        end
-        default: begin
-          state <= CHOOSE_PAIRS;
         end
       endcase
     end

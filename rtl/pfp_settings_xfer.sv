@@ -173,17 +173,6 @@ module pfp_settings_xfer (
     end else begin
       cfg_valid <= 1'b0;
       case (state)
-        IDLE: begin
-          if (capture) begin
-            state <= WAIT;
-            quiet <= 4'd0;
-          end else if (!commit_req_sync) begin
-            commit_ack <= 1'b0;
-          end
-          if (apply_taken) begin
-            apply_pending <= 1'b0;
-          end
-        end
         WAIT: begin
           if (pending_any) begin
             quiet <= 4'd0;
@@ -203,8 +192,16 @@ module pfp_settings_xfer (
             commit_ack <= 1'b1;
           end
         end
-        default: begin
-          state <= IDLE;
+        default: begin  // IDLE
+          if (capture) begin
+            state <= WAIT;
+            quiet <= 4'd0;
+          end else if (!commit_req_sync) begin
+            commit_ack <= 1'b0;
+          end
+          if (apply_taken) begin
+            apply_pending <= 1'b0;
+          end
         end
       endcase
     end

@@ -31,8 +31,10 @@ module pfp_skid_buffer #(
   end
 
   // SKID REGISTER
+  // The data is taken whenever the entry is free, so axis_tready steers only
+  // the output register and its fanout stays at one register width.
   always_ff @(posedge clk) begin
-    if (!out_load && in_valid && !skid_valid) begin
+    if (!skid_valid) begin
       skid_data <= in_data;
     end
   end

@@ -64,7 +64,6 @@ module pfp_top (
   logic [7:0]       row_start;
   logic [7:0]       row_sof;
   logic [7:0]       row_spaced;
-  logic [7:0]       row_take;
   logic [7:0]       row_forward;
   logic [7:0][31:0] part_pix_data;
   logic [7:0]       part_pix_valid;
@@ -81,7 +80,6 @@ module pfp_top (
       .row_start   (row_start[k]),
       .row_sof     (row_sof[k]),
       .row_spaced  (row_spaced[k]),
-      .row_take    (row_take[k]),
       .row_forward (row_forward[k]),
       .part_data   (part_pix_data[k]),
       .part_valid  (part_pix_valid[k]),
@@ -114,7 +112,6 @@ module pfp_top (
     .row_start     (row_start),
     .row_sof       (row_sof),
     .row_spaced    (row_spaced),
-    .row_take      (row_take),
     .row_forward   (row_forward),
     .sts_rows      (sts_rows),
     .apply_ready   (apply_ready),
