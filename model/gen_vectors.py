@@ -1,0 +1,1098 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import random
+import sys
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+import pfp_model as model  # noqa: E402
+from pfp_model import BEATS, COLUMNS, STRIPS, Settings, StreamRow, Commit  # noqa: E402
+
+# FILE LAYOUT
+MAGIC = 0x50465056
+POOL_FILE = "pool.hex"
+SCENE_ROWS = 64
+CLEAN_ROWS = 32
+POOL_ROWS = SCENE_ROWS + CLEAN_ROWS
+
+OP_WRITE = 1
+OP_READ = 2
+OP_READ_DERIVED = 3
+OP_POLL = 4
+OP_CORE_RESET = 5
+OP_APB_RESET = 6
+OP_BOTH_RESET = 7
+OP_COMMIT_RESET = 8
+OP_FINALIZE = 9
+OP_END = 10
+OP_CLEAR_DERIVED = 11
+OP_INIT_RESET = 12
+OP_WAIT = 13
+
+DERIVED = {"FRAMES": 0, "FRAMES_CUT": 1, "FRAMES_DROPPED": 2, "STRIPS_MISSING": 3,
+           "SEGMENTS_HELD": 4, "STATUS": 5}
+
+FRAME_MAY_DROP = 1
+FRAME_MAY_CUT = 2
+FRAME_RATE = 4
+
+ALT_DROP = 1
+ANY_LABEL = 0xFFFF
+
+RUN_FIGURE = 1
+RUN_LABELS = 2
+
+CORE_RESET_CYCLES = 16
+APB_RESET_CYCLES = 4
+APB_CLOCKS = 10.5042  # core cycles in one apb_pclk cycle, for scheduling only
+SETUP_END = 900       # first pixel row of a run
+
+
+def wrap16(value):
+    value &= 0xFFFF
+    return value - 0x10000 if value & 0x8000 else value
+
+
+# POOL
+def make_pool(seed=7):
+    rng = random.Random(seed)
+    width = STRIPS * COLUMNS
+    scene = [[int(round(rng.gauss(0, 2.0))) for _ in range(width)] for _ in range(SCENE_ROWS)]
+
+    def deposit(image, row, column, energy, spread):
+        weights = {}
+        centre = rng.uniform(0.45, 0.8)
+        weights[(0, 0)] = centre
+        rest = 1.0 - centre
+        picks = [(dr, dc) for dr in (-1, 0, 1) for dc in (-1, 0, 1) if (dr, dc) != (0, 0)]
+        shares = [rng.random() ** 2 for _ in picks]
+        total = sum(shares)
+        for pick, share in zip(picks, shares):
+            if spread:
+                weights[pick] = rest * share / total
+        for (dr, dc), weight in weights.items():
+            r = row + dr
+            c = column + dc
+            if 0 <= r < len(image) and 0 <= c < width:
+                image[r][c] += int(energy * weight)
+
+    for row in range(SCENE_ROWS):
+        for strip in range(STRIPS):
+            for _ in range(rng.randint(4, 8)):
+                column = strip * COLUMNS + rng.randrange(COLUMNS)
+                deposit(scene, row, column, rng.randint(220, 420), True)
+            if rng.random() < 0.3:
+                column = strip * COLUMNS + rng.randrange(2, COLUMNS - 2)
+                deposit(scene, row, column, rng.randint(500, 900), True)
+        # edges and ties
+        edge = rng.choice([0, 63, 64, 127, 128, 383, 384, 511, 512, 895, 1023])
+        deposit(scene, row, edge, rng.randint(250, 400), True)
+        tie = rng.randrange(2, width - 3)
+        level = rng.randint(120, 200)
+        scene[row][tie] = level
+        scene[row][tie + 1] = level
+        if row + 1 < SCENE_ROWS:
+            vertical = rng.randrange(2, width - 3)
+            scene[row][vertical] = level + 20
+            scene[row + 1][vertical] = level + 20
+
+    clean = [[0] * width for _ in range(CLEAN_ROWS)]
+    for row in range(0, CLEAN_ROWS, 2):
+        column = rng.randrange(1, 6)
+        while column < width - 2:
+            peak = rng.randint(150, 420)
+            clean[row][column - 1] = rng.randint(0, peak - 1)
+            clean[row][column] = peak
+            clean[row][column + 1] = rng.randint(0, peak - 1)
+            column += rng.randint(6, 30)
+
+    image = scene + clean
+    for row in image:
+        for c, value in enumerate(row):
+            row[c] = max(-32768, min(32767, value))
+    return image
+
+
+def pool_words(image):
+    words = []
+    for row in image:
+        for strip in range(STRIPS):
+            base = strip * COLUMNS
+            for beat in range(BEATS):
+                low = row[base + beat] & 0xFFFF
+                high = row[base + 64 + beat] & 0xFFFF
+                words.append((high << 16) | low)
+    return words
+
+
+# RUN BUILDER
+class StimRow:
+    def __init__(self, start, stream, sof, pool_row, pool_strip, offsets, valid, overrides):
+        self.start = start
+        self.stream = stream
+        self.sof = sof
+        self.pool_row = pool_row
+        self.pool_strip = pool_strip
+        self.offsets = offsets
+        self.valid = valid
+        self.overrides = dict(overrides)
+
+
+class Frame:
+    def __init__(self, open_time, flags=0):
+        self.open_time = open_time
+        self.flags = flags
+        self.alternatives = []
+
+
+class Run:
+    def __init__(self, name, pool, seed, plusargs=""):
+        self.name = name
+        self.pool = pool
+        self.rng = random.Random(seed)
+        self.plusargs = plusargs
+        self.stim = []
+        self.ops = []
+        self.ready = [(0, 1)]
+        self.epochs = [[]]
+        self.flags = 0
+        self.watchdog = 0
+        self.notes = []
+        self.exact_commits = []
+
+    # stimulus
+    def add_row(self, start, stream, sof, pool_row, pool_strip, offsets=(0, 0), valid=None, overrides=()):
+        row = StimRow(start, stream, sof, pool_row % POOL_ROWS, pool_strip % STRIPS, offsets,
+                      valid if valid is not None else [True] * BEATS, overrides)
+        self.stim.append(row)
+        return row
+
+    def pixels(self, row):
+        source = self.pool[row.pool_row][row.pool_strip * COLUMNS:(row.pool_strip + 1) * COLUMNS]
+        values = [wrap16(source[c] + row.offsets[c // BEATS]) for c in range(COLUMNS)]
+        for column, value in row.overrides.items():
+            values[column] = wrap16(value)
+        return values
+
+    def stream_rows(self, rows=None):
+        rows = self.stim if rows is None else rows
+        return [StreamRow(row.start, row.stream, row.sof, self.pixels(row), list(row.valid)) for row in rows]
+
+    # register port
+    def op(self, code, time, arg=0, data=0, mask=0, flags=0):
+        self.ops.append((code | (flags << 8), int(time), arg, data & 0xFFFFFFFF, mask & 0xFFFFFFFF))
+
+    def write(self, time, register, value, error=False):
+        self.op(OP_WRITE, time, model.REGISTERS[register], value, 0, 1 if error else 0)
+
+    def write_address(self, time, address, value, error):
+        self.op(OP_WRITE, time, address, value, 0, 1 if error else 0)
+
+    def read(self, time, register, expect, mask=0xFFFFFFFF, error=False):
+        self.op(OP_READ, time, model.REGISTERS[register], expect, mask, 1 if error else 0)
+
+    def read_address(self, time, address, expect, mask, error):
+        self.op(OP_READ, time, address, expect, mask, 1 if error else 0)
+
+    def read_derived(self, time, register):
+        self.op(OP_READ_DERIVED, time, model.REGISTERS[register], DERIVED[register], 0)
+
+    def poll(self, time, register, expect, mask):
+        self.op(OP_POLL, time, model.REGISTERS[register], expect, mask)
+
+    def write_settings(self, time, settings):
+        for register, value in settings.registers().items():
+            self.write(time, register, value)
+
+    def commit(self, time, settings=None, wait=True):
+        if settings is not None:
+            self.write_settings(time, settings)
+        self.write(time, "COMMIT", 1)
+        if wait:
+            self.poll(time, "COMMIT", 0, 1)
+
+    def read_counters(self, time, expected):
+        for name in model.COUNTERS:
+            self.read(time, name, expected[name], 0xFFFF)
+        self.read(time, "STATUS", expected["STATUS"], 0x7F)
+
+    def read_derived_counters(self, time):
+        for name in ("FRAMES", "FRAMES_CUT", "FRAMES_DROPPED", "STRIPS_MISSING", "SEGMENTS_HELD", "STATUS"):
+            self.read_derived(time, name)
+
+    def check_register_reset(self, time, keep=None):
+        keep = keep or {}
+        for name in ("ID", "CTRL", "HIT_THRESHOLD", "CLUSTER_THRESHOLD", "ENERGY_RECIP", "FILTER", "MIN_COUNT"):
+            self.read(time, name, keep.get(name, model.REGISTER_RESET[name]))
+        self.read(time, "COMMIT", 0, 3)
+
+    def set_ready(self, time, value):
+        self.ready.append((int(time), value))
+
+    # expectation
+    def new_epoch(self):
+        self.epochs.append([])
+
+    def frame(self, open_time, flags=0):
+        frame = Frame(open_time, flags)
+        self.epochs[-1].append(frame)
+        return frame
+
+
+def settings_of(**fields):
+    return Settings(**fields)
+
+
+# EXPECTED ROWS
+def row_record(row, loop_counts=None):
+    entries = [(column, count) for column, count in enumerate(row["counts"]) if count]
+    loop_word = 0
+    if loop_counts:
+        for strip, count in loop_counts.items():
+            loop_word |= min(count, 15) << (4 * strip)
+    words = [(row["tuser"] & 3) | ((row["missing"] & 0xF) << 4) | (len(entries) << 16),
+             row["held"] & 0xFFFF,
+             loop_word]
+    for column, count in entries:
+        words.append(column | (count << 16))
+    return words
+
+
+def exact_frames(run, result, flags_of=None, loop=None):
+    """Adds one frame per admitted model frame, with its rows as the only alternative."""
+    rows_by_frame = {}
+    for row in result.rows:
+        rows_by_frame.setdefault(row["frame"], []).append(row)
+    for record in result.frames:
+        flags = flags_of(record) if flags_of else 0
+        frame = run.frame(record.open_time, flags)
+        if not record.admitted:
+            frame.flags |= FRAME_MAY_DROP
+            frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+            continue
+        rows = rows_by_frame.get(record.index, [])
+        records = [row_record(row, (loop or {}).get((row["frame"], row["row"]))) for row in rows]
+        frame.alternatives.append((0, records, 0))
+
+
+# FIRST PASS TRIAL
+def trial_b4(pixels, valid, b4, above_hits, settings, units=2):
+    hits, mask, sums, counts = model.first_pass(pixels, valid, b4, above_hits, settings, units)
+    after = []
+    for unit in range(units):
+        new_b4, sub, held = model.baseline_update(b4[unit], sums[unit], counts[unit], settings)
+        after.append(new_b4)
+    return after, hits
+
+
+def craft_first_pixels(pixels, b4_now, b4_previous, settings, units=2):
+    """Sets the first pixel of each segment to a hit under one baseline and not the other."""
+    overrides = {}
+    threshold = 16 * settings.hit_threshold
+    for unit, column in enumerate(model.segment_first_columns(units)):
+        low, high = sorted((b4_previous[unit], b4_now[unit]))
+        value = (threshold + high) // 16
+        if 16 * value - low > threshold and -32768 <= value <= 32767:
+            overrides[column] = value
+            pixels[column] = value
+    return overrides
+
+
+class Crafter:
+    """Tracks each partition's baseline while rows are generated, to craft first pixels."""
+
+    def __init__(self, settings, units=2):
+        self.settings = settings
+        self.units = units
+        self.b4 = [[0] * units for _ in range(STRIPS)]
+        self.previous_b4 = [None] * STRIPS
+        self.previous = [None] * STRIPS
+
+    def set_settings(self, settings):
+        self.settings = settings
+
+    def reset(self):
+        self.b4 = [[0] * self.units for _ in range(STRIPS)]
+        self.previous_b4 = [None] * STRIPS
+        self.previous = [None] * STRIPS
+
+    def row(self, run, start, stream, sof, frame, number, pool_row, pool_strip, levels, rng,
+            craft=True, valid=None, jumps=(16, 36), fixed=None, extra=None):
+        """Picks the row's offsets so that the baseline moves at least 1 ADU, then crafts."""
+        valid = valid if valid is not None else [True] * BEATS
+        above = None
+        if self.previous[stream] is not None and self.previous[stream][0] == frame \
+                and self.previous[stream][1] == number - 1:
+            above = self.previous[stream][2]
+        b4_now = self.b4[stream]
+        choice = None
+        for attempt in range(40):
+            offsets = []
+            for lane in range(2):
+                centre = b4_now[lane] // 16
+                step = rng.randint(*jumps) * rng.choice((-1, 1))
+                if not -60 <= centre + step <= 250:
+                    step = -step
+                offsets.append(centre + step)
+            if fixed is not None:
+                offsets = list(fixed)
+            row = StimRow(start, stream, sof, pool_row % POOL_ROWS, pool_strip % STRIPS, tuple(offsets), valid, extra or {})
+            pixels = run.pixels(row)
+            pixels = [pixels[c] if valid[c % BEATS] else 0 for c in range(COLUMNS)]
+            overrides = {}
+            if craft and self.previous_b4[stream] is not None:
+                overrides = craft_first_pixels(pixels, b4_now, self.previous_b4[stream], self.settings, self.units)
+            after, hits = trial_b4(pixels, valid, b4_now, above, self.settings, self.units)
+            overrides.update(extra or {})
+            choice = (offsets, overrides, after, hits)
+            if fixed is not None or all(abs(a - b) >= 16 for a, b in zip(after, b4_now)):
+                break
+        offsets, overrides, after, hits = choice
+        if fixed is None:
+            for lane in range(2):
+                levels[stream][lane] = offsets[lane]
+        run.add_row(start, stream, sof, pool_row, pool_strip, tuple(offsets), valid, overrides)
+        self.previous_b4[stream] = list(b4_now)
+        self.b4[stream] = after
+        self.previous[stream] = (frame, number, hits)
+        return overrides
+
+    def skip(self, stream):
+        self.previous[stream] = None
+
+
+# BASELINE LOOP SENSITIVITY
+def loop_sensitivity(result, crafted):
+    """For each crafted segment, finds the first output slice that a stale baseline changes."""
+    found = {}
+    checked = 0
+    for partition in result.partitions:
+        calls = partition.log
+        fresh = model.Partition(partition.index, partition.units)
+        snapshots = []
+        for call in calls:
+            snapshots.append(fresh.state())
+            fresh.replay(call)
+        truth = {(item.frame, item.row): item.counts for item in fresh.slices}
+        row_calls = [i for i, call in enumerate(calls) if call[0] == "row"]
+        previous_b4 = None
+        for position, index in enumerate(row_calls):
+            time, frame, number, pixels, valid = calls[index][1]
+            key = (partition.index, frame, number)
+            state = snapshots[index]
+            b4_now = state[0]
+            if key in crafted and previous_b4 is not None:
+                for unit, column in enumerate(model.segment_first_columns(partition.units)):
+                    if column not in crafted[key]:
+                        continue
+                    trial = model.Partition(partition.index, partition.units)
+                    trial.restore(state)
+                    trial.take_row(time, frame, number, pixels, valid, stale={column: previous_b4[unit]})
+                    for later in calls[index + 1:index + 5]:
+                        trial.replay(later)
+                    for item in trial.slices:
+                        if truth.get((item.frame, item.row)) != item.counts:
+                            slot = found.setdefault((item.frame, item.row), {})
+                            slot[partition.index] = slot.get(partition.index, 0) + 1
+                            checked += 1
+                            break
+            previous_b4 = b4_now
+    return found, checked
+
+
+# COMMON STIMULUS
+def frame_schedule(start, frames, rows, period=72):
+    return [start + (f * rows + r) * period for f in range(frames) for r in range(rows)]
+
+
+def add_frame_rows(run, start, frame_rows, pool_base, rotation, offsets_of=None, skew_of=None,
+                   period=72, clean=False, skip=None):
+    """Plain rows of one frame on every stream; returns the opening time."""
+    for number in range(frame_rows):
+        for stream in range(STRIPS):
+            if skip and skip(stream, number):
+                continue
+            skew = skew_of(stream, number) if skew_of else 0
+            offsets = offsets_of(stream, number) if offsets_of else (0, 0)
+            pool_row = (SCENE_ROWS + (pool_base + number) % CLEAN_ROWS) if clean else (pool_base + number) % SCENE_ROWS
+            run.add_row(start + number * period + skew, stream, number == 0, pool_row,
+                        stream + rotation, offsets)
+    return start
+
+
+def quiet_reads(run, time, result, start=None):
+    run.read_counters(time, result.counters(start=start))
+
+
+def end_run(run, time):
+    run.op(OP_FINALIZE, time, 400)
+    run.op(OP_END, time + 10)
+    run.watchdog = int(time + 20000)
+
+
+# RUNS
+def run_workload(pool):
+    run = Run("workload", pool, 11, "+test=workload")
+    run.flags = RUN_FIGURE
+    settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=40,
+                           energy_recip=0x8000, shift=2, clamp=32, min_count=16)
+    run.op(OP_INIT_RESET, 0, 24, 6)
+    run.commit(60, settings)
+    crafter = Crafter(settings)
+    levels = [[0, 0] for _ in range(STRIPS)]
+    start = SETUP_END
+    frames = 3
+    crafted = {}
+    for frame in range(frames):
+        for number in range(16):
+            time = start + (frame * 16 + number) * 72
+            for stream in range(STRIPS):
+                overrides = crafter.row(run, time, stream, number == 0, frame, number,
+                                        frame * 19 + number, stream + frame, levels, run.rng)
+                if overrides:
+                    crafted[(stream, frame, number)] = set(overrides)
+    last = start + frames * 16 * 72
+    result = model.run_top(run.stream_rows(), [Commit(0, settings)])
+    found, checked = loop_sensitivity(result, crafted)
+    run.notes.append(f"baseline loop: {sum(len(v) for v in crafted.values())} segments crafted, "
+                     f"{checked} shown in the output")
+    exact_frames(run, result, loop=found)
+    quiet_reads(run, last + 2500, result)
+    end_run(run, last + 3000)
+    return run
+
+
+def run_settings(pool):
+    run = Run("settings", pool, 12, "+test=settings")
+    first = settings_of(enable=1, frame_rows=16, hit_threshold=60, cluster_threshold=30,
+                        energy_recip=0x4000, shift=2, clamp=40, min_count=16)
+    second = settings_of(enable=1, frame_rows=12, hit_threshold=90, cluster_threshold=55,
+                         energy_recip=0x9000, shift=1, clamp=12, min_count=40)
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    run.commit(60, first)
+    crafter = Crafter(first)
+    levels = [[0, 0] for _ in range(STRIPS)]
+    crafted = {}
+    time = SETUP_END
+    opens = []
+    layout = [(first, 16), (first, 16), (second, 12), (second, 12)]
+    for frame, (settings, rows) in enumerate(layout):
+        crafter.set_settings(settings)
+        opens.append(time)
+        for number in range(rows):
+            for stream in range(STRIPS):
+                fixed = None
+                if frame == 1 and 4 <= number <= 7 and stream == 2:
+                    fixed = (levels[stream][0] + 1500, levels[stream][1])
+                if frame == 1 and 5 <= number <= 6 and stream == 5:
+                    fixed = (levels[stream][0] + 1500, levels[stream][1] + 1500)
+                if frame == 2 and 3 <= number <= 4 and stream == 0:
+                    half = {c: 2000 for c in range(20, 50)}
+                    fixed = tuple(levels[stream])
+                else:
+                    half = None
+                extra = None
+                if frame == 3 and number == 5 and stream == 6:
+                    extra = {10: 32767, 11: 32767, 74: -32768, 30: 9000, 31: 9100, 94: -4000, 95: 300}
+                if half:
+                    extra = half
+                overrides = crafter.row(run, time + number * 72, stream, number == 0, frame, number,
+                                        frame * 23 + number, stream + 3 * frame, levels, run.rng,
+                                        craft=fixed is None or half is not None, fixed=fixed, extra=extra)
+                overrides = set(overrides) - set(extra or {})
+                if overrides:
+                    crafted[(stream, frame, number)] = overrides
+        time += rows * 72
+    last = time
+    # second set committed in the middle of frame 1
+    commit_time = opens[1] + 8 * 72
+    run.commit(commit_time, second)
+    commits = [Commit(0, first), Commit(commit_time + 300, second)]
+    result = model.run_top(run.stream_rows(), commits)
+    found, checked = loop_sensitivity(result, crafted)
+    run.notes.append(f"baseline loop: {checked} segments shown in the output")
+    check_setting_boundary(run, result, first, second)
+    exact_frames(run, result, loop=found)
+    quiet_reads(run, last + 2500, result)
+    end_run(run, last + 3000)
+    return run
+
+
+def check_setting_boundary(run, result, old, new):
+    """The last rows before a change and the first after must show every setting."""
+    changed = 0
+    for partition in result.partitions:
+        rows = partition.rows
+        frames = sorted({row["frame"] for row in rows})
+        if len(frames) < 3:
+            continue
+        before = [row for row in rows if row["frame"] == 1][-2:]
+        after = [row for row in rows if row["frame"] == 2][:2]
+        for row in after:
+            hits_old = model.first_pass(row["pixels"], row["valid"], row["b4_before"], row["above_hits"],
+                                        old, partition.units)
+            hits_new = model.first_pass(row["pixels"], row["valid"], row["b4_before"], row["above_hits"],
+                                        new, partition.units)
+            if hits_old[0] != hits_new[0]:
+                changed += 1
+    run.notes.append(f"settings boundary: {changed} first rows whose hits differ under the old threshold")
+    if changed == 0:
+        raise model.ModelError("settings run does not show the threshold change")
+
+
+def run_faults(pool):
+    run = Run("faults", pool, 13, "+test=faults")
+    settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    run.commit(60, settings)
+    rng = run.rng
+    levels = [[rng.randint(-10, 10), rng.randint(-10, 10)] for _ in range(STRIPS)]
+    time = SETUP_END
+    frame_opens = []
+    extra_row_frame = 7
+    for frame in range(9):
+        rows = 10 if frame == 6 else 16
+        frame_opens.append(time)
+        for number in range(rows + (1 if frame == extra_row_frame else 0)):
+            for stream in range(STRIPS):
+                skew = 0
+                valid = None
+                if frame in (1, 2) and stream == 3 and (frame == 2 or number >= 6):
+                    continue
+                if frame == 4:
+                    skew = 0 if stream == 5 else 4
+                    if stream == 5 and number == 7:
+                        continue
+                if frame == 5:
+                    skew = 4 if number >= 3 else 0
+                    if stream == 2:
+                        skew = 4 if number == 2 else 0
+                    if stream == 6 and number == 9:
+                        skew = 10
+                    if stream == 6 and number == 10:
+                        continue
+                    if stream == 1 and number == 5:
+                        valid = [beat not in (10, 11, 40) for beat in range(BEATS)]
+                for lane in range(2):
+                    levels[stream][lane] = max(-30, min(30, levels[stream][lane] + rng.randint(-3, 3)))
+                run.add_row(time + number * 72 + skew, stream, number == 0, frame * 7 + number,
+                            stream + frame, tuple(levels[stream]), valid)
+        time += rows * 72 + (72 if frame == extra_row_frame else 0) + (8 if frame in (4, 5) else 0)
+    last = time
+    result = model.run_top(run.stream_rows(), [Commit(0, settings)])
+    rate_frames = {2}
+
+    def flags_of(record):
+        return FRAME_RATE if record.index in rate_frames else 0
+    exact_frames(run, result, flags_of)
+    run.stray = [(frame_opens[5] + 12 * 72 + 65, 4, 3)]
+    quiet_reads(run, last + 2500, result)
+    end_run(run, last + 3000)
+    missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
+    run.notes.append(f"zero-filled rows: {missing}")
+    return run
+
+
+def run_stall(pool):
+    run = Run("stall", pool, 14, "+test=stall")
+    settings = settings_of(enable=1, frame_rows=12, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x0100, shift=3, clamp=0, min_count=16)
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    run.commit(60, settings)
+    skews = [(3 * stream) % 5 for stream in range(STRIPS)]
+    frame_time = 12 * 72
+    count = 17
+    opens = [SETUP_END + f * frame_time for f in range(count)]
+    long_start = opens[1] + 3 * 72
+    long_end = opens[11] + 100
+    hold_start = opens[14] + 6 * 72 + 20
+    hold_end = hold_start + frame_time
+    run.set_ready(long_start, 0)
+    run.set_ready(long_end, 1)
+    shorts = [(opens[12] + 2 * 72 + 7, 30), (opens[12] + 7 * 72 + 33, 100), (opens[13] + 4 * 72 + 50, 200)]
+    for begin, length in shorts:
+        run.set_ready(begin, 0)
+        run.set_ready(begin + length, 1)
+    run.set_ready(hold_start, 0)
+    run.set_ready(hold_end, 1)
+    frames = []
+    for index, open_time in enumerate(opens):
+        first = len(run.stim)
+        add_frame_rows(run, open_time, 12, (index * 6) % CLEAN_ROWS, index, skew_of=lambda s, n: skews[s],
+                       clean=True)
+        frames.append(run.stim[first:])
+    for index, rows in enumerate(frames):
+        open_time = opens[index]
+        result = model.run_top(run.stream_rows(rows), start_settings=settings)
+        free = (open_time < long_start - 2 * 72 or long_end + 600 < open_time < hold_start - 2 * 72
+                or open_time > hold_end + 600)
+        frame = run.frame(open_time, 0 if free else FRAME_MAY_DROP | FRAME_MAY_CUT)
+        cut_free_check(result)
+        frame.alternatives.append((1, [row_record(row) for row in result.rows], 0))
+        if not free:
+            frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+    finish_derived(run, opens[-1] + frame_time)
+    run.notes.append("ten-frame stall, short holds, one-frame hold, skews " + str(skews))
+    return run
+
+
+def cut_free_check(result):
+    """In a frame-prefix run the last row sent before a cut must equal its row in the whole frame."""
+    for partition in result.partitions:
+        rows = partition.rows
+        corrected = [model.correct(row["pixels"], row["subs"], partition.units) for row in rows]
+        slices = {(item.frame, item.row): item.counts for item in partition.slices}
+        for index, row in enumerate(rows):
+            above = corrected[index - 1] if index > 0 else None
+            alone = model.second_pass(above, corrected[index], None, row["settings"])
+            if alone != slices[(row["frame"], row["row"])]:
+                raise model.ModelError(f"row {row['row']} of strip {partition.index} changes when the frame is cut after it")
+
+
+def finish_derived(run, last):
+    run.op(OP_WAIT, last + 1500)
+    run.op(OP_FINALIZE, last + 1500, 400)
+    run.read_derived_counters(last + 1600)
+    run.read(last + 1600, "ROWS_REJECTED", 0, 0xFFFF)
+    run.op(OP_END, last + 1700)
+    run.watchdog = int(last + 20000)
+
+
+def frozen_frame(run, rows, settings):
+    return model.run_top(run.stream_rows(rows), start_settings=settings).rows
+
+
+def run_commits(pool):
+    run = Run("commits", pool, 15, "+test=commits")
+    base = dict(enable=1, frame_rows=16, shift=3, clamp=0, min_count=16)
+    set_a = settings_of(hit_threshold=64, cluster_threshold=30, energy_recip=0x0800, **base)
+    set_b = settings_of(hit_threshold=100, cluster_threshold=50, energy_recip=0x1000, **base)
+    set_c = settings_of(hit_threshold=48, cluster_threshold=70, energy_recip=0x0C00, **base)
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    # protocol errors: read-only, unmapped, counters
+    run.write(30, "ID", 0x12345678, error=True)
+    run.read(30, "ID", model.ID_VALUE)
+    run.read_address(30, 0x0C, 0, 0, True)
+    run.write_address(30, 0x100, 5, True)
+    run.commit(60, set_a)
+    rng = run.rng
+    frame_time = 16 * 72
+    count = 10
+    opens = [SETUP_END + f * frame_time for f in range(count)]
+    frames = []
+    for index, open_time in enumerate(opens):
+        first = len(run.stim)
+        add_frame_rows(run, open_time, 16, index * 11, index,
+                       offsets_of=lambda s, n: (rng.randint(-15, 15), rng.randint(-15, 15)))
+        frames.append(run.stim[first:])
+
+    # case 2: stall so the second pass lags, then a second commit while the first set is pending
+    run.set_ready(opens[1] + 3 * 72, 0)
+    run.set_ready(opens[2] + 5 * 72, 1)
+    run.commit(opens[1] + 8 * 72, set_b, wait=False)
+    run.poll(opens[1] + 8 * 72, "COMMIT", 0, 1)
+    run.write_settings(opens[2] + 72, set_c)
+    run.write(opens[2] + 100, "COMMIT", 1)
+    run.read(opens[2] + 100, "COMMIT", 1, 1)
+    run.write(opens[2] + 150, "COMMIT", 1, error=True)
+    run.read(opens[2] + 400, "COMMIT", 3, 3)
+    run.poll(opens[2] + 400, "COMMIT", 0, 3)
+
+    # R6: writes straddling a start of frame without a commit, then with one
+    set_d = settings_of(hit_threshold=80, cluster_threshold=40, energy_recip=0x1400, **base)
+    run.write(opens[5] - 30, "HIT_THRESHOLD", 120)
+    run.write(opens[5] + 2, "ENERGY_RECIP", 0x0400)
+    run.write(opens[7] - 25, "HIT_THRESHOLD", set_d.hit_threshold)
+    run.write(opens[7] - 5, "CLUSTER_THRESHOLD", set_d.cluster_threshold)
+    run.write(opens[7] + 15, "ENERGY_RECIP", set_d.energy_recip)
+    run.write(opens[7] + 40, "COMMIT", 1)
+    run.poll(opens[7] + 40, "COMMIT", 0, 3)
+
+    plan = {0: [(1, set_a)], 1: [(1, set_a)], 2: [(2, set_b)], 3: [(3, set_c), (2, set_b)],
+            4: [(3, set_c)], 5: [(3, set_c)], 6: [(3, set_c)], 7: [(3, set_c)], 8: [(4, set_d)], 9: [(4, set_d)]}
+    for index, rows in enumerate(frames):
+        frame = run.frame(opens[index])
+        for label, settings in plan[index]:
+            frame.alternatives.append((label, [row_record(row) for row in frozen_frame(run, rows, settings)], 0))
+    mixed_check(run, frames[2], set_b, set_c)
+    mixed_check(run, frames[3], set_c, set_b)
+    finish_derived(run, opens[-1] + frame_time)
+    return run
+
+
+def mixed_check(run, rows, first_set, second_set):
+    """A frame thresholded with one set and quantized with the other must match neither."""
+    mixed_rows = mixed_frame(run, rows, first_set, second_set)
+    pure_first = frozen_frame(run, rows, first_set)
+    pure_second = frozen_frame(run, rows, second_set)
+    same_first = sum(a["counts"] == b["counts"] for a, b in zip(mixed_rows, pure_first))
+    same_second = sum(a["counts"] == b["counts"] for a, b in zip(mixed_rows, pure_second))
+    run.notes.append(f"mixed set: {len(mixed_rows)} rows, {same_first} equal to the first set, "
+                     f"{same_second} to the second")
+    if mixed_rows[0]["counts"] == pure_first[0]["counts"] or mixed_rows[0]["counts"] == pure_second[0]["counts"]:
+        raise model.ModelError("mixed settings not visible in row 0")
+
+
+def mixed_frame(run, rows, first_set, second_set):
+    partitions = []
+    for stream in range(STRIPS):
+        partition = model.Partition(stream)
+        partition.start_frame(0, first_set, False)
+        for row in run.stream_rows([r for r in rows if r.stream == stream]):
+            number = (row.time - rows[0].start + 10) // 72
+            partition.settings = first_set
+            partition.take_row(row.time, 0, number, row.pixels, row.valid)
+            if partition.waiting is not None:
+                partition.waiting.settings = second_set
+        partition.end_frame(rows[-1].start + 200)
+        partitions.append(partition)
+    return model.merge(partitions, model.Events(), {0: 0})
+
+
+def run_skew(pool):
+    run = Run("skew", pool, 16, "+test=skew")
+    run.flags = RUN_LABELS
+    rng = run.rng
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    period = 76
+    frame_rows = 4
+    frame_time = frame_rows * period
+    commits = 14
+    count = 2 * commits + 3
+    opens = [SETUP_END + f * frame_time for f in range(count)]
+    sets = []
+    for index in range(commits):
+        sets.append(settings_of(enable=0 if index == 7 else 1, frame_rows=frame_rows,
+                                hit_threshold=50 + 7 * index, cluster_threshold=25 + 3 * index,
+                                energy_recip=0x0600 + 0x0140 * index, shift=3, clamp=0, min_count=16))
+    frames = []
+    for index, open_time in enumerate(opens):
+        first = len(run.stim)
+        add_frame_rows(run, open_time, frame_rows, index * 5, index,
+                       offsets_of=lambda s, n: (rng.randint(-12, 12), rng.randint(-12, 12)),
+                       skew_of=lambda s, n: rng.randint(0, model.SKEW_MAX), period=period)
+        frames.append(run.stim[first:])
+    # commit i is written near the opening of frame 2i+2, sweeping across the window
+    offsets = [-70 + 6 * index for index in range(commits)]
+    for index in range(commits):
+        target = 2 * index + 2
+        time = opens[target] + offsets[index]
+        run.write_settings(time - 150, sets[index])
+        run.write(time, "COMMIT", 1)
+        run.poll(time, "COMMIT", 0, 1)
+    content = {}
+    for index, rows in enumerate(frames):
+        frame = run.frame(opens[index])
+        candidates = []
+        if index < 2:
+            candidates = [None]
+        else:
+            commit = (index - 2) // 2
+            if commit >= commits:
+                candidates = [commits - 1]
+            elif index % 2 == 0:
+                candidates = [commit - 1 if commit > 0 else None, commit]
+            else:
+                candidates = [commit]
+        for commit in candidates:
+            if commit is None or not sets[commit].enable:
+                label = 0 if commit is None else commit + 1
+                frame.alternatives.append((label, [], ALT_DROP))
+                frame.flags |= FRAME_MAY_DROP
+                continue
+            key = (index, commit)
+            if key not in content:
+                content[key] = [row_record(row) for row in frozen_frame(run, rows, sets[commit])]
+            frame.alternatives.append((commit + 1, content[key], 0))
+    finish_derived(run, opens[-1] + frame_time)
+    run.notes.append(f"commit offsets from the first sof: {offsets}")
+    return run
+
+
+def reset_run(pool, name, seed, kind, plusargs):
+    """Core, register or both resets in mid-traffic, at the minimum length."""
+    run = Run(name, pool, seed, plusargs)
+    settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=2, clamp=48, min_count=16)
+    later = settings_of(enable=1, frame_rows=16, hit_threshold=72, cluster_threshold=36,
+                        energy_recip=0x2400, shift=2, clamp=48, min_count=16)
+    run.op(OP_INIT_RESET, 0, CORE_RESET_CYCLES, APB_RESET_CYCLES)
+    run.check_register_reset(0)
+    for name_ in model.COUNTERS:
+        run.read(0, name_, 0, 0xFFFF)
+    run.read(0, "STATUS", 0, 0x7F)
+    run.commit(0, settings)
+    rng = run.rng
+    levels = [[rng.randint(30, 45), rng.randint(30, 45)] for _ in range(STRIPS)]
+    period = 72
+    start = SETUP_END + 300
+    frame_time = 16 * period
+
+    def stream_frame(open_time, index, skip_before=None):
+        for number in range(16):
+            for stream in range(STRIPS):
+                time = open_time + number * period
+                if skip_before is not None and time < skip_before:
+                    continue
+                for lane in range(2):
+                    levels[stream][lane] = max(20, min(50, levels[stream][lane] + rng.randint(-4, 4)))
+                run.add_row(time, stream, number == 0, index * 13 + number, stream + index,
+                            tuple(levels[stream]))
+
+    # two frames, a reset in frame 1, then the rest of frame 1 and two more frames
+    opens = [start + f * frame_time for f in range(5)]
+    reset_row = 7
+    reset_time = opens[1] + reset_row * period - CORE_RESET_CYCLES
+    for index in range(5):
+        stream_frame(opens[index], index)
+    end_time = opens[-1] + frame_time
+
+    if kind in ("core", "both"):
+        ignore_end = reset_time + CORE_RESET_CYCLES + 2
+        before = [row for row in run.stim if row.start < reset_time]
+        after = [row for row in run.stim if row.start > ignore_end]
+        if kind == "core":
+            run.op(OP_CORE_RESET, reset_time, CORE_RESET_CYCLES)
+            run.commit(reset_time + CORE_RESET_CYCLES, wait=True)
+            keep = {name_: value for name_, value in settings.registers().items()}
+            run.check_register_reset(reset_time + 400, keep)
+            restart = settings
+        else:
+            run.op(OP_BOTH_RESET, reset_time, CORE_RESET_CYCLES, APB_RESET_CYCLES)
+            run.write_settings(reset_time, later)
+            run.read(reset_time, "CTRL", later.registers()["CTRL"])
+            run.commit(reset_time, wait=True)
+            restart = later
+        first = model.run_top(run.stream_rows(before), [Commit(0, settings)])
+        second_commit = reset_time + CORE_RESET_CYCLES + (150 if kind == "core" else 350)
+        second = model.run_top(run.stream_rows(after), [Commit(second_commit, restart)])
+        for frame_open in opens:
+            if second_commit - 150 < frame_open < second_commit + 250:
+                raise model.ModelError("frame opens too close to the commit after reset")
+
+        def near_reset(record):
+            return FRAME_MAY_CUT | FRAME_MAY_DROP if record.open_time > reset_time - 2 * frame_time else 0
+        exact_frames(run, first, near_reset)
+        run.new_epoch()
+        exact_frames(run, second)
+        # baselines must restart from 0: the same rows with the old baselines differ
+        stale_b4 = [list(partition.b4) for partition in first.partitions]
+        stale = model.run_top(run.stream_rows(after), [Commit(second_commit, restart)], start_b4=stale_b4)
+        differ = sum(a["counts"] != b["counts"] for a, b in zip(second.rows, stale.rows))
+        run.notes.append(f"rows after reset that differ without a baseline reset: {differ} of {len(second.rows)}")
+        if differ == 0:
+            raise model.ModelError("reset run cannot see the baseline reset")
+        quiet_reads(run, end_time + 2500, second)
+    else:
+        run.op(OP_APB_RESET, reset_time, APB_RESET_CYCLES)
+        run.read(reset_time, "CTRL", model.REGISTER_RESET["CTRL"])
+        run.write(reset_time, "HIT_THRESHOLD", 0x77)
+        run.read(reset_time, "HIT_THRESHOLD", 0x77)
+        run.check_register_reset(reset_time + 200, {"HIT_THRESHOLD": 0x77})
+        commit_time = opens[3] + 4 * period
+        run.commit(commit_time, later)
+        result = model.run_top(run.stream_rows(), [Commit(SETUP_END - 300, settings),
+                                                   Commit(commit_time + 300, later)])
+        exact_frames(run, result)
+        quiet_reads(run, end_time + 2500, result)
+    end_run(run, end_time + 3000)
+    return run
+
+
+def transfer_run(pool, name, seed, kind, offsets, plusargs):
+    """A reset in each cycle of a settings transfer, alternating two sets."""
+    run = Run(name, pool, seed, plusargs)
+    run.flags = RUN_LABELS
+    rng = run.rng
+    run.op(OP_INIT_RESET, 0, 20, 5)
+    base = dict(enable=1, frame_rows=1, shift=3, clamp=0, min_count=16)
+
+    def make(index):
+        return settings_of(hit_threshold=50 + (index % 7) * 9, cluster_threshold=20 + (index % 5) * 7,
+                           energy_recip=0x0500 + 0x0100 * (index % 11), **base)
+
+    sets = [make(index) for index in range(2 * len(offsets) + 1)]
+    run.commit(60, sets[0])
+    period = 72
+    iteration = 800 if kind == "core" else 1200
+    start = SETUP_END
+    total = start + iteration * len(offsets) + 400
+    times = list(range(start, total, period))
+    by_time = {}
+    for index, time in enumerate(times):
+        first = len(run.stim)
+        add_frame_rows(run, time, 1, index * 3, index,
+                       offsets_of=lambda s, n: (rng.randint(-12, 12), rng.randint(-12, 12)))
+        by_time[time] = run.stim[first:]
+
+    plan = []
+    for step, offset in enumerate(offsets):
+        begin = start + step * iteration + 40
+        staged = sets[2 * step + 1]
+        restore = sets[2 * step + 2]
+        if kind == "core":
+            run.write(begin, "HIT_THRESHOLD", staged.hit_threshold)
+            run.write(begin, "CLUSTER_THRESHOLD", staged.cluster_threshold)
+            run.write(begin, "ENERGY_RECIP", staged.energy_recip)
+            commit_time = begin + 100
+            run.op(OP_COMMIT_RESET, commit_time, offset, 0)
+            run.poll(commit_time + 100, "COMMIT", 0, 1)
+            run.write(commit_time + 400, "HIT_THRESHOLD", restore.hit_threshold)
+            run.write(commit_time + 400, "CLUSTER_THRESHOLD", restore.cluster_threshold)
+            run.write(commit_time + 400, "ENERGY_RECIP", restore.energy_recip)
+            run.commit(commit_time + 400)
+        else:
+            run.write_settings(begin, staged)
+            commit_time = begin + 180
+            run.op(OP_COMMIT_RESET, commit_time, offset, 1)
+            run.poll(commit_time + 100, "COMMIT", 0, 1)
+            run.write_settings(commit_time + 300, restore)
+            run.commit(commit_time + 300)
+        plan.append((commit_time, 2 * step + 1))
+
+    contents = {}
+
+    def add(frame, time, label):
+        if label == "drop":
+            frame.flags |= FRAME_MAY_DROP
+            frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+            return
+        key = (time, label)
+        if key not in contents:
+            contents[key] = [row_record(row) for row in frozen_frame(run, by_time[time], sets[label])]
+        frame.alternatives.append((label, contents[key], 0))
+
+    epochs = [[]]
+    for time in times:
+        labels = [0]
+        new_epoch = False
+        for commit_time, number in plan:
+            if time < commit_time - 40:
+                break
+            if kind == "core":
+                if time < commit_time + 400:
+                    labels = ["drop", number]
+                elif time < commit_time + 700:
+                    labels = ["drop", number, number + 1]
+                else:
+                    labels = [number + 1]
+                new_epoch = (time - (commit_time - 40)) < 72
+            else:
+                if time < commit_time + 300:
+                    labels = [number - 1, number]
+                elif time < commit_time + 900:
+                    labels = [number - 1, number, number + 1]
+                else:
+                    labels = [number + 1]
+        if new_epoch and kind == "core":
+            for frame in epochs[-1][-3:]:
+                if not frame.flags & FRAME_MAY_DROP:
+                    frame.flags |= FRAME_MAY_DROP | FRAME_MAY_CUT
+                    frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+            epochs.append([])
+        frame = Frame(time)
+        epochs[-1].append(frame)
+        for label in labels:
+            add(frame, time, label)
+    run.epochs = epochs
+    run.op(OP_WAIT, total + 1500)
+    run.op(OP_FINALIZE, total + 1500, 400)
+    run.read_derived(total + 1600, "FRAMES")
+    run.read_derived(total + 1600, "FRAMES_CUT")
+    run.op(OP_END, total + 1700)
+    run.watchdog = int(total + 20000)
+    run.notes.append(f"{kind} reset offsets: {offsets}")
+    return run
+
+
+# OUTPUT
+def run_words(run):
+    header = [MAGIC, run.watchdog, 0, 0, 0, 0, run.flags, 0]
+    rows = [len(run.stim)]
+    for row in sorted(run.stim, key=lambda item: (item.start, item.stream)):
+        mask = sum(1 << beat for beat in range(BEATS) if row.valid[beat])
+        overrides = sorted(row.overrides.items())
+        rows += [row.start,
+                 row.stream | (int(row.sof) << 3) | (len(overrides) << 8) | (row.pool_row << 16),
+                 row.pool_strip,
+                 (row.offsets[0] & 0xFFFF) | ((row.offsets[1] & 0xFFFF) << 16),
+                 mask & 0xFFFFFFFF,
+                 mask >> 32]
+        for column, value in overrides:
+            rows.append((column % BEATS) | ((column // BEATS) << 6) | ((value & 0xFFFF) << 16))
+    strays = getattr(run, "stray", [])
+    rows.append(len(strays))
+    for start, stream, length in strays:
+        rows += [start, stream | (length << 8)]
+    ops = [len(run.ops)]
+    for op in run.ops:
+        ops += list(op)
+    ready = [len(run.ready)]
+    for time, value in sorted(run.ready):
+        ready += [time, value]
+    expect = [len(run.epochs)]
+    for epoch in run.epochs:
+        expect.append(len(epoch))
+        for frame in epoch:
+            expect += [frame.flags, frame.open_time, len(frame.alternatives)]
+            for label, records, flags in frame.alternatives:
+                expect += [label, len(records), flags]
+                for record in records:
+                    expect += record
+    header[2] = len(header)
+    header[3] = header[2] + len(rows)
+    header[4] = header[3] + len(ops)
+    header[5] = header[4] + len(ready)
+    return header + rows + ops + ready + expect
+
+
+def write_hex(path, words, title):
+    with open(path, "w") as handle:
+        handle.write(f"// {title}\n")
+        for word in words:
+            handle.write(f"{word & 0xFFFFFFFF:08x}\n")
+
+
+RUNS = [
+    ("workload", run_workload),
+    ("settings", run_settings),
+    ("faults", run_faults),
+    ("stall", run_stall),
+    ("commits", run_commits),
+    ("skew", run_skew),
+    ("reset_core", lambda pool: reset_run(pool, "reset_core", 21, "core",
+                                          "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5")),
+    ("reset_apb", lambda pool: reset_run(pool, "reset_apb", 22, "apb",
+                                         "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+6")),
+    ("reset_both", lambda pool: reset_run(pool, "reset_both", 23, "both",
+                                          "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7")),
+    ("transfer_apb", lambda pool: transfer_run(pool, "transfer_apb", 24, "apb", list(range(0, 12)),
+                                               "+test=transfer_apb")),
+    ("transfer_core", lambda pool: transfer_run(pool, "transfer_core", 25, "core", list(range(0, 48)),
+                                                "+test=transfer_core")),
+]
+
+
+def main(argv=None):
+    parser = argparse.ArgumentParser(description="Writes the testbench vectors")
+    parser.add_argument("--out", default=os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "tb", "vectors"))
+    parser.add_argument("--only", nargs="*")
+    args = parser.parse_args(argv)
+    os.makedirs(args.out, exist_ok=True)
+    pool = make_pool()
+    write_hex(os.path.join(args.out, POOL_FILE), pool_words(pool),
+              "generated by model/gen_vectors.py: pixel pool")
+    for name, builder in RUNS:
+        if args.only and name not in args.only:
+            continue
+        run = builder(pool)
+        write_hex(os.path.join(args.out, f"{name}.hex"), run_words(run),
+                  f"generated by model/gen_vectors.py: run {name}")
+        for note in run.notes:
+            print(f"{name}: {note}")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
