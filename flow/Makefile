@@ -1,0 +1,103 @@
+# Implementation of the hardened partition pfp_part with OpenROAD-flow-scripts.
+#
+#   make -C flow part-place       synthesis through detailed placement
+#   make -C flow part-check       the CI checks on the globally placed partition
+#
+# Variables: RTL_DIR (default rtl/), PART_WORK (default build/flow_part),
+# NUM_CORES (8). A stage runs again only when the content of its inputs
+# changes (scripts/stage.py keeps a SHA-256 stamp for each stage).
+
+REPO_ROOT   := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/..)
+FLOW_DIR    := $(REPO_ROOT)/flow
+PART_CONFIG := $(FLOW_DIR)/pfp_part
+ORFS_FLOW   ?= $(if $(FLOW_HOME),$(FLOW_HOME),/opt/orfs/flow)
+
+RTL_DIR     ?= $(REPO_ROOT)/rtl
+PART_WORK   ?= $(REPO_ROOT)/build/flow_part
+NUM_CORES   ?= 8
+
+RESULTS     := $(PART_WORK)/results/asap7/pfp_part/base
+STAMPS      := $(PART_WORK)/stamps
+REPORTS     := $(PART_WORK)/reports
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command
+# line. DFFHQx4 has no scan twin; SDF and ICG cells come from our own scan
+# script and the RTL's clock-gate wrapper.
+DONT_USE    := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4*
+
+ORFS_MAKE    = $(MAKE) --no-print-directory -C $(ORFS_FLOW) \
+  DESIGN_CONFIG=$(PART_CONFIG)/config.mk WORK_HOME=$(PART_WORK) \
+  RTL_DIR=$(RTL_DIR) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
+STAGE        = python3 $(FLOW_DIR)/scripts/stage.py
+OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
+
+COMMON_INPUTS    = $(PART_CONFIG)/config.mk
+SYNTH_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/synth.mk $(PART_CONFIG)/constraints.sdc \
+  $(FLOW_DIR)/scripts/keep_synchronizers.tcl $(sort $(wildcard $(RTL_DIR)/*.sv))
+FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(PART_CONFIG)/floorplan.mk $(PART_CONFIG)/macros.tcl \
+  $(PART_CONFIG)/pdn.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+GP_INPUTS        = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk $(PART_CONFIG)/pins.tcl \
+  $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/post_global_place.tcl \
+  $(FLOW_DIR)/scripts/connect_supplies.tcl
+PLACE_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk
+CTS_INPUTS       = $(COMMON_INPUTS) $(PART_CONFIG)/cts.mk $(FLOW_DIR)/scripts/post_cts.tcl
+REPORT_INPUTS    = $(FLOW_DIR)/scripts/report_timing.tcl
+CHECK_INPUTS     = $(FLOW_DIR)/scripts/check_flow.tcl
+
+.PHONY: part-synth part-floorplan part-global-place part-place part-cts \
+  part-place-report part-cts-report part-check part-clean
+
+# STAGES
+part-synth:
+	$(STAGE) --name synth --stamp $(STAMPS)/synth --inputs $(SYNTH_INPUTS) \
+	  --outputs $(RESULTS)/1_synth.odb -- \
+	  $(ORFS_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+
+part-floorplan: part-synth
+	$(STAGE) --name floorplan --stamp $(STAMPS)/floorplan --after $(STAMPS)/synth \
+	  --inputs $(FLOORPLAN_INPUTS) --outputs $(RESULTS)/2_floorplan.odb -- \
+	  $(ORFS_MAKE) do-floorplan
+
+part-global-place: part-floorplan
+	$(STAGE) --name global-place --stamp $(STAMPS)/global-place --after $(STAMPS)/floorplan \
+	  --inputs $(GP_INPUTS) --outputs $(RESULTS)/3_3_place_gp.odb -- \
+	  $(ORFS_MAKE) do-3_1_place_gp_skip_io do-3_2_place_iop do-3_3_place_gp
+
+part-place: part-global-place
+	$(STAGE) --name place --stamp $(STAMPS)/place --after $(STAMPS)/global-place \
+	  --inputs $(PLACE_INPUTS) --outputs $(RESULTS)/3_place.odb -- \
+	  $(ORFS_MAKE) do-3_4_place_resized do-3_5_place_dp do-3_place do-3_place.sdc
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile part-place-report
+
+part-cts: part-place
+	$(STAGE) --name cts --stamp $(STAMPS)/cts --after $(STAMPS)/place \
+	  --inputs $(CTS_INPUTS) --outputs $(RESULTS)/4_cts.odb -- \
+	  $(ORFS_MAKE) do-cts
+	$(MAKE) --no-print-directory -f $(FLOW_DIR)/Makefile part-cts-report
+
+# REPORTS
+part-place-report:
+	$(STAGE) --name place-report --stamp $(STAMPS)/place-report --after $(STAMPS)/place \
+	  --inputs $(REPORT_INPUTS) --outputs $(REPORTS)/3_place_timing.rpt -- \
+	  $(ORFS_MAKE) PART_STAGE_DB=3_place.odb PART_STAGE_SDC=3_place.sdc PART_REPORT=$(REPORTS)/3_place \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_place_report
+
+part-cts-report:
+	$(STAGE) --name cts-report --stamp $(STAMPS)/cts-report --after $(STAMPS)/cts \
+	  --inputs $(REPORT_INPUTS) --outputs $(REPORTS)/4_cts_timing.rpt -- \
+	  $(ORFS_MAKE) PART_STAGE_DB=4_cts.odb PART_STAGE_SDC=4_cts.sdc PART_REPORT=$(REPORTS)/4_cts \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_report
+
+# CI CHECK
+# Fails on an unconstrained endpoint, an SDC object that matches nothing, an
+# illegal macro or an unconnected supply, on the globally placed partition.
+# CHECK_SDC may name another SDC to check against the same database.
+CHECK_SDC ?= $(PART_CONFIG)/constraints.sdc
+part-check: part-global-place
+	for mode in func shift; do \
+	  $(ORFS_MAKE) PART_STAGE_DB=3_3_place_gp.odb PART_CHECK_SDC=$(CHECK_SDC) PFP_SDC_MODE=$$mode \
+	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_3_check_$$mode || exit 1; \
+	done
+
+part-clean:
+	rm -rf $(PART_WORK)

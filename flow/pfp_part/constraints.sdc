@@ -1,0 +1,64 @@
+# Times in ps, capacitances in fF.
+
+# MODE
+# signoff sets SIGNOFF_MODE; the flow passes PFP_SDC_MODE.
+if {[info exists ::env(SIGNOFF_MODE)]} {
+  set sdc_mode $::env(SIGNOFF_MODE)
+} elseif {[info exists ::env(PFP_SDC_MODE)]} {
+  set sdc_mode $::env(PFP_SDC_MODE)
+} else {
+  set sdc_mode func
+}
+if {$sdc_mode ni {func shift}} {
+  error "constraints.sdc: unknown mode $sdc_mode"
+}
+
+# CORE CLOCK
+if {$sdc_mode eq "func"} {
+  set core_period 952
+} else {
+  set core_period 10000
+}
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+set_clock_uncertainty -setup 29 [get_clocks core_clk]
+set_clock_uncertainty -hold 8 [get_clocks core_clk]
+
+# TEST CONTROLS
+if {$sdc_mode eq "func"} {
+  # Functional operation keeps the scan multiplexers on D and the clock-gate test enables off.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional operation keeps the test bypasses off.
+  set_case_analysis 0 [get_ports test_mode]
+} else {
+  # Shift mode moves data along the chains, with every clock gate held open.
+  set_case_analysis 1 [get_ports scan_en]
+  # The tester holds test_mode through shift.
+  set_case_analysis 1 [get_ports test_mode]
+}
+
+# PORT ELECTRICAL
+set data_inputs [all_inputs -no_clocks]
+set data_outputs [all_outputs]
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 $data_outputs
+
+# ON-CHIP VARIATION
+set_timing_derate -early 0.95 -cell_delay
+set_timing_derate -late 1.05 -cell_delay
+set_timing_derate -early 0.95 -net_delay
+set_timing_derate -late 1.05 -net_delay
+foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
+  set_timing_derate -early 0.90 -cell_delay [get_lib_cells */$macro]
+  set_timing_derate -late 1.10 -cell_delay [get_lib_cells */$macro]
+}
+
+# PORT BUDGETS
+# The top owns 55% of the period outside the partition, counted from the
+# mean clock arrival at the registers.
+source /opt/signoff/sdc.tcl
+set outside [at_mean_arrival core_clk]
+set port_budget [expr {round(0.55 * $core_period)}]
+set_input_delay {*}$outside -max $port_budget $data_inputs
+set_input_delay {*}$outside -min 0 $data_inputs
+set_output_delay {*}$outside -max $port_budget $data_outputs
+set_output_delay {*}$outside -min 0 $data_outputs

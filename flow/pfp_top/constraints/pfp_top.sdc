@@ -1,0 +1,92 @@
+set core_period 952
+set apb_period  10000
+
+# CLOCKS
+create_clock -name core_clk -period $core_period [get_ports core_clk]
+create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
+set_clock_uncertainty -setup 29 [all_clocks]
+set_clock_uncertainty -hold 8 [all_clocks]
+
+# TEST PINS
+# The flow leaves both pins free, so that hold repair also covers the scan shift paths.
+if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
+  # Functional mode: no shift, so every scan flop captures its functional input.
+  set_case_analysis 0 [get_ports scan_en]
+  # Functional mode: the reset synchronizers are in the path, not bypassed.
+  set_case_analysis 0 [get_ports test_mode]
+}
+
+# DRIVERS AND LOADS
+set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+set_load 5 [all_outputs]
+
+# DERATES
+set_timing_derate -early 0.95
+set_timing_derate -late 1.05
+# The SRAMs inside the partitions have only a typical view. They are present
+# only when this file is read with the partitions' netlists for flat timing.
+set typical_only [get_cells -quiet -hierarchical -filter "ref_name =~ fake*"]
+if {[llength $typical_only]} {
+  set_timing_derate -cell_delay -early 0.90 $typical_only
+  set_timing_derate -cell_delay -late 1.10 $typical_only
+}
+
+source /opt/signoff/sdc.tcl
+set core_arrival [at_mean_arrival core_clk]
+set apb_arrival [at_mean_arrival apb_pclk]
+
+# PIXEL STREAMS
+set pix_inputs [get_ports pix_*]
+set_input_delay {*}$core_arrival -max 340 $pix_inputs
+set_input_delay {*}$core_arrival -min 0 $pix_inputs
+
+# OUTPUT STREAM
+set axis_outputs [get_ports {axis_tdata* axis_tvalid axis_tlast axis_tuser*}]
+set_output_delay {*}$core_arrival -max 430 $axis_outputs
+set_output_delay {*}$core_arrival -min 0 $axis_outputs
+set_input_delay {*}$core_arrival -max 430 [get_ports axis_tready]
+set_input_delay {*}$core_arrival -min 0 [get_ports axis_tready]
+
+# REGISTER PORT
+set apb_inputs [get_ports {apb_presetn apb_psel apb_penable apb_pwrite apb_paddr* apb_pwdata*}]
+set_input_delay {*}$apb_arrival -max 5000 $apb_inputs
+set_input_delay {*}$apb_arrival -min 0 $apb_inputs
+set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr}]
+set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
+set_output_delay {*}$apb_arrival -min 0 $apb_outputs
+
+# TEST PORTS
+# Chain 35 runs on apb_pclk, every other chain on core_clk.
+set core_scan_in {}
+set core_scan_out {}
+for {set chain 0} {$chain < 35} {incr chain} {
+  lappend core_scan_in [get_ports "scan_in\[$chain\]"]
+  lappend core_scan_out [get_ports "scan_out\[$chain\]"]
+}
+set core_test_inputs [concat $core_scan_in [get_ports {scan_en test_mode}]]
+set_input_delay {*}$core_arrival -max [expr {$core_period / 2}] $core_test_inputs
+set_input_delay {*}$core_arrival -min 0 $core_test_inputs
+set_output_delay {*}$core_arrival -max [expr {$core_period / 2}] $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$apb_arrival -max [expr {$apb_period / 4}] [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_arrival -max [expr {$apb_period / 4}] [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[35]}]
+
+# CROSSINGS
+# Settings and status cross by request and acknowledge through two-flop
+# synchronizers, and the data they qualify is held for the whole handshake.
+# Every path between the clocks is bounded to one core period so that the
+# data settles before the synchronized request is seen.
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+# The handshake makes hold between the two clocks meaningless.
+set_false_path -hold -from [get_clocks apb_pclk] -to [get_clocks core_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks apb_pclk]
+
+# RESETS
+# core_rst_n asserts at any time and is released through the reset
+# synchronizer, so it is bounded like a crossing instead of timed to a clock.
+set_max_delay $core_period -ignore_clock_latency -from [get_ports core_rst_n]
+# Asserted asynchronously, so there is no hold relation to any clock.
+set_false_path -hold -from [get_ports core_rst_n]

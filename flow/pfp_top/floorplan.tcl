@@ -1,0 +1,71 @@
+source $::env(TOP_FLOW)/geometry.tcl
+
+# TSV KEEP-OUT
+# Nothing may sit in the TSV field: no cell, no row and no metal on any layer.
+lassign $::keepout x0 y0 x1 y1
+odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+foreach layer [[ord::get_db_tech] getLayers] {
+  if {[$layer getType] in {ROUTING CUT}} {
+    odb::dbObstruction_create $::block $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
+  }
+}
+
+foreach row [$::block getRows] {
+  set box [$row getBBox]
+  if {[$box yMin] >= [dbu $y1] || [$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1]} {
+    continue
+  }
+  set name [$row getName]
+  set site [$row getSite]
+  set site_width [$site getWidth]
+  set orient [$row getOrient]
+  set row_x0 [$box xMin]
+  set row_x1 [$box xMax]
+  set row_y [$box yMin]
+  odb::dbRow_destroy $row
+  set west_sites [expr {([dbu $x0] - $row_x0) / $site_width}]
+  set east_x [expr {$row_x1 - (($row_x1 - [dbu $x1]) / $site_width) * $site_width}]
+  set east_sites [expr {($row_x1 - $east_x) / $site_width}]
+  if {$west_sites > 0} {
+    odb::dbRow_create $::block ${name}_west $site $row_x0 $row_y $orient HORIZONTAL $west_sites $site_width
+  }
+  if {$east_sites > 0} {
+    odb::dbRow_create $::block ${name}_east $site $east_x $row_y $orient HORIZONTAL $east_sites $site_width
+  }
+}
+
+# HUB
+# The top's logic but the input banks lives in the hub column between P0 and
+# P1 (P4 and P5). Reset, registers and crossings take its south half, above
+# the keep-out. The merge and the output register take the north half, under
+# the axis_ pins.
+set hub_x0 [expr {$::column_offset + $::part_w + $::env(TOP_HALO)}]
+set hub_x1 [expr {2 * $::pitch + $::column_offset - $::env(TOP_HALO)}]
+set hub_boxes [dict create \
+  hub_south [list $hub_x0 [expr {$y1 + $::env(TOP_HALO)}] $hub_x1 $::middle_y] \
+  hub_north [list $hub_x0 $::middle_y $hub_x1 [expr {$::die_h - $::core_y0}]]]
+set hub_members [dict create \
+  hub_south {u_core_rst_sync/* u_apb_rst_sync/* u_regs/* u_*_sync/* u_frame/*} \
+  hub_north {u_merge/* u_output/*}]
+
+dict for {name box} $hub_boxes {
+  set region [odb::dbRegion_create $::block $name]
+  $region setRegionType INCLUSIVE
+  lassign $box bx0 by0 bx1 by1
+  odb::dbBox_create $region [dbu $bx0] [dbu $by0] [dbu $bx1] [dbu $by1]
+  set group [odb::dbGroup_create $region $name]
+  set count 0
+  foreach inst [$::block getInsts] {
+    foreach pattern [dict get $hub_members $name] {
+      if {[string match $pattern [$inst getName]]} {
+        $group addInst $inst
+        incr count
+        break
+      }
+    }
+  }
+  if {$count == 0} {
+    error "floorplan: no instance matches [dict get $hub_members $name] for $name"
+  }
+  puts "floorplan: $count instances in $name ([format {%.1f %.1f %.1f %.1f} {*}$box])"
+}
