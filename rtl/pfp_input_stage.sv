@@ -125,6 +125,8 @@ module pfp_input_stage (
   end
 
   // FIRST PASS PIPELINE
+  logic dilate_in_row;
+
   always_ff @(posedge clk) begin
     compare_pixels <= pin_valid ? pin_data : '0;
   end
@@ -136,6 +138,7 @@ module pfp_input_stage (
       compare_beat   <= '0;
       compare_above  <= 1'b0;
       dilate_valid   <= 1'b0;
+      dilate_in_row  <= 1'b0;
       dilate_beat    <= '0;
       sum_in_row     <= 1'b0;
       sum_beat       <= '0;
@@ -145,8 +148,9 @@ module pfp_input_stage (
       compare_beat   <= beat_count;
       compare_above  <= row_start ? above_now : compare_above;
       dilate_valid   <= compare_valid;
+      dilate_in_row  <= compare_in_row;
       dilate_beat    <= compare_beat;
-      sum_in_row     <= compare_in_row;
+      sum_in_row     <= dilate_in_row;
       sum_beat       <= dilate_beat;
     end
   end

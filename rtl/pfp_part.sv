@@ -355,7 +355,6 @@ module pfp_part #(
   logic        pair_above;
   logic        pair_below;
   logic        pair_bank;
-  logic [1:0]  bank_apply;
   logic [5:0]  bank_count_row;
 
   pfp_pass_control #(
@@ -397,7 +396,6 @@ module pfp_part #(
     .pair_below           (pair_below),
     .pair_bank            (pair_bank),
     .threshold_load       (threshold_load),
-    .bank_apply           (bank_apply),
     .bank_count_row       (bank_count_row),
     .active               (pass_active),
     .quiet                (pass_quiet)
@@ -465,9 +463,20 @@ module pfp_part #(
     .busy              (cluster_busy)
   );
 
-  // The quantizer takes the new energy reciprocal when the first pair of an
-  // applied row enters it, one clock after this strobe.
-  assign energy_load = sum_valid & (sum_index == 6'd0) & bank_apply[sum_bank];
+  // The cluster threshold is loaded as the first pair of an applied row
+  // enters the maximum test, the energy reciprocal two clocks later as the
+  // pair enters the quantizer.
+  logic [1:0] energy_delay;
+
+  always_ff @(posedge pass_clk) begin
+    if (!rst_n) begin
+      energy_delay <= '0;
+    end else begin
+      energy_delay <= {energy_delay[0], threshold_load};
+    end
+  end
+
+  assign energy_load = energy_delay[1];
 
   // QUANTIZER
   logic        count_valid;

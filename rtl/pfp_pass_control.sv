@@ -39,7 +39,6 @@ module pfp_pass_control #(
   output logic                 pair_below,
   output logic                 pair_bank,
   output logic                 threshold_load,
-  output logic [1:0]           bank_apply,
   output logic [5:0]           bank_count_row,
   output logic                 active,
   output logic                 quiet
@@ -170,7 +169,6 @@ module pfp_pass_control #(
     end
   end
 
-  assign bank_apply     = {bank_load[1], bank_load[0]};
   assign bank_count_row = {bank_row[1], bank_row[0]};
 
   // GROUP PIPELINE
