@@ -166,8 +166,10 @@ module pfp_merge (
           state <= CHOOSE_FINAL;
         end
         CHOOSE_FINAL: begin
-          chosen_key <= final_key;
-          chosen_first <= final_first;
+          if (final_valid) begin
+            chosen_key <= final_key;
+            chosen_first <= final_first;
+          end
           take <= 8'd0;
           none <= 8'd0;
           timer <= 7'd0;

@@ -128,7 +128,8 @@ module pfp_status (
   // A clear meeting an event counts the event, so nothing is lost.
   logic [5:0][5:0]  increment;
   logic [5:0][15:0] base;
-  logic [5:0][16:0] total;
+  logic [16:0]      total;
+  logic [5:0][15:0] counter_next;
 
   always_comb begin
     increment[COUNT_FRAMES] = 6'(frame_seen);
@@ -139,7 +140,8 @@ module pfp_status (
     increment[COUNT_HELD] = held_sum;
     for (int j = 0; j < 6; j++) begin
       base[j] = (clear_valid && clear_mask[7+j]) ? 16'd0 : counter[j];
-      total[j] = 17'(base[j]) + 17'(increment[j]);
+      total = 17'(base[j]) + 17'(increment[j]);
+      counter_next[j] = total[16] ? 16'hFFFF : total[15:0];
     end
   end
 
@@ -147,9 +149,7 @@ module pfp_status (
     if (!rst_n) begin
       counter <= '0;
     end else begin
-      for (int j = 0; j < 6; j++) begin
-        counter[j] <= total[j][16] ? 16'hFFFF : total[j][15:0];
-      end
+      counter <= counter_next;
     end
   end
 
