@@ -32,8 +32,9 @@ STAGE        = python3 $(FLOW_DIR)/scripts/stage.py
 OPENROAD     = openroad -no_init -threads $(NUM_CORES) -exit
 
 COMMON_INPUTS    = $(PART_CONFIG)/config.mk
-SYNTH_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/synth.mk $(PART_CONFIG)/constraints.sdc \
+YOSYS_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/synth.mk \
   $(FLOW_DIR)/scripts/keep_synchronizers.tcl $(sort $(wildcard $(RTL_DIR)/*.sv))
+SYNTH_INPUTS     = $(PART_CONFIG)/constraints.sdc
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(PART_CONFIG)/floorplan.mk $(PART_CONFIG)/macros.tcl \
   $(PART_CONFIG)/pdn.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 GP_INPUTS        = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk $(PART_CONFIG)/pins.tcl \
@@ -44,14 +45,21 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(PART_CONFIG)/cts.mk $(FLOW_DIR)/scripts/po
 REPORT_INPUTS    = $(FLOW_DIR)/scripts/report_timing.tcl
 CHECK_INPUTS     = $(FLOW_DIR)/scripts/check_flow.tcl
 
-.PHONY: part-synth part-floorplan part-global-place part-place part-cts \
+.PHONY: part-yosys part-synth part-floorplan part-global-place part-place part-cts \
   part-place-report part-cts-report part-check part-clean
 
 # STAGES
-part-synth:
-	$(STAGE) --name synth --stamp $(STAMPS)/synth --inputs $(SYNTH_INPUTS) \
+# Yosys doesn't read the SDC (ABC_CLOCK_PERIOD_IN_PS is set), so an SDC
+# edit reruns only the netlist load and the stages after it.
+part-yosys:
+	$(STAGE) --name yosys --stamp $(STAMPS)/yosys --inputs $(YOSYS_INPUTS) \
+	  --outputs $(RESULTS)/1_2_yosys.v -- \
+	  $(ORFS_MAKE) do-yosys-canonicalize do-yosys
+
+part-synth: part-yosys
+	$(STAGE) --name synth --stamp $(STAMPS)/synth --after $(STAMPS)/yosys --inputs $(SYNTH_INPUTS) \
 	  --outputs $(RESULTS)/1_synth.odb -- \
-	  $(ORFS_MAKE) do-yosys-canonicalize do-yosys do-1_synth
+	  sh -c 'cp $(PART_CONFIG)/constraints.sdc $(RESULTS)/1_2_yosys.sdc && $(ORFS_MAKE) do-1_synth'
 
 part-floorplan: part-synth
 	$(STAGE) --name floorplan --stamp $(STAMPS)/floorplan --after $(STAMPS)/synth \
@@ -95,7 +103,7 @@ part-cts-report:
 CHECK_SDC ?= $(PART_CONFIG)/constraints.sdc
 part-check: part-global-place
 	for mode in func shift; do \
-	  $(ORFS_MAKE) PART_STAGE_DB=3_3_place_gp.odb PART_CHECK_SDC=$(CHECK_SDC) PFP_SDC_MODE=$$mode \
+	  $(ORFS_MAKE) PART_STAGE_DB=3_3_place_gp.odb PART_CHECK_SDC=$(CHECK_SDC) PFP_MODE=$$mode \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_3_check_$$mode || exit 1; \
 	done
 

@@ -1,11 +1,13 @@
 # Times in ps, capacitances in fF.
 
 # MODE
-# signoff sets SIGNOFF_MODE; the flow passes PFP_SDC_MODE.
+# signoff sets SIGNOFF_MODE, and the flow PFP_MODE.
 if {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
-} elseif {[info exists ::env(PFP_SDC_MODE)]} {
-  set sdc_mode $::env(PFP_SDC_MODE)
+} elseif {[info exists ::PFP_MODE]} {
+  set sdc_mode $::PFP_MODE
+} elseif {[info exists ::env(PFP_MODE)]} {
+  set sdc_mode $::env(PFP_MODE)
 } else {
   set sdc_mode func
 }

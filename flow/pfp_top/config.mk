@@ -61,6 +61,9 @@ export PDN_TCL             = $(TOP_FLOW)/pdn.tcl
 export PLACE_DENSITY        = 0.55
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/scan_stitch.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/region_members.tcl
+# Repeaters that repair places over a partition may be 47 um from the nearest
+# row (half its width), beyond the legalizer's default reach.
+export DETAIL_PLACEMENT_ARGS  = -max_displacement {1000 250}
 export SCAN_CHAINS           = core_clk:32:34 apb_pclk:35:35
 export SCAN_CHAIN_MAX        = 3000
 

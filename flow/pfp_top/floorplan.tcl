@@ -38,9 +38,11 @@ foreach row [$::block getRows] {
 # The top's logic but the input banks lives in the hub column between P0 and
 # P1 (P4 and P5). Reset, registers and crossings take its south half, above
 # the keep-out. The merge and the output register take the north half, under
-# the axis_ pins.
-set hub_x0 [expr {$::column_offset + $::part_w + $::env(TOP_HALO)}]
-set hub_x1 [expr {2 * $::pitch + $::column_offset - $::env(TOP_HALO)}]
+# the axis_ pins. A lane of 4 um stays free along the partitions for the
+# repeaters of routes that cross them, which join no group.
+set lane 4.0
+set hub_x0 [expr {$::column_offset + $::part_w + $::env(TOP_HALO) + $lane}]
+set hub_x1 [expr {2 * $::pitch + $::column_offset - $::env(TOP_HALO) - $lane}]
 set hub_boxes [dict create \
   hub_south [list $hub_x0 [expr {$y1 + $::env(TOP_HALO)}] $hub_x1 $::middle_y] \
   hub_north [list $hub_x0 $::middle_y $hub_x1 [expr {$::die_h - $::core_y0}]]]

@@ -2,7 +2,7 @@
 # every SDC object found, the macros legal and every supply connected. Each
 # finding is printed, and the script exits with 1 if there is any.
 # PART_STAGE_DB names the database, PART_CHECK_SDC the SDC under test and
-# PFP_SDC_MODE its mode.
+# PFP_MODE its mode.
 
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
@@ -18,7 +18,7 @@ proc check_fail {group message} {
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set mode $::env(PFP_SDC_MODE)
+set mode $::env(PFP_MODE)
 
 # SDC OBJECTS
 # Each query command is wrapped, so that a pattern that matches nothing
