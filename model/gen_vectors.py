@@ -594,6 +594,46 @@ def run_faults(pool):
     return run
 
 
+def backlog_classes(opens, frame_rows, ready, period=72, end=None):
+    """Fluid estimate of the rows waiting for output, to mark the frames that must pass whole.
+
+    A frame must be whole when the row buffer is nearly empty at its opening and
+    stays well under HIGH_MARK, with two rows of margin for the count buffer,
+    the slice FIFOs and the skid buffer that the estimate does not see.
+    """
+    end = end or opens[-1] + frame_rows * period + 2000
+    changes = sorted(ready)
+    arrivals = {}
+    classes = []
+    waiting = 0.0
+    ready_now = 1
+    change = 0
+    frame_index = 0
+    admitted = False
+    worst = 0.0
+    for time in range(end):
+        while change < len(changes) and changes[change][0] <= time:
+            ready_now = changes[change][1]
+            change += 1
+        if frame_index < len(opens) and time == opens[frame_index]:
+            if frame_index > 0:
+                classes.append((opening_buffer, worst))
+            opening_buffer = max(0.0, waiting - 6)
+            admitted = opening_buffer <= model.OPEN_MARK
+            worst = opening_buffer
+            if admitted:
+                for row in range(frame_rows):
+                    arrivals[time + row * period + BEATS] = arrivals.get(time + row * period + BEATS, 0) + 1
+            frame_index += 1
+        if time in arrivals:
+            waiting += arrivals.pop(time)
+        if ready_now and waiting > 0:
+            waiting = max(0.0, waiting - 1.0 / BEATS)
+        worst = max(worst, waiting - 6)
+    classes.append((opening_buffer, worst))
+    return [opening <= 2 and peak <= model.HIGH_MARK - 3 for opening, peak in classes]
+
+
 def run_stall(pool):
     run = Run("stall", pool, 14, "+test=stall")
     settings = settings_of(enable=1, frame_rows=12, hit_threshold=64, cluster_threshold=32,
@@ -602,20 +642,25 @@ def run_stall(pool):
     run.commit(60, settings)
     skews = [(3 * stream) % 5 for stream in range(STRIPS)]
     frame_time = 12 * 72
-    count = 17
-    opens = [SETUP_END + f * frame_time for f in range(count)]
-    long_start = opens[1] + 3 * 72
-    long_end = opens[11] + 100
-    hold_start = opens[14] + 6 * 72 + 20
+    opens = [SETUP_END + f * frame_time for f in range(13)]
+    opens += [opens[-1] + frame_time + 1200 + f * frame_time for f in range(3)]
+    opens += [opens[-1] + frame_time + 1500 + f * frame_time for f in range(2)]
+    opens += [opens[-1] + frame_time + 1500]
+    long_start = opens[2] + 3 * 72
+    long_end = opens[12] + 50
+    shorts = [(opens[13] + 2 * 72 + 7, 30), (opens[13] + 7 * 72 + 33, 100), (opens[14] + 4 * 72 + 50, 200)]
+    hold_start = opens[16] + 6 * 72 + 20
     hold_end = hold_start + frame_time
     run.set_ready(long_start, 0)
     run.set_ready(long_end, 1)
-    shorts = [(opens[12] + 2 * 72 + 7, 30), (opens[12] + 7 * 72 + 33, 100), (opens[13] + 4 * 72 + 50, 200)]
     for begin, length in shorts:
         run.set_ready(begin, 0)
         run.set_ready(begin + length, 1)
     run.set_ready(hold_start, 0)
     run.set_ready(hold_end, 1)
+    free = backlog_classes(opens, 12, run.ready)
+    if not free[13] or not free[-1]:
+        raise model.ModelError(f"stall run: frames after release are not sure to pass: {free}")
     frames = []
     for index, open_time in enumerate(opens):
         first = len(run.stim)
@@ -625,15 +670,13 @@ def run_stall(pool):
     for index, rows in enumerate(frames):
         open_time = opens[index]
         result = model.run_top(run.stream_rows(rows), start_settings=settings)
-        free = (open_time < long_start - 2 * 72 or long_end + 600 < open_time < hold_start - 2 * 72
-                or open_time > hold_end + 600)
-        frame = run.frame(open_time, 0 if free else FRAME_MAY_DROP | FRAME_MAY_CUT)
+        frame = run.frame(open_time, 0 if free[index] else FRAME_MAY_DROP | FRAME_MAY_CUT)
         cut_free_check(result)
         frame.alternatives.append((1, [row_record(row) for row in result.rows], 0))
-        if not free:
+        if not free[index]:
             frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
     finish_derived(run, opens[-1] + frame_time)
-    run.notes.append("ten-frame stall, short holds, one-frame hold, skews " + str(skews))
+    run.notes.append("frames that must pass whole: " + "".join("w" if item else "-" for item in free))
     return run
 
 
@@ -670,16 +713,18 @@ def run_commits(pool):
     set_b = settings_of(hit_threshold=100, cluster_threshold=50, energy_recip=0x1000, **base)
     set_c = settings_of(hit_threshold=48, cluster_threshold=70, energy_recip=0x0C00, **base)
     run.op(OP_INIT_RESET, 0, 20, 5)
-    # protocol errors: read-only, unmapped, counters
-    run.write(30, "ID", 0x12345678, error=True)
-    run.read(30, "ID", model.ID_VALUE)
-    run.read_address(30, 0x0C, 0, 0, True)
-    run.write_address(30, 0x100, 5, True)
     run.commit(60, set_a)
+    # protocol errors: read-only, unmapped
+    run.write(400, "ID", 0x12345678, error=True)
+    run.read(400, "ID", model.ID_VALUE)
+    run.read_address(400, 0x0C, 0, 0, True)
+    run.write_address(400, 0x100, 5, True)
+    run.write(400, "FRAMES", 0)
     rng = run.rng
     frame_time = 16 * 72
     count = 10
-    opens = [SETUP_END + f * frame_time for f in range(count)]
+    opens = [SETUP_END + f * frame_time for f in range(3)]
+    opens += [opens[-1] + frame_time + 1500 + f * frame_time for f in range(count - 3)]
     frames = []
     for index, open_time in enumerate(opens):
         first = len(run.stim)
@@ -688,16 +733,16 @@ def run_commits(pool):
         frames.append(run.stim[first:])
 
     # case 2: stall so the second pass lags, then a second commit while the first set is pending
-    run.set_ready(opens[1] + 3 * 72, 0)
-    run.set_ready(opens[2] + 5 * 72, 1)
+    run.set_ready(opens[1] + 8 * 72, 0)
+    run.set_ready(opens[2] + 450, 1)
     run.commit(opens[1] + 8 * 72, set_b, wait=False)
     run.poll(opens[1] + 8 * 72, "COMMIT", 0, 1)
     run.write_settings(opens[2] + 72, set_c)
     run.write(opens[2] + 100, "COMMIT", 1)
     run.read(opens[2] + 100, "COMMIT", 1, 1)
     run.write(opens[2] + 150, "COMMIT", 1, error=True)
-    run.read(opens[2] + 400, "COMMIT", 3, 3)
-    run.poll(opens[2] + 400, "COMMIT", 0, 3)
+    run.read(opens[2] + 420, "COMMIT", 3, 3)
+    run.poll(opens[2] + 420, "COMMIT", 0, 3)
 
     # R6: writes straddling a start of frame without a commit, then with one
     set_d = settings_of(hit_threshold=80, cluster_threshold=40, energy_recip=0x1400, **base)
@@ -715,6 +760,11 @@ def run_commits(pool):
         frame = run.frame(opens[index])
         for label, settings in plan[index]:
             frame.alternatives.append((label, [row_record(row) for row in frozen_frame(run, rows, settings)], 0))
+    # The stall leaves about three rows of frame 1 in the row buffer when frame 2
+    # opens, under OPEN_MARK, so the fluid estimate is only asked about the rest.
+    free = backlog_classes(opens, 16, run.ready)
+    if not all(free[3:]):
+        raise model.ModelError(f"commits run: a frame may be refused: {free}")
     mixed_check(run, frames[2], set_b, set_c)
     mixed_check(run, frames[3], set_c, set_b)
     finish_derived(run, opens[-1] + frame_time)
@@ -758,14 +808,17 @@ def run_skew(pool):
     period = 76
     frame_rows = 4
     frame_time = frame_rows * period
-    commits = 14
+    # a coarse sweep, then single cycles across the landing seen at about 45
+    # cycles before the first sof
+    offsets = [-70, -58] + list(range(-50, -35)) + [-20, 0]
+    commits = len(offsets)
     count = 2 * commits + 3
     opens = [SETUP_END + f * frame_time for f in range(count)]
     sets = []
     for index in range(commits):
-        sets.append(settings_of(enable=0 if index == 7 else 1, frame_rows=frame_rows,
-                                hit_threshold=50 + 7 * index, cluster_threshold=25 + 3 * index,
-                                energy_recip=0x0600 + 0x0140 * index, shift=3, clamp=0, min_count=16))
+        sets.append(settings_of(enable=0 if index in (7, 12) else 1, frame_rows=frame_rows,
+                                hit_threshold=50 + 5 * index, cluster_threshold=25 + 2 * index,
+                                energy_recip=0x0600 + 0x00C0 * index, shift=3, clamp=0, min_count=16))
     frames = []
     for index, open_time in enumerate(opens):
         first = len(run.stim)
@@ -773,8 +826,7 @@ def run_skew(pool):
                        offsets_of=lambda s, n: (rng.randint(-12, 12), rng.randint(-12, 12)),
                        skew_of=lambda s, n: rng.randint(0, model.SKEW_MAX), period=period)
         frames.append(run.stim[first:])
-    # commit i is written near the opening of frame 2i+2, sweeping across the window
-    offsets = [-70 + 6 * index for index in range(commits)]
+    # commit i is written near the opening of frame 2i+2
     for index in range(commits):
         target = 2 * index + 2
         time = opens[target] + offsets[index]
@@ -906,7 +958,7 @@ def transfer_run(pool, name, seed, kind, offsets, plusargs):
     run.flags = RUN_LABELS
     rng = run.rng
     run.op(OP_INIT_RESET, 0, 20, 5)
-    base = dict(enable=1, frame_rows=1, shift=3, clamp=0, min_count=16)
+    base = dict(enable=1, frame_rows=2, shift=3, clamp=0, min_count=16)
 
     def make(index):
         return settings_of(hit_threshold=50 + (index % 7) * 9, cluster_threshold=20 + (index % 5) * 7,
@@ -914,15 +966,15 @@ def transfer_run(pool, name, seed, kind, offsets, plusargs):
 
     sets = [make(index) for index in range(2 * len(offsets) + 1)]
     run.commit(60, sets[0])
-    period = 72
-    iteration = 800 if kind == "core" else 1200
+    period = 288
+    iteration = 864 if kind == "core" else 1296
     start = SETUP_END
-    total = start + iteration * len(offsets) + 400
+    total = start + iteration * len(offsets) + 432
     times = list(range(start, total, period))
     by_time = {}
     for index, time in enumerate(times):
         first = len(run.stim)
-        add_frame_rows(run, time, 1, index * 3, index,
+        add_frame_rows(run, time, 2, index * 3, index,
                        offsets_of=lambda s, n: (rng.randint(-12, 12), rng.randint(-12, 12)))
         by_time[time] = run.stim[first:]
 
@@ -977,7 +1029,7 @@ def transfer_run(pool, name, seed, kind, offsets, plusargs):
                     labels = ["drop", number, number + 1]
                 else:
                     labels = [number + 1]
-                new_epoch = (time - (commit_time - 40)) < 72
+                new_epoch = (time - (commit_time - 40)) < period
             else:
                 if time < commit_time + 300:
                     labels = [number - 1, number]
@@ -986,10 +1038,12 @@ def transfer_run(pool, name, seed, kind, offsets, plusargs):
                 else:
                     labels = [number + 1]
         if new_epoch and kind == "core":
-            for frame in epochs[-1][-3:]:
-                if not frame.flags & FRAME_MAY_DROP:
+            # frames still in the pipeline when the reset lands are lost or cut
+            for frame in epochs[-1]:
+                if frame.open_time > time - 800:
                     frame.flags |= FRAME_MAY_DROP | FRAME_MAY_CUT
-                    frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+                    if not any(alt[2] & ALT_DROP for alt in frame.alternatives):
+                        frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
             epochs.append([])
         frame = Frame(time)
         epochs[-1].append(frame)
