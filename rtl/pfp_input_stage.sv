@@ -26,10 +26,9 @@ module pfp_input_stage (
   output logic        compare_in_row,
   output logic [5:0]  compare_beat,
   output logic        compare_above,
-  output logic        dilate_valid,
-  output logic [5:0]  dilate_beat,
-  output logic        sum_in_row,
-  output logic [5:0]  sum_beat
+  output logic        accumulate_valid,
+  output logic        accumulate_in_row,
+  output logic [5:0]  accumulate_beat
 );
 
   // PIN REGISTERS
@@ -125,7 +124,9 @@ module pfp_input_stage (
   end
 
   // FIRST PASS PIPELINE
-  logic dilate_in_row;
+  logic       dilate_valid;
+  logic       dilate_in_row;
+  logic [5:0] dilate_beat;
 
   always_ff @(posedge clk) begin
     compare_pixels <= pin_valid ? pin_data : '0;
@@ -140,8 +141,9 @@ module pfp_input_stage (
       dilate_valid   <= 1'b0;
       dilate_in_row  <= 1'b0;
       dilate_beat    <= '0;
-      sum_in_row     <= 1'b0;
-      sum_beat       <= '0;
+      accumulate_valid      <= 1'b0;
+      accumulate_in_row     <= 1'b0;
+      accumulate_beat       <= '0;
     end else begin
       compare_valid  <= beat_in_row & pin_valid;
       compare_in_row <= beat_in_row;
@@ -150,8 +152,9 @@ module pfp_input_stage (
       dilate_valid   <= compare_valid;
       dilate_in_row  <= compare_in_row;
       dilate_beat    <= compare_beat;
-      sum_in_row     <= dilate_in_row;
-      sum_beat       <= dilate_beat;
+      accumulate_valid      <= dilate_valid;
+      accumulate_in_row     <= dilate_in_row;
+      accumulate_beat       <= dilate_beat;
     end
   end
 

@@ -72,10 +72,9 @@ module pfp_part #(
   logic        compare_in_row;
   logic [5:0]  compare_beat;
   logic        compare_above;
-  logic        dilate_valid;
-  logic [5:0]  dilate_beat;
-  logic        sum_in_row;
-  logic [5:0]  sum_beat;
+  logic        accumulate_valid;
+  logic        accumulate_in_row;
+  logic [5:0]  accumulate_beat;
 
   pfp_input_stage u_input (
     .clk            (core_clk),
@@ -104,10 +103,9 @@ module pfp_part #(
     .compare_in_row (compare_in_row),
     .compare_beat   (compare_beat),
     .compare_above  (compare_above),
-    .dilate_valid   (dilate_valid),
-    .dilate_beat    (dilate_beat),
-    .sum_in_row     (sum_in_row),
-    .sum_beat       (sum_beat)
+    .accumulate_valid  (accumulate_valid),
+    .accumulate_in_row (accumulate_in_row),
+    .accumulate_beat   (accumulate_beat)
   );
 
   // SETTINGS
@@ -173,8 +171,8 @@ module pfp_part #(
       .above_present (compare_above),
       .hit_threshold (hit_threshold),
       .baseline      (lane_baseline[lane]),
-      .dilate_valid  (dilate_valid),
-      .dilate_beat   (dilate_beat),
+      .accumulate_valid (accumulate_valid),
+      .accumulate_beat  (accumulate_beat),
       .sample        (samples[lane]),
       .keep          (keep[lane]),
       .word          (words[lane])
@@ -193,13 +191,13 @@ module pfp_part #(
     logic subtrahend_valid;
 
     if (UNITS == 4) begin : g_half
-      assign sample_valid  = sum_in_row & (sum_beat[5] == unit[0]);
-      assign segment_first = sum_beat[4:0] == 5'd0;
-      assign segment_last  = sum_beat[4:0] == 5'd31;
+      assign sample_valid  = accumulate_in_row & (accumulate_beat[5] == unit[0]);
+      assign segment_first = accumulate_beat[4:0] == 5'd0;
+      assign segment_last  = accumulate_beat[4:0] == 5'd31;
     end else begin : g_row
-      assign sample_valid  = sum_in_row;
-      assign segment_first = sum_beat == 6'd0;
-      assign segment_last  = sum_beat == 6'd63;
+      assign sample_valid  = accumulate_in_row;
+      assign segment_first = accumulate_beat == 6'd0;
+      assign segment_last  = accumulate_beat == 6'd63;
     end
 
     if (UNITS == 1) begin : g_both
