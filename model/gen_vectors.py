@@ -146,11 +146,10 @@ class Frame:
 
 
 class Run:
-    def __init__(self, name, pool, seed, plusargs=""):
+    def __init__(self, name, pool, seed):
         self.name = name
         self.pool = pool
         self.rng = random.Random(seed)
-        self.plusargs = plusargs
         self.stim = []
         self.ops = []
         self.ready = [(0, 1)]
@@ -295,6 +294,11 @@ def craft_first_pixels(pixels, b4_now, b4_previous, settings, units=2):
         if 16 * value - low > threshold and -32768 <= value <= 32767:
             overrides[column] = value
             pixels[column] = value
+            # Beat 1, just under the threshold, is summed only when beat 0 is
+            # not a hit, which doubles the change that a stale baseline makes.
+            neighbour = (threshold + low) // 16
+            overrides[column + 1] = neighbour
+            pixels[column + 1] = neighbour
     return overrides
 
 
@@ -317,7 +321,7 @@ class Crafter:
         self.previous = [None] * STRIPS
 
     def row(self, run, start, stream, sof, frame, number, pool_row, pool_strip, levels, rng,
-            craft=True, valid=None, jumps=(16, 36), fixed=None, extra=None):
+            craft=True, valid=None, jumps=(16, 36), fixed=None, extra=None, rising=False):
         """Picks the row's offsets so that the baseline moves at least 1 ADU, then crafts."""
         valid = valid if valid is not None else [True] * BEATS
         above = None
@@ -330,8 +334,8 @@ class Crafter:
             offsets = []
             for lane in range(2):
                 centre = b4_now[lane] // 16
-                step = rng.randint(*jumps) * rng.choice((-1, 1))
-                if not -60 <= centre + step <= 250:
+                step = rng.randint(*jumps) * (1 if rising else rng.choice((-1, 1)))
+                if not rising and not -60 <= centre + step <= 250:
                     step = -step
                 offsets.append(centre + step)
             if fixed is not None:
@@ -432,7 +436,7 @@ def end_run(run, time):
 
 # RUNS
 def run_workload(pool):
-    run = Run("workload", pool, 11, "+test=workload")
+    run = Run("workload", pool, 11)
     run.flags = RUN_FIGURE
     settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=40,
                            energy_recip=0x8000, shift=2, clamp=32, min_count=16)
@@ -447,10 +451,12 @@ def run_workload(pool):
         for number in range(16):
             time = start + (frame * 16 + number) * 72
             for stream in range(STRIPS):
+                # A rising baseline keeps the crafted pixel a miss under the
+                # current baseline, so no hit above masks the next one.
                 overrides = crafter.row(run, time, stream, number == 0, frame, number,
-                                        frame * 19 + number, stream + frame, levels, run.rng)
+                                        frame * 19 + number, stream + frame, levels, run.rng, rising=True)
                 if overrides:
-                    crafted[(stream, frame, number)] = set(overrides)
+                    crafted[(stream, frame, number)] = {column for column in overrides if column in (0, 64)}
     last = start + frames * 16 * 72
     result = model.run_top(run.stream_rows(), [Commit(0, settings)])
     found, checked = loop_sensitivity(result, crafted)
@@ -463,7 +469,7 @@ def run_workload(pool):
 
 
 def run_settings(pool):
-    run = Run("settings", pool, 12, "+test=settings")
+    run = Run("settings", pool, 12)
     first = settings_of(enable=1, frame_rows=16, hit_threshold=60, cluster_threshold=30,
                         energy_recip=0x4000, shift=2, clamp=40, min_count=16)
     second = settings_of(enable=1, frame_rows=12, hit_threshold=90, cluster_threshold=55,
@@ -500,6 +506,7 @@ def run_settings(pool):
                                         frame * 23 + number, stream + 3 * frame, levels, run.rng,
                                         craft=fixed is None or half is not None, fixed=fixed, extra=extra)
                 overrides = set(overrides) - set(extra or {})
+                overrides = {column for column in overrides if column in (0, 64)}
                 if overrides:
                     crafted[(stream, frame, number)] = overrides
         time += rows * 72
@@ -512,10 +519,33 @@ def run_settings(pool):
     found, checked = loop_sensitivity(result, crafted)
     run.notes.append(f"baseline loop: {checked} segments shown in the output")
     check_setting_boundary(run, result, first, second)
+    check_hold(run, commits, result)
     exact_frames(run, result, loop=found)
     quiet_reads(run, last + 2500, result)
     end_run(run, last + 3000)
     return run
+
+
+def check_hold(run, commits, result):
+    """Updating the baseline on a segment covered by hits must change the output."""
+    original = model.baseline_update
+
+    def never_hold(b4, total, count, settings):
+        mean4 = model.row_mean(total, count) if count else 0
+        limit = 16 * settings.clamp
+        step = max(-limit, min(limit, mean4 - b4))
+        return model.saturate(b4 + (step >> settings.shift), 20), model.subtrahend_of(mean4), False
+
+    model.baseline_update = never_hold
+    try:
+        unheld = model.run_top(run.stream_rows(), commits)
+    finally:
+        model.baseline_update = original
+    differ = sum(a["counts"] != b["counts"] for a, b in zip(result.rows, unheld.rows))
+    held = result.counters()["SEGMENTS_HELD"]
+    run.notes.append(f"bright feature: {held} segments held, {differ} rows differ without the hold")
+    if differ == 0 or held == 0:
+        raise model.ModelError("settings run does not show the baseline hold")
 
 
 def check_setting_boundary(run, result, old, new):
@@ -541,7 +571,7 @@ def check_setting_boundary(run, result, old, new):
 
 
 def run_faults(pool):
-    run = Run("faults", pool, 13, "+test=faults")
+    run = Run("faults", pool, 13)
     settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=32,
                            energy_recip=0x2000, shift=3, clamp=64, min_count=16)
     run.op(OP_INIT_RESET, 0, 20, 5)
@@ -635,7 +665,7 @@ def backlog_classes(opens, frame_rows, ready, period=72, end=None):
 
 
 def run_stall(pool):
-    run = Run("stall", pool, 14, "+test=stall")
+    run = Run("stall", pool, 14)
     settings = settings_of(enable=1, frame_rows=12, hit_threshold=64, cluster_threshold=32,
                            energy_recip=0x0100, shift=3, clamp=0, min_count=16)
     run.op(OP_INIT_RESET, 0, 20, 5)
@@ -707,7 +737,7 @@ def frozen_frame(run, rows, settings):
 
 
 def run_commits(pool):
-    run = Run("commits", pool, 15, "+test=commits")
+    run = Run("commits", pool, 15)
     base = dict(enable=1, frame_rows=16, shift=3, clamp=0, min_count=16)
     set_a = settings_of(hit_threshold=64, cluster_threshold=30, energy_recip=0x0800, **base)
     set_b = settings_of(hit_threshold=100, cluster_threshold=50, energy_recip=0x1000, **base)
@@ -801,7 +831,7 @@ def mixed_frame(run, rows, first_set, second_set):
 
 
 def run_skew(pool):
-    run = Run("skew", pool, 16, "+test=skew")
+    run = Run("skew", pool, 16)
     run.flags = RUN_LABELS
     rng = run.rng
     run.op(OP_INIT_RESET, 0, 20, 5)
@@ -862,9 +892,9 @@ def run_skew(pool):
     return run
 
 
-def reset_run(pool, name, seed, kind, plusargs):
+def reset_run(pool, name, seed, kind):
     """Core, register or both resets in mid-traffic, at the minimum length."""
-    run = Run(name, pool, seed, plusargs)
+    run = Run(name, pool, seed)
     settings = settings_of(enable=1, frame_rows=16, hit_threshold=64, cluster_threshold=32,
                            energy_recip=0x2000, shift=2, clamp=48, min_count=16)
     later = settings_of(enable=1, frame_rows=16, hit_threshold=72, cluster_threshold=36,
@@ -952,9 +982,9 @@ def reset_run(pool, name, seed, kind, plusargs):
     return run
 
 
-def transfer_run(pool, name, seed, kind, offsets, plusargs):
+def transfer_run(pool, name, seed, kind, offsets):
     """A reset in each cycle of a settings transfer, alternating two sets."""
-    run = Run(name, pool, seed, plusargs)
+    run = Run(name, pool, seed)
     run.flags = RUN_LABELS
     rng = run.rng
     run.op(OP_INIT_RESET, 0, 20, 5)
@@ -1115,16 +1145,11 @@ RUNS = [
     ("stall", run_stall),
     ("commits", run_commits),
     ("skew", run_skew),
-    ("reset_core", lambda pool: reset_run(pool, "reset_core", 21, "core",
-                                          "+test=reset_core +verilator+rand+reset+2 +verilator+seed+5")),
-    ("reset_apb", lambda pool: reset_run(pool, "reset_apb", 22, "apb",
-                                         "+test=reset_apb +verilator+rand+reset+2 +verilator+seed+6")),
-    ("reset_both", lambda pool: reset_run(pool, "reset_both", 23, "both",
-                                          "+test=reset_both +verilator+rand+reset+2 +verilator+seed+7")),
-    ("transfer_apb", lambda pool: transfer_run(pool, "transfer_apb", 24, "apb", list(range(0, 12)),
-                                               "+test=transfer_apb")),
-    ("transfer_core", lambda pool: transfer_run(pool, "transfer_core", 25, "core", list(range(0, 48)),
-                                                "+test=transfer_core")),
+    ("reset_core", lambda pool: reset_run(pool, "reset_core", 21, "core")),
+    ("reset_apb", lambda pool: reset_run(pool, "reset_apb", 22, "apb")),
+    ("reset_both", lambda pool: reset_run(pool, "reset_both", 23, "both")),
+    ("transfer_apb", lambda pool: transfer_run(pool, "transfer_apb", 24, "apb", list(range(0, 12)))),
+    ("transfer_core", lambda pool: transfer_run(pool, "transfer_core", 25, "core", list(range(0, 48)))),
 ]
 
 
