@@ -50,7 +50,6 @@ module pfp_apb_regs (
   logic       is_status;
   logic [5:0] is_counter;
   logic       mapped;
-  logic       setup;
   logic       access_write;
   logic       refused;
 
@@ -73,12 +72,13 @@ module pfp_apb_regs (
 
   assign mapped = is_id | is_ctrl | is_commit | is_hit | is_cluster | is_energy | is_filter
                 | is_min_count | is_status | (|is_counter);
-  assign setup = psel & ~penable;
   assign refused = ~mapped | (pwrite & is_id) | (pwrite & is_commit & commit_busy);
 
-  // The response is decided in the setup phase and registered, so the
-  // access phase only uses registers and the write obeys the same decision.
-  assign access_write = psel & penable & pwrite & ~pslverr;
+  // The response is decided one clock ahead and registered, so the access
+  // phase only uses registers and the write obeys the same decision. It is
+  // decided again in every waiting cycle, because an access that starts in
+  // reset sees its setup phase while pready is still low.
+  assign access_write = psel & penable & pready & pwrite & ~pslverr;
 
   // STAGING REGISTERS
   logic ctrl_clk;
@@ -242,9 +242,9 @@ module pfp_apb_regs (
       pready <= 1'b0;
       pslverr <= 1'b0;
     end else begin
-      prdata <= (setup & ~pwrite) ? read_data : 32'd0;
+      prdata <= (psel & ~pwrite) ? read_data : 32'd0;
       pready <= 1'b1;
-      pslverr <= setup & refused;
+      pslverr <= psel & refused;
     end
   end
 

@@ -1,0 +1,62 @@
+Design review
+=============
+
+The plan was reviewed before design work by reviewers who had only the statement of work and the plan. A second set of cases came from a later reading of the plan and the statement of work, without runs. Each finding below was worked into the specification, and the last column names the bench run (``+test=NAME``) or the flow run that covers it. Runs are defined in the testbench and listed in the verification note.
+
+First review
+------------
+
+==== ======== =============================================== =============================================== ==========================
+Id   Severity Failing case                                    Fix                                             Covered by
+==== ======== =============================================== =============================================== ==========================
+R1   serious  Settings and enable applied at each partition's Frame controller numbers frames and rows for    ``skew``
+              own start of frame. A stream one clock late     all eight streams, inside a skew bound of 4
+              starts its strip a frame apart from the others, clocks, and sends one frame tag and apply flag.
+              and the offset never clears.                    Count rows carry frame tag, row and first flag.
+R2   serious  Merge paired slices by arrival order, so a dead Merge builds each row by (frame, row) tag,      ``faults``
+              stream stops the output and a lost row shifts   drops stale slices, zero-fills a strip that is
+              a strip for good.                               72 clocks late and sets ``axis_tuser[1]``.
+R3   serious  A dropped row was still sent as zeros, so one   A high-water mark drops the rest of the frame   ``overload``
+              frame of back-pressure left eight frames of     in every strip. Nothing is sent for dropped
+              drain.                                          rows, and the cut is counted and flagged.
+R4   serious  The drift filter updated on an all-hit segment  The baseline is held when the photon-free count ``baseline``
+              (m = 0), pulled the baseline down and locked    is below ``MIN_COUNT``, and held segments are
+              the group.                                      counted.
+R5   serious  Gated register groups got no clock edge while   The clock-gate wrapper ORs the reset into the   ``reset_core``, gate-level
+              the synchronous reset was held, so they left    enable. The reset minimum counts the gate.      runs from random starts
+              reset at random values.
+R6   minor    Settings writes crossed one at a time and could Settings are staged and cross together on a     ``settings``
+              straddle a start of frame.                      commit, applied at one frame for all strips.
+R7   minor    Settings switched at the start of frame missed  Settings travel with the frame, each stage      ``settings``
+              pipeline stages, so rows near the boundary used switches when the applied frame reaches it, and
+              a mix of values.                                the hit test is x - b against the threshold.
+R8   serious  Outline sized from trial synthesis at 54% ends  Outline sized from synthesis area times 1.12   utilization check on
+              at 65 to 75% once scan, tree and repair are     for scan and 1.15 for growth, corrected from    every routed pass
+              added.                                          the first routed pass before freeze.
+R9   serious  IR split of 1.0% and 1.5% leaves the top near   Split 0.5% partition and 2.0% top, with each    ``signoff`` ir at both
+              its limit at 40 um bump pitch.                  bump given as several feed points.              levels
+R10  minor    The input crossing was given a whole clock but  The split is stated once: 524 ps outside the    flat timing at the slow
+              the partition port split leaves 524 ps.         partition, 428 ps inside.                       corner
+==== ======== =============================================== =============================================== ==========================
+
+Second review
+-------------
+
+==== ======== =============================================== =============================================== ==========================
+Case Severity Failing case                                    Fix                                             Covered by
+==== ======== =============================================== =============================================== ==========================
+1    serious  A long stall re-admits a frame at every start   A frame is admitted only when every row buffer  ``overload``
+              of frame although nothing drained, and the row  holds at most 4 rows, and a row only when every
+              buffers overflow.                               row buffer holds fewer than 12.
+2    serious  A second commit overwrites the shadow settings  The core holds a commit until no applied set is ``settings``
+              before the second pass has taken the first set. pending in any partition. ``COMMIT`` reads busy
+                                                              meanwhile, and a second write gets pslverr.
+3    serious  One dead stream makes every row wait 72 clocks, After one timeout the strip is marked absent    ``faults``
+              so the merge falls below the row rate and every and not waited for until a slice arrives.
+              frame is cut.
+4    serious  A stream that loses a row is numbered one low   The frame controller gives every row a common   ``faults``
+              for the rest of the frame.                      number. A missing row is absent in both windows
+                                                              and zero-filled by the merge.
+5    minor    Skewed streams can drop from different rows     The drop decision is made when a row's window   ``overload``
+              when a frame is cut.                            opens, before any stream has started that row.
+==== ======== =============================================== =============================================== ==========================

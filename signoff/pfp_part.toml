@@ -1,0 +1,34 @@
+include = "signoff/pfp_part.limits.toml"
+design = "designs/pfp_part.json"
+patience = 4
+
+[files]
+synth = "build/flow_part/results/asap7/pfp_part/base/1_2_yosys.v"
+odb = "build/flow_part/results/asap7/pfp_part/base/6_final.odb"
+gds = "build/flow_part/results/asap7/pfp_part/base/6_final.gds"
+
+[[macro]]
+name = "fakeram_256x64"
+model = ["rtl/sram_models/fakeram_256x64.v"]
+
+[[macro]]
+name = "fakeregfile_64x64"
+model = ["rtl/sram_models/fakeregfile_64x64.v"]
+
+[[macro]]
+name = "fakeregfile_128x64"
+model = ["rtl/sram_models/fakeregfile_128x64.v"]
+
+[[mode]]
+name = "func"
+sdc = ["flow/pfp_part/constraints.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/pfp_part/constraints.sdc"]
+
+[[inserted]]
+hold = { scan_en = 0, test_mode = 0 }
+ports = ["scan_in*", "scan_out*"]
+stage = "layout"
+reason = "scan flops and chains are inserted by the flow after synthesis"
