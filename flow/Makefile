@@ -46,7 +46,7 @@ REPORT_INPUTS    = $(FLOW_DIR)/scripts/report_timing.tcl
 CHECK_INPUTS     = $(FLOW_DIR)/scripts/check_flow.tcl
 
 .PHONY: part-yosys part-synth part-floorplan part-global-place part-place part-cts \
-  part-place-report part-cts-report part-check part-clean
+  part-place-report part-cts-report part-image part-check part-clean
 
 # STAGES
 # Yosys doesn't read the SDC (ABC_CLOCK_PERIOD_IN_PS is set), so an SDC
@@ -87,14 +87,19 @@ part-cts: part-place
 part-place-report:
 	$(STAGE) --name place-report --stamp $(STAMPS)/place-report --after $(STAMPS)/place \
 	  --inputs $(REPORT_INPUTS) --outputs $(REPORTS)/3_place_timing.rpt -- \
-	  $(ORFS_MAKE) PART_STAGE_DB=3_place.odb PART_STAGE_SDC=3_place.sdc PART_REPORT=$(REPORTS)/3_place \
+	  $(ORFS_MAKE) PART_STAGE_DB=3_place.odb PART_REPORT=$(REPORTS)/3_place PFP_TEST_PINS_FREE=0 \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=3_place_report
 
 part-cts-report:
 	$(STAGE) --name cts-report --stamp $(STAMPS)/cts-report --after $(STAMPS)/cts \
 	  --inputs $(REPORT_INPUTS) --outputs $(REPORTS)/4_cts_timing.rpt -- \
-	  $(ORFS_MAKE) PART_STAGE_DB=4_cts.odb PART_STAGE_SDC=4_cts.sdc PART_REPORT=$(REPORTS)/4_cts \
+	  $(ORFS_MAKE) PART_STAGE_DB=4_cts.odb PART_REPORT=$(REPORTS)/4_cts PART_REPORT_ROUTE=1 PFP_TEST_PINS_FREE=0 \
 	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/report_timing.tcl RUN_LOG_NAME_STEM=4_cts_report
+
+# Picture of the placed partition, for the README
+part-image: part-place
+	QT_QPA_PLATFORM=offscreen $(ORFS_MAKE) PART_STAGE_DB=3_place.odb PART_IMAGE=$(REPORTS)/3_place.png \
+	  run RUN_SCRIPT=$(FLOW_DIR)/scripts/layout_image.tcl RUN_LOG_NAME_STEM=3_place_image
 
 # CI CHECK
 # Fails on an unconstrained endpoint, an SDC object that matches nothing, an
@@ -103,7 +108,7 @@ part-cts-report:
 CHECK_SDC ?= $(PART_CONFIG)/constraints.sdc
 part-check: part-global-place
 	for mode in func shift; do \
-	  $(ORFS_MAKE) PART_STAGE_DB=3_3_place_gp.odb PART_CHECK_SDC=$(CHECK_SDC) PFP_MODE=$$mode \
+	  $(ORFS_MAKE) PART_STAGE_DB=3_3_place_gp.odb PART_CHECK_SDC=$(CHECK_SDC) PFP_MODE=$$mode PFP_TEST_PINS_FREE=0 \
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/check_flow.tcl RUN_LOG_NAME_STEM=3_3_check_$$mode || exit 1; \
 	done
 

@@ -39,6 +39,9 @@ export OR_SEED         = 42
 export PART_FLOW_SCRIPTS = $(FLOW_SCRIPTS)
 export PART_SDC_FILE     = $(SDC_FILE)
 
+# The flow times scan_en and test_mode as free inputs (constraints.sdc)
+export PFP_TEST_PINS_FREE ?= 1
+
 include $(PART_CONFIG_DIR)/synth.mk
 include $(PART_CONFIG_DIR)/floorplan.mk
 include $(PART_CONFIG_DIR)/place.mk

@@ -2,7 +2,9 @@
 
 # MODE
 # signoff sets SIGNOFF_MODE, and the flow PFP_MODE.
-if {[info exists ::env(SIGNOFF_MODE)]} {
+if {[info exists ::SIGNOFF_MODE]} {
+  set sdc_mode $::SIGNOFF_MODE
+} elseif {[info exists ::env(SIGNOFF_MODE)]} {
   set sdc_mode $::env(SIGNOFF_MODE)
 } elseif {[info exists ::PFP_MODE]} {
   set sdc_mode $::PFP_MODE
@@ -11,6 +13,7 @@ if {[info exists ::env(SIGNOFF_MODE)]} {
 } else {
   set sdc_mode func
 }
+set signoff_session [expr {[info exists ::SIGNOFF_MODE] || [info exists ::env(SIGNOFF_MODE)]}]
 if {$sdc_mode ni {func shift}} {
   error "constraints.sdc: unknown mode $sdc_mode"
 }
@@ -26,12 +29,17 @@ set_clock_uncertainty -setup 29 [get_clocks core_clk]
 set_clock_uncertainty -hold 8 [get_clocks core_clk]
 
 # TEST CONTROLS
-if {$sdc_mode eq "func"} {
+# The implementation flow sets PFP_TEST_PINS_FREE and leaves both pins free,
+# so that repair buffers the scan enable tree and mends hold on the shift
+# paths too. signoff and the reports hold them in every mode.
+set test_pins_free [expr {!$signoff_session &&
+  [info exists ::env(PFP_TEST_PINS_FREE)] && $::env(PFP_TEST_PINS_FREE)}]
+if {!$test_pins_free && $sdc_mode eq "func"} {
   # Functional operation keeps the scan multiplexers on D and the clock-gate test enables off.
   set_case_analysis 0 [get_ports scan_en]
   # Functional operation keeps the test bypasses off.
   set_case_analysis 0 [get_ports test_mode]
-} else {
+} elseif {!$test_pins_free} {
   # Shift mode moves data along the chains, with every clock gate held open.
   set_case_analysis 1 [get_ports scan_en]
   # The tester holds test_mode through shift.

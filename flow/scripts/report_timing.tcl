@@ -1,18 +1,34 @@
 # Timing and size report of one stage of the partition, at the slow corner,
 # with the scan flops, clock gates, OCV derates and uncertainty of the SDC.
-# PART_STAGE_DB and PART_STAGE_SDC name the stage, PART_REPORT the file stem.
+# PART_STAGE_DB names the stage database, PART_REPORT the file stem.
 
-source $::env(SCRIPTS_DIR)/load.tcl
-load_design $::env(PART_STAGE_DB) $::env(PART_STAGE_SDC)
-if {[string match 3_* $::env(PART_STAGE_DB)]} {
-  estimate_parasitics -placement
+# The committed SDC is read, not the stage's canonical copy, which after the
+# tree holds reference pins that OpenSTA can't replace.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/$::env(PART_STAGE_DB)
+source $::env(PLATFORM_DIR)/setRC.tcl
+set stem $::env(PART_REPORT)
+file mkdir [file dirname $stem]
+
+# Before the tree, clocks are ideal and wires are estimated from placement.
+# After it, the clocks propagate, and with PART_REPORT_ROUTE a trial global
+# route (not saved) gives the overflow and the wire parasitics.
+set routed 0
+if {![string match 3_* $::env(PART_STAGE_DB)]} {
+  set ::clock_tree_built 1
+}
+read_sdc $::env(PART_SDC_FILE)
+if {[info exists ::env(PART_REPORT_ROUTE)] && $::env(PART_REPORT_ROUTE)} {
+  source $::env(FASTROUTE_TCL)
+  global_route -allow_congestion -verbose -congestion_report_file ${stem}_congestion.rpt
+  estimate_parasitics -global_routing
+  set routed 1
 } else {
-  set_propagated_clock [all_clocks]
   estimate_parasitics -placement
 }
 
-set stem $::env(PART_REPORT)
-file mkdir [file dirname $stem]
 set block [ord::get_db_block]
 
 # SIZE
@@ -71,11 +87,14 @@ set hold_wns [sta::worst_slack_cmd min]
 set hold_tns [sta::total_negative_slack_cmd min]
 
 # Path ends die with the next timing update: use them before anything else.
-set setup_ends [find_timing_paths -path_delay max -corner slow -group_path_count 2000 -endpoint_path_count 1 -slack_max 0]
+# Endpoints within 50 ps of failing, the worst first.
+set near_margin 50
+set setup_ends [find_timing_paths -path_delay max -corner slow -group_path_count 3000 -endpoint_path_count 1 -slack_max $near_margin]
 
 set summary [open ${stem}_timing.rpt w]
 puts $summary "stage            $::env(PART_STAGE_DB)"
 puts $summary "corner           slow for setup, both for hold"
+puts $summary "parasitics       [expr {$routed ? {trial global route} : {placement estimate}}]"
 puts $summary [format "cells            %d (no taps, fill or macros)" $cells]
 puts $summary [format "cell area        %.1f um2" $area]
 puts $summary [format "macro area       %.1f um2" $macro_area]
@@ -88,7 +107,14 @@ puts $summary [format "setup WNS        %.1f ps" [sta::time_sta_ui $setup_wns]]
 puts $summary [format "setup TNS        %.1f ps" [sta::time_sta_ui $setup_tns]]
 puts $summary [format "hold WNS         %.1f ps" [sta::time_sta_ui $hold_wns]]
 puts $summary [format "hold TNS         %.1f ps" [sta::time_sta_ui $hold_tns]]
-puts $summary "failing endpoints [llength $setup_ends]"
+set failing 0
+foreach path_end $setup_ends {
+  if {[get_property $path_end slack] < 0} {
+    incr failing
+  }
+}
+puts $summary "failing endpoints $failing"
+puts $summary "endpoints within $near_margin ps [llength $setup_ends]"
 puts $summary ""
 puts $summary "worst setup paths (slow corner)"
 puts $summary [format "%-9s %-6s %-60s %s" slack depth startpoint endpoint]
@@ -112,7 +138,7 @@ foreach path_end [lrange $setup_ends 0 29] {
     [get_full_name [get_property $path_end endpoint]]]
 }
 puts $summary ""
-puts $summary "failing endpoints by register group (start group -> end group)"
+puts $summary "endpoints within $near_margin ps by register group (start group -> end group)"
 puts $summary [format "%-9s %-6s %-6s %-45s %s" worst count depth from to]
 set rows {}
 dict for {key value} $groups {
