@@ -41,6 +41,7 @@ ANY_LABEL = 0xFFFF
 
 RUN_FIGURE = 1
 RUN_LABELS = 2
+RUN_CUT_BACKLOG = 4
 
 CORE_RESET_CYCLES = 16
 APB_RESET_CYCLES = 4
@@ -666,6 +667,7 @@ def backlog_classes(opens, frame_rows, ready, period=72, end=None):
 
 def run_stall(pool):
     run = Run("stall", pool, 14)
+    run.flags = RUN_CUT_BACKLOG
     settings = settings_of(enable=1, frame_rows=12, hit_threshold=64, cluster_threshold=32,
                            energy_recip=0x0100, shift=3, clamp=0, min_count=16)
     run.op(OP_INIT_RESET, 0, 20, 5)
