@@ -59,6 +59,7 @@ At the end of a segment with sum s and count n, and with ``MIN_COUNT`` read as 1
 
 - When n >= ``MIN_COUNT``: m4 = sat20((s x recip(n) + 1024) >>> 11), d = m4 - b4, dc = d clamped to +-16 ``CLAMP``, and the new b4 = sat20(b4 + (dc >>> ``SHIFT``)). The segment's subtrahend is (m4 + 8) >>> 4.
 - When n < ``MIN_COUNT`` (a segment covered by hits, count 0 included): b4 is held, the segment is counted as held in status, and the subtrahend is (b4 + 8) >>> 4 with the old b4.
+- The subtrahend is clamped to 32767, because (m4 + 8) >>> 4 reaches 32768 for a segment of full-scale pixels.
 - The new b4 is used by the first pass from the first beat of the next row of the same columns. This baseline loop is at most 9 clocks, from the first pass's compare of the segment's last pixel to the compare of the next segment's first pixel, so it fits the 8-clock row gap at every ``BASELINE_UNITS`` value.
 
 Second pass
@@ -72,7 +73,7 @@ For centre pixel (r, c) with value v, the neighbours are the eight pixels at row
 - At a local maximum, S is the sum of v and its present neighbours, and the count is (S x ``ENERGY_RECIP`` + 32768) >>> 16, saturated to 0 to 255.
 - Every other pixel gets count 0.
 
-Each stored row gives exactly one output row, in the order stored. A row's pass runs when the next row is stored, or when the frame ends (``pix_eof``) with the row still waiting, in which case row r+1 is absent.
+Each stored row gives exactly one output row, in the order stored. The pass that reads and corrects row n+1 also writes it into the window memory and produces the output of row n. The first row after a flush is a load-only pass with no output, and the end of a frame (``pix_eof``) adds a flush pass behind the last stored row, in which row r+1 is absent. A pass takes 64 clocks.
 
 Partition buffers
 -----------------
@@ -92,6 +93,11 @@ count buffer               8 rows of 128 counts         16 writes and 16 reads a
 - The row buffer occupancy (``sts_rows``) counts rows that are being written or wait for their pass. A row arriving with 16 rows occupied is not stored, and its output row is missing.
 - A pass starts only when a count-buffer row is free, so back-pressure on ``cnt_ready`` first fills the count buffer and then the row buffer.
 - Every read result of a macro is registered before any arithmetic.
+- A row-buffer write and read in one clock: the write wins and the read is retried on the next clock, which is always free. The window-memory write of a word lags its read by 3 clocks.
+- The first pass and the baseline units process every row the partition receives, including a row refused because the row buffer is full. The row above, for dilation, is the previous received row.
+- ``sts_rows`` counts a row from its ``pix_sol`` until its pass has read it from the row buffer.
+- A count row is sent only when it is complete, and its buffer row is freed when its last beat has left.
+- ``cnt_ready`` is the one partition input that is not registered at the pin. It enables the output and skid registers directly, because a registered ready cannot hold a refused beat at full rate.
 
 Top level: frame control
 ------------------------
@@ -103,6 +109,9 @@ Each stream is registered in an input bank beside its pins. The frame controller
 - Format. A stream's ``pix_sol`` less than 72 clocks after its previous one, a ``pix_sol`` without ``pix_sof`` while no frame is open, and a ``pix_sof`` that joins a window opened by a plain ``pix_sol`` (or the reverse) are format errors. The row is not forwarded, and the error is counted. A row whose beats are not all valid is forwarded and marked malformed by the partition. ``pix_valid`` outside a row is ignored.
 - Admission. At each window, the row is admitted only when the frame is admitted and not cut, and every partition's row buffer holds fewer than ``HIGH_MARK`` = 12 rows. A frame is admitted at its opening window only when enable is set and every row buffer holds at most ``OPEN_MARK`` = 4 rows. Otherwise the whole frame is dropped and counted, nothing of it is sent, and no ``pix_eof`` follows.
 - Cut. When an admitted frame's row is refused by ``HIGH_MARK``, the frame is cut from that row on: its later rows are dropped in every strip, ``pix_eof`` is sent at once, and the cut is counted. The next admitted frame carries ``pix_cut``, so its row 0 is flagged in ``axis_tuser[1]``. Because the decision is made when the window opens, no stream has started the first dropped row, and every strip ends at the same row.
+- A ``pix_sol`` starts a row even when ``pix_valid`` is low on that beat, which only makes the row malformed. The 72-clock spacing counts from the stream's previous ``pix_sol``, rejected or not. When several streams start on one clock, the lowest-numbered stream sets the window kind. A plain ``pix_sol`` with no frame open, or one that fails the spacing, never opens a window.
+- The frame tag advances only for admitted frames, so that the merge's modulo-16 order holds across dropped frames. A dropped frame is still tracked for its row numbers, its end and short-frame detection.
+- Admission reads ``sts_rows`` about two clocks old, and refuses until the first sample after reset.
 - The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 3 clocks or less after its window opened.
 
 Top level: merge
@@ -112,6 +121,8 @@ Each partition's count rows pass through a FIFO at the top. The merge sends one 
 
 - The next output row is the oldest (frame, row) among the FIFO heads, frame tags compared modulo 16 (a tag up to 7 ahead is newer).
 - A strip whose head is older is stale and its row is discarded. A strip whose head is newer has no slice for this row. A strip with an empty FIFO is waited for until 72 clocks after the output row was chosen, then it has no slice, and it is marked absent. An absent strip is not waited for again until its FIFO holds a slice.
+- The merge never sends a (frame, row) twice. A head that is not newer than the last row sent is discarded, so output rows always move forward. The timeout applies only to a strip with no head, and once a strip's slice has started the merge waits for all its beats.
+- Each slice FIFO holds 8 beats, and ``cnt_ready`` is high while it holds at most 5, which covers the round trip to the partition.
 - A strip with no slice reads as counts of zero, and the row gets ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
 - Beat j is the concatenation of beat j of every strip. ``axis_tlast`` marks beat 63 and ``axis_tuser[0]`` every beat of row 0. ``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` hold while ``axis_tvalid`` is high and ``axis_tready`` is low.
 - A two-entry skid buffer drives the output, so ``axis_tready`` goes to a register first. At full input rate the output is busy 64 of 72 clocks.
@@ -124,12 +135,13 @@ The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD
 - A write of 1 to ``COMMIT`` bit 0 copies the staging registers into a transfer register and starts one request-acknowledge handshake to the core. ``COMMIT`` reads bit 0 (busy) as 1 from that write until the acknowledge returns. A commit written while busy is ignored and answered with ``apb_pslverr``.
 - On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The settings are then written to every partition's shadow registers over the ``cfg`` bus, the top's own fields are held for the next frame, and the acknowledge is raised.
 - The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. A set that no frame has applied yet is replaced by a later commit.
-- In each partition, each stage (first pass, baseline units, second pass) loads the shadow registers when it starts the first row of the applied frame. A second pass that has no row of an older frame left also loads it at once. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
+- In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into the second pass at once, so a dead stream never blocks a commit.
+- The ``cfg`` writes go to addresses 0 to 4 on consecutive clocks, and the apply flag is armed 2 clocks after the last one. No frame takes the apply flag during the broadcast. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
 
 Status and counters
 -------------------
 
-Status lives in the core domain. A free-running handshake copies it to the register port about every 20 ``apb_pclk`` cycles, and carries clear requests the other way. A read therefore shows status that is at most a few hundred nanoseconds old.
+Status lives in the core domain. A free-running handshake copies it to the register port about every 6 ``apb_pclk`` cycles, and carries clear requests the other way. A read therefore shows status that is at most about 100 ns old. A clear shows 0 at once in the register-side copy. ``COMMIT`` bit 1 is the OR of the partitions' ``sts_pending``, so it does not show a committed set that no frame has applied yet.
 
 Resets
 ------
