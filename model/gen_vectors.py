@@ -158,7 +158,6 @@ class Run:
         self.flags = 0
         self.watchdog = 0
         self.notes = []
-        self.exact_commits = []
 
     # stimulus
     def add_row(self, start, stream, sof, pool_row, pool_strip, offsets=(0, 0), valid=None, overrides=()):
@@ -316,11 +315,6 @@ class Crafter:
     def set_settings(self, settings):
         self.settings = settings
 
-    def reset(self):
-        self.b4 = [[0] * self.units for _ in range(STRIPS)]
-        self.previous_b4 = [None] * STRIPS
-        self.previous = [None] * STRIPS
-
     def row(self, run, start, stream, sof, frame, number, pool_row, pool_strip, levels, rng,
             craft=True, valid=None, jumps=(16, 36), fixed=None, extra=None, rising=False):
         """Picks the row's offsets so that the baseline moves at least 1 ADU, then crafts."""
@@ -361,9 +355,6 @@ class Crafter:
         self.b4[stream] = after
         self.previous[stream] = (frame, number, hits)
         return overrides
-
-    def skip(self, stream):
-        self.previous[stream] = None
 
 
 # BASELINE LOOP SENSITIVITY
@@ -406,17 +397,11 @@ def loop_sensitivity(result, crafted):
 
 
 # COMMON STIMULUS
-def frame_schedule(start, frames, rows, period=72):
-    return [start + (f * rows + r) * period for f in range(frames) for r in range(rows)]
-
-
 def add_frame_rows(run, start, frame_rows, pool_base, rotation, offsets_of=None, skew_of=None,
-                   period=72, clean=False, skip=None):
+                   period=72, clean=False):
     """Plain rows of one frame on every stream; returns the opening time."""
     for number in range(frame_rows):
         for stream in range(STRIPS):
-            if skip and skip(stream, number):
-                continue
             skew = skew_of(stream, number) if skew_of else 0
             offsets = offsets_of(stream, number) if offsets_of else (0, 0)
             pool_row = (SCENE_ROWS + (pool_base + number) % CLEAN_ROWS) if clean else (pool_base + number) % SCENE_ROWS
@@ -913,12 +898,10 @@ def reset_run(pool, name, seed, kind):
     start = SETUP_END + 300
     frame_time = 16 * period
 
-    def stream_frame(open_time, index, skip_before=None):
+    def stream_frame(open_time, index):
         for number in range(16):
             for stream in range(STRIPS):
                 time = open_time + number * period
-                if skip_before is not None and time < skip_before:
-                    continue
                 for lane in range(2):
                     levels[stream][lane] = max(20, min(50, levels[stream][lane] + rng.randint(-4, 4)))
                 run.add_row(time, stream, number == 0, index * 13 + number, stream + index,

@@ -15,9 +15,8 @@ OPEN_MARK = 4
 TAGS = 16
 ID_VALUE = 0x50465031
 
-# Frame control adds these clocks to a forwarded row, and the merge waits this
-# long for a late strip. The model needs only their difference to place a late
-# slice, so the constants are the specification's bounds, not RTL latencies.
+# The merge waits this long for a late strip. A slice is placed by its delay
+# against the earliest slice of the row, so no RTL latency enters the model.
 MERGE_WAIT = ROW_PERIOD
 
 
@@ -528,12 +527,9 @@ class FrameControl:
             self.last_open = time
             self.window = {"open": time, "sof": row.sof, "row": number, "members": [(row.stream, row)]}
 
-    def finish(self, time):
+    def finish(self):
         if self.window is not None:
             self._close_window()
-        if self.frame is not None and self.frame.rows_seen < self.frame.settings.frame_rows:
-            # The frame stays open: nothing more arrives in this run.
-            pass
 
 
 # MERGE
@@ -610,7 +606,7 @@ def run_top(stream_rows, commits=(), units=2, admission=None, start_settings=Non
     if start_settings is not None:
         control.active = start_settings
     control.feed(stream_rows)
-    control.finish(None)
+    control.finish()
     for partition in partitions:
         for time, frame, row, count in partition.held:
             if count:
