@@ -1,7 +1,3 @@
-# Runs the top's ORFS flow stage by stage. A stage runs again only when the
-# sha256 of its inputs, its settings or the stage before it has changed, so a
-# restored build folder with new dates is not rebuilt.
-
 TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
 REPO     := $(abspath $(TOP_FLOW)/../..)
 WORK     ?= $(REPO)/build/flow_top
@@ -10,40 +6,40 @@ RESULTS   = $(WORK)/results/asap7/pfp_top/base
 
 FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES  = 8
+
+# The platform sets DONT_USE_CELLS itself, so the list goes on the command line.
+# DFFHQx4 has no scan twin.
 DONT_USE   = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 
-# PARTITION VIEWS
-PART_VIEWS    ?= $(REPO)/build/flow_part/results/asap7/pfp_part/base
-PART_LEF      ?= $(PART_VIEWS)/pfp_part.lef
-PART_LIB_SLOW ?= $(PART_VIEWS)/pfp_part_slow.lib
-PART_LIB_FAST ?= $(PART_VIEWS)/pfp_part_fast.lib
-PART_GDS      ?= $(PART_VIEWS)/6_final.gds
-TOP_VERILOG_FILES ?= $(wildcard $(REPO)/rtl/*.sv)
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/config.mk \
+       WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(DONT_USE)"
 
-SETTINGS = NUM_CORES=$(NUM_CORES) \
-           DONT_USE_CELLS="$(DONT_USE)" \
-           PART_LEF=$(PART_LEF) \
-           PART_LIB_SLOW=$(PART_LIB_SLOW) \
-           PART_LIB_FAST=$(PART_LIB_FAST) \
-           PART_GDS=$(PART_GDS) \
-           TOP_VERILOG_FILES="$(TOP_VERILOG_FILES)"
-
-ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-       DESIGN_CONFIG=$(TOP_FLOW)/config.mk WORK_HOME=$(WORK) $(SETTINGS)
+# The RTL and the partition's views are set in config.mk, or on this make's
+# command line (PART_VIEWS, PART_LEF, PART_LIB_SLOW, PART_LIB_FAST), which
+# reaches ORFS as well. Their values are read back for the stamps.
+CONFIG_NAMES = TOP_VERILOG_FILES PART_LEF PART_LIB_SLOW PART_LIB_FAST
+$(shell mkdir -p $(STAMPS) && $(ORFS) $(addprefix print-,$(CONFIG_NAMES)) 2>/dev/null \
+  | sed -n 's/^\([A-Z_]*\): /\1 := /p' > $(STAMPS)/config_values.mk)
+include $(STAMPS)/config_values.mk
+SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(MAKEOVERRIDES)
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk \
                    $(TOP_FLOW)/constraints/pfp_top.sdc
 FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW)/die_size.py \
-                   $(addprefix $(TOP_FLOW)/,geometry.tcl scan_swap.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
-PLACE_INPUTS     = $(TOP_FLOW)/scan_stitch.tcl $(TOP_FLOW)/region_members.tcl
+                   $(REPO)/flow/scripts/scan_swap.tcl \
+                   $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place_keepout.tcl scan_stitch.tcl region_members.tcl) \
+                   $(REPO)/flow/scripts/connect_supplies.tcl
 CTS_INPUTS       = $(TOP_FLOW)/post_cts.tcl
 
-# stage name, stage before, inputs, result, ORFS targets
+# STAGES
+# A stage runs again only when the sha256 of its inputs, of its settings or of
+# the stage before it has changed, because the build folder may be restored
+# with new dates. Arguments: stage, stage before, inputs, result, ORFS targets.
 define stage
 .PHONY: $(1)
 $(1): $(2)
-	@mkdir -p $(STAMPS)
 	@{ $(if $(2),cat $(STAMPS)/$(2).sha256;) sha256sum $(3); echo '$(SETTINGS)'; } | sha256sum > $(STAMPS)/$(1).want
 	@if cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1).sha256 && [ -f $(RESULTS)/$(4) ]; then \
 	  echo "$(1): inputs unchanged, $(4) kept"; \
@@ -57,13 +53,17 @@ $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,do-floor
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
 
-# CHECKS AND PICTURES
+# CHECKS AND VIEWS
 .PHONY: check image power_sources
 check: place
-	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/check_floorplan.tcl ODB_FILE=$(RESULTS)/3_place.odb
+	ODB_FILE=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/check_floorplan.tcl \
+	  RUN_LOG_NAME_STEM=check_floorplan
 
 image: place
-	$(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/image.tcl ODB_FILE=$(RESULTS)/3_place.odb IMAGE=$(WORK)/floorplan.png
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(RESULTS)/3_place.odb IMAGE=$(WORK)/floorplan.png \
+	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image
 
+# Bump feed points for the [power] table of the sign-off configuration
 power_sources: floorplan
-	python3 $(TOP_FLOW)/power_sources.py $(RESULTS)/2_floorplan.def > $(WORK)/power_sources.toml
+	ODB_FILE=$(RESULTS)/2_floorplan.odb POWER_SOURCES=$(WORK)/power_sources.toml \
+	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/power_sources.tcl RUN_LOG_NAME_STEM=power_sources

@@ -22,13 +22,18 @@ def main():
     what, lef, channel_max, strip = sys.argv[1], sys.argv[2], float(sys.argv[3]), float(sys.argv[4])
     width, height = partition_size(lef)
 
-    # Five column pitches, each a partition and the widest plain channel, on the common grid
-    pitch = math.floor((width + channel_max) / GRID + 1e-9) * GRID
+    # The die is W x W/2 with five column pitches of W/5. The pitch is the largest
+    # that keeps both a plain channel (W/5 - width) and the middle channel
+    # (W/2 - 2 height - 2 strips) within channel_max, on the common grid.
+    by_width = width + channel_max
+    by_height = (2 * height + channel_max + 2 * strip) * 2 / 5
+    pitch = math.floor(min(by_width, by_height) / GRID + 1e-9) * GRID
     die_w = 5 * pitch
     die_h = die_w / 2
+    channel = pitch - width
     middle = die_h - 2 * height - 2 * strip
-    if not 0 < middle <= channel_max:
-        sys.exit(f"die_size: a {width} x {height} partition leaves a middle channel of {middle:.3f} um")
+    if not (0 <= channel <= channel_max and 0 < middle <= channel_max):
+        sys.exit(f"die_size: a {width} x {height} partition gives channels of {channel:.3f} and {middle:.3f} um")
 
     if what == "die":
         box = (0, 0, die_w, die_h)

@@ -2,8 +2,8 @@ source $::env(TOP_FLOW)/geometry.tcl
 
 # TSV KEEP-OUT
 # Nothing may sit in the TSV field: no cell, no row and no metal on any layer.
+# Its placement blockage is added after global placement (place_keepout.tcl).
 lassign $::keepout x0 y0 x1 y1
-odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
 foreach layer [[ord::get_db_tech] getLayers] {
   if {[$layer getType] in {ROUTING CUT}} {
     odb::dbObstruction_create $::block $layer [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
@@ -44,11 +44,12 @@ set lane 4.0
 set hub_x0 [expr {$::column_offset + $::part_w + $::env(TOP_HALO) + $lane}]
 set hub_x1 [expr {2 * $::pitch + $::column_offset - $::env(TOP_HALO) - $lane}]
 set hub_boxes [dict create \
-  hub_south [list $hub_x0 [expr {$y1 + $::env(TOP_HALO)}] $hub_x1 $::middle_y] \
-  hub_north [list $hub_x0 $::middle_y $hub_x1 [expr {$::die_h - $::core_y0}]]]
+  hub_south [core_grid_box $hub_x0 [expr {$y1 + $::env(TOP_HALO)}] $hub_x1 $::middle_y] \
+  hub_north [core_grid_box $hub_x0 $::middle_y $hub_x1 [expr {$::die_h - $::core_y0}]]]
 set hub_members [dict create \
-  hub_south {u_core_rst_sync/* u_apb_rst_sync/* u_regs/* u_*_sync/* u_frame/*} \
-  hub_north {u_merge/* u_output/*}]
+  hub_south {^u_core_reset_sync/ ^u_apb_reset_sync/ ^u_reset_pipe/ ^u_frame_ctrl/ ^u_apb_regs/
+             ^u_settings_xfer/ ^u_status/ ^u_status_xfer/} \
+  hub_north {^gen_fifo\[\d+\]\.u_fifo/ ^u_merge/ ^u_skid/}]
 
 dict for {name box} $hub_boxes {
   set region [odb::dbRegion_create $::block $name]
@@ -59,7 +60,7 @@ dict for {name box} $hub_boxes {
   set count 0
   foreach inst [$::block getInsts] {
     foreach pattern [dict get $hub_members $name] {
-      if {[string match $pattern [$inst getName]]} {
+      if {[regexp $pattern [$inst getName]]} {
         $group addInst $inst
         incr count
         break

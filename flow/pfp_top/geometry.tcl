@@ -15,8 +15,15 @@ proc dbu {value} {
   expr {round($value * $::dbu)}
 }
 
-proc snap {value step {origin 0}} {
-  expr {$origin + round(($value - $origin) / $step) * $step}
+proc snap {value step {origin 0} {rounding round}} {
+  set steps [tcl::mathfunc::$rounding [expr {($value - $origin) / $step + ($rounding eq "round" ? 0 : 1e-9 * ($rounding eq "ceil" ? -1 : 1))}]]
+  expr {$origin + $steps * $step}
+}
+
+# A box shrunk onto whole sites and rows, so that every cell inside it fits
+proc core_grid_box {x0 y0 x1 y1} {
+  list [snap $x0 0.054 $::core_x0 ceil] [snap $y0 0.27 $::core_y0 ceil] \
+    [snap $x1 0.054 $::core_x0 floor] [snap $y1 0.27 $::core_y0 floor]
 }
 
 set die [$::block getDieArea]

@@ -16,11 +16,12 @@ proc save_views {} {
   gui::set_display_controls "Misc/Regions" visible true
   gui::set_display_controls "Misc/Scale bar" visible true
 
-  # Cells, partitions and pins under the grid
-  foreach layer {M5 M6 M7 M8 M9 V5 V6 V7 V8} {
-    gui::set_display_controls "Layers/$layer" visible false
-  }
+  # Cells, partitions and pins, without the grid
+  gui::set_display_controls "Nets/Power" visible false
+  gui::set_display_controls "Nets/Ground" visible false
   save_image -resolution 0.25 $image
+  gui::set_display_controls "Nets/Power" visible true
+  gui::set_display_controls "Nets/Ground" visible true
 
   # The grid above M6
   gui::set_display_controls "Layers/*" visible false

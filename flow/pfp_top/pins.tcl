@@ -12,39 +12,38 @@ proc place_edge_pin {name layer x y} {
 }
 
 # PIXEL STREAMS
-# Stream k sits under the pixel pins of partition k, so its bank and its
-# route run straight north. The north-row stream of a column is put half a
-# pin spacing east of the south-row stream that shares the column.
+# Streams k and k + 4 share the column of partitions k and k + 4. Their pins
+# are interleaved, 0.192 um apart, centred under the partitions' pixel pins
+# and in the same order as those pins, so that no two routes of a stream cross.
 set stream_pins {pix_valid pix_sol pix_sof}
 for {set bit 0} {$bit < 32} {incr bit} {
   lappend stream_pins "pix_data\[$bit\]"
 }
-set local_x {}
+set ordered {}
+set centre 0.0
 foreach pin $stream_pins {
-  lappend local_x [partition_pin_x $pin]
+  set x [partition_pin_x $pin]
+  lappend ordered [list $pin $x]
+  set centre [expr {$centre + $x / [llength $stream_pins]}]
 }
-set sorted [lsort -real $local_x]
-set spacing 1e9
-for {set i 1} {$i < [llength $sorted]} {incr i} {
-  set spacing [expr {min($spacing, [lindex $sorted $i] - [lindex $sorted [expr {$i - 1}]])}]
-}
-set north_shift [expr {max(0.048, [snap [expr {$spacing / 2}] 0.048])}]
-if {$north_shift > $spacing - 0.096} {
-  error "pins: partition pixel pins are [format %.3f $spacing] um apart, too close to share a column"
+set ordered [lsort -real -index 1 $ordered]
+
+proc top_stream_pin {pin stream} {
+  if {[regexp {^pix_data\[(\d+)\]$} $pin -> bit]} {
+    return "pix_data\[[expr {32 * $stream + $bit}]\]"
+  }
+  return "$pin\[$stream\]"
 }
 
-for {set stream 0} {$stream < 8} {incr stream} {
+set slot 0.192
+for {set stream 0} {$stream < 4} {incr stream} {
   set origin_x [lindex [partition_origin $stream] 0]
-  set shift [expr {$stream < 4 ? 0 : $north_shift}]
-  foreach pin $stream_pins x $local_x {
-    regsub {^(pix_\w+)(\[(\d+)\])?$} $pin {\1} base
-    if {$base eq "pix_data"} {
-      regexp {\[(\d+)\]} $pin -> bit
-      set top_pin "pix_data\[[expr {32 * $stream + $bit}]\]"
-    } else {
-      set top_pin "$base\[$stream\]"
-    }
-    place_edge_pin $top_pin M5 [expr {$origin_x + $x + $shift}] 0
+  set x [expr {$origin_x + $centre - $slot * ([llength $ordered] - 0.5)}]
+  foreach entry $ordered {
+    set pin [lindex $entry 0]
+    place_edge_pin [top_stream_pin $pin $stream] M5 $x 0
+    place_edge_pin [top_stream_pin $pin [expr {$stream + 4}]] M5 [expr {$x + $slot}] 0
+    set x [expr {$x + 2 * $slot}]
   }
 }
 

@@ -1,0 +1,14 @@
+# The port budgets count from the mean clock arrival at the registers, which
+# exists only once the tree is built, so the SDC is read again before timing
+# is repaired. ORFS has unset SDC_FILE by now, hence TOP_SDC.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+estimate_parasitics -placement
+
+repair_timing_helper
+
+source $::env(TOP_FLOW)/region_members.tcl
+detailed_placement
+check_placement -verbose
+global_connect
+estimate_parasitics -placement
