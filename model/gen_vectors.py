@@ -161,8 +161,8 @@ class Run:
 
     # stimulus
     def add_row(self, start, stream, sof, pool_row, pool_strip, offsets=(0, 0), valid=None, overrides=()):
-        row = StimRow(start, stream, sof, pool_row % POOL_ROWS, pool_strip % STRIPS, offsets,
-                      valid if valid is not None else [True] * BEATS, overrides)
+        valid = valid if valid is not None else [True] * BEATS
+        row = StimRow(start, stream, sof, pool_row % POOL_ROWS, pool_strip % STRIPS, offsets, valid, overrides)
         self.stim.append(row)
         return row
 
@@ -567,7 +567,7 @@ def run_faults(pool):
     time = SETUP_END
     frame_opens = []
     extra_row_frame = 7
-    for frame in range(9):
+    for frame in range(12):
         rows = 10 if frame == 6 else 16
         frame_opens.append(time)
         for number in range(rows + (1 if frame == extra_row_frame else 0)):
@@ -588,13 +588,31 @@ def run_faults(pool):
                         skew = 10
                     if stream == 6 and number == 10:
                         continue
-                    if stream == 1 and number == 5:
+                    if stream in (1, 5) and number == 5:
                         valid = [beat not in (10, 11, 40) for beat in range(BEATS)]
+                if frame == 8:
+                    if number == stream + 1:
+                        valid = [beat not in (stream, 2 * stream + 20, 63 - stream) for beat in range(BEATS)]
+                    if stream == 0 and number == 12:
+                        skew = 10
+                    if stream == 0 and number == 13:
+                        continue
+                if frame == 9:
+                    # stream k loses row 2k+1; it leads the row after by SKEW_MAX
+                    lost = 2 * stream + 1
+                    if number == lost:
+                        continue
+                    skew = 0 if number == lost + 1 else 4
+                if frame == 10 and ((stream == 6 and number >= 9) or (stream == 1 and number >= 12)):
+                    continue
                 for lane in range(2):
                     levels[stream][lane] = max(-30, min(30, levels[stream][lane] + rng.randint(-3, 3)))
                 run.add_row(time + number * 72 + skew, stream, number == 0, frame * 7 + number,
                             stream + frame, tuple(levels[stream]), valid)
-        time += rows * 72 + (72 if frame == extra_row_frame else 0) + (8 if frame in (4, 5) else 0)
+        time += rows * 72 + (72 if frame == extra_row_frame else 0) + (8 if frame in (4, 5, 9) else 0)
+        if frame == 5:
+            clear_time = time + 600
+            time += 2000
     last = time
     result = model.run_top(run.stream_rows(), [Commit(0, settings)])
     rate_frames = {2}
@@ -603,7 +621,17 @@ def run_faults(pool):
         return FRAME_RATE if record.index in rate_frames else 0
     exact_frames(run, result, flags_of)
     run.stray = [(frame_opens[5] + 12 * 72 + 65, 4, 3)]
-    quiet_reads(run, last + 2500, result)
+
+    # counters and sticky bits cleared in the gap after frame 5
+    before = result.counters(end=clear_time)
+    run.read_counters(clear_time, before)
+    run.write(clear_time, "STATUS", 1 << model.STATUS_BITS["FORMAT"])
+    run.read(clear_time + 400, "STATUS", before["STATUS"] & ~(1 << model.STATUS_BITS["FORMAT"]), 0x7F)
+    run.write(clear_time + 400, "STATUS", 0x7F)
+    for name in model.COUNTERS:
+        run.write(clear_time + 400, name, 0x1234)
+    run.read_counters(clear_time + 1200, result.counters(start=clear_time, end=clear_time + 1200))
+    quiet_reads(run, last + 2500, result, start=clear_time)
     end_run(run, last + 3000)
     missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
     run.notes.append(f"zero-filled rows: {missing}")

@@ -197,10 +197,8 @@ def row_mean(total, count):
 
 
 def subtrahend_of(value4):
-    sub = (value4 + 8) >> 4
-    if not -32768 <= sub <= 32767:
-        raise ModelError(f"subtrahend {sub} outside 16 bits")
-    return sub
+    # (m4 + 8) >>> 4 reaches 32768 for a segment of full-scale pixels
+    return min(32767, (value4 + 8) >> 4)
 
 
 def baseline_update(b4, total, count, settings):

@@ -73,6 +73,12 @@ def test_subtrahend_rounding():
     assert model.subtrahend_of(-9) == -1
 
 
+def test_subtrahend_clamps_at_full_scale():
+    assert model.subtrahend_of(524280) == 32767
+    assert model.subtrahend_of(524287) == 32767
+    assert model.subtrahend_of(-524288) == -32768
+
+
 # FIRST PASS
 def test_hit_test_is_strict():
     assert not model.hit_test(65, 16, 64)
