@@ -16,10 +16,10 @@ R1   serious  Settings and enable applied at each partition's Frame controller n
 R2   serious  Merge paired slices by arrival order, so a dead Merge builds each row by (frame, row) tag,      ``faults``
               stream stops the output and a lost row shifts   drops stale slices, zero-fills a strip that is
               a strip for good.                               72 clocks late and sets ``axis_tuser[1]``.
-R3   serious  A dropped row was still sent as zeros, so one   A high-water mark drops the rest of the frame   ``overload``
+R3   serious  A dropped row was still sent as zeros, so one   A high-water mark drops the rest of the frame   ``stall``  
               frame of back-pressure left eight frames of     in every strip. Nothing is sent for dropped
               drain.                                          rows, and the cut is counted and flagged.
-R4   serious  The drift filter updated on an all-hit segment  The baseline is held when the photon-free count ``baseline``
+R4   serious  The drift filter updated on an all-hit segment  The baseline is held when the photon-free count ``settings``
               (m = 0), pulled the baseline down and locked    is below ``MIN_COUNT``, and held segments are
               the group.                                      counted.
 R5   serious  Gated register groups got no clock edge while   The clock-gate wrapper ORs the reset into the   ``reset_core``, gate-level
@@ -45,10 +45,10 @@ Second review
 ==== ======== =============================================== =============================================== ==========================
 Case Severity Failing case                                    Fix                                             Covered by
 ==== ======== =============================================== =============================================== ==========================
-1    serious  A long stall re-admits a frame at every start   A frame is admitted only when every row buffer  ``overload``
+1    serious  A long stall re-admits a frame at every start   A frame is admitted only when every row buffer  ``stall``  
               of frame although nothing drained, and the row  holds at most 4 rows, and a row only when every
               buffers overflow.                               row buffer holds fewer than 12.
-2    serious  A second commit overwrites the shadow settings  The core holds a commit until no applied set is ``settings``
+2    serious  A second commit overwrites the shadow settings  The core holds a commit until no applied set is ``commits`` 
               before the second pass has taken the first set. pending in any partition. ``COMMIT`` reads busy
                                                               meanwhile, and a second write gets pslverr.
 3    serious  One dead stream makes every row wait 72 clocks, After one timeout the strip is marked absent    ``faults``
@@ -57,6 +57,6 @@ Case Severity Failing case                                    Fix               
 4    serious  A stream that loses a row is numbered one low   The frame controller gives every row a common   ``faults``
               for the rest of the frame.                      number. A missing row is absent in both windows
                                                               and zero-filled by the merge.
-5    minor    Skewed streams can drop from different rows     The drop decision is made when a row's window   ``overload``
+5    minor    Skewed streams can drop from different rows     The drop decision is made when a row's window   ``stall``  
               when a frame is cut.                            opens, before any stream has started that row.
 ==== ======== =============================================== =============================================== ==========================
