@@ -22,9 +22,9 @@ R3   serious  A dropped row was still sent as zeros, so one   A high-water mark 
 R4   serious  The drift filter updated on an all-hit segment  The baseline is held when the photon-free count ``settings``
               (m = 0), pulled the baseline down and locked    is below ``MIN_COUNT``, and held segments are
               the group.                                      counted.
-R5   serious  Gated register groups got no clock edge while   The clock-gate wrapper ORs the reset into the   ``reset_core``, gate-level
-              the synchronous reset was held, so they left    enable. The reset minimum counts the gate.      runs from random starts
-              reset at random values.
+R5   serious  Gated register groups got no clock edge while   The clock-gate wrapper ORs the reset into the   ``reset_core`` and
+              the synchronous reset was held, so they left    enable. The reset minimum counts the gate.      gate-level runs from
+              reset at random values.                                                                         random starts
 R6   minor    Settings writes crossed one at a time and could Settings are staged and cross together on a     ``settings``
               straddle a start of frame.                      commit, applied at one frame for all strips.
 R7   minor    Settings switched at the start of frame missed  Settings travel with the frame, each stage      ``settings``
