@@ -1010,7 +1010,7 @@ def transfer_run(pool, name, seed, kind, offsets):
     sets = [make(index) for index in range(2 * len(offsets) + 1)]
     run.commit(60, sets[0])
     period = 288
-    iteration = 864 if kind == "core" else 1296
+    iteration = 1152 if kind == "core" else 1296
     start = SETUP_END
     total = start + iteration * len(offsets) + 432
     times = list(range(start, total, period))
@@ -1068,7 +1068,7 @@ def transfer_run(pool, name, seed, kind, offsets):
             if kind == "core":
                 if time < commit_time + 400:
                     labels = ["drop", number]
-                elif time < commit_time + 700:
+                elif time < commit_time + 650:
                     labels = ["drop", number, number + 1]
                 else:
                     labels = [number + 1]
@@ -1083,7 +1083,7 @@ def transfer_run(pool, name, seed, kind, offsets):
         if new_epoch and kind == "core":
             # frames still in the pipeline when the reset lands are lost or cut
             for frame in epochs[-1]:
-                if frame.open_time > time - 800:
+                if frame.open_time > time - 400:
                     frame.flags |= FRAME_MAY_DROP | FRAME_MAY_CUT
                     if not any(alt[2] & ALT_DROP for alt in frame.alternatives):
                         frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
