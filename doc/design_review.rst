@@ -30,7 +30,7 @@ R6   minor    Settings writes crossed one at a time and could Settings are stage
 R7   minor    Settings switched at the start of frame missed  Settings travel with the frame, each stage      ``settings``
               pipeline stages, so rows near the boundary used switches when the applied frame reaches it, and
               a mix of values.                                the hit test is x - b against the threshold.
-R8   serious  Outline sized from trial synthesis at 54% ends  Outline sized from synthesis area times 1.12   utilization check on
+R8   serious  Outline sized from trial synthesis at 54% ends  Outline sized from synthesis area times 1.12    utilization check on
               at 65 to 75% once scan, tree and repair are     for scan and 1.15 for growth, corrected from    every routed pass
               added.                                          the first routed pass before freeze.
 R9   serious  IR split of 1.0% and 1.5% leaves the top near   Split 0.5% partition and 2.0% top, with each    ``signoff`` ir at both
