@@ -7,7 +7,7 @@ CI_OUT    := build/signoff_ci
 PART_RESULTS := build/flow_part/results/asap7/pfp_part/base
 TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
-.PHONY: test ci function-ci early-ci part-place part-check part-cts top-place top-check \
+.PHONY: test ci function-ci early-ci part-place part-check part-targets part-cts top-place top-check \
         signoff-part signoff-top signoff
 
 include tb/vectors.mk
@@ -15,7 +15,7 @@ include tb/vectors.mk
 # CI
 test: ci
 
-ci: model-test vectors-check function-ci part-check early-ci
+ci: model-test vectors-check function-ci part-check part-targets early-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)
@@ -30,6 +30,10 @@ part-place:
 
 part-check:
 	$(MAKE) -f flow/Makefile part-check NUM_CORES=$(NUM_CORES)
+
+part-targets: part-check
+	PART_DB=$(PART_RESULTS)/3_3_place_gp.odb PART_CHAINS=$(PART_RESULTS)/scan_chains.txt \
+	  PART_FLOOR_MK=flow/pfp_part/floorplan.mk openroad -exit -no_init scripts/check_part_targets.tcl
 
 part-cts:
 	$(MAKE) -f flow/Makefile part-cts NUM_CORES=$(NUM_CORES)
