@@ -48,7 +48,7 @@ $(1): $(2)
 	fi
 endef
 
-$(eval $(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,do-yosys-canonicalize do-yosys do-1_synth))
+$(eval $(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,clean_synth do-yosys-canonicalize do-yosys do-1_synth))
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))

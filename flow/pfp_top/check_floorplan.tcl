@@ -1,6 +1,3 @@
-# Holds the placed top to the floorplan rules: keep-out, pin edges,
-# partition orientation and spacing, die shape and routing layers.
-
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set tech [ord::get_db_tech]

@@ -4,7 +4,7 @@ export DESIGN_NICKNAME = pfp_top
 export PLATFORM        = asap7
 
 export TOP_FLOW := $(patsubst %/,%,$(dir $(abspath $(lastword $(MAKEFILE_LIST)))))
-REPO     := $(abspath $(TOP_FLOW)/../..)
+export REPO := $(abspath $(TOP_FLOW)/../..)
 
 # pfp_part comes in through its Liberty view as a black box
 TOP_UNITS = pfp_sync pfp_reset_sync pfp_reset_pipe pfp_clock_gate pfp_input_bank pfp_frame_ctrl \
@@ -42,6 +42,7 @@ export SYNTH_ARGS              = -noabc
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE = 0
 export SYNTH_BLACKBOXES        = pfp_part
+export ABC_CLOCK_PERIOD_IN_PS  = 952
 
 # FLOORPLAN
 export TOP_CHANNEL_MAX = 12
@@ -55,7 +56,6 @@ export MAX_ROUTING_LAYER     = M7
 export MIN_CLK_ROUTING_LAYER = M4
 
 export FOOTPRINT_TCL       = $(TOP_FLOW)/pins.tcl
-export PRE_FLOORPLAN_TCL   = $(REPO)/flow/scripts/scan_swap.tcl
 export POST_FLOORPLAN_TCL  = $(TOP_FLOW)/floorplan.tcl
 export MACRO_PLACEMENT_TCL = $(TOP_FLOW)/macros.tcl
 export MACRO_ROWS_HALO_X   = $(TOP_HALO)

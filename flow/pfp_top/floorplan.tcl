@@ -1,5 +1,10 @@
 source $::env(TOP_FLOW)/geometry.tcl
 
+# SCAN FLOPS
+# The partition's swap, after the floorplan's first sizing so that each
+# scan flop keeps the drive chosen for its flop
+source $::env(REPO)/flow/scripts/scan_swap.tcl
+
 # TSV KEEP-OUT
 # Nothing may sit in the TSV field: no cell, no row and no metal on any layer.
 # Its placement blockage is added after global placement (place_keepout.tcl).
@@ -35,9 +40,10 @@ foreach row [$::block getRows] {
 }
 
 # HUB
-# The top's logic but the input banks lives in the hub column between P0 and
-# P1 (P4 and P5). Reset, registers and crossings take its south half, above
-# the keep-out. The merge and the output register take the north half, under
+# The top's logic but the input banks and the frame controller lives in the
+# hub column between P0 and P1 (P4 and P5). Reset, registers and crossings
+# take its south half, above the keep-out. The frame controller is left to
+# placement, which puts it beside the banks that it answers in one clock. The merge and the output register take the north half, under
 # the axis_ pins. A lane of 4 um stays free along the partitions for the
 # repeaters of routes that cross them, which join no group.
 set lane 4.0
@@ -47,7 +53,7 @@ set hub_boxes [dict create \
   hub_south [core_grid_box $hub_x0 [expr {$y1 + $::env(TOP_HALO)}] $hub_x1 $::middle_y] \
   hub_north [core_grid_box $hub_x0 $::middle_y $hub_x1 [expr {$::die_h - $::core_y0}]]]
 set hub_members [dict create \
-  hub_south {^u_core_reset_sync/ ^u_apb_reset_sync/ ^u_reset_pipe/ ^u_frame_ctrl/ ^u_apb_regs/
+  hub_south {^u_core_reset_sync/ ^u_apb_reset_sync/ ^u_reset_pipe/ ^u_apb_regs/
              ^u_settings_xfer/ ^u_status/ ^u_status_xfer/} \
   hub_north {^gen_fifo\[\d+\]\.u_fifo/ ^u_merge/ ^u_skid/}]
 

@@ -1,9 +1,3 @@
-# FLOORPLAN GRID
-# Five column pitches of W/5. The south row holds P0 to P3 and the north row
-# P4 to P7, both at pitches 0, 2, 3 and 4. The hub takes pitch 1 above the
-# keep-out. Positions snap to 0.432 um in x (sites and the M3 and M5 tracks)
-# and to the rows in y.
-
 set ::block [ord::get_db_block]
 set ::dbu [$::block getDbUnitsPerMicron]
 
@@ -37,6 +31,11 @@ set ::part_master [[ord::get_db] findMaster pfp_part]
 set ::part_w [um [$::part_master getWidth]]
 set ::part_h [um [$::part_master getHeight]]
 
+# FLOORPLAN GRID
+# Five column pitches of W/5. The south row holds P0 to P3 and the north row
+# P4 to P7, both at pitches 0, 2, 3 and 4, and the hub takes pitch 1 above
+# the keep-out. Partitions snap to 0.432 um in x, a multiple of the site and
+# of the M3 and M5 pitches, so that their pins stay on the top's tracks.
 set ::pitch [expr {$::die_w / 5}]
 set ::column_offset [snap [expr {($::pitch - $::part_w) / 2}] 0.432]
 set ::strip $::env(TOP_STRIP)

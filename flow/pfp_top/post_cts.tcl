@@ -5,6 +5,9 @@ set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
+# The platform bars SDF cells to keep them out of synthesis. The scan flops
+# placed by scan_swap.tcl may be sized here like any other flop.
+unset_dont_use [get_lib_cells */SDFH*]
 repair_timing_helper
 
 source $::env(TOP_FLOW)/region_members.tcl

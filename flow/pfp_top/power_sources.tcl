@@ -1,6 +1,3 @@
-# Writes the bump feed points of the top for sign-off's IR analysis, as a
-# [power] table to include in the sign-off configuration.
-
 read_db $::env(ODB_FILE)
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -85,6 +82,7 @@ foreach y $rows row_index [lsearch -all $rows *] {
   }
 }
 
+# SIGN-OFF SOURCES
 set out [open $::env(POWER_SOURCES) w]
 puts $out "\[power\]"
 foreach net {VDD VSS} {

@@ -8,12 +8,12 @@ set_clock_uncertainty -setup 29 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# The flow leaves both pins free, so that hold repair also covers the scan shift paths.
+# Functional mode: the reset synchronizers are in the path, not bypassed.
+set_case_analysis 0 [get_ports test_mode]
+# The flow leaves scan_en free, so that hold repair also covers the shift paths.
 if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
   # Functional mode: no shift, so every scan flop captures its functional input.
   set_case_analysis 0 [get_ports scan_en]
-  # Functional mode: the reset synchronizers are in the path, not bypassed.
-  set_case_analysis 0 [get_ports test_mode]
 }
 
 # DRIVERS AND LOADS
@@ -56,22 +56,19 @@ set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # TEST PORTS
+# The chains shift only in shift mode, which times them against its own
+# budgets. Here their ports get the whole period, at the clock edge.
 # Chain 35 runs on apb_pclk, every other chain on core_clk.
-set core_scan_in {}
+set core_scan_in [get_ports scan_en]
 set core_scan_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set core_test_inputs [concat $core_scan_in [get_ports {scan_en test_mode}]]
-set_input_delay {*}$core_arrival -max [expr {$core_period / 2}] $core_test_inputs
-set_input_delay {*}$core_arrival -min 0 $core_test_inputs
-set_output_delay {*}$core_arrival -max [expr {$core_period / 2}] $core_scan_out
-set_output_delay {*}$core_arrival -min 0 $core_scan_out
-set_input_delay {*}$apb_arrival -max [expr {$apb_period / 4}] [get_ports {scan_in[35]}]
-set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$apb_arrival -max [expr {$apb_period / 4}] [get_ports {scan_out[35]}]
-set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$core_arrival 0 $core_scan_in
+set_output_delay {*}$core_arrival 0 $core_scan_out
+set_input_delay {*}$apb_arrival 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_arrival 0 [get_ports {scan_out[35]}]
 
 # CROSSINGS
 # Settings and status cross by request and acknowledge through two-flop
