@@ -28,6 +28,7 @@ OP_END = 10
 OP_CLEAR_DERIVED = 11
 OP_INIT_RESET = 12
 OP_WAIT = 13
+OP_TEST_MODE = 14
 
 DERIVED = {"FRAMES": 0, "FRAMES_CUT": 1, "FRAMES_DROPPED": 2, "STRIPS_MISSING": 3,
            "SEGMENTS_HELD": 4, "STATUS": 5}
@@ -45,8 +46,10 @@ RUN_CUT_BACKLOG = 4
 
 CORE_RESET_CYCLES = 16
 APB_RESET_CYCLES = 4
+LONG_RESET_CYCLES = 600
 APB_CLOCKS = 10.5042  # core cycles in one apb_pclk cycle, for scheduling only
 SETUP_END = 900       # first pixel row of a run
+LATE_PERIOD = 100     # row period that makes a strip held back by a lost row come after the merge's wait
 
 
 def wrap16(value):
@@ -567,13 +570,19 @@ def run_faults(pool):
     time = SETUP_END
     frame_opens = []
     extra_row_frame = 7
-    for frame in range(12):
+    late_frame = 12
+    for frame in range(13):
         rows = 10 if frame == 6 else 16
+        period = LATE_PERIOD if frame == late_frame else 72
         frame_opens.append(time)
         for number in range(rows + (1 if frame == extra_row_frame else 0)):
             for stream in range(STRIPS):
                 skew = 0
                 valid = None
+                if frame == 3 and stream == 5:
+                    # one invalid beat in 16 consecutive rows, so every row
+                    # buffer slot of the partition holds a malformed row once
+                    valid = [beat != (5 * number + 7) % BEATS for beat in range(BEATS)]
                 if frame in (1, 2) and stream == 3 and (frame == 2 or number >= 6):
                     continue
                 if frame == 4:
@@ -605,11 +614,13 @@ def run_faults(pool):
                     skew = 0 if number == lost + 1 else 4
                 if frame == 10 and ((stream == 6 and number >= 9) or (stream == 1 and number >= 12)):
                     continue
+                if frame == late_frame and stream == 1 and number == 6:
+                    continue
                 for lane in range(2):
                     levels[stream][lane] = max(-30, min(30, levels[stream][lane] + rng.randint(-3, 3)))
-                run.add_row(time + number * 72 + skew, stream, number == 0, frame * 7 + number,
+                run.add_row(time + number * period + skew, stream, number == 0, frame * 7 + number,
                             stream + frame, tuple(levels[stream]), valid)
-        time += rows * 72 + (72 if frame == extra_row_frame else 0) + (8 if frame in (4, 5, 9) else 0)
+        time += rows * period + (72 if frame == extra_row_frame else 0) + (8 if frame in (4, 5, 9) else 0)
         if frame == 5:
             clear_time = time + 600
             time += 2000
@@ -635,6 +646,9 @@ def run_faults(pool):
     end_run(run, last + 3000)
     missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
     run.notes.append(f"zero-filled rows: {missing}")
+    late = [row for row in result.rows if row["frame"] == late_frame and 1 not in row["present"]]
+    if [row["row"] for row in late] != [5, 6]:
+        raise model.ModelError(f"faults run: strip 1 of the slow frame is missing from rows {late}")
     return run
 
 
@@ -720,9 +734,32 @@ def run_stall(pool):
         frame.alternatives.append((1, [row_record(row) for row in result.rows], 0))
         if not free[index]:
             frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
-    finish_derived(run, opens[-1] + frame_time)
+    last = opens[-1] + frame_time
+    finish_derived(run, last, close=False)
+    clear_in_reset(run, last + 2000, 0)
+    run.op(OP_END, last + 3500)
+    run.watchdog = int(last + 20000)
     run.notes.append("frames that must pass whole: " + "".join("w" if item else "-" for item in free))
     return run
+
+
+def clear_in_reset(run, time, pool_row):
+    """A plain pix_sol with no frame open is rejected; then every counter is cleared in a long core reset.
+
+    The core holds its last status copy while it is in reset, and a clear
+    must still show 0 in the register-side copy at once.
+    """
+    run.add_row(time, 3, False, pool_row, 3)
+    run.read(time + 200, "ROWS_REJECTED", 1, 0xFFFF)
+    run.read_derived(time + 200, "FRAMES_CUT")
+    run.op(OP_CORE_RESET, time + 500, LONG_RESET_CYCLES, flags=1)
+    for name in model.COUNTERS:
+        run.write(time + 600, name, 0)
+    for name in model.COUNTERS:
+        run.read(time + 600, name, 0, 0xFFFF)
+    run.op(OP_WAIT, time + 500 + LONG_RESET_CYCLES)
+    for name in model.COUNTERS:
+        run.read(time + 800 + LONG_RESET_CYCLES, name, 0, 0xFFFF)
 
 
 def cut_free_check(result):
@@ -738,13 +775,14 @@ def cut_free_check(result):
                 raise model.ModelError(f"row {row['row']} of strip {partition.index} changes when the frame is cut after it")
 
 
-def finish_derived(run, last):
+def finish_derived(run, last, close=True):
     run.op(OP_WAIT, last + 1500)
     run.op(OP_FINALIZE, last + 1500, 400)
     run.read_derived_counters(last + 1600)
     run.read(last + 1600, "ROWS_REJECTED", 0, 0xFFFF)
-    run.op(OP_END, last + 1700)
-    run.watchdog = int(last + 20000)
+    if close:
+        run.op(OP_END, last + 1700)
+        run.watchdog = int(last + 20000)
 
 
 def frozen_frame(run, rows, settings):
@@ -939,15 +977,22 @@ def reset_run(pool, name, seed, kind):
     opens = [start + f * frame_time for f in range(5)]
     reset_row = 7
     reset_time = opens[1] + reset_row * period - CORE_RESET_CYCLES
+    if kind == "core":
+        # row 7 starts one clock after the release, which only a bypassed
+        # synchronizer lets the core see
+        reset_time -= 1
     for index in range(5):
         stream_frame(opens[index], index)
     end_time = opens[-1] + frame_time
 
     if kind in ("core", "both"):
-        ignore_end = reset_time + CORE_RESET_CYCLES + 2
+        ignore_end = reset_time + CORE_RESET_CYCLES + (-1 if kind == "core" else 2)
         before = [row for row in run.stim if row.start < reset_time]
         after = [row for row in run.stim if row.start > ignore_end]
         if kind == "core":
+            # Test mode bypasses the reset synchronizer; with scan_en low the
+            # core works as before, and the reset pin acts directly.
+            run.op(OP_TEST_MODE, reset_time - 300, 1)
             run.op(OP_CORE_RESET, reset_time, CORE_RESET_CYCLES)
             run.commit(reset_time + CORE_RESET_CYCLES, wait=True)
             keep = {name_: value for name_, value in settings.registers().items()}
