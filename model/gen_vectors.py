@@ -29,6 +29,7 @@ OP_CLEAR_DERIVED = 11
 OP_INIT_RESET = 12
 OP_WAIT = 13
 OP_TEST_MODE = 14
+OP_READ_WITHIN = 15
 
 DERIVED = {"FRAMES": 0, "FRAMES_CUT": 1, "FRAMES_DROPPED": 2, "STRIPS_MISSING": 3,
            "SEGMENTS_HELD": 4, "STATUS": 5}
@@ -47,6 +48,8 @@ RUN_CUT_BACKLOG = 4
 CORE_RESET_CYCLES = 16
 APB_RESET_CYCLES = 4
 LONG_RESET_CYCLES = 600
+PASS_BOUND_FRAMES = 1000
+PASS_BOUND_SLACK = 3
 APB_CLOCKS = 10.5042  # core cycles in one apb_pclk cycle, for scheduling only
 SETUP_END = 900       # first pixel row of a run
 LATE_PERIOD = 100     # row period that makes a strip held back by a lost row come after the merge's wait
@@ -737,10 +740,64 @@ def run_stall(pool):
     last = opens[-1] + frame_time
     finish_derived(run, last, close=False)
     clear_in_reset(run, last + 2000, 0)
-    run.op(OP_END, last + 3500)
-    run.watchdog = int(last + 20000)
+    single = settings_of(enable=1, frame_rows=1, hit_threshold=64, cluster_threshold=32,
+                         energy_recip=0x0100, shift=3, clamp=0, min_count=16)
+    end = pass_bound(run, last + 3500, PASS_BOUND_FRAMES, single)
+    run.op(OP_END, end)
+    run.watchdog = int(end + 20000)
     run.notes.append("frames that must pass whole: " + "".join("w" if item else "-" for item in free))
     return run
+
+
+def single_row_admissions(opens, pass_clocks=BEATS, ready=6, age=2):
+    """Frames of one row admitted when each costs a load pass and a flush pass.
+
+    Two passes per frame outlast the 72-clock frame period, so the row buffer
+    stays near OPEN_MARK and the admitted frames follow the pass rate. The
+    count does not move with the latencies that the specification leaves open
+    (ready, age), only with the length of a pass.
+    """
+    free_at = None
+    leave = []
+    admitted = 0
+    for time in opens:
+        if sum(1 for clock in leave if clock > time - age) <= model.OPEN_MARK:
+            admitted += 1
+            start = time + BEATS + ready if free_at is None else max(free_at, time + BEATS + ready)
+            leave.append(start + pass_clocks)
+            free_at = start + 2 * pass_clocks
+        leave = [clock for clock in leave if clock > time - age]
+    return admitted
+
+
+def pass_bound(run, time, count, settings):
+    """One-row frames at the full row rate, so that the second pass is the bottleneck."""
+    run.commit(time, settings)
+    run.new_epoch()
+    opens = [time + 600 + index * 72 for index in range(count)]
+    contents = {}
+    for index, open_time in enumerate(opens):
+        rows_before = len(run.stim)
+        pool_row = SCENE_ROWS + (index % 4) * 2
+        for stream in range(STRIPS):
+            run.add_row(open_time, stream, True, pool_row, stream)
+        if pool_row not in contents:
+            contents[pool_row] = [row_record(row) for row in frozen_frame(run, run.stim[rows_before:], settings)]
+        frame = run.frame(open_time, FRAME_MAY_DROP)
+        frame.alternatives.append((1, contents[pool_row], 0))
+        frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+    expected = single_row_admissions(opens)
+    slower = single_row_admissions(opens, pass_clocks=BEATS + 1)
+    if expected - slower <= 2 * PASS_BOUND_SLACK:
+        raise model.ModelError(f"stall run: {expected} frames pass, {slower} with a clock lost per pass")
+    run.notes.append(f"one-row frames: {expected} of {count} admitted, {slower} with a clock lost per pass")
+    end = opens[-1] + 72
+    run.op(OP_WAIT, end + 1500)
+    run.op(OP_FINALIZE, end + 1500, 400)
+    run.read_derived(end + 1600, "FRAMES")
+    run.op(OP_READ_WITHIN, end + 1600, model.REGISTERS["FRAMES"], expected - PASS_BOUND_SLACK,
+           expected + PASS_BOUND_SLACK)
+    return end + 1700
 
 
 def clear_in_reset(run, time, pool_row):
