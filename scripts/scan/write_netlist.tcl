@@ -1,0 +1,2 @@
+read_db $::env(CHECK_DB)
+write_verilog $::env(CHECK_NETLIST)
