@@ -56,19 +56,22 @@ set_output_delay {*}$apb_arrival -max 5000 $apb_outputs
 set_output_delay {*}$apb_arrival -min 0 $apb_outputs
 
 # TEST PORTS
-# The chains shift only in shift mode, which times them against its own
-# budgets. Here their ports get the whole period, at the clock edge.
-# Chain 35 runs on apb_pclk, every other chain on core_clk.
-set core_scan_in [get_ports scan_en]
+# The chains shift only in shift mode, which holds their ports to its own
+# budgets. Here each port gets a fifth of its clock's period outside.
+set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 35} {incr chain} {
   lappend core_scan_in [get_ports "scan_in\[$chain\]"]
   lappend core_scan_out [get_ports "scan_out\[$chain\]"]
 }
-set_input_delay {*}$core_arrival 0 $core_scan_in
-set_output_delay {*}$core_arrival 0 $core_scan_out
-set_input_delay {*}$apb_arrival 0 [get_ports {scan_in[35]}]
-set_output_delay {*}$apb_arrival 0 [get_ports {scan_out[35]}]
+set_input_delay {*}$core_arrival -max [expr {$core_period / 5}] $core_scan_in
+set_input_delay {*}$core_arrival -min 0 $core_scan_in
+set_output_delay {*}$core_arrival -max [expr {$core_period / 5}] $core_scan_out
+set_output_delay {*}$core_arrival -min 0 $core_scan_out
+set_input_delay {*}$apb_arrival -max [expr {$apb_period / 5}] [get_ports {scan_in[35]}]
+set_input_delay {*}$apb_arrival -min 0 [get_ports {scan_in[35]}]
+set_output_delay {*}$apb_arrival -max [expr {$apb_period / 5}] [get_ports {scan_out[35]}]
+set_output_delay {*}$apb_arrival -min 0 [get_ports {scan_out[35]}]
 
 # CROSSINGS
 # Settings and status cross by request and acknowledge through two-flop

@@ -40,8 +40,8 @@ set apb_outputs [get_ports {apb_prdata* apb_pready apb_pslverr scan_out[35]}]
 set core_inputs [get_ports {core_rst_n pix_* axis_tready}]
 set core_outputs [get_ports {axis_tdata* axis_tvalid axis_tlast axis_tuser*}]
 for {set chain 0} {$chain < 35} {incr chain} {
-  lappend core_inputs [get_ports "scan_in\\[$chain\\]"]
-  lappend core_outputs [get_ports "scan_out\\[$chain\\]"]
+  lappend core_inputs [get_ports "scan_in\[$chain\]"]
+  lappend core_outputs [get_ports "scan_out\[$chain\]"]
 }
 set_input_delay {*}$core_arrival -max 2500 $core_inputs
 set_input_delay {*}$core_arrival -min 0 $core_inputs
