@@ -34,3 +34,19 @@ scan-sim-top:
 	  --netlist $(CHECKS)/scan_top/pfp_part.v $(addprefix --model ,$(SRAM_MODELS)) \
 	  --partition-chains $(SCAN_PART_CHAINS) --partitions 8 --chains-log $(SCAN_TOP_LOG) \
 	  --work $(CHECKS)/scan_top
+
+# FOUR-STATE RESET SIMULATION
+# Every register starts at X in Icarus. FOURSTATE_RTL may name a copy of rtl/.
+FOURSTATE_RTL     ?= rtl
+FOURSTATE_SOURCES  = $(sort $(wildcard $(FOURSTATE_RTL)/*.sv)) $(sort $(wildcard $(FOURSTATE_RTL)/sram_models/*.v)) \
+                     scripts/fourstate/ICGx1_ASAP7_75t_L.v
+
+fourstate:
+	mkdir -p $(CHECKS)/fourstate
+	@echo "fourstate: read $(words $(FOURSTATE_SOURCES)) files from $(FOURSTATE_RTL)"
+	@for level in pfp_top pfp_part; do \
+	  iverilog -g2012 -o $(CHECKS)/fourstate/$$level.vvp -s $${level}_reset_tb $(FOURSTATE_SOURCES) \
+	    scripts/fourstate/$${level}_reset_tb.sv > $(CHECKS)/fourstate/$$level.iverilog.log 2>&1 \
+	    || { cat $(CHECKS)/fourstate/$$level.iverilog.log; echo "fourstate: FAIL, $$level does not elaborate"; exit 1; }; \
+	  vvp -n $(CHECKS)/fourstate/$$level.vvp || exit 1; \
+	done
