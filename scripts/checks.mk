@@ -50,3 +50,36 @@ fourstate:
 	    || { cat $(CHECKS)/fourstate/$$level.iverilog.log; echo "fourstate: FAIL, $$level does not elaborate"; exit 1; }; \
 	  vvp -n $(CHECKS)/fourstate/$$level.vvp || exit 1; \
 	done
+
+# FLAT TIMING
+# Each corner and mode in a session of its own. The block's SPEF path may hold
+# CORNER, which becomes slow or fast. FLAT_PARASITICS=none and FLAT_CLOCK_TREE=0
+# time a placed netlist with ideal clocks and no wires.
+FLAT_TOP        ?= pfp_top
+FLAT_BLOCK      ?= pfp_part
+FLAT_NETLISTS   ?= $(TOP_BASE)/6_final.v $(PART_BASE)/6_final.v
+FLAT_BLOCK_SPEF ?= build/views/pfp_part_CORNER.spef
+FLAT_TOP_SPEF   ?= $(TOP_BASE)/6_final.spef
+FLAT_SDC_FUNC   ?= flow/pfp_top/constraints/pfp_top.sdc
+FLAT_SDC_SHIFT  ?= flow/pfp_top/constraints/pfp_top_shift.sdc
+FLAT_PARASITICS ?= spef
+FLAT_CLOCK_TREE ?= 1
+FLAT_CORNERS    ?= slow fast
+FLAT_MODES      ?= func shift
+
+flat-timing:
+	mkdir -p $(CHECKS)/flat_timing
+	@failed=0; \
+	for corner in $(FLAT_CORNERS); do \
+	  for mode in $(FLAT_MODES); do \
+	    sdc=$(FLAT_SDC_FUNC); [ $$mode = shift ] && sdc=$(FLAT_SDC_SHIFT); \
+	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    FLAT_CORNER=$$corner FLAT_MODE=$$mode PFP_MODE=$$mode FLAT_SDC=$$sdc FLAT_TOP=$(FLAT_TOP) \
+	      FLAT_BLOCK=$(FLAT_BLOCK) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
+	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	      FLAT_REPORTS=$(CHECKS)/flat_timing \
+	      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	    grep "^flat-timing:" $$log || { echo "flat-timing: FAIL, no result from sta, see $$log"; failed=1; }; \
+	  done; \
+	done; \
+	exit $$failed
