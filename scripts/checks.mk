@@ -1,5 +1,6 @@
-# Project checks outside signoff: scan shift simulation, X after reset and
-# flat timing across the hierarchy. Each writes under build/checks.
+# Included ahead of the root Makefile's own targets, so the default goal is
+# handed back at the end.
+including_goal := $(.DEFAULT_GOAL)
 
 CHECKS          := build/checks
 PART_BASE       := build/flow_part/results/asap7/pfp_part/base
@@ -83,3 +84,5 @@ flat-timing:
 	  done; \
 	done; \
 	exit $$failed
+
+.DEFAULT_GOAL := $(including_goal)
