@@ -84,3 +84,6 @@ export SETUP_SLACK_MARGIN     = 0
 
 # ROUTING
 export OR_SEED = 7
+
+# FINAL REPORT
+export PRE_FINAL_REPORT_TCL = $(TOP_FLOW)/final_layer_rc.tcl
