@@ -112,7 +112,7 @@ Each stream is registered in an input bank beside its pins. The frame controller
 - A ``pix_sol`` starts a row even when ``pix_valid`` is low on that beat, which only makes the row malformed. The 72-clock spacing counts from the stream's previous ``pix_sol``, rejected or not. When several streams start on one clock, the lowest-numbered stream sets the window kind. A plain ``pix_sol`` with no frame open, or one that fails the spacing, never opens a window.
 - The frame tag advances only for admitted frames, so that the merge's modulo-16 order holds across dropped frames. A dropped frame is still tracked for its row numbers, its end and short-frame detection.
 - Admission reads ``sts_rows`` about two clocks old, and refuses until the first sample after reset.
-- The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 3 clocks or less after its window opened.
+- The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 4 clocks or less after its window opened. The controller registers its decision, and the banks hold the beats one clock for it, because a bank and the controller can be 400 um apart.
 
 Top level: merge
 ----------------

@@ -78,6 +78,8 @@ module pfp_frame_ctrl (
   logic       active_enable;
   logic [8:0] active_rows;
   logic       cut_pending;
+  logic [3:0] frame_tag;
+  logic [8:0] row_number;
 
   // ROW START DECISIONS
   logic       window_idle;
@@ -101,6 +103,7 @@ module pfp_frame_ctrl (
   logic       cut_now;
   logic       window_close;
   logic       eof_now;
+  logic [7:0] forward_now;
 
   assign window_idle = (window_age == WINDOW_FREE);
   assign window_join = (window_age <= 7'(SKEW_MAX));
@@ -138,12 +141,12 @@ module pfp_frame_ctrl (
   assign frame_start = opening & opening_sof & admit_frame;
   assign frame_refused = opening & opening_sof & ~admit_frame;
   assign cut_now = opening & ~opening_sof & frame_live & rows_high;
-  assign window_close = (window_age == 7'(SKEW_MAX + 1)) & frame_open & (part_row == active_rows);
+  assign window_close = (window_age == 7'(SKEW_MAX + 1)) & frame_open & (row_number == active_rows);
   assign eof_now = (opening & opening_sof & frame_live) | cut_now | (window_close & frame_live);
   assign apply_taken = frame_start & apply_ready;
 
   assign row_take = join_match | start_late;
-  assign row_forward = join_match & {8{row_admitted}};
+  assign forward_now = join_match & {8{row_admitted}};
 
   // WINDOW
   always_ff @(posedge clk) begin
@@ -165,14 +168,14 @@ module pfp_frame_ctrl (
     if (!rst_n) begin
       frame_open <= 1'b0;
       frame_live <= 1'b0;
-      part_row <= 9'd0;
+      row_number <= 9'd0;
     end else if (opening && opening_sof) begin
       frame_open <= 1'b1;
       frame_live <= admit_frame;
-      part_row <= 9'd0;
+      row_number <= 9'd0;
     end else if (opening) begin
       frame_live <= frame_live & ~cut_now;
-      part_row <= part_row + 9'd1;
+      row_number <= row_number + 9'd1;
     end else if (window_close) begin
       frame_open <= 1'b0;
       frame_live <= 1'b0;
@@ -193,10 +196,10 @@ module pfp_frame_ctrl (
   // buffers stay within the merge's modulo-16 ordering.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      part_frame <= 4'd0;
+      frame_tag <= 4'd0;
       cut_pending <= 1'b0;
     end else if (frame_start) begin
-      part_frame <= part_frame + 4'd1;
+      frame_tag <= frame_tag + 4'd1;
       cut_pending <= 1'b0;
     end else if (cut_now) begin
       cut_pending <= 1'b1;
@@ -204,18 +207,40 @@ module pfp_frame_ctrl (
   end
 
   // PARTITION EVENTS
+  // The decision is registered twice on its way out: the banks sit up to
+  // 400 um from the controller, so the trip out and back takes two clocks.
+  logic       sof_event;
+  logic       apply_event;
+  logic       cut_event;
+  logic       eof_event;
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
+      sof_event <= 1'b0;
+      apply_event <= 1'b0;
+      cut_event <= 1'b0;
+      eof_event <= 1'b0;
+      row_forward <= 8'd0;
       part_sof <= 1'b0;
       part_apply <= 1'b0;
       part_cut <= 1'b0;
       part_eof <= 1'b0;
     end else begin
-      part_sof <= frame_start;
-      part_apply <= apply_taken;
-      part_cut <= frame_start & cut_pending;
-      part_eof <= eof_now;
+      sof_event <= frame_start;
+      apply_event <= apply_taken;
+      cut_event <= frame_start & cut_pending;
+      eof_event <= eof_now;
+      row_forward <= forward_now;
+      part_sof <= sof_event;
+      part_apply <= apply_event;
+      part_cut <= cut_event;
+      part_eof <= eof_event;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    part_frame <= frame_tag;
+    part_row <= row_number;
   end
 
   // STATUS EVENTS

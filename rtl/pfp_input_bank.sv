@@ -9,7 +9,7 @@ module pfp_input_bank (
   output logic        row_start,    // row start in the pin register
   output logic        row_sof,      // that row start also opens a frame
   output logic        row_spaced,   // a full row period since the last row start
-  input  logic        row_forward,  // row start taken and its row admitted
+  input  logic        row_forward,  // registered decision on the row start one clock back
   output logic [31:0] part_data,
   output logic        part_valid,
   output logic        part_sol
@@ -59,22 +59,46 @@ module pfp_input_bank (
     end
   end
 
+  // DECISION STAGE
+  // The beats wait one clock here while the frame controller decides on the
+  // row start, and row_forward comes back registered.
+  logic [31:0] held_data;
+  logic        held_valid;
+  logic        held_start;
+  logic        held_end;
+
+  always_ff @(posedge clk) begin
+    held_data <= pin_data_q;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      held_valid <= 1'b0;
+      held_start <= 1'b0;
+      held_end <= 1'b0;
+    end else begin
+      held_valid <= pin_valid_q;
+      held_start <= row_start;
+      held_end <= (since_start == 7'(ROW_BEATS - 1));
+    end
+  end
+
   // ROW FORWARDING
   // A refused row start ends the row being forwarded, because the stream has
   // moved on to new beats.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       forwarding <= 1'b0;
-    end else if (row_start) begin
+    end else if (held_start) begin
       forwarding <= row_forward;
-    end else if (since_start == 7'(ROW_BEATS - 1)) begin
+    end else if (held_end) begin
       forwarding <= 1'b0;
     end
   end
 
   // PARTITION STAGE
   always_ff @(posedge clk) begin
-    part_data <= pin_data_q;
+    part_data <= held_data;
   end
 
   always_ff @(posedge clk) begin
@@ -82,7 +106,7 @@ module pfp_input_bank (
       part_valid <= 1'b0;
       part_sol <= 1'b0;
     end else begin
-      part_valid <= pin_valid_q & (row_forward | forwarding);
+      part_valid <= held_valid & (row_forward | forwarding);
       part_sol <= row_forward;
     end
   end
