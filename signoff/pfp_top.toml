@@ -39,3 +39,13 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Scan ports carry no functional data. In func they are timed against
+# core_clk at a fifth of its period, so that every endpoint stays constrained.
+[[timing.port]]
+name = "scan_*"
+modes = ["func"]
+input_ns = [0.0, 0.19]
+output_ns = [0.0, 0.19]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
