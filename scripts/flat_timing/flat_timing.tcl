@@ -103,8 +103,8 @@ set setup_wns [worst_slack -max]
 set setup_tns [total_negative_slack -max]
 set hold_wns [worst_slack -min]
 set hold_tns [total_negative_slack -min]
-report_checks -path_delay max -group_path_count 5 -digits 1 > $stem.setup.rpt
-report_checks -path_delay min -group_path_count 5 -digits 1 > $stem.hold.rpt
+report_checks -path_delay max -group_path_count 5 -sort_by_slack -digits 1 > $stem.setup.rpt
+report_checks -path_delay min -group_path_count 5 -sort_by_slack -digits 1 > $stem.hold.rpt
 check_setup -verbose > $stem.check_setup.rpt
 
 puts [format "flat-timing: %s %s setup WNS %.1f ps TNS %.1f ps, hold WNS %.1f ps TNS %.1f ps (paths in %s.*.rpt)" \

@@ -240,6 +240,7 @@ def main():
     print(f"scan-sim: {scan_flops} scan flops in the netlist, {sum(chains.values())} in the chain lists")
     if scan_flops != sum(chains.values()):
         fail("the chain lists do not hold every scan flop")
+
     ports = top_ports(args.netlist[0], args.top)
     if "scan_in" not in ports or "scan_out" not in ports:
         fail(f"{args.top} has no scan_in or scan_out port")
