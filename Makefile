@@ -11,11 +11,12 @@ TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
         signoff-part signoff-top signoff
 
 include tb/vectors.mk
+include scripts/checks.mk
 
 # CI
 test: ci
 
-ci: model-test vectors-check function-ci part-check part-targets early-ci
+ci: model-test vectors-check fourstate function-ci part-check part-targets early-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)
@@ -52,4 +53,4 @@ signoff-part:
 signoff-top:
 	$(SIGNOFF) run signoff/pfp_top.toml -j $(NUM_CORES)
 
-signoff: signoff-part signoff-top
+signoff: signoff-part signoff-top scan-sim-part scan-sim-top fourstate flat-timing
