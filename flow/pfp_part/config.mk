@@ -46,3 +46,4 @@ include $(PART_CONFIG_DIR)/synth.mk
 include $(PART_CONFIG_DIR)/floorplan.mk
 include $(PART_CONFIG_DIR)/place.mk
 include $(PART_CONFIG_DIR)/cts.mk
+include $(PART_CONFIG_DIR)/route.mk

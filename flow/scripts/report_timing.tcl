@@ -14,19 +14,29 @@ file mkdir [file dirname $stem]
 
 # Before the tree, clocks are ideal and wires are estimated from placement.
 # After it, the clocks propagate, and with PART_REPORT_ROUTE a trial global
-# route (not saved) gives the overflow and the wire parasitics.
-set routed 0
+# route (not saved) gives the overflow and the wire parasitics. A globally
+# routed stage is timed on its own routes, and with PART_SPEF the routed
+# partition on the extracted parasitics of each corner.
 if {![string match 3_* $::env(PART_STAGE_DB)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(PART_SDC_FILE)
-if {[info exists ::env(PART_REPORT_ROUTE)] && $::env(PART_REPORT_ROUTE)} {
+if {[info exists ::env(PART_SPEF)]} {
+  foreach corner {slow fast} {
+    read_spef -corner $corner $::env(PART_SPEF)_$corner.spef
+  }
+  set parasitics "extracted, one SPEF a corner"
+} elseif {[info exists ::env(PART_REPORT_ROUTE)] && $::env(PART_REPORT_ROUTE)} {
   source $::env(FASTROUTE_TCL)
   global_route -allow_congestion -verbose -congestion_report_file ${stem}_congestion.rpt
   estimate_parasitics -global_routing
-  set routed 1
+  set parasitics "trial global route"
+} elseif {[grt::have_routes]} {
+  estimate_parasitics -global_routing
+  set parasitics "global route"
 } else {
   estimate_parasitics -placement
+  set parasitics "placement estimate"
 }
 
 set block [ord::get_db_block]
@@ -94,7 +104,7 @@ set setup_ends [find_timing_paths -path_delay max -corner slow -group_path_count
 set summary [open ${stem}_timing.rpt w]
 puts $summary "stage            $::env(PART_STAGE_DB)"
 puts $summary "corner           slow for setup, both for hold"
-puts $summary "parasitics       [expr {$routed ? {trial global route} : {placement estimate}}]"
+puts $summary "parasitics       $parasitics"
 puts $summary [format "cells            %d (no taps, fill or macros)" $cells]
 puts $summary [format "cell area        %.1f um2" $area]
 puts $summary [format "macro area       %.1f um2" $macro_area]
@@ -107,6 +117,13 @@ puts $summary [format "setup WNS        %.1f ps" [sta::time_sta_ui $setup_wns]]
 puts $summary [format "setup TNS        %.1f ps" [sta::time_sta_ui $setup_tns]]
 puts $summary [format "hold WNS         %.1f ps" [sta::time_sta_ui $hold_wns]]
 puts $summary [format "hold TNS         %.1f ps" [sta::time_sta_ui $hold_tns]]
+if {[info exists ::clock_tree_built]} {
+  set clock_slew 0.0
+  foreach pin [all_registers -clock_pins] {
+    set clock_slew [expr {max($clock_slew, [get_property $pin slew_max])}]
+  }
+  puts $summary [format "clock pin slew   %.1f ps at most, over both corners" $clock_slew]
+}
 set failing 0
 foreach path_end $setup_ends {
   if {[get_property $path_end slack] < 0} {
