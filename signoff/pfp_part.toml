@@ -32,3 +32,20 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "scan flops and chains are inserted by the flow after synthesis"
+
+# Port budgets of the partition: 55% of the period outside it in func
+[[timing.port]]
+name = "*"
+modes = ["func"]
+input_ns = [0.0, 0.524]
+output_ns = [0.0, 0.524]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 2.5]
+output_ns = [0.0, 2.5]
+driver = "BUFx4_ASAP7_75t_R"
+load_ff = 5.0
