@@ -607,7 +607,7 @@ def run_faults(pool):
                         valid = [beat not in (stream, 2 * stream + 20, 63 - stream) for beat in range(BEATS)]
                     if stream == 0 and number == 12:
                         skew = 10
-                    if stream == 0 and number == 13:
+                    if stream == 0 and number in (13, 14):
                         continue
                 if frame == 9:
                     # stream k loses row 2k+1; it leads the row after by SKEW_MAX
@@ -615,7 +615,7 @@ def run_faults(pool):
                     if number == lost:
                         continue
                     skew = 0 if number == lost + 1 else 4
-                if frame == 10 and ((stream == 6 and number >= 9) or (stream == 1 and number >= 12)):
+                if frame == 10 and ((stream == 6 and number >= 9) or (stream == 1 and number >= 13)):
                     continue
                 if frame == late_frame and stream == 1 and number == 6:
                     continue

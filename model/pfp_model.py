@@ -15,9 +15,14 @@ OPEN_MARK = 4
 TAGS = 16
 ID_VALUE = 0x50465031
 
-# The merge waits this long for a late strip. A slice is placed by its delay
-# against the earliest slice of the row, so no RTL latency enters the model.
+# The merge waits this long for a late strip, counted from the choice of the
+# row. Slices are placed by their ready times, so only the differences
+# between them and the merge's own timing enter the model.
 MERGE_WAIT = ROW_PERIOD
+# Clocks from the first head, or from the end of the previous row's send, to
+# the choice of the next row. The specification leaves them open, so the
+# model refuses a slice that comes within SKEW_MAX of a wait bound.
+CHOOSE_CLOCKS = 3
 
 
 class ModelError(Exception):
@@ -280,6 +285,7 @@ class Partition:
         self.waiting = None
         self.above = None
         self.cut_flag = False
+        self.pass_end = 0
         self.slices = []
         self.held = []
         self.rows = []
@@ -334,14 +340,22 @@ class Partition:
         malformed = not all(valid)
         stored = StoredRow(frame, row, values, corrected,
                            malformed or (row == 0 and self.cut_flag), settings, time + BEATS)
+        start = self._start_pass(stored.end_time)
         if self.waiting is not None:
-            self._emit(stored, stored.end_time)
+            self._emit(stored, start)
         self.waiting = stored
 
     def end_frame(self, time):
         self.log.append(("eof", (time,)))
         if self.waiting is not None:
-            self._emit(None, max(time, self.waiting.end_time))
+            self._emit(None, self._start_pass(time))
+
+    def _start_pass(self, time):
+        # Passes take BEATS clocks each, in order, so the flush pass at the end
+        # of a frame delays the load-only pass and the first rows of the next.
+        start = max(time, self.pass_end)
+        self.pass_end = start + BEATS
+        return start
 
     def _emit(self, incoming, time):
         centre = self.waiting
@@ -531,49 +545,132 @@ class FrameControl:
 
 
 # MERGE
+class MergeStrip:
+    """One slice FIFO: its slices in arrival order and the time its head frees."""
+
+    def __init__(self, slices):
+        self.slices = slices
+        self.position = 0
+        self.free = 0
+        self.absent = False
+
+    def head(self):
+        if self.position == len(self.slices):
+            return None, None
+        item = self.slices[self.position]
+        return item, max(item.ready_time, self.free)
+
+    def advance(self, free):
+        self.position += 1
+        self.free = free
+
+
 def merge(partitions, events, frame_order):
-    """Output rows in (frame, row) order with zero fill and tuser."""
-    by_row = {}
+    """Output rows in the order the merge sends them, with zero fill and tuser.
+
+    The merge is busy while it waits and sends, so a row is chosen no earlier
+    than the end of the previous row's send, and its wait starts there.
+    Output stalls are not modelled: the runs that stall the output lose no slice.
+    """
     held_by_row = {}
     for partition in partitions:
         for time, frame, row, count in partition.held:
             held_by_row[(frame, row)] = held_by_row.get((frame, row), 0) + count
-    for partition in partitions:
-        for item in partition.slices:
-            by_row.setdefault((item.frame, item.row), {})[partition.index] = item
+    strips = [MergeStrip(list(partition.slices)) for partition in sorted(partitions, key=lambda p: p.index)]
+
+    def order(item):
+        return (frame_order[item.frame], item.row)
+
+    def check_bound(strip, key, time, bound, what):
+        if abs(time - bound) < SKEW_MAX:
+            raise ModelError(f"strip {strip} of row {key} comes {time - bound} clocks from the {what}")
+
     output = []
-    for key in sorted(by_row, key=lambda k: (frame_order[k[0]], k[1])):
-        slices = by_row[key]
-        earliest = min(item.ready_time for item in slices.values())
+    idle_from = 0
+    last_sent = None
+    while True:
+        heads = [(index,) + strip.head() for index, strip in enumerate(strips)]
+        heads = [(index, item, time) for index, item, time in heads if item is not None]
+        if not heads:
+            break
+
+        # CHOICE
+        sample = max(idle_from, min(time for _, _, time in heads))
+        visible = [(index, item) for index, item, time in heads if time <= sample]
+        oldest = min(order(item) for _, item in visible)
+        for index, item, time in heads:
+            if sample < time < sample + SKEW_MAX and order(item) < oldest:
+                raise ModelError(f"strip {index} brings an older row {time - sample} clocks after the choice")
+        chosen = sample + CHOOSE_CLOCKS
+        for index, item, time in heads:
+            if time <= chosen:
+                strips[index].absent = False
+
+        # STALE HEADS
+        if last_sent is not None and oldest <= last_sent:
+            for index, item in visible:
+                if order(item) == oldest:
+                    strips[index].advance(chosen + BEATS)
+            idle_from = chosen
+            continue
+
+        # SLICE RESOLUTION
+        bound = chosen + MERGE_WAIT
+        taken = {}
+        resolved = [chosen]
+        for index, strip in enumerate(strips):
+            while True:
+                item, time = strip.head()
+                if strip.absent:
+                    if item is not None:
+                        check_bound(index, oldest, time, chosen, "choice, with the strip absent")
+                    break
+                if item is not None and time <= bound:
+                    check_bound(index, oldest, time, bound, "wait bound")
+                    if order(item) == oldest:
+                        taken[index] = item
+                        resolved.append(time)
+                        break
+                    if order(item) > oldest:
+                        strip.absent = False
+                        resolved.append(time)
+                        break
+                    strip.absent = False
+                    strip.advance(max(time, chosen) + BEATS)
+                    continue
+                if item is not None:
+                    check_bound(index, oldest, time, bound, "wait bound")
+                strip.absent = True
+                resolved.append(bound)
+                break
+
+        # SEND
+        start = max(resolved)
+        end = start + BEATS
+        for index in taken:
+            strips[index].advance(end)
+        idle_from = end
+        last_sent = oldest
+        frame, row = next(iter(taken.values())).frame, next(iter(taken.values())).row
         counts = [0] * (STRIPS * COLUMNS)
-        present = []
         flag = False
-        for strip in range(STRIPS):
-            item = slices.get(strip)
-            if item is None:
-                continue
-            delay = item.ready_time - earliest
-            if SKEW_MAX * 2 < delay < 2 * ROW_PERIOD and abs(delay - MERGE_WAIT) < SKEW_MAX:
-                raise ModelError(f"strip {strip} of row {key} is {delay} clocks late, at the merge's wait bound")
-            if delay > MERGE_WAIT:
-                continue
-            present.append(strip)
-            counts[strip * COLUMNS:(strip + 1) * COLUMNS] = item.counts
+        for index, item in taken.items():
+            counts[index * COLUMNS:(index + 1) * COLUMNS] = item.counts
             flag = flag or item.flag
-        missing = STRIPS - len(present)
+        missing = STRIPS - len(taken)
         if missing:
-            events.add(earliest, "STRIPS_MISSING", missing)
-            events.add(earliest, "MISSING")
-        held = held_by_row.get(key, 0)
+            events.add(start, "STRIPS_MISSING", missing)
+            events.add(start, "MISSING")
         output.append({
-            "frame": key[0],
-            "row": key[1],
+            "frame": frame,
+            "row": row,
             "counts": counts,
-            "tuser": (1 if key[1] == 0 else 0) | (2 if (missing or flag) else 0),
+            "tuser": (1 if row == 0 else 0) | (2 if (missing or flag) else 0),
             "missing": missing,
-            "present": present,
-            "held": held,
-            "time": earliest,
+            "present": sorted(taken),
+            "held": held_by_row.get((frame, row), 0),
+            "time": start,
+            "chosen": chosen,
         })
     return output
 

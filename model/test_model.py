@@ -236,9 +236,28 @@ def test_dead_stream_is_zero_filled_to_the_frame_end():
     assert [r["missing"] for r in short.rows] == [0, 0, 1, 1]
 
 
+def test_wait_starts_when_a_behind_merge_chooses_the_row():
+    # Stream 6 dies after row 2, so row 2 waits out the timeout and the merge
+    # falls behind. Stream 1 dies after row 4: its row 4 comes with the flush
+    # pass, too late against the first slice of the row but not against the
+    # choice of the row by the merge that is still catching up.
+    settings = Settings(enable=1, frame_rows=8, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    skip = {(6, row) for row in range(3, 8)} | {(1, row) for row in range(5, 8)}
+    result = model.run_top(plain_frame(100, 8, skip=skip), [model.Commit(0, settings)])
+    ready = {(p.index, item.row): item.ready_time for p in result.partitions for item in p.slices}
+    row4 = result.rows[4]
+    first = min(time for (strip, row), time in ready.items() if row == 4)
+    assert ready[(1, 4)] - first > model.MERGE_WAIT + model.SKEW_MAX
+    assert ready[(1, 4)] - row4["chosen"] < model.MERGE_WAIT - model.SKEW_MAX
+    assert row4["present"] == [0, 1, 2, 3, 4, 5, 7]
+    assert any(row4["counts"][128:256])
+    assert [r["missing"] for r in result.rows] == [0, 0, 1, 1, 1, 2, 2, 2]
+    assert result.counters()["STRIPS_MISSING"] == 9
+
+
 def test_frame_control_errors_and_short_frame():
     rows = plain_frame(100, 4)
-    rows = [r for r in rows if not (r.stream == 6 and r.time == 100 + 72)]
+    rows = [r for r in rows if not (r.stream == 6 and r.time in (100 + 72, 100 + 3 * 72))]
     rows.append(StreamRow(100 + 72 + 9, 6, False, flat_row()))
     rows += [StreamRow(100 + 4 * 72, stream, False, flat_row()) for stream in range(model.STRIPS)]
     result = model.run_top(rows, [model.Commit(0, ENABLED)])
