@@ -9,11 +9,48 @@ global_connect
 
 set_voltage_domain -name CORE -power VDD -ground VSS
 
+# M5 STRAP OFFSET
+# Every M5 pair stands at least 1 um from the vertical edges of the macros.
+# A pair over the M4 pin column of a row buffer left its outputs with no
+# way out (DRT-0255).
+set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
+set macro_edges {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock]} {
+    set box [$inst getBBox]
+    lappend macro_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  }
+}
+set strap_offset 0.300
+set pair_width [expr {2 * 0.12 + 0.072}]
+for {set step 0} {$step < 56} {incr step} {
+  set clear 1
+  foreach edge $macro_edges {
+    set position [expr {fmod($edge - $core_x - $strap_offset, 5.4)}]
+    if {$position < 0} {
+      set position [expr {$position + 5.4}]
+    }
+    if {$position < $pair_width + 1.0 || $position > 5.4 - 1.0} {
+      set clear 0
+    }
+  }
+  if {$clear} {
+    break
+  }
+  set strap_offset [expr {$strap_offset + 0.096}]
+}
+if {!$clear} {
+  error "pdn.tcl: no M5 strap offset clears the macro edges"
+}
+puts [format "pdn: M5 straps at offset %.3f um" $strap_offset]
+
 # CORE GRID
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.300
+add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
