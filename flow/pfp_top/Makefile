@@ -17,21 +17,23 @@ ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(TOP_FLOW)/co
 # The RTL and the partition's views are set in config.mk, or on this make's
 # command line (PART_VIEWS, PART_LEF, PART_LIB_SLOW, PART_LIB_FAST), which
 # reaches ORFS as well. Their values are read back for the stamps.
-CONFIG_NAMES = TOP_VERILOG_FILES PART_LEF PART_LIB_SLOW PART_LIB_FAST
+CONFIG_NAMES = TOP_VERILOG_FILES PART_LEF PART_LIB_SLOW PART_LIB_FAST PART_GDS
 $(shell mkdir -p $(STAMPS) && $(ORFS) $(addprefix print-,$(CONFIG_NAMES)) 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): /\1 := /p' > $(STAMPS)/config_values.mk)
 include $(STAMPS)/config_values.mk
 SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(MAKEOVERRIDES)
 
 # STAGE INPUTS
-SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk \
+SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
                    $(TOP_FLOW)/constraints/pfp_top.sdc
 FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW)/die_size.py \
                    $(REPO)/flow/scripts/scan_swap.tcl \
-                   $(addprefix $(TOP_FLOW)/,geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
-PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place_keepout.tcl scan_stitch.tcl region_members.tcl) \
+                   $(addprefix $(TOP_FLOW)/,floorplan.mk geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
+PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stitch.tcl region_members.tcl) \
                    $(REPO)/flow/scripts/connect_supplies.tcl
-CTS_INPUTS       = $(TOP_FLOW)/post_cts.tcl
+CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl placement_reach.tcl)
+ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
+FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
 # STAGES
 # A stage runs again only when the sha256 of its inputs, of its settings or of
@@ -52,9 +54,14 @@ $(eval $(call stage,synth,,$(SYNTH_INPUTS),1_synth.odb,clean_synth do-yosys-cano
 $(eval $(call stage,floorplan,synth,$(FLOORPLAN_INPUTS),2_floorplan.odb,do-floorplan))
 $(eval $(call stage,place,floorplan,$(PLACE_INPUTS),3_place.odb,do-place))
 $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
+$(eval $(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,do-5_1_grt))
+# Detailed routing, then filler cells in every gap of the rows
+$(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+# Final report, then the GDS with the partitions' own GDS merged in
+$(eval $(call stage,final,route,$(FINAL_INPUTS),6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
 
 # CHECKS AND VIEWS
-.PHONY: check image power_sources
+.PHONY: check image route_image power_sources $(addsuffix _report,place cts grt final)
 check: place
 	ODB_FILE=$(RESULTS)/3_place.odb $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/check_floorplan.tcl \
 	  RUN_LOG_NAME_STEM=check_floorplan
@@ -62,6 +69,24 @@ check: place
 image: place
 	QT_QPA_PLATFORM=offscreen ODB_FILE=$(RESULTS)/3_place.odb IMAGE=$(WORK)/floorplan.png \
 	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=image
+
+# Timing per corner, size and clock arrival at the partitions, in reports/
+REPORTS = $(WORK)/reports/asap7/pfp_top/base
+define report
+$(1)_report: $(1)
+	TOP_STAGE_DB=$(2) TOP_REPORT=$(REPORTS)/$(basename $(2)) \
+	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/report_timing.tcl RUN_LOG_NAME_STEM=$(basename $(2))_report
+endef
+$(eval $(call report,place,3_place.odb))
+$(eval $(call report,cts,4_cts.odb))
+$(eval $(call report,grt,5_1_grt.odb))
+$(eval $(call report,final,6_final.odb))
+
+# The routed top for the README
+route_image: final
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(RESULTS)/6_final.odb IMAGE=$(WORK)/route.png IMAGE_RESOLUTION=0.5 \
+	  $(ORFS) run RUN_SCRIPT=$(TOP_FLOW)/image.tcl RUN_LOG_NAME_STEM=route_image
+	cp $(WORK)/route.png $(REPO)/doc/images/pfp_top_route.png
 
 # Bump feed points for the [power] table of the sign-off configuration
 power_sources: floorplan

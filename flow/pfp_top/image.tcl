@@ -2,6 +2,7 @@ read_db $::env(ODB_FILE)
 
 proc save_views {} {
   set image $::env(IMAGE)
+  set resolution [expr {[info exists ::env(IMAGE_RESOLUTION)] ? $::env(IMAGE_RESOLUTION) : 0.25}]
   gui::clear_highlights -1
   gui::clear_selections
   gui::fit
@@ -19,7 +20,7 @@ proc save_views {} {
   # Cells, partitions and pins, without the grid
   gui::set_display_controls "Nets/Power" visible false
   gui::set_display_controls "Nets/Ground" visible false
-  save_image -resolution 0.25 $image
+  save_image -resolution $resolution $image
   gui::set_display_controls "Nets/Power" visible true
   gui::set_display_controls "Nets/Ground" visible true
 
@@ -28,7 +29,7 @@ proc save_views {} {
   foreach layer {M7 M8 M9 V7 V8} {
     gui::set_display_controls "Layers/$layer" visible true
   }
-  save_image -resolution 0.25 [file rootname $image]_grid.png
+  save_image -resolution $resolution [file rootname $image]_grid.png
 }
 
 gui::show save_views false

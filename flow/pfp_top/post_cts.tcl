@@ -10,7 +10,6 @@ estimate_parasitics -placement
 unset_dont_use [get_lib_cells */SDFH*]
 repair_timing_helper
 
-source $::env(TOP_FLOW)/region_members.tcl
 detailed_placement
 check_placement -verbose
 global_connect
