@@ -71,9 +71,11 @@ module pfp_cluster (
     left_upper  <= held_upper[31:16];
     left_centre <= held_centre[31:16];
     left_lower  <= held_lower[31:16];
-    sum_next    <= column_sum;
-    sum_pair    <= sum_next;
     sum_left    <= sum_pair[1];
+    for (int column = 0; column < 2; column++) begin
+      sum_next[column] <= column_sum[column];
+      sum_pair[column] <= sum_next[column];
+    end
   end
 
   // LOCAL MAXIMUM

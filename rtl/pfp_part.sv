@@ -180,6 +180,8 @@ module pfp_part #(
   end
 
   // BASELINE UNITS
+  logic                current_stored;
+  logic [3:0]          current_slot;
   logic [UNITS-1:0]    sub_write;
   logic [16*UNITS-1:0] sub_values;
   logic [UNITS-1:0]    held;
@@ -250,8 +252,6 @@ module pfp_part #(
   end
 
   // ROW QUEUE
-  logic       current_stored;
-  logic [3:0] current_slot;
   logic       head_ready;
   logic [3:0] head_slot;
   logic [3:0] head_frame;
