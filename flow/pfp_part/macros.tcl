@@ -7,8 +7,8 @@
 # second pass writes the window memory, and the count buffer feeds the count
 # pins on the north edge, so both stand in the north-east corner, stacked
 # down the east edge, unmirrored (R0) with their pins facing west. Every
-# macro is flush with the core edge, so no short rows without taps are left
-# between a macro and the edge.
+# macro stands at the core edge (within one track pitch), so no short rows
+# without taps are left between a macro and the edge.
 
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -20,6 +20,17 @@ set core_ury [expr {[$core yMax] / double($dbu)}]
 
 # Gap between stacked macros, a multiple of the row height
 set stack_gap 0.54
+
+# Macro origins stand on the M4 track pitch, which puts the fakerams' M4
+# pins on tracks. Off track by 12 nm, the row buffers' pins could not be
+# reached by the detailed router (DRT-0255).
+set ::track_pitch 0.048
+
+proc on_track {y direction} {
+  set steps [expr {$y / $::track_pitch}]
+  set steps [expr {$direction eq "up" ? ceil($steps - 1e-6) : floor($steps + 1e-6)}]
+  return [format %.3f [expr {$steps * $::track_pitch}]]
+}
 
 proc macros_of {master_name} {
   set found {}
@@ -52,11 +63,11 @@ proc put_macro {inst x y orientation} {
 }
 
 # ROW BUFFERS
-set y $core_lly
+set y [on_track $core_lly up]
 foreach inst [macros_of fakeram_256x64] {
   lassign [master_size $inst] width height
   put_macro $inst $core_llx $y MY
-  set y [expr {$y + $height + $stack_gap}]
+  set y [on_track [expr {$y + $height + $stack_gap}] up]
 }
 
 # COUNT BUFFER AND WINDOW MEMORY
@@ -64,7 +75,7 @@ set y $core_ury
 foreach master {fakeregfile_128x64 fakeregfile_64x64} {
   foreach inst [macros_of $master] {
     lassign [master_size $inst] width height
-    set y [expr {$y - $height}]
+    set y [on_track [expr {$y - $height}] down]
     put_macro $inst [expr {$core_urx - $width}] $y R0
     set y [expr {$y - $stack_gap}]
   }
