@@ -462,19 +462,20 @@ module pfp_part #(
   );
 
   // The cluster threshold is loaded as the first pair of an applied row
-  // enters the maximum test, the energy reciprocal two clocks later as the
-  // pair enters the quantizer.
-  logic [1:0] energy_delay;
+  // enters the maximum test, the energy reciprocal one clock later, and the
+  // quantizer's own copy of it one clock after that, as the pair enters the
+  // quantizer.
+  logic energy_delay;
 
   always_ff @(posedge pass_clk) begin
     if (!rst_n) begin
-      energy_delay <= '0;
+      energy_delay <= 1'b0;
     end else begin
-      energy_delay <= {energy_delay[0], threshold_load};
+      energy_delay <= threshold_load;
     end
   end
 
-  assign energy_load = energy_delay[1];
+  assign energy_load = energy_delay;
 
   // QUANTIZER
   logic        count_valid;

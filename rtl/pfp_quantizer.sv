@@ -14,6 +14,19 @@ module pfp_quantizer (
   output logic        busy
 );
 
+  // LOCAL RECIPROCAL
+  // The settings register sits far from the two multipliers and drives
+  // both, so a copy next to them keeps that wire out of the product stage.
+  logic [15:0] energy_local;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      energy_local <= 16'h0100;
+    end else begin
+      energy_local <= energy_recip;
+    end
+  end
+
   // PARTIAL PRODUCTS
   // The 20x16 product is split at bit 8 of the reciprocal, as in the
   // baseline unit, and the halves are added in the next stage.
@@ -37,8 +50,8 @@ module pfp_quantizer (
     product_index <= sum_index;
     product_bank  <= sum_bank;
     for (int centre = 0; centre < 2; centre++) begin
-      product_low[centre]  <= 28'($signed(sums[20*centre +: 20]) * $signed({1'b0, energy_recip[7:0]}));
-      product_high[centre] <= 28'($signed(sums[20*centre +: 20]) * $signed({1'b0, energy_recip[15:8]}));
+      product_low[centre]  <= 28'($signed(sums[20*centre +: 20]) * $signed({1'b0, energy_local[7:0]}));
+      product_high[centre] <= 28'($signed(sums[20*centre +: 20]) * $signed({1'b0, energy_local[15:8]}));
     end
   end
 
