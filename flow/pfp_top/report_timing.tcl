@@ -1,6 +1,6 @@
 # Setup and hold per corner, size, and the clock arrival at the partitions
 # against the top's own flops, on one stage database (TOP_STAGE_DB). The
-# committed SDC is read in the functional mode, with scan_en held at 0.
+# committed SDC is read in the functional mode, with both test pins held at 0.
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -13,7 +13,7 @@ if {![string match 3_* $::env(TOP_STAGE_DB)]} {
   set ::clock_tree_built 1
 }
 read_sdc $::env(TOP_SDC)
-set_case_analysis 0 [get_ports scan_en]
+set_case_analysis 0 [get_ports {scan_en test_mode}]
 
 # PARASITICS
 # One extraction serves both corners: the kit has one set of rules.

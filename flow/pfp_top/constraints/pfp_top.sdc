@@ -8,10 +8,12 @@ set_clock_uncertainty -setup 29 [all_clocks]
 set_clock_uncertainty -hold 8 [all_clocks]
 
 # TEST PINS
-# Functional mode: the reset synchronizers are in the path, not bypassed.
-set_case_analysis 0 [get_ports test_mode]
-# The flow leaves scan_en free, so that hold repair also covers the shift paths.
+# The flow leaves both test pins free, so that hold repair also covers the
+# shift paths and repair buffers test_mode, which reaches every partition and
+# both reset synchronizers (1.6 ns of slew at global route while it was held).
 if {![info exists ::env(SDC_TEST_PINS)] || $::env(SDC_TEST_PINS) ne "free"} {
+  # Functional mode: the reset synchronizers are in the path, not bypassed.
+  set_case_analysis 0 [get_ports test_mode]
   # Functional mode: no shift, so every scan flop captures its functional input.
   set_case_analysis 0 [get_ports scan_en]
 }
