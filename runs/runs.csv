@@ -2,3 +2,6 @@ run,level,commit,stage,setup_wns_ps,setup_tns_ps,hold_wns_ps,overflow,drc,cell_a
 part-1,pfp_part,3d170eb,detailed placement,-19.7,-22.9,-12.0,,,3121.6,23144,hold with ideal clocks
 part-2,pfp_part,c7b620a,detailed placement,19.4,0,-11.9,,,3086,22653,hold with ideal clocks
 part-2,pfp_part,c7b620a,clock tree,-39.2,-1187,-24.1,0,,3473,26121,trial global route parasitics; hold at the fast corner
+top-1,pfp_top,8f0e9f3,detailed placement,-39.5,-236,-71.1,,,2539,16741,stand-in partition view; hold with ideal clocks
+top-1,pfp_top,8f0e9f3,clock tree,3.1,0,14.9,,,3060,22766,stand-in partition view; 5258 hold buffers
+top-1,pfp_top,8f0e9f3,global route,-370.6,-22702,1.5,0,,3266,25026,stand-in partition view; tree skew up to 400 ps
