@@ -1,13 +1,14 @@
 # Augite-PFP: build, test and sign-off entry points.
 
 NUM_CORES ?= 8
+FLOW_HOME ?= /opt/orfs/flow
 SIGNOFF   ?= signoff
 CI_OUT    := build/signoff_ci
 
 PART_RESULTS := build/flow_part/results/asap7/pfp_part/base
 TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
-.PHONY: test ci function-ci early-ci part-place part-check part-targets part-cts top-place top-check \
+.PHONY: test ci function-ci early-ci top-synth-ci part-place part-check part-targets part-cts top-place top-check \
         signoff-part signoff-top signoff
 
 include tb/vectors.mk
@@ -22,8 +23,28 @@ function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/pfp_part.toml --only lock,design,bench --out $(CI_OUT)/pfp_part -j $(NUM_CORES)
 
-early-ci: part-check
+early-ci: part-check top-synth-ci
 	$(SIGNOFF) run signoff/pfp_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/pfp_part.early -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_top.toml --early $(TOP_CI_RESULTS)/1_2_yosys_early.v --out $(CI_OUT)/pfp_top.early -j $(NUM_CORES)
+
+# The top's netlist for CI, synthesized with pfp_part as a black box: the
+# partition's own views exist only after its routing, which CI does not run.
+# The SRAM views stand in for PART_LIB_SLOW, so that the partition's RTL
+# elaborates around its macros. The black box keeps the RTL's parameters,
+# which STA cannot read, so they are dropped from the copy that is judged.
+TOP_CI_WORK    := $(CURDIR)/build/flow_top_ci
+TOP_CI_RESULTS := $(TOP_CI_WORK)/results/asap7/pfp_top/base
+SRAM_LIBS      := $(foreach m,fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64,$(FLOW_HOME)/platforms/asap7/lib/NLDM/$(m).lib)
+
+top-synth-ci:
+	rm -rf $(TOP_CI_WORK)
+	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pfp_top/config.mk \
+	  WORK_HOME=$(TOP_CI_WORK) NUM_CORES=$(NUM_CORES) \
+	  DONT_USE_CELLS="*x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*" \
+	  TOP_VERILOG_FILES="$(sort $(wildcard $(CURDIR)/rtl/*.sv))" \
+	  PART_LIB_SLOW="$(SRAM_LIBS)" PART_LIB_FAST= PART_LEF= PART_GDS= \
+	  do-yosys-canonicalize do-yosys
+	python3 scripts/strip_blackbox_params.py pfp_part $(TOP_CI_RESULTS)/1_2_yosys.v $(TOP_CI_RESULTS)/1_2_yosys_early.v
 
 # PARTITION
 part-place:
