@@ -177,3 +177,31 @@ Clocks and test
 - ``test_mode`` bypasses the reset synchronizers, so the reset pins drive the resets directly.
 - Every flip-flop but the synchronizer stages is a scan flop. Chains are per clock domain, at most 3,000 flops each, four per partition and four at the top.
 - Clock gates are kit ICG cells behind the wrapper ``pfp_clock_gate``, with the test enable tied to ``scan_en``. They gate the baseline units, the second pass, the row subtrahend table and the settings registers.
+
+Floorplan
+---------
+
+The partition outline and the die are derived from the first trial synthesis and fixed at RTL freeze.
+
+- Partition. Trial synthesis of ``pfp_part`` (two baseline units) gave 2,926 um2 of standard cells and 1,885 um2 of macros. With 12% for scan and 15% for the tree, repair and hold buffers, the cells grow to 2,926 x 1.12 x 1.15 = 3,769 um2, and the core needs (3,769 + 1,885) / 0.54 = 10,470 um2 to sit at 54% once routed. The core is 93.42 x 112.05 um (aspect 1.20), two rows inside a die of 94.50 x 113.13 um, because a rail on the die edge loses its vias.
+- Partition macros. The two row buffers are stacked on the west edge from the south-west corner, mirrored so that their pins face east into the logic. The count buffer and the window memory are stacked down the east edge from the north-east corner with their pins facing west, next to the north-edge pins. Pixel pins are on the south edge and every other pin on the north edge, all on M5.
+- Die. The die is W x W/2 in five column pitches of W/5. The pitch is the largest that keeps both a plain channel (W/5 less the partition width) and the middle channel (W/2 less two partition heights and the two 10 um strips) within 12 um, snapped to 0.432 um. Height binds: (2 x 113.13 + 12 + 2 x 10) x 2/5 = 103.30 um, so the pitch is 103.248 um and the die is 516.24 x 258.12 um.
+- Channels, as placed: 8.75 um between partitions in a row, 11.88 um for the middle channel and 9.99 um for each strip.
+- Keep-out. x = 103.248 to 206.496 um and y = 0 to 64.53 um, with placement and routing blockages on every layer, M8 and M9 included.
+- Partitions P0 to P3 sit in the south row at pitches 0, 2, 3 and 4, and P4 to P7 in the north row above them, all R0. The hub column (pitch 1) above the keep-out holds the top logic: reset, registers and crossings in its south half, the merge and output register in its north half under the ``axis_`` pins. The frame controller is left beside the input banks.
+- Pins. ``pix_`` pins are on the south edge next to each stream's partition column (streams 0 and 4 west of the keep-out, the others east of it). ``axis_`` pins are on the north edge above the hub, and clocks, resets, APB and scan on the east edge at the middle channel.
+
+Clocking and timing budgets
+---------------------------
+
+- ``core_clk`` is 952 ps, with 29 ps of setup and 8 ps of hold uncertainty and a 5% OCV derate (10% on the typical-only SRAM views), at SS 0.63 V 100 C for setup and also at FF for hold.
+- A partition port has 55% of the period outside the partition (524 ps) and 45% inside (428 ps). Every partition port is registered next to its pin, so the inside part is a clock-to-output or a setup time. ``cnt_ready`` is the exception: it enables the partition's output registers directly. The longest route outside is the pixel stream to a north-row partition, about 400 um on M7, which needs about 200 ps with repeaters.
+- The TSV pixel pins have 340 ps of input delay and reach a bank register next to the pins. The ``axis_`` outputs and ``axis_tready`` have 430 ps and leave from or enter registers. APB ports have 5 ns on ``apb_pclk``.
+- The SRAM clock pins hang on the register tree, each from its own buffer, rather than on the tree builder's separate macro tree.
+
+Power
+-----
+
+- Partition grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The SRAM supply pins on M4 join the M5 straps through a macro grid.
+- Top grid: M7 straps over the partitions onto their M6 pins, and an M8 and M9 mesh fed from a staggered M9 bump array of 40 um per rail. Each bump is given to sign-off as three feed points on the M9 straps under its 12 um pad. The keep-out carries no metal, and the mesh is closed around it with rings.
+- Static IR budget: 2.5% per rail, 0.5% inside the partition and 2.0% at the top. IR analysis uses 4 mW per 256x64 macro and 2 mW per 1R1W macro.
