@@ -5,3 +5,4 @@ part-2,pfp_part,c7b620a,clock tree,-39.2,-1187,-24.1,0,,3473,26121,trial global 
 top-1,pfp_top,8f0e9f3,detailed placement,-39.5,-236,-71.1,,,2539,16741,stand-in partition view; hold with ideal clocks
 top-1,pfp_top,8f0e9f3,clock tree,3.1,0,14.9,,,3060,22766,stand-in partition view; 5258 hold buffers
 top-1,pfp_top,8f0e9f3,global route,-370.6,-22702,1.5,0,,3266,25026,stand-in partition view; tree skew up to 400 ps
+top-1,pfp_top,27bfb9b,detailed route,-367.0,-15030,,0,0,,,stand-in partition view; 0 router violations; extracted; setup over both corners from the stock final report

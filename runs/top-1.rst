@@ -23,4 +23,6 @@ Causes, from reports/5_1_grt_setup_paths.rpt and the clock-tree snapshot:
 - test_mode was held at 0 in the flow, so repair skipped it, and its net to every partition and both reset synchronizers had 1.6 ns of slew. The flow now leaves it free, as it does scan_en.
 - Repair after global route and the tree's repeaters land over partitions and stopped the stock legalizer (DPL-0036). The stock steps now legalize with the placement stage's reach.
 
+Detailed routing converged to no router violations in its fourth pass (311,843 um of wire, 242,314 vias), and the GDS merge ran with the stand-in partition as an empty cell. The stock final report, on the extracted layout, read -367.0 ps of setup WNS and -15,030 ps of TNS, so routing kept what global route showed, and 2.15% of static drop on VSS with the flow's own feed (not the bumps). It was stopped while it saved its pictures, so its hold figure was not kept.
+
 Not done in this run: the tree is the stock builder's, and neither its skew at the port registers (sign-off allows 30 ps from the mean) nor the 7,263 hold buffers is settled. The next attempt builds the partitions' feed and the register tree's upper levels as a trunk of our own, and lets the builder make only the leaves.
