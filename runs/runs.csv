@@ -6,3 +6,8 @@ top-1,pfp_top,8f0e9f3,detailed placement,-39.5,-236,-71.1,,,2539,16741,stand-in 
 top-1,pfp_top,8f0e9f3,clock tree,3.1,0,14.9,,,3060,22766,stand-in partition view; 5258 hold buffers
 top-1,pfp_top,8f0e9f3,global route,-370.6,-22702,1.5,0,,3266,25026,stand-in partition view; tree skew up to 400 ps
 top-1,pfp_top,27bfb9b,detailed route,-367.0,-15030,,0,0,,,stand-in partition view; 0 router violations; extracted; setup over both corners from the stock final report
+part-3,pfp_part,8499cb5,detailed placement,45.2,0,-11.6,,,3050.2,22178,Booth multipliers; hold with ideal clocks
+part-3,pfp_part,8499cb5,clock tree,-47.8,-391.2,1.0,0,,3330.6,25069,Booth multipliers; trial global route parasitics
+part-4,pfp_part,fc12613,detailed placement,33.1,0,-12.1,,,,,Booth and a local energy reciprocal copy; hold with ideal clocks
+part-4,pfp_part,fc12613,clock tree,-17.6,-175.6,5.1,0,,,,trial global route parasitics
+part-5,pfp_part,fc12613,global route,0.8,0,1.6,0,,3323.1,25152,main partition run
