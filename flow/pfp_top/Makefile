@@ -31,7 +31,8 @@ FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW)/die
                    $(addprefix $(TOP_FLOW)/,floorplan.mk geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
 PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stitch.tcl region_members.tcl) \
                    $(REPO)/flow/scripts/connect_supplies.tcl
-CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl post_cts.tcl placement_reach.tcl)
+CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl \
+                     placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 

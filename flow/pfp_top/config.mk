@@ -22,7 +22,7 @@ PART_VIEWS    ?= $(REPO)/build/views
 PART_LEF      ?= $(PART_VIEWS)/pfp_part.lef
 PART_LIB_SLOW ?= $(PART_VIEWS)/pfp_part_slow.lib
 PART_LIB_FAST ?= $(PART_VIEWS)/pfp_part_fast.lib
-PART_GDS      ?= $(REPO)/build/flow_part/results/asap7/pfp_part/base/6_final.gds
+PART_GDS      ?= $(PART_VIEWS)/pfp_part.gds
 
 export ADDITIONAL_LEFS = $(PART_LEF)
 export ADDITIONAL_LIBS = $(PART_LIB_SLOW)

@@ -1,8 +1,13 @@
+set_propagated_clock [all_clocks]
+source $::env(TOP_FLOW)/clock_balance.tcl
+
 # The port budgets count from the mean clock arrival at the registers, which
 # exists only once the tree is built, so the SDC is read again before timing
-# is repaired. ORFS has unset SDC_FILE by now, hence TOP_SDC.
+# is repaired. ORFS has unset SDC_FILE by now, hence TOP_SDC. Reading it
+# defines the clocks anew, and they are ideal until propagated again.
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
+set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
 # The platform bars SDF cells to keep them out of synthesis. The scan flops

@@ -22,3 +22,5 @@ foreach region [$block getRegions] {
   puts "pre_cts: region [$region getName] removed"
   odb::dbRegion_destroy $region
 }
+
+source $::env(TOP_FLOW)/clock_trunk.tcl

@@ -1,0 +1,156 @@
+# CLOCK TRUNK
+# The upper levels of the core_clk tree are placed here from the floorplan,
+# and the tree builder makes only the leaves below the taps. A trunk runs
+# from the east clock pin along the middle channel to the die centre and
+# branches there west and east, so that the five column taps are about
+# equally far from the pin. Each column tap feeds its partitions' clock pins
+# and three register taps: the south strip (or the hub's south half), the
+# middle channel and the north strip. clock_balance.tcl then evens out the
+# taps once the leaves exist.
+source $::env(TOP_FLOW)/geometry.tcl
+
+set ::clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set clock_port [$::block findBTerm core_clk]
+set root_net [$clock_port getNet]
+set ::clock_taps [dict create]
+set ::clock_partition_drivers [dict create]
+
+proc clock_buffer {name x y input_net} {
+  set inst [odb::dbInst_create $::block $::clock_buffer $name]
+  $inst setLocation [dbu $x] [dbu $y]
+  $inst setPlacementStatus PLACED
+  [$inst findITerm A] connect $input_net
+  set net [odb::dbNet_create $::block ${name}_net]
+  $net setSigType CLOCK
+  [$inst findITerm Y] connect $net
+  return $net
+}
+
+# Repeaters at most 70 um apart along the middle channel, then the end buffer
+proc clock_run {name x0 x1 input_net} {
+  set steps [expr {max(1, int(ceil(abs($x1 - $x0) / 70.0)))}]
+  set net $input_net
+  for {set step 1} {$step < $steps} {incr step} {
+    set net [clock_buffer ${name}_$step [expr {$x0 + ($x1 - $x0) * $step / $steps}] $::middle_y $net]
+  }
+  clock_buffer $name $x1 $::middle_y $net
+}
+
+# SINKS
+# Every register and clock gate on core_clk goes to a column (W/5 pitch) and
+# a band. Registers in a plain channel between partitions join the band
+# that they are nearer, the south strip or the middle channel, as a tap
+# whose registers spread both ways had a tree of L-shaped branches around the
+# partition (100 ps between its registers). The hub column splits at the
+# middle channel into its two halves.
+set sinks [dict create]
+set partition_pins {}
+set south_limit [expr {$::row_y(south) + $::part_h / 2}]
+set north_limit [expr {$::row_y(north) + $::part_h / 2}]
+foreach iterm [$root_net getITerms] {
+  set inst [$iterm getInst]
+  if {[[$inst getMaster] isBlock]} {
+    lappend partition_pins $iterm
+    continue
+  }
+  lassign [$inst getLocation] x y
+  set column [expr {min(4, int([um $x] / $::pitch))}]
+  set y [um $y]
+  if {$column == 1} {
+    set band [expr {$y < $::middle_y ? "south" : "north"}]
+  } elseif {$y < $south_limit} {
+    set band south
+  } elseif {$y < $north_limit} {
+    set band middle
+  } else {
+    set band north
+  }
+  dict lappend sinks "$column $band" $iterm
+}
+
+# TRUNK
+set column_x {}
+for {set column 0} {$column < 5} {incr column} {
+  lappend column_x [expr {($column + 0.5) * $::pitch}]
+}
+set centre_x [lindex $column_x 2]
+set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
+set east_x [expr {([lindex $column_x 3] + [lindex $column_x 4]) / 2}]
+
+set root [clock_buffer clk_trunk_root [expr {$::die_w - 3.0}] $::middle_y $root_net]
+set centre [clock_run clk_trunk_centre [expr {$::die_w - 3.0}] $centre_x $root]
+set west [clock_run clk_trunk_west $centre_x $west_x $centre]
+set east [clock_run clk_trunk_east $centre_x $east_x $centre]
+# The centre column's tap sits at the branch point, so two buffers stand in
+# for the branches that the other columns pass through; balancing adds the
+# rest of their wire delay.
+set centre_column [clock_buffer clk_trunk_centre_hold $centre_x $::middle_y $centre]
+set column_nets [list \
+  [clock_run clk_column_0 $west_x [lindex $column_x 0] $west] \
+  [clock_run clk_column_1 $west_x [lindex $column_x 1] $west] \
+  [clock_buffer clk_column_2 $centre_x $::middle_y $centre_column] \
+  [clock_run clk_column_3 $east_x [lindex $column_x 3] $east] \
+  [clock_run clk_column_4 $east_x [lindex $column_x 4] $east]]
+
+# REGISTER TAPS
+# A feed buffer at the column tap drives the wire to a tap buffer at the
+# centre of the band's registers; the tree builder starts at the tap.
+dict for {key terms} $sinks {
+  lassign $key column band
+  set x 0.0
+  set y 0.0
+  foreach iterm $terms {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + [um $ix] / [llength $terms]}]
+    set y [expr {$y + [um $iy] / [llength $terms]}]
+  }
+  set column_net [lindex $column_nets $column]
+  set feed [clock_buffer clk_feed_${column}_$band [lindex $column_x $column] $::middle_y $column_net]
+  set tap [clock_buffer clk_tap_${column}_$band $x $y $feed]
+  foreach iterm $terms {
+    $iterm disconnect
+    $iterm connect $tap
+  }
+  dict set ::clock_taps clk_tap_${column}_$band [$tap getName]
+  puts [format "clock_trunk: tap %s, %d sinks, at %.1f %.1f" clk_tap_${column}_$band [llength $terms] $x $y]
+}
+
+# PARTITION PINS
+# South row pins face the middle channel and take a buffer at the column
+# tap. North row pins sit on the north edge, so a feed crosses the north
+# partition and a second buffer in the north strip drives the pin.
+foreach iterm $partition_pins {
+  set inst [$iterm getInst]
+  set index [partition_index $inst]
+  set column [lindex {0 2 3 4} [expr {$index % 4}]]
+  set box [$iterm getBBox]
+  set pin_x [um [$box xCenter]]
+  set pin_y [um [$box yCenter]]
+  set column_net [lindex $column_nets $column]
+  set name clk_part_$index
+  if {$index < 4} {
+    set net [clock_buffer $name $pin_x $::middle_y $column_net]
+  } else {
+    set feed [clock_buffer clk_feed_part_$index [lindex $column_x $column] $::middle_y $column_net]
+    set net [clock_buffer $name $pin_x [expr {$pin_y + 2.5}] $feed]
+  }
+  $iterm disconnect
+  $iterm connect $net
+  dict set ::clock_partition_drivers $name [$inst getName]
+}
+
+# TREE BUILDER
+# Only the register taps and the clock nets behind gates are built; without
+# the list, the trunk above would be buffered again. apb_pclk keeps the
+# stock tree.
+set tree_nets [dict values $::clock_taps]
+lappend tree_nets apb_pclk
+foreach inst [$::block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
+  }
+}
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
+  -clk_nets $tree_nets]
+global_connect
