@@ -135,6 +135,14 @@ for {set round 1} {$round <= 3} {incr round} {
   }
 }
 set arrivals [clock_arrivals]
+
+# Timing repair cloned a tap buffer and moved half its registers off the
+# balanced tap, so the trunk, taps and chains are left alone from here on.
+foreach inst [$::block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
 dict for {driver arrival} $arrivals {
   puts [format "clock_balance: %-22s %6.1f ps after %d buffers" $driver $arrival \
     [expr {[dict exists $added $driver] ? [dict get $added $driver] : 0}]]

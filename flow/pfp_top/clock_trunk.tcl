@@ -38,15 +38,18 @@ proc clock_run {name x0 x1 input_net} {
 
 # SINKS
 # Every register and clock gate on core_clk goes to a column (W/5 pitch) and
-# a band. Registers in a plain channel between partitions join the band
-# that they are nearer, the south strip or the middle channel, as a tap
-# whose registers spread both ways had a tree of L-shaped branches around the
-# partition (100 ps between its registers). The hub column splits at the
-# middle channel into its two halves.
+# a band: the south strip, the middle channel, the north strip, or the plain
+# channel beside a partition of the south or the north row. A tap whose registers spread from a strip
+# into a plain channel had its branch points inside the partition, pushed to
+# the partition's edge, and leaf nets 70 um long (385 ps of clock slew at
+# global route). The hub column splits at the middle channel into its two
+# halves.
 set sinks [dict create]
 set partition_pins {}
-set south_limit [expr {$::row_y(south) + $::part_h / 2}]
-set north_limit [expr {$::row_y(north) + $::part_h / 2}]
+set south_strip [expr {$::row_y(south) + 1.0}]
+set north_strip [expr {$::row_y(north) + $::part_h - 1.0}]
+set middle_low [expr {$::row_y(south) + $::part_h - 1.0}]
+set middle_high [expr {$::row_y(north) + 1.0}]
 foreach iterm [$root_net getITerms] {
   set inst [$iterm getInst]
   if {[[$inst getMaster] isBlock]} {
@@ -58,12 +61,16 @@ foreach iterm [$root_net getITerms] {
   set y [um $y]
   if {$column == 1} {
     set band [expr {$y < $::middle_y ? "south" : "north"}]
-  } elseif {$y < $south_limit} {
+  } elseif {$y < $south_strip} {
     set band south
-  } elseif {$y < $north_limit} {
-    set band middle
-  } else {
+  } elseif {$y > $north_strip} {
     set band north
+  } elseif {$y > $middle_low && $y < $middle_high} {
+    set band middle
+  } elseif {$y < $::middle_y} {
+    set band south_channel
+  } else {
+    set band north_channel
   }
   dict lappend sinks "$column $band" $iterm
 }
@@ -103,6 +110,15 @@ dict for {key terms} $sinks {
     lassign [[$iterm getInst] getLocation] ix iy
     set x [expr {$x + [um $ix] / [llength $terms]}]
     set y [expr {$y + [um $iy] / [llength $terms]}]
+  }
+  # Kept on the band's rows, as a tap over a partition is legalized to its
+  # nearest edge
+  if {$column != 1} {
+    switch $band {
+      south { set y [expr {min($y, $::row_y(south) - 2.5)}] }
+      north { set y [expr {max($y, $::row_y(north) + $::part_h + 2.5)}] }
+      middle { set y $::middle_y }
+    }
   }
   set column_net [lindex $column_nets $column]
   set feed [clock_buffer clk_feed_${column}_$band [lindex $column_x $column] $::middle_y $column_net]
