@@ -49,7 +49,11 @@ if {!$test_pins_free && $sdc_mode eq "func"} {
 # PORT ELECTRICAL
 set data_inputs [all_inputs -no_clocks]
 set data_outputs [all_outputs]
-set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+# The Liberty views are written without a driving cell (PFP_VIEW_SDC),
+# because write_timing_model counts it into every arc.
+if {!([info exists ::env(PFP_VIEW_SDC)] && $::env(PFP_VIEW_SDC))} {
+  set_driving_cell -lib_cell BUFx4_ASAP7_75t_R -pin Y [all_inputs]
+}
 set_load 5 $data_outputs
 
 # ON-CHIP VARIATION

@@ -16,7 +16,7 @@ proc save_layout_image {} {
   gui::set_display_controls "Misc/Scale bar" visible true
   gui::set_display_controls "Instances/Physical/*" visible false
   file mkdir [file dirname $::env(PART_IMAGE)]
-  save_image -resolution 0.1 $::env(PART_IMAGE)
+  save_image -resolution 0.2 $::env(PART_IMAGE)
 }
 
 gui::show save_layout_image false
