@@ -11,3 +11,4 @@ part-3,pfp_part,8499cb5,clock tree,-47.8,-391.2,1.0,0,,3330.6,25069,Booth multip
 part-4,pfp_part,fc12613,detailed placement,33.1,0,-12.1,,,,,Booth and a local energy reciprocal copy; hold with ideal clocks
 part-4,pfp_part,fc12613,clock tree,-17.6,-175.6,5.1,0,,,,trial global route parasitics
 part-5,pfp_part,fc12613,global route,0.8,0,1.6,0,,3323.1,25152,main partition run
+top-2,pfp_top,a98730f,detailed placement,-52.5,-625.0,-19.1,,,2547.5,16801,routed partition views; hold with ideal clocks
