@@ -73,14 +73,21 @@ module pfp_merge (
     end
   end
 
-  // A row that was already sent comes back only as a late slice. Any such
-  // head is also the oldest, so it is purged instead of being sent twice.
   always_ff @(posedge clk) begin
     for (int p = 0; p < 4; p++) begin
       pair_valid[p] <= visible[2*p] | visible[2*p+1];
       pair_key[p] <= pick_key[p];
       pair_first[p] <= pick_low[p] ? head_first[2*p] : head_first[2*p+1];
-      pair_stale[p] <= sent_valid & ~key_newer(pick_key[p], sent_key);
+    end
+  end
+
+  // A row that was already sent comes back only as a late slice. Any such
+  // head is also the oldest, so it is purged instead of being sent twice.
+  // The test runs on the registered pair keys, beside the last levels, to
+  // keep it off the long route from the slice FIFOs.
+  always_comb begin
+    for (int p = 0; p < 4; p++) begin
+      pair_stale[p] = sent_valid & ~key_newer(pair_key[p], sent_key);
     end
   end
 
