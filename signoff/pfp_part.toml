@@ -49,3 +49,13 @@ input_ns = [0.0, 2.5]
 output_ns = [0.0, 2.5]
 driver = "BUFx4_ASAP7_75t_R"
 load_ff = 5.0
+
+[[allow]]
+what = "constant_output"
+names = ["sts_held[2]"]
+reason = "with two baseline units at most two segments end in one clock, so the top bit of the held count is always 0; the port keeps three bits for four units"
+
+[[allow]]
+what = "unread_input"
+names = ["test_mode"]
+reason = "the partition's reset is synchronous and its scan flops need no bypass, so test_mode has no load inside it; the port keeps the test interface the same at both levels"
