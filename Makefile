@@ -9,7 +9,7 @@ PART_RESULTS := build/flow_part/results/asap7/pfp_part/base
 TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
 .PHONY: test ci function-ci early-ci top-synth-ci part-place part-check part-targets part-cts top-place top-check \
-        signoff-part signoff-top signoff
+        signoff-part signoff-top signoff vt-mix
 
 include tb/vectors.mk
 include scripts/checks.mk
@@ -74,4 +74,8 @@ signoff-part:
 signoff-top:
 	$(SIGNOFF) run signoff/pfp_top.toml -j $(NUM_CORES)
 
-signoff: signoff-part signoff-top scan-sim-part scan-sim-top fourstate flat-timing
+signoff: signoff-part signoff-top scan-sim-part scan-sim-top fourstate flat-timing vt-mix
+
+# SLVT share of each level's final netlist, a target that signoff does not judge
+vt-mix:
+	python3 scripts/check_vt_mix.py $(PART_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v

@@ -2,20 +2,30 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Placed partition](doc/images/pfp_part_place.png)
+![Routed partition](doc/images/pfp_part_route.png)
 
-The design is not signed off. It has been placed at both levels; routing, GDS and a whole sign-off run are still open (see Status).
+The design is not signed off. The partition is routed to GDS and its whole sign-off run fails on IR drop, slew on one net, unbuffered scan outputs and the mutant score (below). The top is placed on the partition's real views, and its clock tree and routing are open.
 
 ## Targets and measured results
 
-| Target | Required | Measured | Run |
+Partition figures are from the whole `signoff` run on the routed partition (RTL of fc12613, flow of 587cd02); top figures from the top flow's reports. Bench figures are from `signoff run --only bench` on the current RTL.
+
+| Target | Required | Measured | Status |
 | --- | --- | --- | --- |
-| Core clock at SS, 0.63 V, 100 C | 952 ps | partition WNS -19.7 ps after placement, -39.1 ps after the clock tree (trial route parasitics) | flow, see runs/ |
-| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | bench `+test=workload` |
-| Cells | 24,000 a partition, 12,000 top, 204,000 placed | 23,144 a partition after placement, 25,905 after the clock tree | flow, see runs/ |
-| Partition utilization | 54% routed | 48.2% placed, 51.3% after the clock tree | flow |
-| Bench | every run passes | 11 of 11 on RTL | `signoff run --only bench` |
-| Coverage | 90% lines and branches | passed | `signoff run --only coverage` |
+| Core clock, setup at SS 0.63 V 100 C | 952 ps, 29 ps uncertainty, 5% OCV | partition +16.4 ps; top -52.5 ps after placement (ideal clocks) | partition met; top open |
+| Hold, also at FF | 8 ps uncertainty | partition +5.7 ps at FF | partition met |
+| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`, workload run) | met |
+| Partition cells | about 24,000 | 25,152 placed, 20,960 logic cells after synthesis | 2 baseline units |
+| Top cells | about 12,000 | 16,801 after placement (no taps or fill) | reported |
+| Partition utilization | 54% routed | 50.4% | under the target |
+| SLVT share | at most 28% of cells | partition 18.4% (`make vt-mix`) | partition met |
+| IR drop, partition | at most 0.5% | 1.24% (VDD), 1.11% (VSS) | failed |
+| IR drop, top | at most 2.0% | not yet run on the real views | open |
+| Routing layers | partition M1 to M6, top M1 to M7 | partition: nothing above M6 | partition met |
+| DRC and LVS, partition | no error beyond a stock block's | 0 router violations, drc and lvs pass | met |
+| Bench | every run passes | 11 of 11 | met |
+| Coverage | 90% of lines and branches | 99.2% lines, 98.7% branches | met |
+| Mutants | 85% of 30, 70% of 20 control | top 100% and 95%; partition 83.3% and 95% | partition failed |
 
 ## Using the repository
 
