@@ -3,6 +3,7 @@ import argparse
 import os
 import random
 import sys
+from dataclasses import replace
 
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 import pfp_model as model  # noqa: E402
@@ -53,6 +54,7 @@ PASS_BOUND_SLACK = 3
 APB_CLOCKS = 10.5042  # core cycles in one apb_pclk cycle, for scheduling only
 SETUP_END = 900       # first pixel row of a run
 LATE_PERIOD = 100     # row period that makes a strip held back by a lost row come after the merge's wait
+LIFTED_LEVEL = 8200   # pixel offset under a hit threshold of 8192 ADU or more
 
 
 def wrap16(value):
@@ -865,11 +867,15 @@ def run_commits(pool):
     count = 10
     opens = [SETUP_END + f * frame_time for f in range(3)]
     opens += [opens[-1] + frame_time + 1500 + f * frame_time for f in range(count - 3)]
+    # The frames of set D sit 8200 ADU up, under a hit threshold with bit 13
+    # set, so that only their photons are hits.
+    lifted = (8, 9)
     frames = []
     for index, open_time in enumerate(opens):
         first = len(run.stim)
+        lift = LIFTED_LEVEL if index in lifted else 0
         add_frame_rows(run, open_time, 16, index * 11, index,
-                       offsets_of=lambda s, n: (rng.randint(-15, 15), rng.randint(-15, 15)))
+                       offsets_of=lambda s, n: (rng.randint(-15, 15) + lift, rng.randint(-15, 15) + lift))
         frames.append(run.stim[first:])
 
     # case 2: stall so the second pass lags, then a second commit while the first set is pending
@@ -885,7 +891,7 @@ def run_commits(pool):
     run.poll(opens[2] + 420, "COMMIT", 0, 3)
 
     # R6: writes straddling a start of frame without a commit, then with one
-    set_d = settings_of(hit_threshold=80, cluster_threshold=40, energy_recip=0x1400, **base)
+    set_d = settings_of(hit_threshold=0x2000 + 80, cluster_threshold=40, energy_recip=0x1400, **base)
     run.write(opens[5] - 30, "HIT_THRESHOLD", 120)
     run.write(opens[5] + 2, "ENERGY_RECIP", 0x0400)
     run.write(opens[7] - 25, "HIT_THRESHOLD", set_d.hit_threshold)
@@ -907,8 +913,26 @@ def run_commits(pool):
         raise model.ModelError(f"commits run: a frame may be refused: {free}")
     mixed_check(run, frames[2], set_b, set_c)
     mixed_check(run, frames[3], set_c, set_b)
+    for index in lifted:
+        threshold_bit_check(run, frames[index], set_d)
     finish_derived(run, opens[-1] + frame_time)
     return run
+
+
+def threshold_bit_check(run, rows, settings):
+    """Every set bit of the hit threshold must change the frame's counts when it is cleared."""
+    pure = frozen_frame(run, rows, settings)
+    shown = []
+    for bit in range(16):
+        if not settings.hit_threshold >> bit & 1:
+            continue
+        cleared = replace(settings, hit_threshold=settings.hit_threshold & ~(1 << bit))
+        differ = sum(a["counts"] != b["counts"] for a, b in zip(pure, frozen_frame(run, rows, cleared)))
+        if differ == 0:
+            raise model.ModelError(f"hit threshold bit {bit} does not show in the output")
+        shown.append(f"bit {bit} {differ}")
+    run.notes.append(f"hit threshold 0x{settings.hit_threshold:04x}, rows of {len(pure)} that differ "
+                     f"with one bit cleared: " + ", ".join(shown))
 
 
 def mixed_check(run, rows, first_set, second_set):
