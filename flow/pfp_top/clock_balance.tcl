@@ -15,7 +15,7 @@ proc partition_insertion {} {
   set text [read [set file [open $library]]]
   close $file
   set insertion 0.0
-  foreach {match values} [regexp -all -inline {max_clock_tree_path;.*?values \(([^)]*)\)} $text] {
+  foreach {match values} [regexp -all -inline {max_clock_tree_path;.*?values\s*\(([^)]*)\)} $text] {
     foreach value [regexp -all -inline {[-\d.]+} $values] {
       set insertion [expr {max($insertion, $value)}]
     }
@@ -100,9 +100,26 @@ set ::clock_balanced [dict merge [dict create {*}[concat {*}[lmap {name net} $::
   $::clock_partition_drivers]
 puts [format "clock_balance: partition insertion %.1f ps" $::partition_insertion]
 
+# SHARED DELAY
+# What the earliest register tap and the earliest partition lack goes
+# ahead of their trunk, counted at 30 ps a buffer so as not to overshoot.
+set step_delay 30.0
+set arrivals [clock_arrivals]
+set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+foreach {trunk pattern} {registers clk_tap_* partitions clk_part_*} {
+  set lack [tcl::mathfunc::min {*}[lmap {driver arrival} $arrivals {
+    expr {[string match $pattern $driver] ? $target - $arrival : 1e9}
+  }]]
+  set count [expr {int($lack / $step_delay)}]
+  puts [format "clock_balance: %s trunk %.1f ps early, %d buffers" $trunk $lack $count]
+  if {$count > 0} {
+    delay_chain clk_${trunk}_trunk $count
+  }
+}
+
+# EACH TAP
 # Three rounds: the first takes 30 ps a buffer, the later ones the delay
 # that the buffers gave.
-set step_delay 30.0
 set added [dict create]
 for {set round 1} {$round <= 3} {incr round} {
   set arrivals [clock_arrivals]
@@ -136,15 +153,18 @@ for {set round 1} {$round <= 3} {incr round} {
 }
 set arrivals [clock_arrivals]
 
-# Timing repair cloned a tap buffer and moved half its registers off the
-# balanced tap, so the trunk, taps and chains are left alone from here on.
-foreach inst [$::block getInsts] {
-  if {[string match clk_* [$inst getName]]} {
-    $inst setDoNotTouch 1
-  }
-}
 dict for {driver arrival} $arrivals {
   puts [format "clock_balance: %-22s %6.1f ps after %d buffers" $driver $arrival \
     [expr {[dict exists $added $driver] ? [dict get $added $driver] : 0}]]
 }
 global_connect
+
+# Timing repair cloned a tap buffer and moved half its registers off the
+# balanced tap, so the trunks, taps and chains are left alone from here on.
+# global_connect skips cells that may not be touched, so they are connected
+# first.
+foreach inst [$::block getInsts] {
+  if {[string match clk_* [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}

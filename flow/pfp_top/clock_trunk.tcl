@@ -67,15 +67,24 @@ foreach iterm [$root_net getITerms] {
     set band north
   } elseif {$y > $middle_low && $y < $middle_high} {
     set band middle
-  } elseif {$y < $::middle_y} {
-    set band south_channel
   } else {
-    set band north_channel
+    # A plain channel lies on a column boundary and is named by it, so that
+    # a tap's registers stay on one side of the partition. Tapped by
+    # column, one tap served both edges of the partition, and its leaves
+    # crossed it (158 ps of clock slew).
+    set column [expr {min(4, int(round([um $x] / $::pitch)))}]
+    set band [expr {$y < $::middle_y ? "south_channel" : "north_channel"}]
   }
   dict lappend sinks "$column $band" $iterm
 }
 
-# TRUNK
+# TRUNKS
+# Two trunks leave the root buffer side by side, one for the registers and
+# one for the partition pins. The partitions' registers are clocked their
+# Liberty insertion delay after the pin, so the register trunk needs that
+# much more delay than the partition trunk; balancing puts it at the
+# register trunk's entry, where every register shares it, instead of one
+# chain a tap.
 set column_x {}
 for {set column 0} {$column < 5} {incr column} {
   lappend column_x [expr {($column + 0.5) * $::pitch}]
@@ -83,21 +92,32 @@ for {set column 0} {$column < 5} {incr column} {
 set centre_x [lindex $column_x 2]
 set west_x [expr {([lindex $column_x 0] + [lindex $column_x 1]) / 2}]
 set east_x [expr {([lindex $column_x 3] + [lindex $column_x 4]) / 2}]
+set root_x [expr {$::die_w - 3.0}]
+set root [clock_buffer clk_trunk_root $root_x $::middle_y $root_net]
 
-set root [clock_buffer clk_trunk_root [expr {$::die_w - 3.0}] $::middle_y $root_net]
-set centre [clock_run clk_trunk_centre [expr {$::die_w - 3.0}] $centre_x $root]
-set west [clock_run clk_trunk_west $centre_x $west_x $centre]
-set east [clock_run clk_trunk_east $centre_x $east_x $centre]
-# The centre column's tap sits at the branch point, so two buffers stand in
-# for the branches that the other columns pass through; balancing adds the
-# rest of their wire delay.
-set centre_column [clock_buffer clk_trunk_centre_hold $centre_x $::middle_y $centre]
-set column_nets [list \
-  [clock_run clk_column_0 $west_x [lindex $column_x 0] $west] \
-  [clock_run clk_column_1 $west_x [lindex $column_x 1] $west] \
-  [clock_buffer clk_column_2 $centre_x $::middle_y $centre_column] \
-  [clock_run clk_column_3 $east_x [lindex $column_x 3] $east] \
-  [clock_run clk_column_4 $east_x [lindex $column_x 4] $east]]
+proc clock_trunk {name entry_net columns} {
+  upvar 1 column_x column_x centre_x centre_x west_x west_x east_x east_x root_x root_x
+  set entry [clock_buffer clk_${name}_trunk [expr {$root_x - 1.0}] $::middle_y $entry_net]
+  set centre [clock_run clk_${name}_centre [expr {$root_x - 1.0}] $centre_x $entry]
+  set west [clock_run clk_${name}_west $centre_x $west_x $centre]
+  set east [clock_run clk_${name}_east $centre_x $east_x $centre]
+  # The centre column's tap sits at the branch point, so a buffer stands in
+  # for the branches that the other columns pass through; balancing adds
+  # the rest of their wire delay.
+  set centre_column [clock_buffer clk_${name}_centre_hold $centre_x $::middle_y $centre]
+  set nets {}
+  foreach column {0 1 2 3 4} branch [list $west $west $centre_column $east $east] \
+    branch_x [list $west_x $west_x $centre_x $east_x $east_x] {
+    if {$column in $columns} {
+      lappend nets [clock_run clk_${name}_column_$column $branch_x [lindex $column_x $column] $branch]
+    } else {
+      lappend nets ""
+    }
+  }
+  return $nets
+}
+set column_nets [clock_trunk registers $root {0 1 2 3 4}]
+set partition_column_nets [clock_trunk partitions $root {0 2 3 4}]
 
 # REGISTER TAPS
 # A feed buffer at the column tap drives the wire to a tap buffer at the
@@ -132,8 +152,8 @@ dict for {key terms} $sinks {
 }
 
 # PARTITION PINS
-# South row pins face the middle channel and take a buffer at the column
-# tap. North row pins sit on the north edge, so a feed crosses the north
+# South row pins face the middle channel and take a buffer at the
+# partition trunk's column tap. North row pins sit on the north edge, so a feed crosses the north
 # partition and a second buffer in the north strip drives the pin.
 foreach iterm $partition_pins {
   set inst [$iterm getInst]
@@ -142,7 +162,7 @@ foreach iterm $partition_pins {
   set box [$iterm getBBox]
   set pin_x [um [$box xCenter]]
   set pin_y [um [$box yCenter]]
-  set column_net [lindex $column_nets $column]
+  set column_net [lindex $partition_column_nets $column]
   set name clk_part_$index
   if {$index < 4} {
     set net [clock_buffer $name $pin_x $::middle_y $column_net]
