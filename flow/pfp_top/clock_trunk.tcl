@@ -120,8 +120,11 @@ set column_nets [clock_trunk registers $root {0 1 2 3 4}]
 set partition_column_nets [clock_trunk partitions $root {0 2 3 4}]
 
 # REGISTER TAPS
-# A feed buffer at the column tap drives the wire to a tap buffer at the
-# centre of the band's registers; the tree builder starts at the tap.
+# A feed buffer in the middle channel, level with the band's registers,
+# drives the wire to a tap buffer at their centre; the tree builder starts
+# at the tap. With the feed at the column's centre, the route to a plain
+# channel tap ran around the partition (59 fF, 188 ps at the fast corner),
+# which the placement estimate that balancing reads doesn't show.
 dict for {key terms} $sinks {
   lassign $key column band
   set x 0.0
@@ -141,7 +144,7 @@ dict for {key terms} $sinks {
     }
   }
   set column_net [lindex $column_nets $column]
-  set feed [clock_buffer clk_feed_${column}_$band [lindex $column_x $column] $::middle_y $column_net]
+  set feed [clock_buffer clk_feed_${column}_$band $x $::middle_y $column_net]
   set tap [clock_buffer clk_tap_${column}_$band $x $y $feed]
   foreach iterm $terms {
     $iterm disconnect
