@@ -12,3 +12,4 @@ part-4,pfp_part,fc12613,detailed placement,33.1,0,-12.1,,,,,Booth and a local en
 part-4,pfp_part,fc12613,clock tree,-17.6,-175.6,5.1,0,,,,trial global route parasitics
 part-5,pfp_part,fc12613,global route,0.8,0,1.6,0,,3323.1,25152,main partition run
 top-2,pfp_top,a98730f,detailed placement,-52.5,-625.0,-19.1,,,2547.5,16801,routed partition views; hold with ideal clocks
+top-3,pfp_top,44f156d,detailed placement,-13.9,-55.8,11.8,,,,,partition views; merge stale test off the FIFO route; ideal clocks; placement parasitics; measured in sta on 3_place.odb with the slow libraries
