@@ -5,7 +5,10 @@
 # chain of clock buffers ahead of its driver until its registers arrive with
 # the latest: a tap by the mean arrival of its registers, a partition by its
 # pin's arrival plus the insertion delay of its Liberty view. Arrivals are
-# read at the slow corner on the placement estimate.
+# read at the slow corner, first on the placement estimate and at the end on
+# global routes: the feeds over the partitions route slower than estimated,
+# and balanced on the estimate alone, the strip taps arrived up to 148 ps
+# after the middle channel's at global route.
 source $::env(TOP_FLOW)/geometry.tcl
 
 # Insertion delay of the partition from the clock tree path arcs of its
@@ -53,8 +56,11 @@ proc clock_driver_of {iterm} {
   return ""
 }
 
-proc clock_arrivals {} {
-  estimate_parasitics -placement
+proc clock_arrivals {parasitics} {
+  if {$parasitics eq "global_routing"} {
+    global_route -allow_congestion
+  }
+  estimate_parasitics -$parasitics
   set sums [dict create]
   foreach pin [all_registers -clock_pins] {
     set driver [clock_driver_of [sta::sta_to_db_pin $pin]]
@@ -104,7 +110,7 @@ puts [format "clock_balance: partition insertion %.1f ps" $::partition_insertion
 # What the earliest register tap and the earliest partition lack goes
 # ahead of their trunk, counted at 30 ps a buffer so as not to overshoot.
 set step_delay 30.0
-set arrivals [clock_arrivals]
+set arrivals [clock_arrivals placement]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 foreach {trunk pattern} {registers clk_tap_* partitions clk_part_*} {
   set lack [tcl::mathfunc::min {*}[lmap {driver arrival} $arrivals {
@@ -118,12 +124,15 @@ foreach {trunk pattern} {registers clk_tap_* partitions clk_part_*} {
 }
 
 # EACH TAP
-# Three rounds: the first takes 30 ps a buffer, the later ones the delay
-# that the buffers gave.
+# Three rounds on the estimate and two on global routes: the first takes
+# 30 ps a buffer, the later ones the delay that the buffers gave.
+# The stage has dropped the floorplan's layer settings.
+set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set added [dict create]
-for {set round 1} {$round <= 3} {incr round} {
-  set arrivals [clock_arrivals]
-  if {$round > 1} {
+for {set round 1} {$round <= 5} {incr round} {
+  set parasitics [expr {$round <= 3 ? "placement" : "global_routing"}]
+  set arrivals [clock_arrivals $parasitics]
+  if {$round > 1 && $round != 4} {
     set gained 0.0
     set buffers 0
     dict for {driver count} $last_added {
@@ -134,11 +143,16 @@ for {set round 1} {$round <= 3} {incr round} {
       set step_delay [expr {$gained / $buffers}]
     }
   }
-  set target [tcl::mathfunc::max {*}[dict values $arrivals]]
+  # The registers set the target. A partition that arrives later stays so,
+  # as delaying every register tap after it costs more than its registers
+  # being clocked late.
+  set target [tcl::mathfunc::max {*}[lmap {driver arrival} $arrivals {
+    expr {[string match clk_tap_* $driver] ? $arrival : 0.0}
+  }]]
   set last_added [dict create]
   dict for {driver arrival} [lsort -stride 2 -index 1 -real $arrivals] {
     set count [expr {int(round(($target - $arrival) / $step_delay - 0.25))}]
-    puts [format "clock_balance: round %d %-22s %6.1f ps, %d buffers" $round $driver $arrival $count]
+    puts [format "clock_balance: round %d %-22s %6.1f ps, %d buffers (%s)" $round $driver $arrival $count $parasitics]
     if {$count > 0} {
       delay_chain $driver $count
       dict set last_added $driver $count
@@ -148,10 +162,13 @@ for {set round 1} {$round <= 3} {incr round} {
   set last_arrivals $arrivals
   puts [format "clock_balance: round %d target %.1f ps, %.1f ps a buffer" $round $target $step_delay]
   if {[dict size $last_added] == 0} {
-    break
+    if {$round >= 3} {
+      break
+    }
+    set round 3
   }
 }
-set arrivals [clock_arrivals]
+set arrivals [clock_arrivals global_routing]
 
 dict for {driver arrival} $arrivals {
   puts [format "clock_balance: %-22s %6.1f ps after %d buffers" $driver $arrival \

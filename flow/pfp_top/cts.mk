@@ -12,3 +12,6 @@ export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
 export HOLD_SLACK_MARGIN      = 15
 export SETUP_SLACK_MARGIN     = 0
+# Layers for the global routes that clock_balance.tcl measures the taps on
+export TOP_SIGNAL_LAYERS      = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
+export TOP_CLOCK_LAYERS       = $(MIN_CLK_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)
