@@ -10,48 +10,91 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # M5 STRAP OFFSET
-# Every M5 pair stands at least 1 um from the vertical edges of the macros.
-# A pair over the M4 pin column of a row buffer left its outputs with no
-# way out (DRT-0255).
+# The M5 pairs stand 2.64 um apart, so that each register file has three
+# pairs over it and each row buffer six: with one pair over a register
+# file, its whole current came through five M5-M6 vias and the partition
+# dropped 1.24%. The offset keeps every pair clear of the macros' M4 pin
+# columns and of the row ends beside them, where a pair would be half on
+# the rails.
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
-set core_x [expr {[[$block getCoreArea] xMin] / double($dbu)}]
-set macro_edges {}
+set core [$block getCoreArea]
+set core_x [expr {[$core xMin] / double($dbu)}]
+set core_urx [expr {[$core xMax] / double($dbu)}]
+set strap_width 0.216
+set strap_spacing 0.072
+set strap_pitch 2.64
+set pair_width [expr {2 * $strap_width + $strap_spacing}]
+
+# Pin edges: the vertical macro edge nearest the mean of its signal pins
+set pin_edges {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    lappend macro_edges [expr {[$box xMin] / double($dbu)}] [expr {[$box xMax] / double($dbu)}]
+  if {![[$inst getMaster] isBlock]} {
+    continue
   }
-}
-set strap_offset 0.300
-set pair_width [expr {2 * 0.12 + 0.072}]
-for {set step 0} {$step < 56} {incr step} {
-  set clear 1
-  foreach edge $macro_edges {
-    set position [expr {fmod($edge - $core_x - $strap_offset, 5.4)}]
-    if {$position < 0} {
-      set position [expr {$position + 5.4}]
-    }
-    if {$position < $pair_width + 1.0 || $position > 5.4 - 1.0} {
-      set clear 0
+  set box [$inst getBBox]
+  set pin_x 0.0
+  set pin_count 0
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getSigType] ni {POWER GROUND}} {
+      set pin_box [$iterm getBBox]
+      set pin_x [expr {$pin_x + ([$pin_box xMin] + [$pin_box xMax]) / 2.0}]
+      incr pin_count
     }
   }
-  if {$clear} {
-    break
+  set pin_x [expr {$pin_x / $pin_count}]
+  if {abs($pin_x - [$box xMin]) < abs($pin_x - [$box xMax])} {
+    lappend pin_edges [expr {[$box xMin] / double($dbu)}]
+  } else {
+    lappend pin_edges [expr {[$box xMax] / double($dbu)}]
   }
-  set strap_offset [expr {$strap_offset + 0.096}]
 }
-if {!$clear} {
-  error "pdn.tcl: no M5 strap offset clears the macro edges"
+
+set row_ends {}
+foreach row [$block getRows] {
+  set box [$row getBBox]
+  foreach x [list [$box xMin] [$box xMax]] {
+    set x [expr {$x / double($dbu)}]
+    if {$x > $core_x + 0.01 && $x < $core_urx - 0.01 && [lsearch -exact $row_ends $x] < 0} {
+      lappend row_ends $x
+    }
+  }
 }
-puts [format "pdn: M5 straps at offset %.3f um" $strap_offset]
+
+set strap_offset -1
+set best_clearance 0.5
+for {set step 0} {$step * 0.024 < $strap_pitch} {incr step} {
+  set offset [expr {$step * 0.024}]
+  set clearance 1e9
+  for {set x [expr {$core_x + $offset}]} {$x + $pair_width <= $core_urx} {set x [expr {$x + $strap_pitch}]} {
+    foreach edge $row_ends {
+      if {$edge > $x - 0.05 && $edge < $x + $pair_width + 0.05} {
+        set clearance -1
+      }
+    }
+    foreach edge $pin_edges {
+      set clearance [expr {min($clearance, max($edge - $x - $pair_width, $x - $edge))}]
+    }
+  }
+  if {$clearance > $best_clearance} {
+    set best_clearance $clearance
+    set strap_offset $offset
+  }
+}
+if {$strap_offset < 0} {
+  error "pdn.tcl: no M5 strap offset clears the macro pins and row ends"
+}
+puts [format "pdn: M5 straps at offset %.3f um, %.3f um from the nearest macro pin edge" \
+  $strap_offset $best_clearance]
 
 # CORE GRID
+# M6 every 2.7 um: each M6 crossing is a via from the supply pins into M5.
 define_pdn_grid -name core -voltage_domains CORE -pins M6
 add_pdn_stripe -grid core -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
 add_pdn_stripe -grid core -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpins
-add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset $strap_offset
-add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
+add_pdn_stripe -grid core -layer M5 -width $strap_width -spacing $strap_spacing \
+  -pitch $strap_pitch -offset $strap_offset
+add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 2.7 -offset 0.513
 add_pdn_connect -grid core -layers {M1 M2}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
