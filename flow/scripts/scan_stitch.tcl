@@ -164,6 +164,38 @@ proc scan_output_net {port} {
   error "scan: no tie found behind $port"
 }
 
+# OUTPUT BUFFER
+# buffer_ports skips outputs that the RTL ties, so scan_out has no buffer
+# once the chain drives it. The buffer stands inside the core next to the
+# port, and detailed placement legalizes it.
+proc buffer_scan_output {port_name} {
+  set block [ord::get_db_block]
+  set port [$block findBTerm $port_name]
+  set net [$port getNet]
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]] &&
+        [llength [$net getITerms]] == 1} {
+      return
+    }
+  }
+  set master [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+  set stem [regsub -all {[^A-Za-z0-9]+} $port_name _]
+  set stem [string trimright $stem _]
+  set buffer [odb::dbInst_create $block $master ${stem}_buffer]
+  set port_net [odb::dbNet_create $block ${stem}_port]
+  set core [$block getCoreArea]
+  set pin_box [$port getBBox]
+  set x [expr {min(max(([$pin_box xMin] + [$pin_box xMax]) / 2, [$core xMin]), [$core xMax] - [$master getWidth])}]
+  set y [expr {min(max(([$pin_box yMin] + [$pin_box yMax]) / 2, [$core yMin]), [$core yMax] - [$master getHeight])}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  [$buffer findITerm A] connect $net
+  $port disconnect
+  $port connect $port_net
+  [$buffer findITerm Y] connect $port_net
+  puts "scan: $port_name buffered by ${stem}_buffer"
+}
+
 # STITCH
 set report [open $::env(RESULTS_DIR)/scan_chains.txt w]
 puts $report "# chain scan_in scan_out length; then the flops from scan_in to scan_out"
@@ -202,6 +234,7 @@ foreach order $chains {
     $bterm connect $qn_net
   }
   odb::dbNet_destroy $out_net
+  buffer_scan_output "scan_out\[$chain\]"
   puts "scan: chain $chain has [llength $order] flops, from [[lindex $order 0 0] getName] to [$last getName]"
   incr chain
 }
