@@ -48,7 +48,7 @@ GP_INPUTS        = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk $(PART_CONFIG)/pins.
 PLACE_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk
 CTS_INPUTS       = $(COMMON_INPUTS) $(PART_CONFIG)/cts.mk $(FLOW_DIR)/scripts/pre_cts.tcl \
   $(FLOW_DIR)/scripts/post_cts.tcl
-ROUTE_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/route.mk
+ROUTE_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/route.mk $(FLOW_DIR)/scripts/pre_global_route.tcl
 REPORT_INPUTS    = $(FLOW_DIR)/scripts/report_timing.tcl
 VIEW_INPUTS      = $(PART_CONFIG)/constraints.sdc $(FLOW_DIR)/scripts/write_views.tcl \
   $(FLOW_DIR)/scripts/write_timing_model.tcl
