@@ -13,3 +13,6 @@ part-4,pfp_part,fc12613,clock tree,-17.6,-175.6,5.1,0,,,,trial global route para
 part-5,pfp_part,fc12613,global route,0.8,0,1.6,0,,3323.1,25152,main partition run
 top-2,pfp_top,a98730f,detailed placement,-52.5,-625.0,-19.1,,,2547.5,16801,routed partition views; hold with ideal clocks
 top-3,pfp_top,44f156d,detailed placement,-13.9,-55.8,11.8,,,,,partition views; merge stale test off the FIFO route; ideal clocks; placement parasitics; measured in sta on 3_place.odb with the slow libraries
+top-2,pfp_top,89a4927,detailed placement,-13.9,-55.8,-18.8,,,2522.5,16641,second placement after the merge change (as top-3); under the tree and global route below; hold with ideal clocks
+top-2,pfp_top,89a4927,clock tree,-1.2,-1.6,14.0,,,2972.0,21264,routed partition views; trunk and column taps; 3728 hold buffers
+top-2,pfp_top,89a4927,global route,-118.8,-954.5,-23.1,0,,3122.3,22913,routed partition views; 1350 more hold buffers; frame controller tap 126 ps early on global routes
