@@ -67,7 +67,7 @@ Delay buffers       29 (one chain a tree)  129 (5 shared)
 Clock pin slew      160 to 180 ps          55.4 ps (slow, GRT)
 =================== ====================== ======================
 
-The stand-in's figure after the tree came from a repair on ideal clocks: the SDC that the tree stage reads again redefines the clocks, and they are now propagated after it.
+The stand-in's figure after the tree was probably read on ideal clocks: the SDC that the tree stage reads again before repair defines the clocks anew, and the tree stage now propagates them after it. This was not checked on the stand-in.
 
 Sign-off with the views
 -----------------------
