@@ -58,7 +58,14 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 | model/ | Python reference model, vector generator and model self-test |
 | flow/ | ORFS configuration, constraints and hook scripts of both levels |
 | signoff/ | sign-off configurations and the specification's limits |
-| doc/ | specification, interface, design review |
+| doc/ | specification, interface, integration notes, design review, layout pictures |
 | runs/ | run table and run records |
 
 ## Status
+
+The RTL of both levels is complete at full size, with two baseline units a partition. It is not frozen yet: the outlines above are derived from the first routed pass of the partition, and the freeze waits for the first whole sign-off run of the top.
+
+- Partition: routed to GDS with hand-off views. Its whole `signoff` run passed function (bench, coverage, gate-level simulation), equivalence, crossings, timing in both modes at both corners, placement, grid, routing, power, DRC and LVS. It failed on static IR drop (1.24% against 0.5%), slew on one high-fanout net, four unbuffered scan outputs and the mutant score (83.3%). The flow and bench fixes for all four are in, and the rerun is listed in signoff/pending until it passes.
+- Top: placed on the partition's views at -13.9 ps (ideal clocks), clock tree built by our own trunk at -1.2 ps with the top's port registers within 30 ps of the mean. Global and detailed routing, and its whole `signoff` run, are open.
+- Own checks outside `signoff`: scan shift simulation through every chain (placed netlists of both levels), four-state reset simulation (in CI), flat timing across the hierarchy (waits for the routed top), SLVT share, the partition's floorplan and scan targets (in CI) and the top's floorplan check.
+- The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate, and the counts above are measured against the statement of work.
