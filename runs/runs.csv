@@ -16,3 +16,6 @@ top-3,pfp_top,44f156d,detailed placement,-13.9,-55.8,11.8,,,,,partition views; m
 top-2,pfp_top,89a4927,detailed placement,-13.9,-55.8,-18.8,,,2522.5,16641,second placement after the merge change (as top-3); under the tree and global route below; hold with ideal clocks
 top-2,pfp_top,89a4927,clock tree,-1.2,-1.6,14.0,,,2972.0,21264,routed partition views; trunk and column taps; 3728 hold buffers
 top-2,pfp_top,89a4927,global route,-118.8,-954.5,-23.1,0,,3122.3,22913,routed partition views; 1350 more hold buffers; frame controller tap 126 ps early on global routes
+part-6,pfp_part,683d915,detailed placement,34.2,0,-12.1,,,3033.6,22104,grid of 2.64/2.7 um straps; scan_out buffers; slew and cap margins 20%; hold with ideal clocks
+part-6,pfp_part,683d915,clock tree,-22.9,-106.4,0.1,0,,3319.5,25107,trial global route parasitics
+part-6,pfp_part,683d915,global route,-1.3,-1.3,1.6,0,,3347.8,25290,fanout limit 50 split on placement estimates before global route; worst slew 255 ps
