@@ -19,3 +19,4 @@ top-2,pfp_top,89a4927,global route,-118.8,-954.5,-23.1,0,,3122.3,22913,routed pa
 part-6,pfp_part,683d915,detailed placement,34.2,0,-12.1,,,3033.6,22104,grid of 2.64/2.7 um straps; scan_out buffers; slew and cap margins 20%; hold with ideal clocks
 part-6,pfp_part,683d915,clock tree,-22.9,-106.4,0.1,0,,3319.5,25107,trial global route parasitics
 part-6,pfp_part,683d915,global route,-1.3,-1.3,1.6,0,,3347.8,25290,fanout limit 50 split on placement estimates before global route; worst slew 255 ps
+top-2,pfp_top,89a4927,detailed route,-31.7,-193.8,,,1,,,1 router violation (M4 spacing at the keep-out's west edge); 300704 um; setup from the stock final report on extracted parasitics; GDS merged with the partition GDS

@@ -74,7 +74,18 @@ Sign-off with the views
 
 An early sign-off run on the placed top (``build/signoff/pfp_top.early``) passes ``sdc``: with the views' three corners the partitions are no longer judged typical-only, so no 10% derate is added. It fails ``constrained`` on 8 endpoints, ``u_status/held_seen[11]``, ``[14]`` and on in steps of 3: each captures a partition's ``sts_held[2]``, which the partition ties low (a TIELOx1 in its netlist with two baseline units), so its view has no arc to time. That is for the partition or the status RTL to settle.
 
+Detailed route
+--------------
+
+Detailed routing ran 57 passes and ended with one violation: 300,704 um of wire and 220,926 vias. The one left, from ``5_route_drc.rpt``::
+
+    violation type: Metal Spacing
+    srcs: obstruction ... net:u_frame_ctrl/net4210
+    bbox = (103.1870, 35.7600) - (103.2480, 35.7840) on Layer M4
+
+It is a frame controller wire 61 nm from the keep-out's obstruction on its west edge, which the router could not move in its last 50 passes. The keep-out needs a routing halo beside its obstruction, or the wire rerouted.
+
 Open
 ----
 
-Detailed routing of this run (commit 89a4927) was still in its optimization passes when this record was written; fill, final report, GDS with the partition GDS, the route picture and the sign-off run on a routed top are not done. The next run takes both clock fixes above.
+The final stage (fill, final report, GDS) ran on this route by calling ORFS directly, as the stage stamps now ask for a new tree. The stock final report, on the extracted layout, reads -31.7 ps of setup WNS and -193.8 ps of TNS (``6_finish.rpt``); it gives no hold figure, and the report of our own on the routed top was not run. The GDS merge took the partition GDS from ``build/views/pfp_part.gds`` (the SRAMs inside it stay empty cells). The route picture and the sign-off run on the routed top are not done: no routed top existed by the time set for sign-off. The next run takes both clock fixes above and the keep-out halo.
