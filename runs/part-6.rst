@@ -21,10 +21,10 @@ Port buffers. buffer_ports had skipped scan_out[0..3], which the RTL ties, and t
 ============================ ===================== =====================
 Figure                       Run 5                 Run 6
 ============================ ===================== =====================
-Static drop VDD, VSS         1.24%, 1.11%          not yet signed off
-Slew over 320 ps (SS/TT/FF)  25 / 21 / 26 pins     not yet signed off
+Static drop VDD, VSS         1.24%, 1.11%          0.23%, 0.28%
+Slew over 320 ps (SS/TT/FF)  25 / 21 / 26 pins     0 / 0 / 0 (worst 256 ps)
 Worst slew, global route     182 ps (126 loads)    255 ps (50 loads)
-scan_out without a buffer    4                     0 (after placement)
+scan_out without a buffer    4                     0
 Setup WNS, placement         +33.1 ps              +34.2 ps
 Setup WNS, tree (trial GR)   -17.6 ps              -22.9 ps
 Setup WNS, global route      +0.8 ps               -1.3 ps (1 endpoint)
@@ -32,6 +32,12 @@ Hold WNS, global route       +1.6 ps               +1.6 ps
 Overflow, global route       0                     0
 Cells, global route          25,152                25,290
 Cell area, global route      3,323.1 um2           3,347.8 um2
+Setup WNS, sign-off SS       +16.4 ps              +17.5 ps
+Hold WNS, sign-off FF        +5.7 ps               +4.4 ps
+Wire length                  101,802 um            103,510 um
+Router violations            0                     0
 ============================ ===================== =====================
 
-The netlist was synthesized again, since rtl/pfp_merge.sv changed in 44f156d, and came out identical to run 5's. Detailed routing converged more slowly than in run 5 (7,357, 1,082 and 912 violations after the first three passes, against 6,354, 668 and 350), with the top's detailed route running on the same machine.
+The netlist was synthesized again, since rtl/pfp_merge.sv changed in 44f156d, and came out identical to run 5's. Detailed routing converged more slowly than in run 5 (7,357, 1,082 and 912 violations after the first three passes, against 6,354, 668 and 350), with the top's detailed route running on the same machine; it took 32 minutes to 0 violations.
+
+Sign-off of the routed partition (``signoff run signoff/pfp_part.toml``): drop 1.62 mV on VDD and 1.96 mV on VSS, now at the window memory's clock buffer beside it, over 42 M6 pin shapes a net; worst slew 255.6 ps at SS; all four scan_out ports buffered. Those pending rows were removed. The verdict is FAIL only on the rows themselves, which that run still read; ``record`` stays open (no row in runs/signoff.csv, no run with --record yet). Hold at FF came out at 4.4 ps once extracted, though the flow repairs to 10 ps. Flat timing at the top loses 4 to 6 ps, so it may miss there; that is unchecked.
