@@ -21,3 +21,4 @@ part-6,pfp_part,683d915,clock tree,-22.9,-106.4,0.1,0,,3319.5,25107,trial global
 part-6,pfp_part,683d915,global route,-1.3,-1.3,1.6,0,,3347.8,25290,fanout limit 50 split on placement estimates before global route; worst slew 255 ps
 top-2,pfp_top,89a4927,detailed route,-31.7,-193.8,,,1,,,1 router violation (M4 spacing at the keep-out's west edge); 300704 um; setup from the stock final report on extracted parasitics; GDS merged with the partition GDS
 part-6,pfp_part,683d915,detailed route,17.5,0,4.4,0,0,3347.8,25290,extracted; sign-off figures; drop 0.23% VDD and 0.28% VSS; slew 256 ps at most; 103510 um
+top-2,pfp_top,15fba53,signoff (partial),-31.7,-1037,-55.7,0,1,,,partial signoff run on the routed top: setup SS, hold FF; port skew 108 ps; slew 444 ps on 88 pins; 1 M4 spacing marker at the keep-out
