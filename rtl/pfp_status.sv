@@ -1,5 +1,7 @@
 // Core-side sticky status bits and saturating event counters.
-module pfp_status (
+module pfp_status #(
+  parameter int HELD_BITS = 3  // bits of the held count that can be set
+) (
   input  logic             clk,
   input  logic             rst_n,
 
@@ -48,12 +50,14 @@ module pfp_status (
   endfunction
 
   // PARTITION STATUS
-  logic [7:0][2:0] held_seen;
+  logic [7:0][HELD_BITS-1:0] held_seen;
   logic [7:0]      pending_seen;
   logic [5:0]      held_sum;
 
   always_ff @(posedge clk) begin
-    held_seen <= sts_held;
+    for (int part = 0; part < 8; part++) begin
+      held_seen[part] <= sts_held[part][HELD_BITS-1:0];
+    end
     pending_seen <= sts_pending;
   end
 

@@ -551,7 +551,12 @@ module pfp_top (
   logic             clear_valid;
   logic [12:0]      clear_mask;
 
-  pfp_status u_status (
+  // The partitions are built with two baseline units, so at most two
+  // segments are held in a clock and the top bit of each held count is
+  // tied low inside them. A register on that bit would have no timing arc.
+  pfp_status #(
+    .HELD_BITS     (2)
+  ) u_status (
     .clk           (core_clk),
     .rst_n         (core_rst_sync_n),
     .event_frame   (event_frame),

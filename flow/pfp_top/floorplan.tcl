@@ -15,6 +15,12 @@ foreach layer [[ord::get_db_tech] getLayers] {
   }
 }
 
+# Rows stop 1 um short of its west and east sides. With rows up to the edge,
+# a wire from the last cell ended 61 nm from the obstruction on M4 (one
+# spacing violation after detailed routing).
+set row_halo 1.0
+set x0 [expr {$x0 - $row_halo}]
+set x1 [expr {$x1 + $row_halo}]
 foreach row [$::block getRows] {
   set box [$row getBBox]
   if {[$box yMin] >= [dbu $y1] || [$box xMax] <= [dbu $x0] || [$box xMin] >= [dbu $x1]} {

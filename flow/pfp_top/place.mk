@@ -1,5 +1,10 @@
 # PLACEMENT
 export PLACE_DENSITY        = 0.55
+# Repair works to 80% of the slew and capacitance limits. Without margins the
+# bank nets that run to the north row were repaired on estimates and came out
+# at up to 444 ps of slew on routed wires (limit 320).
+export SLEW_MARGIN          = 20
+export CAP_MARGIN           = 20
 export POST_GLOBAL_PLACE_TCL  = $(TOP_FLOW)/place_keepout.tcl
 export PRE_DETAIL_PLACE_TCL   = $(TOP_FLOW)/region_members.tcl
 export POST_RESIZE_TCL        = $(REPO)/flow/scripts/connect_supplies.tcl
