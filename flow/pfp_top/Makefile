@@ -32,8 +32,10 @@ FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW)/die
 PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stitch.tcl region_members.tcl) \
                    $(REPO)/flow/scripts/connect_supplies.tcl
 CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl \
-                     placement_reach.tcl)
+                     clock_procs.tcl placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
+ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
+                     final_layer_rc.tcl)
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
 # STAGES
@@ -58,8 +60,12 @@ $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
 $(eval $(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,do-5_1_grt))
 # Detailed routing, then filler cells in every gap of the rows
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
+# ECO on the routed top, written as 6_1_fill.odb in place of the stock fill
+# step, which has nothing to fill on this platform
+$(eval $(call stage,eco,route,$(ECO_INPUTS),6_1_fill.odb,\
+  RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco run do-6_1_fill.sdc))
 # Final report, then the GDS with the partitions' own GDS merged in
-$(eval $(call stage,final,route,$(FINAL_INPUTS),6_final.gds,do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds))
+$(eval $(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,do-6_final.sdc do-6_report do-gds))
 
 # CHECKS AND VIEWS
 .PHONY: check image route_image power_sources $(addsuffix _report,place cts grt final)

@@ -1,0 +1,91 @@
+# ECO ON THE ROUTED TOP
+# Routed wires differ from the global routes that the taps were balanced and
+# repaired on. The routed top is extracted, the clock taps are evened out
+# again, slew, setup and hold are repaired, and the top is routed again on
+# the edited placement.
+source $::env(SCRIPTS_DIR)/load.tcl
+load_design 5_route.odb 5_route.sdc
+source $::env(TOP_FLOW)/placement_reach.tcl
+source $::env(TOP_FLOW)/final_layer_rc.tcl
+source $::env(TOP_FLOW)/eco_procs.tcl
+set_thread_count $::env(NUM_CORES)
+set_propagated_clock [all_clocks]
+set ::block [ord::get_db_block]
+
+# PARASITICS
+# Extracted from the routed wires. No placement estimate comes first: with
+# one, repair stops on the mixed state (EST-0104).
+define_process_corner -ext_model_index 0 X
+eco_extract before
+eco_report before
+set arrivals [eco_tap_arrivals]
+
+# CLOCK TAPS
+# Every register tap and partition driver is brought to one arrival at the
+# slow corner: the earliest that every register tap can reach by dropping
+# delay buffers that the clock tree stage put ahead of it. Buffers are
+# dropped from the near end of those chains, or added after the driver, so
+# that the long feed nets keep their extracted parasitics. A buffer counts
+# at the delay of the trunk's own delay chains.
+remove_fillers
+set ::clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+set ::clock_delay_count 0
+set step_delay [eco_chain_step]
+set removable [dict create]
+dict for {driver arrival} $arrivals {
+  dict set removable $driver [expr {max(0, [llength [eco_chain_ahead $driver]] - 1)}]
+}
+set target [tcl::mathfunc::max {*}[lmap {driver arrival} $arrivals {
+  expr {[string match clk_tap_* $driver] ? $arrival - [dict get $removable $driver] * $step_delay : 0.0}
+}]]
+puts [format "eco: target %.1f ps, %.1f ps a buffer" $target $step_delay]
+dict for {driver arrival} $arrivals {
+  set count [expr {int(round(($target - $arrival) / $step_delay))}]
+  if {$count > 0} {
+    puts [format "eco: %-24s %6.1f ps, %d buffers added" $driver $arrival $count]
+    eco_output_chain $driver $count
+  } elseif {$count < 0} {
+    set count [expr {min(-$count, [dict get $removable $driver])}]
+    puts [format "eco: %-24s %6.1f ps, %d buffers removed" $driver $arrival $count]
+    if {$count > 0} {
+      eco_shorten_chain $driver $count
+    }
+  }
+}
+detailed_placement
+eco_tap_arrivals
+eco_report balanced
+
+# REPAIR
+# Slew and capacitance with the placement stage's margins, then setup, then
+# hold with the clock tree stage's margin
+repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100
+repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+detailed_placement
+check_placement -verbose
+eco_report repaired
+
+# ROUTING
+# The detailed router reroutes every net that has a guide, and old wires
+# left in place are counted against it (384,000 violations halfway through
+# its first pass), so every signal wire is removed and the whole top is
+# routed again from fresh global routes.
+foreach net [$::block getNets] {
+  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+    odb::dbWire_destroy [$net getWire]
+  }
+}
+source $::env(PLATFORM_DIR)/fastroute.tcl
+pin_access
+global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
+filler_placement $::env(FILL_CELLS)
+global_connect
+check_placement -verbose
+
+# RESULT
+eco_extract after
+eco_report after
+eco_tap_arrivals
+orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -1,0 +1,159 @@
+source $::env(TOP_FLOW)/clock_procs.tcl
+
+# Extracted parasitics of the routed wires, for both corners
+proc eco_extract {tag} {
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  set spef $::env(RESULTS_DIR)/5_4_eco_$tag.spef
+  write_spef $spef
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $spef
+  }
+}
+
+# Registers that an input port reaches or that reach an output port
+proc eco_port_registers {} {
+  set registers {}
+  foreach port [get_ports -filter "direction == input" {pix_* axis_*}] {
+    lappend registers {*}[get_fanout -from $port -flat -endpoints_only -only_cells]
+  }
+  foreach port [get_ports -filter "direction == output" {axis_*}] {
+    lappend registers {*}[get_fanin -to $port -flat -startpoints_only -only_cells]
+  }
+  return [lsort -unique [lmap cell $registers {get_full_name $cell}]]
+}
+
+# Slack, slew and the spread of the port registers' clock arrival. Arrivals
+# are the latest (slow) and earliest (fast) over the loaded corners.
+proc eco_report {tag} {
+  puts "eco: $tag"
+  report_worst_slack -max -digits 1
+  report_tns -max -digits 1
+  report_worst_slack -min -digits 1
+  report_tns -min -digits 1
+  puts "eco: $tag, [sta::max_slew_violation_count] slew violations"
+  foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
+    set arrivals {}
+    foreach register [eco_port_registers] {
+      lappend arrivals [get_property [get_pins $register/CLK] $property]
+    }
+    set mean [expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}]
+    set spread [tcl::mathfunc::max {*}[lmap arrival $arrivals {expr {abs($arrival - $mean)}}]]
+    puts [format "eco: %s, %d port registers at %s, mean %.1f ps, %.1f ps from the mean at most" \
+      $tag [llength $arrivals] $corner $mean $spread]
+  }
+}
+
+# Clock taps and partition drivers by name, as clock_trunk.tcl made them
+proc eco_tap_arrivals {} {
+  set ::clock_balanced [dict create]
+  set ::clock_partition_drivers [dict create]
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {[regexp {^clk_tap_[0-9]+_[a-z_]+$} $name]} {
+      dict set ::clock_balanced $name 1
+    } elseif {[regexp {^clk_part_([0-9]+)$} $name -> index]} {
+      set partition [$::block findInst u_part$index]
+      if {$partition eq "NULL" || ![[$partition getMaster] isBlock]} {
+        error "eco: $name has no partition u_part$index"
+      }
+      dict set ::clock_partition_drivers $name u_part$index
+      dict set ::clock_balanced $name 1
+    }
+  }
+  set ::partition_insertion [partition_insertion]
+  set arrivals [tap_arrivals]
+  dict for {driver arrival} [lsort -stride 2 -index 1 -real $arrivals] {
+    puts [format "eco: %-24s %6.1f ps" $driver $arrival]
+  }
+  return $arrivals
+}
+
+# Buffers between a driver and its output net, placed on the driver. The
+# new nets and the driver's old output net lose their extracted parasitics
+# and are timed without wire until the next extraction, a few picoseconds
+# on nets a few microns long. A per-net estimate crashes in this state.
+proc eco_output_chain {driver count} {
+  set inst [$::block findInst $driver]
+  set output [$inst findITerm Y]
+  set load_net [$output getNet]
+  $inst setDoNotTouch 0
+  $output disconnect
+  lassign [$inst getLocation] x y
+  set net [odb::dbNet_create $::block ${driver}_eco_net]
+  $net setSigType CLOCK
+  $output connect $net
+  for {set step 1} {$step <= $count} {incr step} {
+    incr ::clock_delay_count
+    set buffer [odb::dbInst_create $::block $::clock_buffer clk_eco_delay_$::clock_delay_count]
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    [$buffer findITerm A] connect $net
+    if {$step < $count} {
+      set net [odb::dbNet_create $::block clk_eco_delay_${::clock_delay_count}_net]
+      $net setSigType CLOCK
+    } else {
+      set net $load_net
+    }
+    [$buffer findITerm Y] connect $net
+  }
+  $inst setDoNotTouch 1
+}
+
+# Slow delay of one clock buffer driving the next, the median over the
+# clock tree stage's delay chains
+proc eco_chain_step {} {
+  set steps {}
+  foreach inst [$::block getInsts] {
+    if {![string match clk_delay_* [$inst getName]]} {
+      continue
+    }
+    set driver [[[$inst findITerm A] getNet] getFirstOutput]
+    if {$driver eq "NULL" || ![string match clk_delay_* [[$driver getInst] getName]]} {
+      continue
+    }
+    set output [get_pins [$inst getName]/Y]
+    set input [get_pins [[$driver getInst] getName]/Y]
+    lappend steps [expr {[get_property $output arrival_max_rise] - [get_property $input arrival_max_rise]}]
+  }
+  if {[llength $steps] == 0} {
+    error "eco: no delay chain to measure a buffer's delay on"
+  }
+  return [lindex [lsort -real $steps] [expr {[llength $steps] / 2}]]
+}
+
+# The clock tree stage's delay buffers ahead of a driver, nearest first. The
+# last of them is fed by the long feed net and is never removed.
+proc eco_chain_ahead {driver} {
+  set chain {}
+  set inst [$::block findInst $driver]
+  while {1} {
+    set net [[$inst findITerm A] getNet]
+    set source [$net getFirstOutput]
+    if {$source eq "NULL" || [llength [$net getITerms]] != 2} {
+      break
+    }
+    set inst [$source getInst]
+    if {![string match clk_delay_* [$inst getName]]} {
+      break
+    }
+    lappend chain $inst
+  }
+  return $chain
+}
+
+# Remove the nearest buffers of that chain
+proc eco_shorten_chain {driver count} {
+  set inst [$::block findInst $driver]
+  $inst setDoNotTouch 0
+  set input [$inst findITerm A]
+  foreach buffer [lrange [eco_chain_ahead $driver] 0 [expr {$count - 1}]] {
+    set output_net [$input getNet]
+    set input_net [[$buffer findITerm A] getNet]
+    $buffer setDoNotTouch 0
+    $input disconnect
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $output_net
+    $input connect $input_net
+  }
+  $inst setDoNotTouch 1
+}
