@@ -9,7 +9,7 @@ PART_RESULTS := build/flow_part/results/asap7/pfp_part/base
 TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
 .PHONY: test ci function-ci early-ci top-synth-ci part-place part-check part-targets part-cts top-place top-check \
-        signoff-part signoff-top signoff vt-mix
+        signoff-part signoff-top signoff
 
 include tb/vectors.mk
 include scripts/checks.mk
@@ -68,14 +68,25 @@ top-check:
 	$(MAKE) -f flow/pfp_top/Makefile check
 
 # SIGN-OFF
+# Each level is built to GDS first, the partition with its views, which the
+# top reads. Every judgement then runs even when one before it has failed,
+# so that one run lists every miss.
+SIGNOFF_OUT    := build/signoff
+SIGNOFF_CHECKS := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
+
 signoff-part:
-	$(SIGNOFF) run signoff/pfp_part.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_part.toml --out $(SIGNOFF_OUT)/pfp_part -j $(NUM_CORES)
 
 signoff-top:
-	$(SIGNOFF) run signoff/pfp_top.toml -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_top.toml --out $(SIGNOFF_OUT)/pfp_top -j $(NUM_CORES)
 
-signoff: signoff-part signoff-top scan-sim-part scan-sim-top fourstate flat-timing vt-mix
-
-# SLVT share of each level's final netlist, a target that signoff does not judge
-vt-mix:
-	python3 scripts/check_vt_mix.py $(PART_RESULTS)/6_final.v $(TOP_RESULTS)/6_final.v
+signoff:
+	$(MAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES)
+	$(MAKE) -f flow/pfp_top/Makefile final NUM_CORES=$(NUM_CORES)
+	@failed=""; \
+	for step in signoff-part signoff-top $(SIGNOFF_CHECKS); do \
+	  echo "signoff: $$step"; \
+	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
+	echo "signoff: both levels and every own check passed"

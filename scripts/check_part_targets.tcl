@@ -1,7 +1,7 @@
-# Floorplan and scan targets of the partition, on a placed database.
+# Floorplan and scan targets of the partition, on a placed or routed database.
 # Usage: openroad -exit -no_init scripts/check_part_targets.tcl
-# with PART_DB (placed .odb), PART_CHAINS (chain list) and PART_FLOOR_MK
-# (the flow's floorplan settings) in the environment.
+# with PART_DB (.odb), PART_CHAINS (chain list) and PART_FLOOR_MK (the flow's
+# floorplan settings) in the environment.
 
 set failures 0
 proc fail {group message} {
@@ -95,7 +95,39 @@ foreach bterm [$block getBTerms] {
     }
   }
 }
-puts "layers: top signal layer M$top_layer"
+
+# Routed signal wires, on a routed database
+set routed_nets 0
+set high_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire eq "NULL"} {
+    continue
+  }
+  incr routed_nets
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  while {[$decoder next] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL" && [regexp {^M(\d)$} [$layer getName] -> level] && $level > 6} {
+      lappend high_nets [$net getName]
+      break
+    }
+  }
+}
+if {[info exists ::env(PART_ROUTED)] && $::env(PART_ROUTED) && !$routed_nets} {
+  fail layers "PART_ROUTED is set but no signal net is routed"
+}
+foreach name [lrange $high_nets 0 4] {
+  fail layers "$name is routed above M6"
+}
+if {[llength $high_nets] > 5} {
+  fail layers "[expr {[llength $high_nets] - 5}] more nets routed above M6"
+}
+puts "layers: top signal layer M$top_layer, $routed_nets routed signal nets, [llength $high_nets] of them above M6"
 
 # SCAN CHAINS
 # Every flop but the synchronizer stages is on exactly one chain, each chain

@@ -1,12 +1,21 @@
-"""SLVT share of the placed standard cells in a netlist, against its limit."""
+"""SLVT share of the placed standard cells in each netlist and in the whole die, against its limit."""
 
 import argparse
 import collections
 import re
 import sys
 
-CELL = re.compile(r"^\s*(\w+)_ASAP7_75t_(L|R|SL|SRAM)\s+\S+\s*\(", re.M)
+MODULE = re.compile(r"^\s*module\s+\\?(\S+?)\s*[(;#](.*?)^\s*endmodule", re.M | re.S)
+INSTANCE = re.compile(r"^\s*(\w+)\s+\\?\S+\s*\(", re.M)
+CELL = re.compile(r"^(\w+)_ASAP7_75t_(L|R|SL|SRAM)$")
 NOT_LOGIC = re.compile(r"^(FILLER|DECAP|TAPCELL)")
+MACRO = re.compile(r"^fake(ram|regfile)_")
+FLAVOURS = ("L", "R", "SL", "SRAM")
+
+
+def share(flavours):
+    total = sum(flavours.values())
+    return total, 100.0 * flavours["SL"] / total if total else 0.0
 
 
 def main():
@@ -16,6 +25,8 @@ def main():
     args = parser.parse_args()
 
     failed = False
+    modules = {}
+    owner = {}
     for path in args.netlist:
         try:
             text = open(path).read()
@@ -23,18 +34,63 @@ def main():
             print(f"FAIL {path}: {error}")
             failed = True
             continue
-        flavours = collections.Counter(
-            flavour for name, flavour in CELL.findall(text) if not NOT_LOGIC.match(name))
-        total = sum(flavours.values())
+        found = MODULE.findall(text)
+        if not found:
+            print(f"FAIL {path}: no module found")
+            failed = True
+        for name, body in found:
+            modules[name] = body
+            owner[name] = path
+
+    # Standard cells of each module, and its instances of other modules
+    own = {}
+    children = {}
+    for name, body in modules.items():
+        flavours = collections.Counter()
+        subs = collections.Counter()
+        unknown = set()
+        for cell in INSTANCE.findall(body):
+            if cell in ("module", "input", "output", "inout", "wire", "assign"):
+                continue
+            match = CELL.match(cell)
+            if match:
+                if not NOT_LOGIC.match(match.group(1)):
+                    flavours[match.group(2)] += 1
+            elif cell in modules:
+                subs[cell] += 1
+            elif not MACRO.match(cell):
+                unknown.add(cell)
+        for cell in sorted(unknown):
+            print(f"FAIL {owner[name]}: {name} instantiates {cell}, which is neither a kit cell, a macro nor a module read")
+            failed = True
+        own[name] = flavours
+        children[name] = subs
+
+    def flattened(name):
+        flavours = collections.Counter(own[name])
+        for child, copies in children[name].items():
+            for flavour, count in flattened(child).items():
+                flavours[flavour] += copies * count
+        return flavours
+
+    for name in modules:
+        total, slvt = share(own[name])
         if total == 0:
-            print(f"FAIL {path}: no ASAP7 cells found")
+            print(f"FAIL {owner[name]}: {name} holds no ASAP7 cells")
             failed = True
             continue
-        share = 100.0 * flavours["SL"] / total
-        counts = ", ".join(f"{flavour} {flavours[flavour]}" for flavour in ("L", "R", "SL", "SRAM"))
-        verdict = "PASS" if share <= args.max_slvt_pct else "FAIL"
+        counts = ", ".join(f"{flavour} {own[name][flavour]}" for flavour in FLAVOURS)
+        verdict = "PASS" if slvt <= args.max_slvt_pct else "FAIL"
         failed |= verdict == "FAIL"
-        print(f"{verdict} {path}: {total} cells ({counts}), SLVT {share:.1f}% against {args.max_slvt_pct}%")
+        print(f"{verdict} {owner[name]}: {name}, {total} cells ({counts}), SLVT {slvt:.1f}% against {args.max_slvt_pct}%")
+
+        if children[name]:
+            whole = flattened(name)
+            total, slvt = share(whole)
+            copies = ", ".join(f"{count} x {child}" for child, count in sorted(children[name].items()))
+            verdict = "PASS" if slvt <= args.max_slvt_pct else "FAIL"
+            failed |= verdict == "FAIL"
+            print(f"{verdict} {name} with {copies}: {total} cells, SLVT {slvt:.1f}% against {args.max_slvt_pct}%")
     sys.exit(1 if failed else 0)
 
 

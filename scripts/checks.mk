@@ -7,13 +7,13 @@ PART_BASE       := build/flow_part/results/asap7/pfp_part/base
 TOP_BASE        := build/flow_top/results/asap7/pfp_top/base
 SRAM_MODELS     := $(sort $(wildcard rtl/sram_models/*.v))
 
-.PHONY: scan-sim-part scan-sim-top fourstate flat-timing
+.PHONY: scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
 
 # SCAN SHIFT SIMULATION
-# Set SCAN_PART_DB and SCAN_TOP_DB to 6_final.odb once the levels are routed.
-SCAN_PART_DB     ?= $(PART_BASE)/3_place.odb
+# On the routed databases. A placed level can be given as 3_place.odb.
+SCAN_PART_DB     ?= $(PART_BASE)/6_final.odb
 SCAN_PART_CHAINS ?= $(PART_BASE)/scan_chains.txt
-SCAN_TOP_DB      ?= $(TOP_BASE)/3_place.odb
+SCAN_TOP_DB      ?= $(TOP_BASE)/6_final.odb
 SCAN_TOP_LOG     ?= build/flow_top/logs/asap7/pfp_top/base/3_3_place_gp.log
 
 scan-sim-part:
@@ -67,6 +67,7 @@ FLAT_PARASITICS ?= spef
 FLAT_CLOCK_TREE ?= 1
 FLAT_CORNERS    ?= slow fast
 FLAT_MODES      ?= func shift
+FLAT_THREADS    ?= 4
 
 flat-timing:
 	mkdir -p $(CHECKS)/flat_timing
@@ -79,10 +80,42 @@ flat-timing:
 	      FLAT_BLOCK=$(FLAT_BLOCK) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
 	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
 	      FLAT_REPORTS=$(CHECKS)/flat_timing \
-	      sta -no_init -no_splash -threads 4 -exit scripts/flat_timing/flat_timing.tcl > $$log 2>&1 || failed=1; \
+	      sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep "^flat-timing:" $$log || { echo "flat-timing: FAIL, no result from sta, see $$log"; failed=1; }; \
 	  done; \
 	done; \
 	exit $$failed
+
+# SLVT SHARE
+# Each level's final netlist, and the whole die with its eight partitions
+VT_NETLISTS ?= $(PART_BASE)/6_final.v $(TOP_BASE)/6_final.v
+
+vt-mix:
+	python3 scripts/check_vt_mix.py $(VT_NETLISTS)
+
+# ROUTED FLOORPLAN TARGETS
+# The CI runs the partition's check on the globally placed database; these
+# run both levels' checks on the routed ones. The top's check takes its
+# settings from the top flow's configuration, read through ORFS, which
+# writes its log under TARGETS_WORK.
+ROUTED_PART_DB     ?= $(PART_BASE)/6_final.odb
+ROUTED_PART_CHAINS ?= $(PART_BASE)/scan_chains.txt
+ROUTED_TOP_DB      ?= $(TOP_BASE)/6_final.odb
+TOP_PART_VIEWS     ?= $(CURDIR)/build/views
+TARGETS_WORK       ?= $(CURDIR)/$(CHECKS)/targets
+FLOW_HOME          ?= /opt/orfs/flow
+
+part-targets-routed:
+	mkdir -p $(CHECKS)/targets
+	PART_DB=$(ROUTED_PART_DB) PART_CHAINS=$(ROUTED_PART_CHAINS) PART_FLOOR_MK=flow/pfp_part/floorplan.mk PART_ROUTED=1 \
+	  openroad -exit -no_init -threads 4 scripts/check_part_targets.tcl > $(CHECKS)/targets/part_routed.log 2>&1; \
+	  status=$$?; cat $(CHECKS)/targets/part_routed.log; exit $$status
+
+top-targets-routed:
+	mkdir -p $(TARGETS_WORK)
+	ODB_FILE=$(abspath $(ROUTED_TOP_DB)) TOP_ROUTED=1 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(CURDIR)/flow/pfp_top/config.mk WORK_HOME=$(TARGETS_WORK) NUM_CORES=4 \
+	  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_routed
 
 .DEFAULT_GOAL := $(including_goal)

@@ -85,7 +85,39 @@ foreach layer [$tech getLayers] {
   }
 }
 
+# Routed wires are walked segment by segment, each widened by half its
+# layer's width. A net's bounding box can span the keep-out while its metal
+# runs round it, and dbWire's own box is not readable from Tcl here.
+proc wire_in_box {wire x0 y0 x1 y1} {
+  set decoder [odb::dbWireDecoder]
+  $decoder begin $wire
+  set previous {}
+  set half 0
+  while {[set opcode [$decoder next]] != $::odb::dbWireDecoder_END_DECODE} {
+    set layer [$decoder getLayer]
+    if {$layer ne "NULL"} {
+      set half [expr {[$layer getWidth] / 2}]
+    }
+    if {$opcode in [list $::odb::dbWireDecoder_PATH $::odb::dbWireDecoder_JUNCTION $::odb::dbWireDecoder_SHORT $::odb::dbWireDecoder_VWIRE]} {
+      set previous {}
+    } elseif {$opcode in [list $::odb::dbWireDecoder_POINT $::odb::dbWireDecoder_POINT_EXT]} {
+      lassign [$decoder getPoint] x y
+      lassign [expr {[llength $previous] ? $previous : [list $x $y]}] px py
+      set sx0 [expr {min($x, $px) - $half}]
+      set sx1 [expr {max($x, $px) + $half}]
+      set sy0 [expr {min($y, $py) - $half}]
+      set sy1 [expr {max($y, $py) + $half}]
+      if {$sx1 > $x0 && $sx0 < $x1 && $sy1 > $y0 && $sy0 < $y1} {
+        return 1
+      }
+      set previous [list $x $y]
+    }
+  }
+  return 0
+}
+
 set metal 0
+set routed_nets 0
 foreach net [$block getNets] {
   foreach swire [$net getSWires] {
     foreach box [$swire getWires] {
@@ -95,9 +127,18 @@ foreach net [$block getNets] {
     }
   }
   set wire [$net getWire]
-  if {$wire ne "NULL" && [overlaps [$wire getBBox] {*}$keepout]} {
-    incr metal
+  if {$wire ne "NULL"} {
+    incr routed_nets
+    if {[wire_in_box $wire {*}$keepout]} {
+      incr metal
+      if {$metal <= 5} {
+        fail "net [$net getName] is routed through the keep-out"
+      }
+    }
   }
+}
+if {[info exists ::env(TOP_ROUTED)] && $::env(TOP_ROUTED) && !$routed_nets} {
+  fail "TOP_ROUTED is set but no signal net is routed"
 }
 foreach bterm [$block getBTerms] {
   foreach bpin [$bterm getBPins] {
@@ -111,7 +152,7 @@ foreach bterm [$block getBTerms] {
 if {$metal} {
   fail "$metal shapes of metal in the keep-out"
 }
-puts "keep-out: $cells cells, $metal shapes, obstructions on [llength $blocked_layers] layers"
+puts "keep-out: $cells cells, $metal shapes or routed nets, obstructions on [llength $blocked_layers] layers, $routed_nets routed nets"
 
 # PARTITIONS
 set partitions {}
