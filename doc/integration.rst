@@ -36,6 +36,6 @@ Test
 Physical
 --------
 
-- The TSV keep-out (x = 103.248 to 206.496 um, y = 0 to 64.53 um of the 516.24 x 258.12 um die) carries no cell and no metal on any layer.
+- The TSV keep-out (x = 100.656 to 201.312 um, y = 0 to 62.91 um of the 503.28 x 251.64 um die) carries no cell and no metal on any layer.
 - Signals use M1 to M7. M8 and M9 carry power only, from the M9 bump array of 40 um pitch per rail.
 - Static IR drop inside the die is budgeted at 2.5% per rail, so the supply network outside the die must hold its own drop apart from that.
