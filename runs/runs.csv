@@ -22,3 +22,7 @@ part-6,pfp_part,683d915,global route,-1.3,-1.3,1.6,0,,3347.8,25290,fanout limit 
 top-2,pfp_top,89a4927,detailed route,-31.7,-193.8,,,1,,,1 router violation (M4 spacing at the keep-out's west edge); 300704 um; setup from the stock final report on extracted parasitics; GDS merged with the partition GDS
 part-6,pfp_part,683d915,detailed route,17.5,0,4.4,0,0,3347.8,25290,extracted; sign-off figures; drop 0.23% VDD and 0.28% VSS; slew 256 ps at most; 103510 um
 top-2,pfp_top,15fba53,signoff (partial),-31.7,-1037,-55.7,0,1,,,partial signoff run on the routed top: setup SS, hold FF; port skew 108 ps; slew 444 ps on 88 pins; 1 M4 spacing marker at the keep-out
+part-7,pfp_part,9f8c23f,detailed placement,26.9,0,-11.9,,,3027.1,22044,outline from the first routed pass (90.72 x 108.81 um core); hold with ideal clocks
+part-7,pfp_part,9f8c23f,clock tree,-27.3,-335.3,2.4,0,,3308.3,24974,trial global route parasitics
+part-7,pfp_part,9f8c23f,global route,-0.9,-0.9,10.0,0,,3338.9,25182,utilization 53.3% of cells and macros over the core
+part-7,pfp_part,9f8c23f,detailed route,10.0,0,2.6,0,0,3338.9,25182,sign-off figures; utilization 53.6%; drop 0.30% VDD and 0.33% VSS; 102503 um

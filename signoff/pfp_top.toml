@@ -106,467 +106,864 @@ reason = "test_mode bypasses the reset synchronizers, so in shift the reset pins
 # make -C flow/pfp_top power_sources from the floorplan.
 [power]
 sources.VDD = [
-  ["M9", 7.080, 9.060],
-  ["M9", 7.080, 13.020],
-  ["M9", 47.080, 9.060],
-  ["M9", 47.080, 13.020],
-  ["M9", 87.080, 9.060],
-  ["M9", 87.080, 13.020],
-  ["M9", 247.080, 9.060],
-  ["M9", 247.080, 13.020],
-  ["M9", 287.080, 9.060],
-  ["M9", 287.080, 13.020],
-  ["M9", 327.080, 9.060],
-  ["M9", 327.080, 13.020],
-  ["M9", 367.080, 9.060],
-  ["M9", 367.080, 13.020],
-  ["M9", 407.080, 9.060],
-  ["M9", 407.080, 13.020],
-  ["M9", 447.080, 9.060],
-  ["M9", 447.080, 13.020],
-  ["M9", 487.080, 9.060],
-  ["M9", 487.080, 13.020],
-  ["M9", 7.080, 45.100],
-  ["M9", 7.080, 49.060],
-  ["M9", 7.080, 53.020],
-  ["M9", 47.080, 45.100],
-  ["M9", 47.080, 49.060],
-  ["M9", 47.080, 53.020],
-  ["M9", 87.080, 45.100],
-  ["M9", 87.080, 49.060],
-  ["M9", 87.080, 53.020],
-  ["M9", 247.080, 45.100],
-  ["M9", 247.080, 49.060],
-  ["M9", 247.080, 53.020],
-  ["M9", 287.080, 45.100],
-  ["M9", 287.080, 49.060],
-  ["M9", 287.080, 53.020],
-  ["M9", 327.080, 45.100],
-  ["M9", 327.080, 49.060],
-  ["M9", 327.080, 53.020],
-  ["M9", 367.080, 45.100],
-  ["M9", 367.080, 49.060],
-  ["M9", 367.080, 53.020],
-  ["M9", 407.080, 45.100],
-  ["M9", 407.080, 49.060],
-  ["M9", 407.080, 53.020],
-  ["M9", 447.080, 45.100],
-  ["M9", 447.080, 49.060],
-  ["M9", 447.080, 53.020],
-  ["M9", 487.080, 45.100],
-  ["M9", 487.080, 49.060],
-  ["M9", 487.080, 53.020],
-  ["M9", 7.080, 85.100],
-  ["M9", 7.080, 89.060],
-  ["M9", 7.080, 93.020],
-  ["M9", 47.080, 85.100],
-  ["M9", 47.080, 89.060],
-  ["M9", 47.080, 93.020],
-  ["M9", 87.080, 85.100],
-  ["M9", 87.080, 89.060],
-  ["M9", 87.080, 93.020],
-  ["M9", 127.080, 85.100],
-  ["M9", 127.080, 89.060],
-  ["M9", 127.080, 93.020],
-  ["M9", 167.080, 85.100],
-  ["M9", 167.080, 89.060],
-  ["M9", 167.080, 93.020],
-  ["M9", 207.080, 85.100],
-  ["M9", 207.080, 89.060],
-  ["M9", 207.080, 93.020],
-  ["M9", 247.080, 85.100],
-  ["M9", 247.080, 89.060],
-  ["M9", 247.080, 93.020],
-  ["M9", 287.080, 85.100],
-  ["M9", 287.080, 89.060],
-  ["M9", 287.080, 93.020],
-  ["M9", 327.080, 85.100],
-  ["M9", 327.080, 89.060],
-  ["M9", 327.080, 93.020],
-  ["M9", 367.080, 85.100],
-  ["M9", 367.080, 89.060],
-  ["M9", 367.080, 93.020],
-  ["M9", 407.080, 85.100],
-  ["M9", 407.080, 89.060],
-  ["M9", 407.080, 93.020],
-  ["M9", 447.080, 85.100],
-  ["M9", 447.080, 89.060],
-  ["M9", 447.080, 93.020],
-  ["M9", 487.080, 85.100],
-  ["M9", 487.080, 89.060],
-  ["M9", 487.080, 93.020],
-  ["M9", 7.080, 125.100],
-  ["M9", 7.080, 129.060],
-  ["M9", 7.080, 133.020],
-  ["M9", 47.080, 125.100],
-  ["M9", 47.080, 129.060],
-  ["M9", 47.080, 133.020],
-  ["M9", 87.080, 125.100],
-  ["M9", 87.080, 129.060],
-  ["M9", 87.080, 133.020],
-  ["M9", 127.080, 125.100],
-  ["M9", 127.080, 129.060],
-  ["M9", 127.080, 133.020],
-  ["M9", 167.080, 125.100],
-  ["M9", 167.080, 129.060],
-  ["M9", 167.080, 133.020],
-  ["M9", 207.080, 125.100],
-  ["M9", 207.080, 129.060],
-  ["M9", 207.080, 133.020],
-  ["M9", 247.080, 125.100],
-  ["M9", 247.080, 129.060],
-  ["M9", 247.080, 133.020],
-  ["M9", 287.080, 125.100],
-  ["M9", 287.080, 129.060],
-  ["M9", 287.080, 133.020],
-  ["M9", 327.080, 125.100],
-  ["M9", 327.080, 129.060],
-  ["M9", 327.080, 133.020],
-  ["M9", 367.080, 125.100],
-  ["M9", 367.080, 129.060],
-  ["M9", 367.080, 133.020],
-  ["M9", 407.080, 125.100],
-  ["M9", 407.080, 129.060],
-  ["M9", 407.080, 133.020],
-  ["M9", 447.080, 125.100],
-  ["M9", 447.080, 129.060],
-  ["M9", 447.080, 133.020],
-  ["M9", 487.080, 125.100],
-  ["M9", 487.080, 129.060],
-  ["M9", 487.080, 133.020],
-  ["M9", 7.080, 165.100],
-  ["M9", 7.080, 169.060],
-  ["M9", 7.080, 173.020],
-  ["M9", 47.080, 165.100],
-  ["M9", 47.080, 169.060],
-  ["M9", 47.080, 173.020],
-  ["M9", 87.080, 165.100],
-  ["M9", 87.080, 169.060],
-  ["M9", 87.080, 173.020],
-  ["M9", 127.080, 165.100],
-  ["M9", 127.080, 169.060],
-  ["M9", 127.080, 173.020],
-  ["M9", 167.080, 165.100],
-  ["M9", 167.080, 169.060],
-  ["M9", 167.080, 173.020],
-  ["M9", 207.080, 165.100],
-  ["M9", 207.080, 169.060],
-  ["M9", 207.080, 173.020],
-  ["M9", 247.080, 165.100],
-  ["M9", 247.080, 169.060],
-  ["M9", 247.080, 173.020],
-  ["M9", 287.080, 165.100],
-  ["M9", 287.080, 169.060],
-  ["M9", 287.080, 173.020],
-  ["M9", 327.080, 165.100],
-  ["M9", 327.080, 169.060],
-  ["M9", 327.080, 173.020],
-  ["M9", 367.080, 165.100],
-  ["M9", 367.080, 169.060],
-  ["M9", 367.080, 173.020],
-  ["M9", 407.080, 165.100],
-  ["M9", 407.080, 169.060],
-  ["M9", 407.080, 173.020],
-  ["M9", 447.080, 165.100],
-  ["M9", 447.080, 169.060],
-  ["M9", 447.080, 173.020],
-  ["M9", 487.080, 165.100],
-  ["M9", 487.080, 169.060],
-  ["M9", 487.080, 173.020],
-  ["M9", 7.080, 205.100],
-  ["M9", 7.080, 209.060],
-  ["M9", 7.080, 213.020],
-  ["M9", 47.080, 205.100],
-  ["M9", 47.080, 209.060],
-  ["M9", 47.080, 213.020],
-  ["M9", 87.080, 205.100],
-  ["M9", 87.080, 209.060],
-  ["M9", 87.080, 213.020],
-  ["M9", 127.080, 205.100],
-  ["M9", 127.080, 209.060],
-  ["M9", 127.080, 213.020],
-  ["M9", 167.080, 205.100],
-  ["M9", 167.080, 209.060],
-  ["M9", 167.080, 213.020],
-  ["M9", 207.080, 205.100],
-  ["M9", 207.080, 209.060],
-  ["M9", 207.080, 213.020],
-  ["M9", 247.080, 205.100],
-  ["M9", 247.080, 209.060],
-  ["M9", 247.080, 213.020],
-  ["M9", 287.080, 205.100],
-  ["M9", 287.080, 209.060],
-  ["M9", 287.080, 213.020],
-  ["M9", 327.080, 205.100],
-  ["M9", 327.080, 209.060],
-  ["M9", 327.080, 213.020],
-  ["M9", 367.080, 205.100],
-  ["M9", 367.080, 209.060],
-  ["M9", 367.080, 213.020],
-  ["M9", 407.080, 205.100],
-  ["M9", 407.080, 209.060],
-  ["M9", 407.080, 213.020],
-  ["M9", 447.080, 205.100],
-  ["M9", 447.080, 209.060],
-  ["M9", 447.080, 213.020],
-  ["M9", 487.080, 205.100],
-  ["M9", 487.080, 209.060],
-  ["M9", 487.080, 213.020],
-  ["M9", 7.080, 245.100],
-  ["M9", 7.080, 249.060],
-  ["M9", 7.080, 253.020],
-  ["M9", 47.080, 245.100],
-  ["M9", 47.080, 249.060],
-  ["M9", 47.080, 253.020],
-  ["M9", 87.080, 245.100],
-  ["M9", 87.080, 249.060],
-  ["M9", 87.080, 253.020],
-  ["M9", 127.080, 245.100],
-  ["M9", 127.080, 249.060],
-  ["M9", 127.080, 253.020],
-  ["M9", 167.080, 245.100],
-  ["M9", 167.080, 249.060],
-  ["M9", 167.080, 253.020],
-  ["M9", 207.080, 245.100],
-  ["M9", 207.080, 249.060],
-  ["M9", 207.080, 253.020],
-  ["M9", 247.080, 245.100],
-  ["M9", 247.080, 249.060],
-  ["M9", 247.080, 253.020],
-  ["M9", 287.080, 245.100],
-  ["M9", 287.080, 249.060],
-  ["M9", 287.080, 253.020],
-  ["M9", 327.080, 245.100],
-  ["M9", 327.080, 249.060],
-  ["M9", 327.080, 253.020],
-  ["M9", 367.080, 245.100],
-  ["M9", 367.080, 249.060],
-  ["M9", 367.080, 253.020],
-  ["M9", 407.080, 245.100],
-  ["M9", 407.080, 249.060],
-  ["M9", 407.080, 253.020],
-  ["M9", 447.080, 245.100],
-  ["M9", 447.080, 249.060],
-  ["M9", 447.080, 253.020],
-  ["M9", 487.080, 245.100],
-  ["M9", 487.080, 249.060],
-  ["M9", 487.080, 253.020],
+  ["M9", 15.080, 11.860],
+  ["M9", 15.080, 15.820],
+  ["M9", 15.080, 19.780],
+  ["M9", 7.080, 11.860],
+  ["M9", 7.080, 15.820],
+  ["M9", 7.080, 19.780],
+  ["M9", 55.080, 11.860],
+  ["M9", 55.080, 15.820],
+  ["M9", 55.080, 19.780],
+  ["M9", 47.080, 11.860],
+  ["M9", 47.080, 15.820],
+  ["M9", 47.080, 19.780],
+  ["M9", 95.080, 11.860],
+  ["M9", 95.080, 15.820],
+  ["M9", 95.080, 19.780],
+  ["M9", 87.080, 11.860],
+  ["M9", 87.080, 15.820],
+  ["M9", 87.080, 19.780],
+  ["M9", 215.080, 11.860],
+  ["M9", 215.080, 15.820],
+  ["M9", 215.080, 19.780],
+  ["M9", 207.080, 11.860],
+  ["M9", 207.080, 15.820],
+  ["M9", 207.080, 19.780],
+  ["M9", 255.080, 11.860],
+  ["M9", 255.080, 15.820],
+  ["M9", 255.080, 19.780],
+  ["M9", 247.080, 11.860],
+  ["M9", 247.080, 15.820],
+  ["M9", 247.080, 19.780],
+  ["M9", 295.080, 11.860],
+  ["M9", 295.080, 15.820],
+  ["M9", 295.080, 19.780],
+  ["M9", 287.080, 11.860],
+  ["M9", 287.080, 15.820],
+  ["M9", 287.080, 19.780],
+  ["M9", 335.080, 11.860],
+  ["M9", 335.080, 15.820],
+  ["M9", 335.080, 19.780],
+  ["M9", 327.080, 11.860],
+  ["M9", 327.080, 15.820],
+  ["M9", 327.080, 19.780],
+  ["M9", 375.080, 11.860],
+  ["M9", 375.080, 15.820],
+  ["M9", 375.080, 19.780],
+  ["M9", 367.080, 11.860],
+  ["M9", 367.080, 15.820],
+  ["M9", 367.080, 19.780],
+  ["M9", 415.080, 11.860],
+  ["M9", 415.080, 15.820],
+  ["M9", 415.080, 19.780],
+  ["M9", 407.080, 11.860],
+  ["M9", 407.080, 15.820],
+  ["M9", 407.080, 19.780],
+  ["M9", 455.080, 11.860],
+  ["M9", 455.080, 15.820],
+  ["M9", 455.080, 19.780],
+  ["M9", 447.080, 11.860],
+  ["M9", 447.080, 15.820],
+  ["M9", 447.080, 19.780],
+  ["M9", 495.080, 11.860],
+  ["M9", 495.080, 15.820],
+  ["M9", 495.080, 19.780],
+  ["M9", 487.080, 11.860],
+  ["M9", 487.080, 15.820],
+  ["M9", 487.080, 19.780],
+  ["M9", 15.080, 51.860],
+  ["M9", 15.080, 55.820],
+  ["M9", 15.080, 59.780],
+  ["M9", 7.080, 51.860],
+  ["M9", 7.080, 55.820],
+  ["M9", 7.080, 59.780],
+  ["M9", 55.080, 51.860],
+  ["M9", 55.080, 55.820],
+  ["M9", 55.080, 59.780],
+  ["M9", 47.080, 51.860],
+  ["M9", 47.080, 55.820],
+  ["M9", 47.080, 59.780],
+  ["M9", 95.080, 51.860],
+  ["M9", 95.080, 55.820],
+  ["M9", 95.080, 59.780],
+  ["M9", 87.080, 51.860],
+  ["M9", 87.080, 55.820],
+  ["M9", 87.080, 59.780],
+  ["M9", 215.080, 51.860],
+  ["M9", 215.080, 55.820],
+  ["M9", 215.080, 59.780],
+  ["M9", 207.080, 51.860],
+  ["M9", 207.080, 55.820],
+  ["M9", 207.080, 59.780],
+  ["M9", 255.080, 51.860],
+  ["M9", 255.080, 55.820],
+  ["M9", 255.080, 59.780],
+  ["M9", 247.080, 51.860],
+  ["M9", 247.080, 55.820],
+  ["M9", 247.080, 59.780],
+  ["M9", 295.080, 51.860],
+  ["M9", 295.080, 55.820],
+  ["M9", 295.080, 59.780],
+  ["M9", 287.080, 51.860],
+  ["M9", 287.080, 55.820],
+  ["M9", 287.080, 59.780],
+  ["M9", 335.080, 51.860],
+  ["M9", 335.080, 55.820],
+  ["M9", 335.080, 59.780],
+  ["M9", 327.080, 51.860],
+  ["M9", 327.080, 55.820],
+  ["M9", 327.080, 59.780],
+  ["M9", 375.080, 51.860],
+  ["M9", 375.080, 55.820],
+  ["M9", 375.080, 59.780],
+  ["M9", 367.080, 51.860],
+  ["M9", 367.080, 55.820],
+  ["M9", 367.080, 59.780],
+  ["M9", 415.080, 51.860],
+  ["M9", 415.080, 55.820],
+  ["M9", 415.080, 59.780],
+  ["M9", 407.080, 51.860],
+  ["M9", 407.080, 55.820],
+  ["M9", 407.080, 59.780],
+  ["M9", 455.080, 51.860],
+  ["M9", 455.080, 55.820],
+  ["M9", 455.080, 59.780],
+  ["M9", 447.080, 51.860],
+  ["M9", 447.080, 55.820],
+  ["M9", 447.080, 59.780],
+  ["M9", 495.080, 51.860],
+  ["M9", 495.080, 55.820],
+  ["M9", 495.080, 59.780],
+  ["M9", 487.080, 51.860],
+  ["M9", 487.080, 55.820],
+  ["M9", 487.080, 59.780],
+  ["M9", 15.080, 91.860],
+  ["M9", 15.080, 95.820],
+  ["M9", 15.080, 99.780],
+  ["M9", 7.080, 91.860],
+  ["M9", 7.080, 95.820],
+  ["M9", 7.080, 99.780],
+  ["M9", 55.080, 91.860],
+  ["M9", 55.080, 95.820],
+  ["M9", 55.080, 99.780],
+  ["M9", 47.080, 91.860],
+  ["M9", 47.080, 95.820],
+  ["M9", 47.080, 99.780],
+  ["M9", 95.080, 91.860],
+  ["M9", 95.080, 95.820],
+  ["M9", 95.080, 99.780],
+  ["M9", 87.080, 91.860],
+  ["M9", 87.080, 95.820],
+  ["M9", 87.080, 99.780],
+  ["M9", 135.080, 91.860],
+  ["M9", 135.080, 95.820],
+  ["M9", 135.080, 99.780],
+  ["M9", 127.080, 91.860],
+  ["M9", 127.080, 95.820],
+  ["M9", 127.080, 99.780],
+  ["M9", 175.080, 91.860],
+  ["M9", 175.080, 95.820],
+  ["M9", 175.080, 99.780],
+  ["M9", 167.080, 91.860],
+  ["M9", 167.080, 95.820],
+  ["M9", 167.080, 99.780],
+  ["M9", 215.080, 91.860],
+  ["M9", 215.080, 95.820],
+  ["M9", 215.080, 99.780],
+  ["M9", 207.080, 91.860],
+  ["M9", 207.080, 95.820],
+  ["M9", 207.080, 99.780],
+  ["M9", 255.080, 91.860],
+  ["M9", 255.080, 95.820],
+  ["M9", 255.080, 99.780],
+  ["M9", 247.080, 91.860],
+  ["M9", 247.080, 95.820],
+  ["M9", 247.080, 99.780],
+  ["M9", 295.080, 91.860],
+  ["M9", 295.080, 95.820],
+  ["M9", 295.080, 99.780],
+  ["M9", 287.080, 91.860],
+  ["M9", 287.080, 95.820],
+  ["M9", 287.080, 99.780],
+  ["M9", 335.080, 91.860],
+  ["M9", 335.080, 95.820],
+  ["M9", 335.080, 99.780],
+  ["M9", 327.080, 91.860],
+  ["M9", 327.080, 95.820],
+  ["M9", 327.080, 99.780],
+  ["M9", 375.080, 91.860],
+  ["M9", 375.080, 95.820],
+  ["M9", 375.080, 99.780],
+  ["M9", 367.080, 91.860],
+  ["M9", 367.080, 95.820],
+  ["M9", 367.080, 99.780],
+  ["M9", 415.080, 91.860],
+  ["M9", 415.080, 95.820],
+  ["M9", 415.080, 99.780],
+  ["M9", 407.080, 91.860],
+  ["M9", 407.080, 95.820],
+  ["M9", 407.080, 99.780],
+  ["M9", 455.080, 91.860],
+  ["M9", 455.080, 95.820],
+  ["M9", 455.080, 99.780],
+  ["M9", 447.080, 91.860],
+  ["M9", 447.080, 95.820],
+  ["M9", 447.080, 99.780],
+  ["M9", 495.080, 91.860],
+  ["M9", 495.080, 95.820],
+  ["M9", 495.080, 99.780],
+  ["M9", 487.080, 91.860],
+  ["M9", 487.080, 95.820],
+  ["M9", 487.080, 99.780],
+  ["M9", 15.080, 131.860],
+  ["M9", 15.080, 135.820],
+  ["M9", 15.080, 139.780],
+  ["M9", 7.080, 131.860],
+  ["M9", 7.080, 135.820],
+  ["M9", 7.080, 139.780],
+  ["M9", 55.080, 131.860],
+  ["M9", 55.080, 135.820],
+  ["M9", 55.080, 139.780],
+  ["M9", 47.080, 131.860],
+  ["M9", 47.080, 135.820],
+  ["M9", 47.080, 139.780],
+  ["M9", 95.080, 131.860],
+  ["M9", 95.080, 135.820],
+  ["M9", 95.080, 139.780],
+  ["M9", 87.080, 131.860],
+  ["M9", 87.080, 135.820],
+  ["M9", 87.080, 139.780],
+  ["M9", 135.080, 131.860],
+  ["M9", 135.080, 135.820],
+  ["M9", 135.080, 139.780],
+  ["M9", 127.080, 131.860],
+  ["M9", 127.080, 135.820],
+  ["M9", 127.080, 139.780],
+  ["M9", 175.080, 131.860],
+  ["M9", 175.080, 135.820],
+  ["M9", 175.080, 139.780],
+  ["M9", 167.080, 131.860],
+  ["M9", 167.080, 135.820],
+  ["M9", 167.080, 139.780],
+  ["M9", 215.080, 131.860],
+  ["M9", 215.080, 135.820],
+  ["M9", 215.080, 139.780],
+  ["M9", 207.080, 131.860],
+  ["M9", 207.080, 135.820],
+  ["M9", 207.080, 139.780],
+  ["M9", 255.080, 131.860],
+  ["M9", 255.080, 135.820],
+  ["M9", 255.080, 139.780],
+  ["M9", 247.080, 131.860],
+  ["M9", 247.080, 135.820],
+  ["M9", 247.080, 139.780],
+  ["M9", 295.080, 131.860],
+  ["M9", 295.080, 135.820],
+  ["M9", 295.080, 139.780],
+  ["M9", 287.080, 131.860],
+  ["M9", 287.080, 135.820],
+  ["M9", 287.080, 139.780],
+  ["M9", 335.080, 131.860],
+  ["M9", 335.080, 135.820],
+  ["M9", 335.080, 139.780],
+  ["M9", 327.080, 131.860],
+  ["M9", 327.080, 135.820],
+  ["M9", 327.080, 139.780],
+  ["M9", 375.080, 131.860],
+  ["M9", 375.080, 135.820],
+  ["M9", 375.080, 139.780],
+  ["M9", 367.080, 131.860],
+  ["M9", 367.080, 135.820],
+  ["M9", 367.080, 139.780],
+  ["M9", 415.080, 131.860],
+  ["M9", 415.080, 135.820],
+  ["M9", 415.080, 139.780],
+  ["M9", 407.080, 131.860],
+  ["M9", 407.080, 135.820],
+  ["M9", 407.080, 139.780],
+  ["M9", 455.080, 131.860],
+  ["M9", 455.080, 135.820],
+  ["M9", 455.080, 139.780],
+  ["M9", 447.080, 131.860],
+  ["M9", 447.080, 135.820],
+  ["M9", 447.080, 139.780],
+  ["M9", 495.080, 131.860],
+  ["M9", 495.080, 135.820],
+  ["M9", 495.080, 139.780],
+  ["M9", 487.080, 131.860],
+  ["M9", 487.080, 135.820],
+  ["M9", 487.080, 139.780],
+  ["M9", 15.080, 171.860],
+  ["M9", 15.080, 175.820],
+  ["M9", 15.080, 179.780],
+  ["M9", 7.080, 171.860],
+  ["M9", 7.080, 175.820],
+  ["M9", 7.080, 179.780],
+  ["M9", 55.080, 171.860],
+  ["M9", 55.080, 175.820],
+  ["M9", 55.080, 179.780],
+  ["M9", 47.080, 171.860],
+  ["M9", 47.080, 175.820],
+  ["M9", 47.080, 179.780],
+  ["M9", 95.080, 171.860],
+  ["M9", 95.080, 175.820],
+  ["M9", 95.080, 179.780],
+  ["M9", 87.080, 171.860],
+  ["M9", 87.080, 175.820],
+  ["M9", 87.080, 179.780],
+  ["M9", 135.080, 171.860],
+  ["M9", 135.080, 175.820],
+  ["M9", 135.080, 179.780],
+  ["M9", 127.080, 171.860],
+  ["M9", 127.080, 175.820],
+  ["M9", 127.080, 179.780],
+  ["M9", 175.080, 171.860],
+  ["M9", 175.080, 175.820],
+  ["M9", 175.080, 179.780],
+  ["M9", 167.080, 171.860],
+  ["M9", 167.080, 175.820],
+  ["M9", 167.080, 179.780],
+  ["M9", 215.080, 171.860],
+  ["M9", 215.080, 175.820],
+  ["M9", 215.080, 179.780],
+  ["M9", 207.080, 171.860],
+  ["M9", 207.080, 175.820],
+  ["M9", 207.080, 179.780],
+  ["M9", 255.080, 171.860],
+  ["M9", 255.080, 175.820],
+  ["M9", 255.080, 179.780],
+  ["M9", 247.080, 171.860],
+  ["M9", 247.080, 175.820],
+  ["M9", 247.080, 179.780],
+  ["M9", 295.080, 171.860],
+  ["M9", 295.080, 175.820],
+  ["M9", 295.080, 179.780],
+  ["M9", 287.080, 171.860],
+  ["M9", 287.080, 175.820],
+  ["M9", 287.080, 179.780],
+  ["M9", 335.080, 171.860],
+  ["M9", 335.080, 175.820],
+  ["M9", 335.080, 179.780],
+  ["M9", 327.080, 171.860],
+  ["M9", 327.080, 175.820],
+  ["M9", 327.080, 179.780],
+  ["M9", 375.080, 171.860],
+  ["M9", 375.080, 175.820],
+  ["M9", 375.080, 179.780],
+  ["M9", 367.080, 171.860],
+  ["M9", 367.080, 175.820],
+  ["M9", 367.080, 179.780],
+  ["M9", 415.080, 171.860],
+  ["M9", 415.080, 175.820],
+  ["M9", 415.080, 179.780],
+  ["M9", 407.080, 171.860],
+  ["M9", 407.080, 175.820],
+  ["M9", 407.080, 179.780],
+  ["M9", 455.080, 171.860],
+  ["M9", 455.080, 175.820],
+  ["M9", 455.080, 179.780],
+  ["M9", 447.080, 171.860],
+  ["M9", 447.080, 175.820],
+  ["M9", 447.080, 179.780],
+  ["M9", 495.080, 171.860],
+  ["M9", 495.080, 175.820],
+  ["M9", 495.080, 179.780],
+  ["M9", 487.080, 171.860],
+  ["M9", 487.080, 175.820],
+  ["M9", 487.080, 179.780],
+  ["M9", 15.080, 211.860],
+  ["M9", 15.080, 215.820],
+  ["M9", 15.080, 219.780],
+  ["M9", 7.080, 211.860],
+  ["M9", 7.080, 215.820],
+  ["M9", 7.080, 219.780],
+  ["M9", 55.080, 211.860],
+  ["M9", 55.080, 215.820],
+  ["M9", 55.080, 219.780],
+  ["M9", 47.080, 211.860],
+  ["M9", 47.080, 215.820],
+  ["M9", 47.080, 219.780],
+  ["M9", 95.080, 211.860],
+  ["M9", 95.080, 215.820],
+  ["M9", 95.080, 219.780],
+  ["M9", 87.080, 211.860],
+  ["M9", 87.080, 215.820],
+  ["M9", 87.080, 219.780],
+  ["M9", 135.080, 211.860],
+  ["M9", 135.080, 215.820],
+  ["M9", 135.080, 219.780],
+  ["M9", 127.080, 211.860],
+  ["M9", 127.080, 215.820],
+  ["M9", 127.080, 219.780],
+  ["M9", 175.080, 211.860],
+  ["M9", 175.080, 215.820],
+  ["M9", 175.080, 219.780],
+  ["M9", 167.080, 211.860],
+  ["M9", 167.080, 215.820],
+  ["M9", 167.080, 219.780],
+  ["M9", 215.080, 211.860],
+  ["M9", 215.080, 215.820],
+  ["M9", 215.080, 219.780],
+  ["M9", 207.080, 211.860],
+  ["M9", 207.080, 215.820],
+  ["M9", 207.080, 219.780],
+  ["M9", 255.080, 211.860],
+  ["M9", 255.080, 215.820],
+  ["M9", 255.080, 219.780],
+  ["M9", 247.080, 211.860],
+  ["M9", 247.080, 215.820],
+  ["M9", 247.080, 219.780],
+  ["M9", 295.080, 211.860],
+  ["M9", 295.080, 215.820],
+  ["M9", 295.080, 219.780],
+  ["M9", 287.080, 211.860],
+  ["M9", 287.080, 215.820],
+  ["M9", 287.080, 219.780],
+  ["M9", 335.080, 211.860],
+  ["M9", 335.080, 215.820],
+  ["M9", 335.080, 219.780],
+  ["M9", 327.080, 211.860],
+  ["M9", 327.080, 215.820],
+  ["M9", 327.080, 219.780],
+  ["M9", 375.080, 211.860],
+  ["M9", 375.080, 215.820],
+  ["M9", 375.080, 219.780],
+  ["M9", 367.080, 211.860],
+  ["M9", 367.080, 215.820],
+  ["M9", 367.080, 219.780],
+  ["M9", 415.080, 211.860],
+  ["M9", 415.080, 215.820],
+  ["M9", 415.080, 219.780],
+  ["M9", 407.080, 211.860],
+  ["M9", 407.080, 215.820],
+  ["M9", 407.080, 219.780],
+  ["M9", 455.080, 211.860],
+  ["M9", 455.080, 215.820],
+  ["M9", 455.080, 219.780],
+  ["M9", 447.080, 211.860],
+  ["M9", 447.080, 215.820],
+  ["M9", 447.080, 219.780],
+  ["M9", 495.080, 211.860],
+  ["M9", 495.080, 215.820],
+  ["M9", 495.080, 219.780],
+  ["M9", 487.080, 211.860],
+  ["M9", 487.080, 215.820],
+  ["M9", 487.080, 219.780],
 ]
 sources.VSS = [
-  ["M9", 27.080, 25.100],
-  ["M9", 27.080, 29.060],
-  ["M9", 27.080, 33.020],
-  ["M9", 67.080, 25.100],
-  ["M9", 67.080, 29.060],
-  ["M9", 67.080, 33.020],
-  ["M9", 227.080, 25.100],
-  ["M9", 227.080, 29.060],
-  ["M9", 227.080, 33.020],
-  ["M9", 267.080, 25.100],
-  ["M9", 267.080, 29.060],
-  ["M9", 267.080, 33.020],
-  ["M9", 307.080, 25.100],
-  ["M9", 307.080, 29.060],
-  ["M9", 307.080, 33.020],
-  ["M9", 347.080, 25.100],
-  ["M9", 347.080, 29.060],
-  ["M9", 347.080, 33.020],
-  ["M9", 387.080, 25.100],
-  ["M9", 387.080, 29.060],
-  ["M9", 387.080, 33.020],
-  ["M9", 427.080, 25.100],
-  ["M9", 427.080, 29.060],
-  ["M9", 427.080, 33.020],
-  ["M9", 467.080, 25.100],
-  ["M9", 467.080, 29.060],
-  ["M9", 467.080, 33.020],
-  ["M9", 507.080, 25.100],
-  ["M9", 507.080, 29.060],
-  ["M9", 507.080, 33.020],
-  ["M9", 27.080, 65.100],
-  ["M9", 27.080, 69.060],
-  ["M9", 27.080, 73.020],
-  ["M9", 67.080, 65.100],
-  ["M9", 67.080, 69.060],
-  ["M9", 67.080, 73.020],
-  ["M9", 227.080, 65.100],
-  ["M9", 227.080, 69.060],
-  ["M9", 227.080, 73.020],
-  ["M9", 267.080, 65.100],
-  ["M9", 267.080, 69.060],
-  ["M9", 267.080, 73.020],
-  ["M9", 307.080, 65.100],
-  ["M9", 307.080, 69.060],
-  ["M9", 307.080, 73.020],
-  ["M9", 347.080, 65.100],
-  ["M9", 347.080, 69.060],
-  ["M9", 347.080, 73.020],
-  ["M9", 387.080, 65.100],
-  ["M9", 387.080, 69.060],
-  ["M9", 387.080, 73.020],
-  ["M9", 427.080, 65.100],
-  ["M9", 427.080, 69.060],
-  ["M9", 427.080, 73.020],
-  ["M9", 467.080, 65.100],
-  ["M9", 467.080, 69.060],
-  ["M9", 467.080, 73.020],
-  ["M9", 507.080, 65.100],
-  ["M9", 507.080, 69.060],
-  ["M9", 507.080, 73.020],
-  ["M9", 27.080, 105.100],
-  ["M9", 27.080, 109.060],
-  ["M9", 27.080, 113.020],
-  ["M9", 67.080, 105.100],
-  ["M9", 67.080, 109.060],
-  ["M9", 67.080, 113.020],
-  ["M9", 107.080, 105.100],
-  ["M9", 107.080, 109.060],
-  ["M9", 107.080, 113.020],
-  ["M9", 147.080, 105.100],
-  ["M9", 147.080, 109.060],
-  ["M9", 147.080, 113.020],
-  ["M9", 187.080, 105.100],
-  ["M9", 187.080, 109.060],
-  ["M9", 187.080, 113.020],
-  ["M9", 227.080, 105.100],
-  ["M9", 227.080, 109.060],
-  ["M9", 227.080, 113.020],
-  ["M9", 267.080, 105.100],
-  ["M9", 267.080, 109.060],
-  ["M9", 267.080, 113.020],
-  ["M9", 307.080, 105.100],
-  ["M9", 307.080, 109.060],
-  ["M9", 307.080, 113.020],
-  ["M9", 347.080, 105.100],
-  ["M9", 347.080, 109.060],
-  ["M9", 347.080, 113.020],
-  ["M9", 387.080, 105.100],
-  ["M9", 387.080, 109.060],
-  ["M9", 387.080, 113.020],
-  ["M9", 427.080, 105.100],
-  ["M9", 427.080, 109.060],
-  ["M9", 427.080, 113.020],
-  ["M9", 467.080, 105.100],
-  ["M9", 467.080, 109.060],
-  ["M9", 467.080, 113.020],
-  ["M9", 507.080, 105.100],
-  ["M9", 507.080, 109.060],
-  ["M9", 507.080, 113.020],
-  ["M9", 27.080, 145.100],
-  ["M9", 27.080, 149.060],
-  ["M9", 27.080, 153.020],
-  ["M9", 67.080, 145.100],
-  ["M9", 67.080, 149.060],
-  ["M9", 67.080, 153.020],
-  ["M9", 107.080, 145.100],
-  ["M9", 107.080, 149.060],
-  ["M9", 107.080, 153.020],
-  ["M9", 147.080, 145.100],
-  ["M9", 147.080, 149.060],
-  ["M9", 147.080, 153.020],
-  ["M9", 187.080, 145.100],
-  ["M9", 187.080, 149.060],
-  ["M9", 187.080, 153.020],
-  ["M9", 227.080, 145.100],
-  ["M9", 227.080, 149.060],
-  ["M9", 227.080, 153.020],
-  ["M9", 267.080, 145.100],
-  ["M9", 267.080, 149.060],
-  ["M9", 267.080, 153.020],
-  ["M9", 307.080, 145.100],
-  ["M9", 307.080, 149.060],
-  ["M9", 307.080, 153.020],
-  ["M9", 347.080, 145.100],
-  ["M9", 347.080, 149.060],
-  ["M9", 347.080, 153.020],
-  ["M9", 387.080, 145.100],
-  ["M9", 387.080, 149.060],
-  ["M9", 387.080, 153.020],
-  ["M9", 427.080, 145.100],
-  ["M9", 427.080, 149.060],
-  ["M9", 427.080, 153.020],
-  ["M9", 467.080, 145.100],
-  ["M9", 467.080, 149.060],
-  ["M9", 467.080, 153.020],
-  ["M9", 507.080, 145.100],
-  ["M9", 507.080, 149.060],
-  ["M9", 507.080, 153.020],
-  ["M9", 27.080, 185.100],
-  ["M9", 27.080, 189.060],
-  ["M9", 27.080, 193.020],
-  ["M9", 67.080, 185.100],
-  ["M9", 67.080, 189.060],
-  ["M9", 67.080, 193.020],
-  ["M9", 107.080, 185.100],
-  ["M9", 107.080, 189.060],
-  ["M9", 107.080, 193.020],
-  ["M9", 147.080, 185.100],
-  ["M9", 147.080, 189.060],
-  ["M9", 147.080, 193.020],
-  ["M9", 187.080, 185.100],
-  ["M9", 187.080, 189.060],
-  ["M9", 187.080, 193.020],
-  ["M9", 227.080, 185.100],
-  ["M9", 227.080, 189.060],
-  ["M9", 227.080, 193.020],
-  ["M9", 267.080, 185.100],
-  ["M9", 267.080, 189.060],
-  ["M9", 267.080, 193.020],
-  ["M9", 307.080, 185.100],
-  ["M9", 307.080, 189.060],
-  ["M9", 307.080, 193.020],
-  ["M9", 347.080, 185.100],
-  ["M9", 347.080, 189.060],
-  ["M9", 347.080, 193.020],
-  ["M9", 387.080, 185.100],
-  ["M9", 387.080, 189.060],
-  ["M9", 387.080, 193.020],
-  ["M9", 427.080, 185.100],
-  ["M9", 427.080, 189.060],
-  ["M9", 427.080, 193.020],
-  ["M9", 467.080, 185.100],
-  ["M9", 467.080, 189.060],
-  ["M9", 467.080, 193.020],
-  ["M9", 507.080, 185.100],
-  ["M9", 507.080, 189.060],
-  ["M9", 507.080, 193.020],
-  ["M9", 27.080, 225.100],
-  ["M9", 27.080, 229.060],
-  ["M9", 27.080, 233.020],
-  ["M9", 67.080, 225.100],
-  ["M9", 67.080, 229.060],
-  ["M9", 67.080, 233.020],
-  ["M9", 107.080, 225.100],
-  ["M9", 107.080, 229.060],
-  ["M9", 107.080, 233.020],
-  ["M9", 147.080, 225.100],
-  ["M9", 147.080, 229.060],
-  ["M9", 147.080, 233.020],
-  ["M9", 187.080, 225.100],
-  ["M9", 187.080, 229.060],
-  ["M9", 187.080, 233.020],
-  ["M9", 227.080, 225.100],
-  ["M9", 227.080, 229.060],
-  ["M9", 227.080, 233.020],
-  ["M9", 267.080, 225.100],
-  ["M9", 267.080, 229.060],
-  ["M9", 267.080, 233.020],
-  ["M9", 307.080, 225.100],
-  ["M9", 307.080, 229.060],
-  ["M9", 307.080, 233.020],
-  ["M9", 347.080, 225.100],
-  ["M9", 347.080, 229.060],
-  ["M9", 347.080, 233.020],
-  ["M9", 387.080, 225.100],
-  ["M9", 387.080, 229.060],
-  ["M9", 387.080, 233.020],
-  ["M9", 427.080, 225.100],
-  ["M9", 427.080, 229.060],
-  ["M9", 427.080, 233.020],
-  ["M9", 467.080, 225.100],
-  ["M9", 467.080, 229.060],
-  ["M9", 467.080, 233.020],
-  ["M9", 507.080, 225.100],
-  ["M9", 507.080, 229.060],
-  ["M9", 507.080, 233.020],
+  ["M9", 35.080, 31.860],
+  ["M9", 35.080, 35.820],
+  ["M9", 35.080, 39.780],
+  ["M9", 27.080, 31.860],
+  ["M9", 27.080, 35.820],
+  ["M9", 27.080, 39.780],
+  ["M9", 75.080, 31.860],
+  ["M9", 75.080, 35.820],
+  ["M9", 75.080, 39.780],
+  ["M9", 67.080, 31.860],
+  ["M9", 67.080, 35.820],
+  ["M9", 67.080, 39.780],
+  ["M9", 235.080, 31.860],
+  ["M9", 235.080, 35.820],
+  ["M9", 235.080, 39.780],
+  ["M9", 227.080, 31.860],
+  ["M9", 227.080, 35.820],
+  ["M9", 227.080, 39.780],
+  ["M9", 275.080, 31.860],
+  ["M9", 275.080, 35.820],
+  ["M9", 275.080, 39.780],
+  ["M9", 267.080, 31.860],
+  ["M9", 267.080, 35.820],
+  ["M9", 267.080, 39.780],
+  ["M9", 315.080, 31.860],
+  ["M9", 315.080, 35.820],
+  ["M9", 315.080, 39.780],
+  ["M9", 307.080, 31.860],
+  ["M9", 307.080, 35.820],
+  ["M9", 307.080, 39.780],
+  ["M9", 355.080, 31.860],
+  ["M9", 355.080, 35.820],
+  ["M9", 355.080, 39.780],
+  ["M9", 347.080, 31.860],
+  ["M9", 347.080, 35.820],
+  ["M9", 347.080, 39.780],
+  ["M9", 395.080, 31.860],
+  ["M9", 395.080, 35.820],
+  ["M9", 395.080, 39.780],
+  ["M9", 387.080, 31.860],
+  ["M9", 387.080, 35.820],
+  ["M9", 387.080, 39.780],
+  ["M9", 435.080, 31.860],
+  ["M9", 435.080, 35.820],
+  ["M9", 435.080, 39.780],
+  ["M9", 427.080, 31.860],
+  ["M9", 427.080, 35.820],
+  ["M9", 427.080, 39.780],
+  ["M9", 475.080, 31.860],
+  ["M9", 475.080, 35.820],
+  ["M9", 475.080, 39.780],
+  ["M9", 467.080, 31.860],
+  ["M9", 467.080, 35.820],
+  ["M9", 467.080, 39.780],
+  ["M9", 35.080, 71.860],
+  ["M9", 35.080, 75.820],
+  ["M9", 35.080, 79.780],
+  ["M9", 27.080, 71.860],
+  ["M9", 27.080, 75.820],
+  ["M9", 27.080, 79.780],
+  ["M9", 75.080, 71.860],
+  ["M9", 75.080, 75.820],
+  ["M9", 75.080, 79.780],
+  ["M9", 67.080, 71.860],
+  ["M9", 67.080, 75.820],
+  ["M9", 67.080, 79.780],
+  ["M9", 115.080, 71.860],
+  ["M9", 115.080, 75.820],
+  ["M9", 115.080, 79.780],
+  ["M9", 107.080, 71.860],
+  ["M9", 107.080, 75.820],
+  ["M9", 107.080, 79.780],
+  ["M9", 155.080, 71.860],
+  ["M9", 155.080, 75.820],
+  ["M9", 155.080, 79.780],
+  ["M9", 147.080, 71.860],
+  ["M9", 147.080, 75.820],
+  ["M9", 147.080, 79.780],
+  ["M9", 195.080, 71.860],
+  ["M9", 195.080, 75.820],
+  ["M9", 195.080, 79.780],
+  ["M9", 187.080, 71.860],
+  ["M9", 187.080, 75.820],
+  ["M9", 187.080, 79.780],
+  ["M9", 235.080, 71.860],
+  ["M9", 235.080, 75.820],
+  ["M9", 235.080, 79.780],
+  ["M9", 227.080, 71.860],
+  ["M9", 227.080, 75.820],
+  ["M9", 227.080, 79.780],
+  ["M9", 275.080, 71.860],
+  ["M9", 275.080, 75.820],
+  ["M9", 275.080, 79.780],
+  ["M9", 267.080, 71.860],
+  ["M9", 267.080, 75.820],
+  ["M9", 267.080, 79.780],
+  ["M9", 315.080, 71.860],
+  ["M9", 315.080, 75.820],
+  ["M9", 315.080, 79.780],
+  ["M9", 307.080, 71.860],
+  ["M9", 307.080, 75.820],
+  ["M9", 307.080, 79.780],
+  ["M9", 355.080, 71.860],
+  ["M9", 355.080, 75.820],
+  ["M9", 355.080, 79.780],
+  ["M9", 347.080, 71.860],
+  ["M9", 347.080, 75.820],
+  ["M9", 347.080, 79.780],
+  ["M9", 395.080, 71.860],
+  ["M9", 395.080, 75.820],
+  ["M9", 395.080, 79.780],
+  ["M9", 387.080, 71.860],
+  ["M9", 387.080, 75.820],
+  ["M9", 387.080, 79.780],
+  ["M9", 435.080, 71.860],
+  ["M9", 435.080, 75.820],
+  ["M9", 435.080, 79.780],
+  ["M9", 427.080, 71.860],
+  ["M9", 427.080, 75.820],
+  ["M9", 427.080, 79.780],
+  ["M9", 475.080, 71.860],
+  ["M9", 475.080, 75.820],
+  ["M9", 475.080, 79.780],
+  ["M9", 467.080, 71.860],
+  ["M9", 467.080, 75.820],
+  ["M9", 467.080, 79.780],
+  ["M9", 35.080, 111.860],
+  ["M9", 35.080, 115.820],
+  ["M9", 35.080, 119.780],
+  ["M9", 27.080, 111.860],
+  ["M9", 27.080, 115.820],
+  ["M9", 27.080, 119.780],
+  ["M9", 75.080, 111.860],
+  ["M9", 75.080, 115.820],
+  ["M9", 75.080, 119.780],
+  ["M9", 67.080, 111.860],
+  ["M9", 67.080, 115.820],
+  ["M9", 67.080, 119.780],
+  ["M9", 115.080, 111.860],
+  ["M9", 115.080, 115.820],
+  ["M9", 115.080, 119.780],
+  ["M9", 107.080, 111.860],
+  ["M9", 107.080, 115.820],
+  ["M9", 107.080, 119.780],
+  ["M9", 155.080, 111.860],
+  ["M9", 155.080, 115.820],
+  ["M9", 155.080, 119.780],
+  ["M9", 147.080, 111.860],
+  ["M9", 147.080, 115.820],
+  ["M9", 147.080, 119.780],
+  ["M9", 195.080, 111.860],
+  ["M9", 195.080, 115.820],
+  ["M9", 195.080, 119.780],
+  ["M9", 187.080, 111.860],
+  ["M9", 187.080, 115.820],
+  ["M9", 187.080, 119.780],
+  ["M9", 235.080, 111.860],
+  ["M9", 235.080, 115.820],
+  ["M9", 235.080, 119.780],
+  ["M9", 227.080, 111.860],
+  ["M9", 227.080, 115.820],
+  ["M9", 227.080, 119.780],
+  ["M9", 275.080, 111.860],
+  ["M9", 275.080, 115.820],
+  ["M9", 275.080, 119.780],
+  ["M9", 267.080, 111.860],
+  ["M9", 267.080, 115.820],
+  ["M9", 267.080, 119.780],
+  ["M9", 315.080, 111.860],
+  ["M9", 315.080, 115.820],
+  ["M9", 315.080, 119.780],
+  ["M9", 307.080, 111.860],
+  ["M9", 307.080, 115.820],
+  ["M9", 307.080, 119.780],
+  ["M9", 355.080, 111.860],
+  ["M9", 355.080, 115.820],
+  ["M9", 355.080, 119.780],
+  ["M9", 347.080, 111.860],
+  ["M9", 347.080, 115.820],
+  ["M9", 347.080, 119.780],
+  ["M9", 395.080, 111.860],
+  ["M9", 395.080, 115.820],
+  ["M9", 395.080, 119.780],
+  ["M9", 387.080, 111.860],
+  ["M9", 387.080, 115.820],
+  ["M9", 387.080, 119.780],
+  ["M9", 435.080, 111.860],
+  ["M9", 435.080, 115.820],
+  ["M9", 435.080, 119.780],
+  ["M9", 427.080, 111.860],
+  ["M9", 427.080, 115.820],
+  ["M9", 427.080, 119.780],
+  ["M9", 475.080, 111.860],
+  ["M9", 475.080, 115.820],
+  ["M9", 475.080, 119.780],
+  ["M9", 467.080, 111.860],
+  ["M9", 467.080, 115.820],
+  ["M9", 467.080, 119.780],
+  ["M9", 35.080, 151.860],
+  ["M9", 35.080, 155.820],
+  ["M9", 35.080, 159.780],
+  ["M9", 27.080, 151.860],
+  ["M9", 27.080, 155.820],
+  ["M9", 27.080, 159.780],
+  ["M9", 75.080, 151.860],
+  ["M9", 75.080, 155.820],
+  ["M9", 75.080, 159.780],
+  ["M9", 67.080, 151.860],
+  ["M9", 67.080, 155.820],
+  ["M9", 67.080, 159.780],
+  ["M9", 115.080, 151.860],
+  ["M9", 115.080, 155.820],
+  ["M9", 115.080, 159.780],
+  ["M9", 107.080, 151.860],
+  ["M9", 107.080, 155.820],
+  ["M9", 107.080, 159.780],
+  ["M9", 155.080, 151.860],
+  ["M9", 155.080, 155.820],
+  ["M9", 155.080, 159.780],
+  ["M9", 147.080, 151.860],
+  ["M9", 147.080, 155.820],
+  ["M9", 147.080, 159.780],
+  ["M9", 195.080, 151.860],
+  ["M9", 195.080, 155.820],
+  ["M9", 195.080, 159.780],
+  ["M9", 187.080, 151.860],
+  ["M9", 187.080, 155.820],
+  ["M9", 187.080, 159.780],
+  ["M9", 235.080, 151.860],
+  ["M9", 235.080, 155.820],
+  ["M9", 235.080, 159.780],
+  ["M9", 227.080, 151.860],
+  ["M9", 227.080, 155.820],
+  ["M9", 227.080, 159.780],
+  ["M9", 275.080, 151.860],
+  ["M9", 275.080, 155.820],
+  ["M9", 275.080, 159.780],
+  ["M9", 267.080, 151.860],
+  ["M9", 267.080, 155.820],
+  ["M9", 267.080, 159.780],
+  ["M9", 315.080, 151.860],
+  ["M9", 315.080, 155.820],
+  ["M9", 315.080, 159.780],
+  ["M9", 307.080, 151.860],
+  ["M9", 307.080, 155.820],
+  ["M9", 307.080, 159.780],
+  ["M9", 355.080, 151.860],
+  ["M9", 355.080, 155.820],
+  ["M9", 355.080, 159.780],
+  ["M9", 347.080, 151.860],
+  ["M9", 347.080, 155.820],
+  ["M9", 347.080, 159.780],
+  ["M9", 395.080, 151.860],
+  ["M9", 395.080, 155.820],
+  ["M9", 395.080, 159.780],
+  ["M9", 387.080, 151.860],
+  ["M9", 387.080, 155.820],
+  ["M9", 387.080, 159.780],
+  ["M9", 435.080, 151.860],
+  ["M9", 435.080, 155.820],
+  ["M9", 435.080, 159.780],
+  ["M9", 427.080, 151.860],
+  ["M9", 427.080, 155.820],
+  ["M9", 427.080, 159.780],
+  ["M9", 475.080, 151.860],
+  ["M9", 475.080, 155.820],
+  ["M9", 475.080, 159.780],
+  ["M9", 467.080, 151.860],
+  ["M9", 467.080, 155.820],
+  ["M9", 467.080, 159.780],
+  ["M9", 35.080, 191.860],
+  ["M9", 35.080, 195.820],
+  ["M9", 35.080, 199.780],
+  ["M9", 27.080, 191.860],
+  ["M9", 27.080, 195.820],
+  ["M9", 27.080, 199.780],
+  ["M9", 75.080, 191.860],
+  ["M9", 75.080, 195.820],
+  ["M9", 75.080, 199.780],
+  ["M9", 67.080, 191.860],
+  ["M9", 67.080, 195.820],
+  ["M9", 67.080, 199.780],
+  ["M9", 115.080, 191.860],
+  ["M9", 115.080, 195.820],
+  ["M9", 115.080, 199.780],
+  ["M9", 107.080, 191.860],
+  ["M9", 107.080, 195.820],
+  ["M9", 107.080, 199.780],
+  ["M9", 155.080, 191.860],
+  ["M9", 155.080, 195.820],
+  ["M9", 155.080, 199.780],
+  ["M9", 147.080, 191.860],
+  ["M9", 147.080, 195.820],
+  ["M9", 147.080, 199.780],
+  ["M9", 195.080, 191.860],
+  ["M9", 195.080, 195.820],
+  ["M9", 195.080, 199.780],
+  ["M9", 187.080, 191.860],
+  ["M9", 187.080, 195.820],
+  ["M9", 187.080, 199.780],
+  ["M9", 235.080, 191.860],
+  ["M9", 235.080, 195.820],
+  ["M9", 235.080, 199.780],
+  ["M9", 227.080, 191.860],
+  ["M9", 227.080, 195.820],
+  ["M9", 227.080, 199.780],
+  ["M9", 275.080, 191.860],
+  ["M9", 275.080, 195.820],
+  ["M9", 275.080, 199.780],
+  ["M9", 267.080, 191.860],
+  ["M9", 267.080, 195.820],
+  ["M9", 267.080, 199.780],
+  ["M9", 315.080, 191.860],
+  ["M9", 315.080, 195.820],
+  ["M9", 315.080, 199.780],
+  ["M9", 307.080, 191.860],
+  ["M9", 307.080, 195.820],
+  ["M9", 307.080, 199.780],
+  ["M9", 355.080, 191.860],
+  ["M9", 355.080, 195.820],
+  ["M9", 355.080, 199.780],
+  ["M9", 347.080, 191.860],
+  ["M9", 347.080, 195.820],
+  ["M9", 347.080, 199.780],
+  ["M9", 395.080, 191.860],
+  ["M9", 395.080, 195.820],
+  ["M9", 395.080, 199.780],
+  ["M9", 387.080, 191.860],
+  ["M9", 387.080, 195.820],
+  ["M9", 387.080, 199.780],
+  ["M9", 435.080, 191.860],
+  ["M9", 435.080, 195.820],
+  ["M9", 435.080, 199.780],
+  ["M9", 427.080, 191.860],
+  ["M9", 427.080, 195.820],
+  ["M9", 427.080, 199.780],
+  ["M9", 475.080, 191.860],
+  ["M9", 475.080, 195.820],
+  ["M9", 475.080, 199.780],
+  ["M9", 467.080, 191.860],
+  ["M9", 467.080, 195.820],
+  ["M9", 467.080, 199.780],
+  ["M9", 35.080, 231.860],
+  ["M9", 35.080, 235.820],
+  ["M9", 35.080, 239.780],
+  ["M9", 27.080, 231.860],
+  ["M9", 27.080, 235.820],
+  ["M9", 27.080, 239.780],
+  ["M9", 75.080, 231.860],
+  ["M9", 75.080, 235.820],
+  ["M9", 75.080, 239.780],
+  ["M9", 67.080, 231.860],
+  ["M9", 67.080, 235.820],
+  ["M9", 67.080, 239.780],
+  ["M9", 115.080, 231.860],
+  ["M9", 115.080, 235.820],
+  ["M9", 115.080, 239.780],
+  ["M9", 107.080, 231.860],
+  ["M9", 107.080, 235.820],
+  ["M9", 107.080, 239.780],
+  ["M9", 155.080, 231.860],
+  ["M9", 155.080, 235.820],
+  ["M9", 155.080, 239.780],
+  ["M9", 147.080, 231.860],
+  ["M9", 147.080, 235.820],
+  ["M9", 147.080, 239.780],
+  ["M9", 195.080, 231.860],
+  ["M9", 195.080, 235.820],
+  ["M9", 195.080, 239.780],
+  ["M9", 187.080, 231.860],
+  ["M9", 187.080, 235.820],
+  ["M9", 187.080, 239.780],
+  ["M9", 235.080, 231.860],
+  ["M9", 235.080, 235.820],
+  ["M9", 235.080, 239.780],
+  ["M9", 227.080, 231.860],
+  ["M9", 227.080, 235.820],
+  ["M9", 227.080, 239.780],
+  ["M9", 275.080, 231.860],
+  ["M9", 275.080, 235.820],
+  ["M9", 275.080, 239.780],
+  ["M9", 267.080, 231.860],
+  ["M9", 267.080, 235.820],
+  ["M9", 267.080, 239.780],
+  ["M9", 315.080, 231.860],
+  ["M9", 315.080, 235.820],
+  ["M9", 315.080, 239.780],
+  ["M9", 307.080, 231.860],
+  ["M9", 307.080, 235.820],
+  ["M9", 307.080, 239.780],
+  ["M9", 355.080, 231.860],
+  ["M9", 355.080, 235.820],
+  ["M9", 355.080, 239.780],
+  ["M9", 347.080, 231.860],
+  ["M9", 347.080, 235.820],
+  ["M9", 347.080, 239.780],
+  ["M9", 395.080, 231.860],
+  ["M9", 395.080, 235.820],
+  ["M9", 395.080, 239.780],
+  ["M9", 387.080, 231.860],
+  ["M9", 387.080, 235.820],
+  ["M9", 387.080, 239.780],
+  ["M9", 435.080, 231.860],
+  ["M9", 435.080, 235.820],
+  ["M9", 435.080, 239.780],
+  ["M9", 427.080, 231.860],
+  ["M9", 427.080, 235.820],
+  ["M9", 427.080, 239.780],
+  ["M9", 475.080, 231.860],
+  ["M9", 475.080, 235.820],
+  ["M9", 475.080, 239.780],
+  ["M9", 467.080, 231.860],
+  ["M9", 467.080, 235.820],
+  ["M9", 467.080, 239.780],
 ]
