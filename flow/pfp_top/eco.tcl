@@ -12,9 +12,17 @@ set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
 
+# The stages set the platform's barred cells themselves. Scan flops may be
+# sized like any other flop, as after the clock tree.
+set_dont_use $::env(DONT_USE_CELLS)
+unset_dont_use [get_lib_cells */SDFH*]
+
 # PARASITICS
-# Extracted from the routed wires. No placement estimate comes first: with
-# one, repair stops on the mixed state (EST-0104).
+# The placement estimate comes first, so that repair can estimate the nets
+# that it changes, and the extracted values then replace it on every routed
+# net. Without the estimate, repair timed its new nets without wire and put
+# an HB1xp67 on a 44 fF route (-370.8 ps once routed).
+estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
 eco_extract before
 eco_report before
@@ -67,10 +75,11 @@ check_placement -verbose
 eco_report repaired
 
 # ROUTING
-# The detailed router reroutes every net that has a guide, and old wires
-# left in place are counted against it (384,000 violations halfway through
-# its first pass), so every signal wire is removed and the whole top is
-# routed again from fresh global routes.
+# The detailed router reroutes every net that has a guide. Old wires left in
+# place are counted against it (384,000 violations halfway through its first
+# pass), and so are the wires of nets whose guides were cleared. So every
+# signal wire is removed and the top is routed again from fresh global
+# routes.
 foreach net [$::block getNets] {
   if {![$net isSpecial] && [$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -85,7 +94,16 @@ global_connect
 check_placement -verbose
 
 # RESULT
+# The new routes move the taps again, by up to 127 ps on a long feed in the
+# first trial, so the taps are trimmed to the median register tap without
+# rerouting.
 eco_extract after
 eco_report after
+set arrivals [eco_tap_arrivals]
+set routed_taps [lsort -real [lmap {driver arrival} $arrivals {
+  expr {[string match clk_tap_* $driver] ? $arrival : [continue]}
+}]]
+eco_clock_trim [lindex $routed_taps [expr {[llength $routed_taps] / 2}]] 5.0
+eco_report trimmed
 eco_tap_arrivals
 orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

@@ -8,6 +8,7 @@ proc eco_extract {tag} {
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $spef
   }
+  est::set_parasitics_src placement
 }
 
 # Registers that an input port reaches or that reach an output port
@@ -69,9 +70,8 @@ proc eco_tap_arrivals {} {
 }
 
 # Buffers between a driver and its output net, placed on the driver. The
-# new nets and the driver's old output net lose their extracted parasitics
-# and are timed without wire until the next extraction, a few picoseconds
-# on nets a few microns long. A per-net estimate crashes in this state.
+# new nets and the driver's old output net, a few microns long, are
+# estimated from placement.
 proc eco_output_chain {driver count} {
   set inst [$::block findInst $driver]
   set output [$inst findITerm Y]
@@ -82,6 +82,7 @@ proc eco_output_chain {driver count} {
   set net [odb::dbNet_create $::block ${driver}_eco_net]
   $net setSigType CLOCK
   $output connect $net
+  set nets [list $net $load_net]
   for {set step 1} {$step <= $count} {incr step} {
     incr ::clock_delay_count
     set buffer [odb::dbInst_create $::block $::clock_buffer clk_eco_delay_$::clock_delay_count]
@@ -91,12 +92,16 @@ proc eco_output_chain {driver count} {
     if {$step < $count} {
       set net [odb::dbNet_create $::block clk_eco_delay_${::clock_delay_count}_net]
       $net setSigType CLOCK
+      lappend nets $net
     } else {
       set net $load_net
     }
     [$buffer findITerm Y] connect $net
   }
   $inst setDoNotTouch 1
+  foreach net $nets {
+    est::estimate_parasitic_net [get_nets [$net getName]]
+  }
 }
 
 # Slow delay of one clock buffer driving the next, the median over the
@@ -156,4 +161,58 @@ proc eco_shorten_chain {driver count} {
     $input connect $input_net
   }
   $inst setDoNotTouch 1
+  est::estimate_parasitic_net [get_nets [[$input getNet] getName]]
+}
+
+# A driver's own clock buffers: its delay chain ahead, itself, and the ECO
+# chain after it
+proc eco_driver_buffers {driver} {
+  set inst [$::block findInst $driver]
+  set buffers [concat [eco_chain_ahead $driver] [list $inst]]
+  while {1} {
+    set net [[$inst findITerm Y] getNet]
+    set loads [lsearch -all -inline -not [lmap iterm [$net getITerms] {
+      expr {[$iterm isOutputSignal] ? "" : [$iterm getInst]}
+    }] ""]
+    if {[llength $loads] != 1 || ![string match clk_eco_delay_* [[lindex $loads 0] getName]]} {
+      break
+    }
+    set inst [lindex $loads 0]
+    lappend buffers $inst
+  }
+  return $buffers
+}
+
+# Clock trim on routed wires: one buffer of each driver that is off target
+# by more than the tolerance changes flavour in each round, RVT to arrive
+# later and SLVT to arrive earlier than the tree's LVT. The cells share one
+# layout, so no wire moves.
+proc eco_clock_trim {target tolerance} {
+  set later [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
+  set earlier [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set swaps 0
+  for {set round 1} {$round <= 40} {incr round} {
+    set swapped 0
+    dict for {driver arrival} [tap_arrivals] {
+      set gap [expr {$target - $arrival}]
+      if {abs($gap) <= $tolerance} {
+        continue
+      }
+      set master [expr {$gap > 0 ? $later : $earlier}]
+      foreach inst [eco_driver_buffers $driver] {
+        if {[[$inst getMaster] getName] eq $::env(CTS_BUF_LIST)} {
+          $inst setDoNotTouch 0
+          $inst swapMaster $master
+          $inst setDoNotTouch 1
+          incr swapped
+          break
+        }
+      }
+    }
+    incr swaps $swapped
+    if {$swapped == 0} {
+      break
+    }
+  }
+  puts "eco: clock trim, $swaps buffers changed flavour"
 }
