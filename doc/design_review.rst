@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan was reviewed before design work by reviewers who had only the statement of work and the plan. A second set of cases came from a later reading of the plan and the statement of work, without runs. Each finding below was worked into the specification, and the last column names the bench run (``+test=NAME``) or the flow run that covers it. Runs are defined in the testbench and listed in the verification note.
+The plan's first review took only the statement of work and the plan as input. A second set of cases came from a later reading of the same two documents, without runs. Each finding below was worked into the specification, and the last column names the bench run (``+test=NAME``) or the flow run that covers it. Runs are defined in the testbench and listed in the verification note.
 
 First review
 ------------
@@ -30,13 +30,14 @@ R6   minor    Settings writes crossed one at a time and could Settings are stage
 R7   minor    Settings switched at the start of frame missed  Settings travel with the frame, each stage      ``settings``
               pipeline stages, so rows near the boundary used switches when the applied frame reaches it, and
               a mix of values.                                the hit test is x - b against the threshold.
-R8   serious  Outline sized from trial synthesis at 54% ends  Outline sized from synthesis area times 1.12    utilization check on
-              at 65 to 75% once scan, tree and repair are     for scan and 1.15 for growth, corrected from    every routed pass
-              added.                                          the first routed pass before freeze.
-R9   serious  IR split of 1.0% and 1.5% leaves the top near   Split 0.5% partition and 2.0% top, with each    ``signoff`` ir at both
-              its limit at 40 um bump pitch.                  bump given as several feed points.              levels
-R10  minor    The input crossing was given a whole clock but  The split is stated once: 524 ps outside the    flat timing at the slow
-              the partition port split leaves 524 ps.         partition, 428 ps inside.                       corner
+R8   serious  Outline sized from trial synthesis at 54% ends  Outline sized from synthesis area times 1.12    ``part-targets-routed``
+              at 65 to 75% once scan, tree and repair are     for scan and 1.15 for growth, corrected from    and ``signoff`` on
+              added.                                          the first routed pass before freeze.            partition run 7
+R9   serious  IR split of 1.0% and 1.5% leaves the top near   Split 0.5% partition and 2.0% top, with each    ``signoff`` ir on
+              its limit at 40 um bump pitch.                  bump given as several feed points.              partition run 7 and
+                                                                                                              top run 4
+R10  minor    The input crossing was given a whole clock but  The split is stated once: 524 ps outside the    ``flat-timing`` on
+              the partition port split leaves 524 ps.         partition, 428 ps inside.                       top run 4
 ==== ======== =============================================== =============================================== ==========================
 
 Second review

@@ -1,10 +1,12 @@
 # ECO ON THE ROUTED TOP
 # Routed wires differ from the global routes that the taps were balanced and
-# repaired on. The routed top is extracted, the clock taps are evened out
-# again, slew, setup and hold are repaired, and the top is routed again on
-# the edited placement.
+# repaired on. In two sessions: ECO_STEP=clock evens out the clock taps on
+# the extracted routes, and ECO_STEP=repair repairs slew, setup and hold
+# against the new arrivals and routes the top again. Repair stops
+# (EST-0104) on cells that were moved or added in its own session while
+# their nets keep extracted parasitics, hence the two sessions.
 source $::env(SCRIPTS_DIR)/load.tcl
-load_design 5_route.odb 5_route.sdc
+load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(TOP_FLOW)/placement_reach.tcl
 source $::env(TOP_FLOW)/final_layer_rc.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
@@ -24,43 +26,73 @@ unset_dont_use [get_lib_cells */SDFH*]
 # an HB1xp67 on a 44 fF route (-370.8 ps once routed).
 estimate_parasitics -placement
 define_process_corner -ext_model_index 0 X
-eco_extract before
-eco_report before
-set arrivals [eco_tap_arrivals]
+eco_extract $::env(ECO_STEP)
+eco_report $::env(ECO_STEP)
 
-# CLOCK TAPS
-# Every register tap and partition driver is brought to one arrival at the
-# slow corner: the earliest that every register tap can reach by dropping
-# delay buffers that the clock tree stage put ahead of it. Buffers are
-# dropped from the near end of those chains, or added after the driver, so
-# that the long feed nets keep their extracted parasitics. A buffer counts
-# at the delay of the trunk's own delay chains.
-remove_fillers
-set ::clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
-set ::clock_delay_count 0
-set step_delay [eco_chain_step]
-set removable [dict create]
-dict for {driver arrival} $arrivals {
-  dict set removable $driver [expr {max(0, [llength [eco_chain_ahead $driver]] - 1)}]
-}
-set target [tcl::mathfunc::max {*}[lmap {driver arrival} $arrivals {
-  expr {[string match clk_tap_* $driver] ? $arrival - [dict get $removable $driver] * $step_delay : 0.0}
-}]]
-puts [format "eco: target %.1f ps, %.1f ps a buffer" $target $step_delay]
-dict for {driver arrival} $arrivals {
-  set count [expr {int(round(($target - $arrival) / $step_delay))}]
-  if {$count > 0} {
-    puts [format "eco: %-24s %6.1f ps, %d buffers added" $driver $arrival $count]
-    eco_output_chain $driver $count
-  } elseif {$count < 0} {
-    set count [expr {min(-$count, [dict get $removable $driver])}]
-    puts [format "eco: %-24s %6.1f ps, %d buffers removed" $driver $arrival $count]
+if {$::env(ECO_STEP) eq "clock"} {
+  set arrivals [eco_tap_arrivals]
+  remove_fillers
+  set ::eco_changed_nets {}
+
+  # CLOCK TAPS
+  # Every register tap and partition driver is brought to one arrival at the
+  # slow corner: the earliest that every register tap can reach by dropping
+  # delay buffers that the clock tree stage put ahead of it. Buffers are
+  # dropped from the near end of those chains, or added after the driver, so
+  # that the long feed nets keep their extracted parasitics. A buffer counts
+  # at the delay of the trunk's own delay chains.
+  set ::clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
+  set ::clock_delay_count 0
+  set step_delay [eco_chain_step]
+  set removable [dict create]
+  dict for {driver arrival} $arrivals {
+    dict set removable $driver [expr {max(0, [llength [eco_chain_ahead $driver]] - 1)}]
+  }
+  set target [tcl::mathfunc::max {*}[lmap {driver arrival} $arrivals {
+    expr {[string match clk_tap_* $driver] ? $arrival - [dict get $removable $driver] * $step_delay : 0.0}
+  }]]
+  puts [format "eco: target %.1f ps, %.1f ps a buffer" $target $step_delay]
+  dict for {driver arrival} $arrivals {
+    set count [expr {int(round(($target - $arrival) / $step_delay))}]
     if {$count > 0} {
-      eco_shorten_chain $driver $count
+      puts [format "eco: %-24s %6.1f ps, %d buffers added" $driver $arrival $count]
+      eco_output_chain $driver $count
+    } elseif {$count < 0} {
+      set count [expr {min(-$count, [dict get $removable $driver])}]
+      puts [format "eco: %-24s %6.1f ps, %d buffers removed" $driver $arrival $count]
+      if {$count > 0} {
+        eco_shorten_chain $driver $count
+      }
     }
   }
+  detailed_placement
+  check_placement -verbose
+
+  # The changed nets lose their wires, which still name pins of removed
+  # buffers (the extractor crashes on them), and are listed for the repair
+  # session
+  foreach name $::eco_changed_nets {
+    set wire [[$::block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+  }
+  set file [open $::env(RESULTS_DIR)/5_4_eco_clock.nets w]
+  puts $file [join $::eco_changed_nets \n]
+  close $file
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
+  exit
 }
-detailed_placement
+
+# CLOCK NETS
+# Nets of the new and shortened chains and the drivers' old output nets,
+# which have no routed wire that fits their pins, are estimated from
+# placement.
+set file [open $::env(RESULTS_DIR)/5_4_eco_clock.nets]
+foreach name [split [string trim [read $file]] \n] {
+  est::estimate_parasitic_net [get_nets $name]
+}
+close $file
 eco_tap_arrivals
 eco_report balanced
 
@@ -70,9 +102,12 @@ eco_report balanced
 repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin 0 -repair_tns 100
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
+eco_report repaired
+
+# Legalization comes last, since repair stops on moved cells whose nets keep
+# their extracted parasitics (EST-0104)
 detailed_placement
 check_placement -verbose
-eco_report repaired
 
 # ROUTING
 # The detailed router reroutes every net that has a guide. Old wires left in

@@ -70,8 +70,8 @@ proc eco_tap_arrivals {} {
 }
 
 # Buffers between a driver and its output net, placed on the driver. The
-# new nets and the driver's old output net, a few microns long, are
-# estimated from placement.
+# new nets and the driver's old output net, a few microns long, are listed
+# in ::eco_changed_nets to be estimated from placement.
 proc eco_output_chain {driver count} {
   set inst [$::block findInst $driver]
   set output [$inst findITerm Y]
@@ -100,7 +100,7 @@ proc eco_output_chain {driver count} {
   }
   $inst setDoNotTouch 1
   foreach net $nets {
-    est::estimate_parasitic_net [get_nets [$net getName]]
+    lappend ::eco_changed_nets [$net getName]
   }
 }
 
@@ -161,7 +161,7 @@ proc eco_shorten_chain {driver count} {
     $input connect $input_net
   }
   $inst setDoNotTouch 1
-  est::estimate_parasitic_net [get_nets [[$input getNet] getName]]
+  lappend ::eco_changed_nets [[$input getNet] getName]
 }
 
 # A driver's own clock buffers: its delay chain ahead, itself, and the ECO
