@@ -54,10 +54,13 @@ module pfp_status #(
   logic [7:0]      pending_seen;
   logic [5:0]      held_sum;
 
-  always_ff @(posedge clk) begin
-    for (int part = 0; part < 8; part++) begin
+  for (genvar part = 0; part < 8; part++) begin : g_held
+    always_ff @(posedge clk) begin
       held_seen[part] <= sts_held[part][HELD_BITS-1:0];
     end
+  end
+
+  always_ff @(posedge clk) begin
     pending_seen <= sts_pending;
   end
 
