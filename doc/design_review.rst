@@ -1,7 +1,7 @@
 Design review
 =============
 
-The plan's first review took only the statement of work and the plan as input. A second set of cases came from a later reading of the same two documents, without runs. Each finding below was worked into the specification, and the last column names the bench run (``+test=NAME``) or the flow run that covers it. Runs are defined in the testbench and listed in the verification note.
+The plan's first review took only the statement of work and the plan as input. A second set of cases came from a later reading of the same two documents, without runs. Each finding below was worked into the specification, and the last column names the bench run (``+test=NAME``) or the flow run that covers it. Bench runs are defined in the testbench (tb/pfp_tb.sv).
 
 First review
 ------------

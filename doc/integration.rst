@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-These notes are for the team that places ``pfp_top`` on the back-end die. Ports and registers are in the interface note (doc/interface.rst), and function and timing in the specification (doc/specification.rst).
+These notes are for the team that places ``pfp_top`` on the back-end die. Ports and registers are in the interface note, and function and timing in the specification.
 
 Hand-off views
 --------------

@@ -1,7 +1,7 @@
 Interface
 =========
 
-This note gives what is seen at the ports and registers of ``pfp_top`` and of the hardened partition ``pfp_part``. Function and formats are in the specification (doc/specification.rst). All core-side ports are sampled on the rising edge of ``core_clk`` and all register-port signals on the rising edge of ``apb_pclk``. Active-low resets end in ``_n``; every other control is active high.
+This note gives what is seen at the ports and registers of ``pfp_top`` and of the hardened partition ``pfp_part``. Function and formats are in the specification. All core-side ports are sampled on the rising edge of ``core_clk`` and all register-port signals on the rising edge of ``apb_pclk``. Active-low resets end in ``_n``; every other control is active high.
 
 Top level ports
 ---------------

@@ -1,7 +1,7 @@
 Augite-PFP specification
 ========================
 
-Augite-PFP is the photon-counting frame processor of one detector module. It takes the 512 x 1024 frame from the readout tier as eight 32-bit pixel streams, removes the common-mode offset and the slow baseline drift of each readout group, finds photon clusters, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. The core runs at 1.05 GHz (952 ps) on ASAP7. The design is eight copies of the hardened partition ``pfp_part`` under the top ``pfp_top``. Ports and registers are listed in the interface note (doc/interface.rst).
+Augite-PFP is the photon-counting frame processor of one detector module. It takes the 512 x 1024 frame from the readout tier as eight 32-bit pixel streams, removes the common-mode offset and the slow baseline drift of each readout group, finds photon clusters, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. The core runs at 1.05 GHz (952 ps) on ASAP7. The design is eight copies of the hardened partition ``pfp_part`` under the top ``pfp_top``. Ports and registers are listed in the interface note.
 
 Frame and row format
 --------------------
@@ -186,7 +186,7 @@ The partition outline and the die were first derived from trial synthesis, corre
 - Partition. Trial synthesis of ``pfp_part`` (two baseline units) gave 2,926 um2 of standard cells and 1,885 um2 of macros. With 12% for scan and 15% for the tree, repair and hold buffers, the first outline had a core of 93.42 x 112.05 um. The first routed pass (partition run 6) sat at 50.7% in it, with 5,307 um2 of cells and macros, so the outline was corrected before freeze to 5,307 / 0.5375 = 9,873 um2. The core is 90.72 x 108.81 um (aspect 1.20), two rows inside a die of 91.80 x 109.89 um, because a rail on the die edge loses its vias.
 - Partition macros. The two row buffers are stacked on the west edge from the south-west corner, mirrored so that their pins face east into the logic. The count buffer and the window memory are stacked down the east edge from the north-east corner with their pins facing west, next to the north-edge pins. Pixel pins are on the south edge and every other pin on the north edge, all on M5.
 - Die. The die is W x W/2 in five column pitches of W/5. The pitch is the largest that keeps both a plain channel (W/5 less the partition width) and the middle channel (W/2 less two partition heights and the two 10 um strips) within 12 um, snapped to 0.432 um. Height binds: (2 x 109.89 + 12 + 2 x 10) x 2/5 = 100.71 um, so the pitch is 100.656 um and the die is 503.28 x 251.64 um (126,645 um2).
-- Channels, as placed: 8.86 um between partitions in a row, 11.86 um for the middle channel and 10 um for each strip.
+- Channels, as placed: 8.86 um between partitions in a row, 11.88 um for the middle channel and 9.99 um for each strip.
 - Keep-out. x = 100.656 to 201.312 um and y = 0 to 62.91 um, with placement and routing blockages on every layer, M8 and M9 included. Rows stop 1 um short of its west and east sides.
 - Partitions P0 to P3 sit in the south row at pitches 0, 2, 3 and 4, and P4 to P7 in the north row above them, all R0. The hub column (pitch 1) above the keep-out holds the top logic: reset, registers and crossings in its south half, the merge and output register in its north half under the ``axis_`` pins. The frame controller is left beside the input banks.
 - Pins. ``pix_`` pins are on the south edge next to each stream's partition column (streams 0 and 4 west of the keep-out, the others east of it). ``axis_`` pins are on the north edge above the hub, and clocks, resets, APB and scan on the east edge at the middle channel.
