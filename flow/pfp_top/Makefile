@@ -34,7 +34,7 @@ PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stit
 CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl \
                      clock_procs.tcl placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
-ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
+ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
                      final_layer_rc.tcl)
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
@@ -60,13 +60,15 @@ $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
 $(eval $(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,do-5_1_grt))
 # Detailed routing, then filler cells in every gap of the rows
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-# ECO on the routed top in two sessions (eco.tcl), the second written as
-# 6_1_fill.odb in place of the stock fill step, which has nothing to fill on
-# this platform
+# ECO on the routed top in three sessions (eco.tcl): clock taps, repair and
+# reroute, clock trim. The last is written as 6_1_fill.odb in place of the
+# stock fill step, which has nothing to fill on this platform.
 $(eval $(call stage,eco_clock,route,$(ECO_INPUTS),5_4_eco_clock.odb,\
   ECO_STEP=clock ECO_INPUT=5_route.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock run))
-$(eval $(call stage,eco,eco_clock,$(ECO_INPUTS),6_1_fill.odb,\
-  ECO_STEP=repair ECO_INPUT=5_4_eco_clock.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair \
+$(eval $(call stage,eco_repair,eco_clock,$(ECO_INPUTS),5_5_eco_routed.odb,\
+  ECO_STEP=repair ECO_INPUT=5_4_eco_clock.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair run))
+$(eval $(call stage,eco,eco_repair,$(ECO_INPUTS),6_1_fill.odb,\
+  ECO_STEP=trim ECO_INPUT=5_5_eco_routed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_trim \
   run do-6_1_fill.sdc))
 # Final report, then the GDS with the partitions' own GDS merged in
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,do-6_final.sdc do-6_report do-gds))

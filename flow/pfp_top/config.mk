@@ -40,3 +40,4 @@ include $(TOP_FLOW)/floorplan.mk
 include $(TOP_FLOW)/place.mk
 include $(TOP_FLOW)/cts.mk
 include $(TOP_FLOW)/route.mk
+include $(TOP_FLOW)/eco.mk

@@ -19,6 +19,29 @@ set ::block [ord::get_db_block]
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 
+# CLOCK TRIM
+# On the routed top, from the SPEF that the repair session extracted. The
+# extractor drops the router's patches from the database (thousands of
+# minimum-area and corner-spacing markers at sign-off), so the routed
+# database is written before extraction and trimmed here in a session of
+# its own.
+if {$::env(ECO_STEP) eq "trim"} {
+  estimate_parasitics -placement
+  foreach corner $::env(CORNERS) {
+    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
+  }
+  est::set_parasitics_src placement
+  set arrivals [eco_tap_arrivals]
+  set routed_taps [lsort -real [lmap {driver arrival} $arrivals {
+    expr {[string match clk_tap_* $driver] ? $arrival : [continue]}
+  }]]
+  eco_clock_trim [lindex $routed_taps [expr {[llength $routed_taps] / 2}]] 5.0
+  eco_report trimmed
+  eco_tap_arrivals
+  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+  exit
+}
+
 # PARASITICS
 # The placement estimate comes first, so that repair can estimate the nets
 # that it changes, and the extracted values then replace it on every routed
@@ -97,10 +120,13 @@ eco_tap_arrivals
 eco_report balanced
 
 # REPAIR
-# Slew and capacitance with the placement stage's margins, then setup, then
-# hold with the clock tree stage's margin
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin 0 -repair_tns 100
+# Slew first, with a wider margin than the placement stage's 20%: repaired
+# on estimates, 26 pins of new bank routes came back at up to 430 ps once
+# routed (limit 320). Then setup, keeping every buffer (one removed buffer
+# left scan_out[34] without one), then hold with the clock tree stage's
+# margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired
 
@@ -129,16 +155,10 @@ global_connect
 check_placement -verbose
 
 # RESULT
-# The new routes move the taps again, by up to 127 ps on a long feed in the
-# first trial, so the taps are trimmed to the median register tap without
-# rerouting.
+# The routed database is written ahead of extraction, which drops the
+# router's patches. The new routes move the taps again, by up to 127 ps on a
+# long feed in the first trial, so the trim session follows.
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
 eco_extract after
 eco_report after
-set arrivals [eco_tap_arrivals]
-set routed_taps [lsort -real [lmap {driver arrival} $arrivals {
-  expr {[string match clk_tap_* $driver] ? $arrival : [continue]}
-}]]
-eco_clock_trim [lindex $routed_taps [expr {[llength $routed_taps] / 2}]] 5.0
-eco_report trimmed
 eco_tap_arrivals
-orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
