@@ -26,3 +26,8 @@ part-7,pfp_part,9f8c23f,detailed placement,26.9,0,-11.9,,,3027.1,22044,outline f
 part-7,pfp_part,9f8c23f,clock tree,-27.3,-335.3,2.4,0,,3308.3,24974,trial global route parasitics
 part-7,pfp_part,9f8c23f,global route,-0.9,-0.9,10.0,0,,3338.9,25182,utilization 53.3% of cells and macros over the core
 part-7,pfp_part,9f8c23f,detailed route,10.0,0,2.6,0,0,3338.9,25182,sign-off figures; utilization 53.6%; drop 0.30% VDD and 0.33% VSS; 102503 um
+top-4,pfp_top,9222569,detailed placement,8.1,0,-20.8,,,,,partition run 7 views; ideal clocks; flow metrics
+top-4,pfp_top,9222569,global route,-47.5,-77.9,14.7,0,,,,flow metrics after the stage's repair
+top-4,pfp_top,9222569,detailed route,0.3,0,-31.2,,0,,,extracted in the ECO's first session; 59 slew violations; port registers 56.5 ps from the mean
+top-4,pfp_top,33ec5b8,eco,19.6,0,2.8,,0,,,ECO reports after reroute and clock trim; 4 slew violations; port registers 8.4/14.4 ps from the mean
+top-4,pfp_top,33ec5b8,signoff,22.4,0,2.8,0,0,3082.6,21869,whole run FAIL on drc (2872 markers) clocks (1 pin) electrical (4 pins and 1 port); IR 1.40%
