@@ -41,7 +41,7 @@ YOSYS_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/synth.mk \
   $(FLOW_DIR)/scripts/keep_synchronizers.tcl $(sort $(wildcard $(RTL_DIR)/*.sv))
 SYNTH_INPUTS     = $(PART_CONFIG)/constraints.sdc
 FLOORPLAN_INPUTS = $(COMMON_INPUTS) $(PART_CONFIG)/floorplan.mk $(PART_CONFIG)/macros.tcl \
-  $(PART_CONFIG)/pdn.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
+  $(PART_CONFIG)/pdn.tcl $(PART_CONFIG)/pdn_vias.tcl $(FLOW_DIR)/scripts/scan_swap.tcl
 GP_INPUTS        = $(COMMON_INPUTS) $(PART_CONFIG)/place.mk $(PART_CONFIG)/pins.tcl \
   $(FLOW_DIR)/scripts/scan_stitch.tcl $(FLOW_DIR)/scripts/post_global_place.tcl \
   $(FLOW_DIR)/scripts/connect_supplies.tcl

@@ -19,4 +19,5 @@ export MACRO_PLACEMENT_TCL = $(PART_CONFIG_DIR)/macros.tcl
 export MACRO_ROWS_HALO_X   = 2
 export MACRO_ROWS_HALO_Y   = 2
 export PDN_TCL             = $(PART_CONFIG_DIR)/pdn.tcl
+export POST_PDN_TCL        = $(PART_CONFIG_DIR)/pdn_vias.tcl
 export POST_FLOORPLAN_TCL  = $(FLOW_SCRIPTS)/scan_swap.tcl

@@ -26,9 +26,9 @@ SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(MAKEOVERRIDES)
 # STAGE INPUTS
 SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
                    $(TOP_FLOW)/constraints/pfp_top.sdc
-FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) $(TOP_FLOW)/die_size.py \
+FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) \
                    $(REPO)/flow/scripts/scan_swap.tcl \
-                   $(addprefix $(TOP_FLOW)/,floorplan.mk geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl)
+                   $(addprefix $(TOP_FLOW)/,floorplan.mk geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl pdn_slivers.tcl)
 PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stitch.tcl region_members.tcl) \
                    $(REPO)/flow/scripts/connect_supplies.tcl
 CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl \
