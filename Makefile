@@ -13,6 +13,7 @@ TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
 include tb/vectors.mk
 include scripts/checks.mk
+include eco/kit.mk
 
 # CI
 test: ci
