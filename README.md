@@ -41,7 +41,7 @@ The RTL is frozen at 5dd8efe. Later RTL changes need a reason from a report, a r
 | Top die (`pfp_top`) | 503.28 um | 251.64 um | 126,645 um2 |
 | Top core | 501.12 um | 249.48 um | 125,019 um2 |
 
-The partition outline is set in flow/pfp_part/floorplan.mk, and the top die is derived from the partition's LEF by flow/pfp_top/die_size.py. The top's netlist of run 4 was synthesized from the RTL of 9222569. Commit 5dd8efe rewrote one loop of pfp_status as a generate loop, with the same logic and register names, so that Icarus elaborates it. `signoff`'s equivalence and RTL checks passed against the frozen RTL.
+Both outlines are fixed numbers in the floorplan settings (flow/pfp_part/floorplan.mk and flow/pfp_top/floorplan.mk), and the specification's limits hold them as goals on the die area. The top's netlist of run 4 was synthesized from the RTL of 9222569. Commit 5dd8efe rewrote one loop of pfp_status as a generate loop, with the same logic and register names, so that Icarus elaborates it. `signoff`'s equivalence and RTL checks passed against the frozen RTL.
 
 ## Using the repository
 
