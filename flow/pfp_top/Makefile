@@ -29,9 +29,9 @@ SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $
 FLOORPLAN_INPUTS = $(PART_LEF) $(PART_LIB_SLOW) $(PART_LIB_FAST) \
                    $(REPO)/flow/scripts/scan_swap.tcl \
                    $(addprefix $(TOP_FLOW)/,floorplan.mk geometry.tcl pins.tcl floorplan.tcl macros.tcl pdn.tcl pdn_slivers.tcl)
-PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl scan_stitch.tcl region_members.tcl) \
+PLACE_INPUTS     = $(addprefix $(TOP_FLOW)/,place.mk place_keepout.tcl region_members.tcl) \
                    $(REPO)/flow/scripts/connect_supplies.tcl
-CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl \
+CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl post_cts.tcl clock_balance.tcl scan_stitch.tcl \
                      clock_procs.tcl placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
 ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \

@@ -24,14 +24,17 @@ proc clock_arrivals {parasitics} {
 set ::clock_buffer [[ord::get_db] findMaster $::env(CTS_BUF_LIST)]
 set ::clock_delay_count 0
 set ::partition_insertion [partition_insertion]
+set ::partition_insertion_early [partition_insertion 1]
 set ::clock_balanced [dict merge [dict create {*}[concat {*}[lmap {name net} $::clock_taps {list $name 1}]]] \
   $::clock_partition_drivers]
 puts [format "clock_balance: partition insertion %.1f ps" $::partition_insertion]
 
 # SHARED DELAY
 # What the earliest register tap and the earliest partition lack goes
-# ahead of their trunk, counted at 30 ps a buffer so as not to overshoot.
-set step_delay 30.0
+# ahead of their trunk, rounded down to whole buffers so as not to
+# overshoot. A buffer counts at its library delay driving its twin.
+set step_delay [buffer_step_delay]
+puts [format "clock_balance: %.1f ps a buffer from the library" $step_delay]
 set arrivals [clock_arrivals placement]
 set target [tcl::mathfunc::max {*}[dict values $arrivals]]
 foreach {trunk pattern} {registers clk_tap_* partitions clk_part_*} {
@@ -47,7 +50,10 @@ foreach {trunk pattern} {registers clk_tap_* partitions clk_part_*} {
 
 # EACH TAP
 # Three rounds on the estimate and two on global routes: the first takes
-# 30 ps a buffer, the later ones the delay that the buffers gave.
+# the library's delay a buffer, the later ones the delay that the buffers
+# gave. A driver gets a buffer only for three quarters of its delay or
+# more (the 0.25 below), because the rounds only add buffers, so an
+# overshoot would stay.
 # The stage has dropped the floorplan's layer settings.
 set_routing_layers -signal $::env(TOP_SIGNAL_LAYERS) -clock $::env(TOP_CLOCK_LAYERS)
 set added [dict create]

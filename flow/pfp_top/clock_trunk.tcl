@@ -189,7 +189,11 @@ foreach inst [$::block getInsts] {
     lappend tree_nets [[[$inst findITerm GCLK] getNet] getName]
   }
 }
+# Leaf clusters are held to 16 flops within 30 um, for margin under the
+# 60 ps clock slew limit at the slow corner. With the builder's defaults one
+# leaf pin of top run 4 reached 68.7 ps at the typical corner.
 set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+  -sink_clustering_size 16 -sink_clustering_max_diameter 30 \
   -distance_between_buffers $::env(CTS_BUF_DISTANCE) -buf_list $::env(CTS_BUF_LIST) \
   -clk_nets $tree_nets]
 global_connect

@@ -10,7 +10,10 @@ export CTS_BUF_DISTANCE       = 60
 export PRE_CTS_TCL            = $(TOP_FLOW)/pre_cts.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(TOP_FLOW)/post_cts.tcl
-export HOLD_SLACK_MARGIN      = 15
+# Hold is repaired 10 ps past the limit, as in the partition, to cover the
+# placement estimate before extraction. The SDC's 8 ps of uncertainty
+# comes on top.
+export HOLD_SLACK_MARGIN      = 10
 export SETUP_SLACK_MARGIN     = 0
 # Layers for the global routes that clock_balance.tcl measures the taps on
 export TOP_SIGNAL_LAYERS      = $(MIN_ROUTING_LAYER)-$(MAX_ROUTING_LAYER)

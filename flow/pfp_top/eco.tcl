@@ -18,6 +18,7 @@ set ::block [ord::get_db_block]
 # sized like any other flop, as after the clock tree.
 set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
 # CLOCK TRIM
 # On the routed top, from the SPEF that the repair session extracted. The
@@ -31,11 +32,8 @@ if {$::env(ECO_STEP) eq "trim"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
   }
   est::set_parasitics_src placement
-  set arrivals [eco_tap_arrivals]
-  set routed_taps [lsort -real [lmap {driver arrival} $arrivals {
-    expr {[string match clk_tap_* $driver] ? $arrival : [continue]}
-  }]]
-  eco_clock_trim [lindex $routed_taps [expr {[llength $routed_taps] / 2}]] 5.0
+  eco_tap_arrivals
+  eco_clock_trim 5.0
   eco_report trimmed
   eco_tap_arrivals
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -118,6 +116,18 @@ foreach name [split [string trim [read $file]] \n] {
 close $file
 eco_tap_arrivals
 eco_report balanced
+
+# HOLD BUFFERS
+# Hold was repaired before the taps took their routed arrivals, and the
+# buffers of paths that no longer need them stayed (the 460 on partition
+# outputs of top run 4 served 2 endpoints that missed without them). They
+# are removed and hold is repaired anew on the routed clocks.
+set hold_buffers [lmap cell [get_cells -quiet hold*] {get_full_name $cell}]
+puts "eco: [llength $hold_buffers] hold buffers removed"
+if {[llength $hold_buffers]} {
+  remove_buffers {*}$hold_buffers
+}
+eco_report unbuffered
 
 # REPAIR
 # Slew first, with a wider margin than the placement stage's 20%: repaired

@@ -62,6 +62,7 @@ proc eco_tap_arrivals {} {
     }
   }
   set ::partition_insertion [partition_insertion]
+  set ::partition_insertion_early [partition_insertion 1]
   set arrivals [tap_arrivals]
   dict for {driver arrival} [lsort -stride 2 -index 1 -real $arrivals] {
     puts [format "eco: %-24s %6.1f ps" $driver $arrival]
@@ -183,22 +184,35 @@ proc eco_driver_buffers {driver} {
   return $buffers
 }
 
-# Clock trim on routed wires: one buffer of each driver that is off target
-# by more than the tolerance changes flavour in each round, RVT to arrive
-# later and SLVT to arrive earlier than the tree's LVT. The cells share one
-# layout, so no wire moves.
-proc eco_clock_trim {target tolerance} {
+# Clock trim on routed wires, at both corners: a buffer of a driver that is
+# off both corners' targets in the same direction, by more than the
+# tolerance at either, changes flavour, RVT to arrive later and SLVT to
+# arrive earlier than the tree's LVT. A driver that is early at one corner
+# and late at the other is left alone, since a flavour moves both the same
+# way. The cells share one layout, so no wire moves. Each round changes at
+# most one buffer a driver, so the rounds end after as many as the longest
+# driver chain holds.
+proc eco_clock_trim {tolerance} {
   set later [[ord::get_db] findMaster BUFx12_ASAP7_75t_R]
   set earlier [[ord::get_db] findMaster BUFx12_ASAP7_75t_SL]
+  set rounds 0
+  foreach driver [dict keys [tap_arrivals]] {
+    set rounds [expr {max($rounds, [llength [eco_driver_buffers $driver]])}]
+  }
   set swaps 0
-  for {set round 1} {$round <= 40} {incr round} {
+  for {set round 1} {$round <= $rounds} {incr round} {
+    set late [tap_arrivals]
+    set early [tap_arrivals 1]
+    set target_late [eco_median_tap $late]
+    set target_early [eco_median_tap $early]
     set swapped 0
-    dict for {driver arrival} [tap_arrivals] {
-      set gap [expr {$target - $arrival}]
-      if {abs($gap) <= $tolerance} {
+    dict for {driver arrival} $late {
+      set gap_late [expr {$target_late - $arrival}]
+      set gap_early [expr {$target_early - [dict get $early $driver]}]
+      if {max(abs($gap_late), abs($gap_early)) <= $tolerance || $gap_late * $gap_early <= 0} {
         continue
       }
-      set master [expr {$gap > 0 ? $later : $earlier}]
+      set master [expr {$gap_late > 0 ? $later : $earlier}]
       foreach inst [eco_driver_buffers $driver] {
         if {[[$inst getMaster] getName] eq $::env(CTS_BUF_LIST)} {
           $inst setDoNotTouch 0
@@ -214,5 +228,13 @@ proc eco_clock_trim {target tolerance} {
       break
     }
   }
-  puts "eco: clock trim, $swaps buffers changed flavour"
+  puts "eco: clock trim, $swaps buffers changed flavour in at most $rounds rounds"
+}
+
+# Median arrival of the register taps
+proc eco_median_tap {arrivals} {
+  set taps [lsort -real [lmap {driver arrival} $arrivals {
+    expr {[string match clk_tap_* $driver] ? $arrival : [continue]}
+  }]]
+  return [lindex $taps [expr {[llength $taps] / 2}]]
 }

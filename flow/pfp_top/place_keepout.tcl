@@ -4,5 +4,3 @@
 source $::env(TOP_FLOW)/geometry.tcl
 lassign $::keepout x0 y0 x1 y1
 odb::dbBlockage_create $::block [dbu $x0] [dbu $y0] [dbu $x1] [dbu $y1]
-
-source $::env(TOP_FLOW)/scan_stitch.tcl
