@@ -51,8 +51,12 @@ CTS_INPUTS       = $(COMMON_INPUTS) $(PART_CONFIG)/cts.mk $(FLOW_DIR)/scripts/pr
 ROUTE_INPUTS     = $(COMMON_INPUTS) $(PART_CONFIG)/route.mk $(FLOW_DIR)/scripts/pre_global_route.tcl
 REPORT_INPUTS    = $(FLOW_DIR)/scripts/report_timing.tcl
 VIEW_INPUTS      = $(PART_CONFIG)/constraints.sdc $(FLOW_DIR)/scripts/write_views.tcl \
-  $(FLOW_DIR)/scripts/write_timing_model.tcl
+  $(FLOW_DIR)/scripts/write_timing_model.tcl $(FLOW_DIR)/scripts/view_pin_limits.py
 VIEW_CORNERS     = slow fast typical
+# Slew the top may bring to a partition's data input, a third of the 320 ps
+# limit: the views carry it as each input's max_transition, and the slow
+# view's arcs are written at it
+PART_INPUT_SLEW  = 100
 CHECK_INPUTS     = $(FLOW_DIR)/scripts/check_flow.tcl
 
 .PHONY: part-yosys part-synth part-floorplan part-global-place part-place part-cts \
@@ -124,7 +128,10 @@ part-views: part-final
 	    run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_views.tcl RUN_LOG_NAME_STEM=7_views && \
 	  for corner in $(VIEW_CORNERS); do \
 	    $(ORFS_MAKE) PART_VIEWS=$(VIEWS) PART_VIEW_CORNER=$$corner PFP_VIEW_SDC=1 PFP_TEST_PINS_FREE=1 \
+	      PART_INPUT_SLEW=$(PART_INPUT_SLEW) \
 	      run RUN_SCRIPT=$(FLOW_DIR)/scripts/write_timing_model.tcl RUN_LOG_NAME_STEM=7_view_$$corner || exit 1; \
+	    python3 $(FLOW_DIR)/scripts/view_pin_limits.py $(VIEWS)/pfp_part_$$corner.lib \
+	      --max-transition $(PART_INPUT_SLEW) || exit 1; \
 	  done && \
 	  cp $(RESULTS)/6_final.gds $(VIEWS)/pfp_part.gds && \
 	  for view in pfp_part.lef pfp_part_slow.lib pfp_part_fast.lib pfp_part_typical.lib; do \

@@ -30,5 +30,15 @@ set_propagated_clock [all_clocks]
 # The model holds the clock tree's latency from the clock pin, and no
 # source latency.
 set_clock_latency -source 0 [all_clocks]
+
+# INPUT SLEW
+# The model's arcs are single values at one input slew. The slow view is
+# written at the slew that the top may bring to a data input (the
+# max_transition that view_pin_limits.py gives each input pin), so its
+# setup arcs hold for any edge the top delivers. The fast and typical views
+# are written at a sharp edge, which makes their hold arcs the longest.
+if {$corner eq "slow"} {
+  set_input_transition $::env(PART_INPUT_SLEW) [all_inputs -no_clocks]
+}
 write_timing_model -library_name ${design}_$corner -cell_name $design \
   $::env(PART_VIEWS)/${design}_$corner.lib
