@@ -14,7 +14,8 @@ SRAM_MODELS     := $(sort $(wildcard rtl/sram_models/*.v))
 SCAN_PART_DB     ?= $(PART_BASE)/6_final.odb
 SCAN_PART_CHAINS ?= $(PART_BASE)/scan_chains.txt
 SCAN_TOP_DB      ?= $(TOP_BASE)/6_final.odb
-SCAN_TOP_LOG     ?= build/flow_top/logs/asap7/pfp_top/base/3_3_place_gp.log
+SCAN_TOP_LOG     ?= build/flow_top/logs/asap7/pfp_top/base/4_1_cts.log
+SCAN_TOP_CHAINS  ?= $(TOP_BASE)/scan_chains.txt
 
 scan-sim-part:
 	mkdir -p $(CHECKS)/scan_part
@@ -23,8 +24,9 @@ scan-sim-part:
 	python3 scripts/scan/scan_sim.py --top pfp_part --netlist $(CHECKS)/scan_part/pfp_part.v \
 	  $(addprefix --model ,$(SRAM_MODELS)) --chains $(SCAN_PART_CHAINS) --work $(CHECKS)/scan_part
 
-# The top flow lists its own chains only in its log; chains 0 to 31 are the
-# partitions' four chains in instance order.
+# Chains 0 to 31 are the partitions' four chains in instance order. The top
+# stitches its own after the clock tree, and lists them in scan_chains.txt
+# and by length in the tree stage's log.
 scan-sim-top:
 	mkdir -p $(CHECKS)/scan_top
 	CHECK_DB=$(SCAN_PART_DB) CHECK_NETLIST=$(CHECKS)/scan_top/pfp_part.v \
@@ -34,7 +36,7 @@ scan-sim-top:
 	python3 scripts/scan/scan_sim.py --top pfp_top --netlist $(CHECKS)/scan_top/pfp_top.v \
 	  --netlist $(CHECKS)/scan_top/pfp_part.v $(addprefix --model ,$(SRAM_MODELS)) \
 	  --partition-chains $(SCAN_PART_CHAINS) --partitions 8 --chains-log $(SCAN_TOP_LOG) \
-	  --work $(CHECKS)/scan_top
+	  $(addprefix --chains ,$(SCAN_TOP_CHAINS)) --work $(CHECKS)/scan_top
 
 # FOUR-STATE RESET SIMULATION
 # Every register starts at X in Icarus. FOURSTATE_RTL may name a copy of rtl/.
@@ -53,14 +55,19 @@ fourstate:
 	done
 
 # FLAT TIMING
-# Each corner and mode in a session of its own. The block's SPEF path may hold
-# CORNER, which becomes slow or fast. FLAT_PARASITICS=none and FLAT_CLOCK_TREE=0
-# time a placed netlist with ideal clocks and no wires.
+# Each corner and mode in a session of its own, on each level's netlist and
+# parasitics as signoff extracted them, with signoff's copies of the kit's
+# Liberty. The SPEF paths hold CORNER, which becomes signoff's SS or FF. The
+# top's SPEF is stitched to the block's once a corner. FLAT_PARASITICS=none
+# and FLAT_CLOCK_TREE=0 time a placed netlist with ideal clocks and no wires.
+SIGNOFF_PART    ?= build/signoff/pfp_part
+SIGNOFF_TOP     ?= build/signoff/pfp_top
 FLAT_TOP        ?= pfp_top
 FLAT_BLOCK      ?= pfp_part
-FLAT_NETLISTS   ?= $(TOP_BASE)/6_final.v $(PART_BASE)/6_final.v
-FLAT_BLOCK_SPEF ?= build/views/pfp_part_CORNER.spef
-FLAT_TOP_SPEF   ?= $(TOP_BASE)/6_final.spef
+FLAT_NETLISTS   ?= $(SIGNOFF_TOP)/layout/final.v $(SIGNOFF_PART)/layout/final.v
+FLAT_BLOCK_SPEF ?= $(SIGNOFF_PART)/parasitics/CORNER.spef
+FLAT_TOP_SPEF   ?= $(SIGNOFF_TOP)/parasitics/CORNER.spef
+FLAT_LIBERTY    ?= $(SIGNOFF_TOP)/liberty
 FLAT_SDC_FUNC   ?= flow/pfp_top/constraints/pfp_top.sdc
 FLAT_SDC_SHIFT  ?= flow/pfp_top/constraints/pfp_top_shift.sdc
 FLAT_PARASITICS ?= spef
@@ -68,20 +75,29 @@ FLAT_CLOCK_TREE ?= 1
 FLAT_CORNERS    ?= slow fast
 FLAT_MODES      ?= func shift
 FLAT_THREADS    ?= 4
+FLAT_REPORTS    ?= $(CHECKS)/flat_timing
 
 flat-timing:
-	mkdir -p $(CHECKS)/flat_timing
+	mkdir -p $(FLAT_REPORTS)
 	@failed=0; \
 	for corner in $(FLAT_CORNERS); do \
+	  case $$corner in slow) tag=SS;; fast) tag=FF;; *) echo "flat-timing: FAIL, unknown corner $$corner"; exit 1;; esac; \
+	  block_spef=$$(echo $(FLAT_BLOCK_SPEF) | sed "s/CORNER/$$tag/"); \
+	  top_spef=$(FLAT_REPORTS)/$(FLAT_TOP)_$$tag.spef; \
+	  if [ $(FLAT_PARASITICS) != none ]; then \
+	    python3 scripts/flat_timing/stitch_spef.py --top $$(echo $(FLAT_TOP_SPEF) | sed "s/CORNER/$$tag/") \
+	      --block $$block_spef --cell $(FLAT_BLOCK) --output $$top_spef || { failed=1; continue; }; \
+	  fi; \
 	  for mode in $(FLAT_MODES); do \
 	    sdc=$(FLAT_SDC_FUNC); [ $$mode = shift ] && sdc=$(FLAT_SDC_SHIFT); \
-	    log=$(CHECKS)/flat_timing/$${mode}_$$corner.log; \
+	    log=$(FLAT_REPORTS)/$${mode}_$$corner.log; \
 	    FLAT_CORNER=$$corner FLAT_MODE=$$mode PFP_MODE=$$mode FLAT_SDC=$$sdc FLAT_TOP=$(FLAT_TOP) \
-	      FLAT_BLOCK=$(FLAT_BLOCK) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_BLOCK_SPEF=$(FLAT_BLOCK_SPEF) \
-	      FLAT_TOP_SPEF=$(FLAT_TOP_SPEF) FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
-	      FLAT_REPORTS=$(CHECKS)/flat_timing \
+	      FLAT_BLOCK=$(FLAT_BLOCK) FLAT_NETLISTS="$(FLAT_NETLISTS)" FLAT_BLOCK_SPEF=$$block_spef \
+	      FLAT_TOP_SPEF=$$top_spef FLAT_PARASITICS=$(FLAT_PARASITICS) FLAT_CLOCK_TREE=$(FLAT_CLOCK_TREE) \
+	      FLAT_LIBERTY_COPIES=$(FLAT_LIBERTY) FLAT_REPORTS=$(FLAT_REPORTS) \
 	      sta -no_init -no_splash -threads $(FLAT_THREADS) -exit scripts/flat_timing/flat_timing.tcl > $$log 2>&1 || failed=1; \
 	    grep "^flat-timing:" $$log || { echo "flat-timing: FAIL, no result from sta, see $$log"; failed=1; }; \
+	    grep -q "^flat-timing: PASS" $$log || failed=1; \
 	  done; \
 	done; \
 	exit $$failed

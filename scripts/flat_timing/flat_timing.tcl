@@ -42,11 +42,30 @@ foreach family {AO INVBUF OA SEQ SIMPLE} {
 foreach macro {fakeram_256x64 fakeregfile_64x64 fakeregfile_128x64} {
   lappend libraries $library_dir/$macro.lib
 }
+
+# signoff times with its own copies of some of the kit's files (the clock
+# gates' arcs without their 'when', so that a held test enable still passes
+# the clock). They are used here too, or in shift mode the gated registers
+# would drop out of the mean clock arrival that places the port budgets.
+set copies_used 0
+if {$::env(FLAT_LIBERTY_COPIES) ne ""} {
+  if {![file isdirectory $::env(FLAT_LIBERTY_COPIES)]} {
+    stop "missing Liberty copies '$::env(FLAT_LIBERTY_COPIES)'"
+  }
+  set libraries [lmap library $libraries {
+    if {[file exists $::env(FLAT_LIBERTY_COPIES)$library]} {
+      incr copies_used
+      string cat $::env(FLAT_LIBERTY_COPIES) $library
+    } else {
+      set library
+    }
+  }]
+}
 foreach library $libraries {
   require $library Liberty
   read_liberty $library
 }
-puts "flat-timing: read [llength $libraries] Liberty files at $corner_tag from $library_dir"
+puts "flat-timing: read [llength $libraries] Liberty files at $corner_tag from $library_dir, $copies_used of them signoff's copies"
 
 # NETLISTS
 foreach netlist $::env(FLAT_NETLISTS) {
@@ -57,10 +76,11 @@ link_design $top
 puts "flat-timing: $top linked, [llength [get_cells -hierarchical *]] instances"
 
 # PARASITICS
-# Each copy of the block takes the block's SPEF of this corner under its own path.
+# Each copy of the block takes the block's SPEF under its own path, and then
+# the top's SPEF with the block's port nets stitched in (stitch_spef.py).
+# sta holds one parasitic network per net and a later read replaces it, so
+# the top is read last. Read first, its crossing nets would lose the block's side.
 set block_cell $::env(FLAT_BLOCK)
-set block_spef [string map [list CORNER $corner] $::env(FLAT_BLOCK_SPEF)]
-set top_spef [string map [list CORNER $corner] $::env(FLAT_TOP_SPEF)]
 set copies {}
 if {$block_cell ne ""} {
   set copies [get_cells -filter "ref_name == $block_cell" *]
@@ -73,80 +93,79 @@ if {$::env(FLAT_PARASITICS) eq "none"} {
   puts "flat-timing: no parasitics read, wires are not modelled and every figure is an estimate"
 } else {
   foreach copy $copies {
-    require $block_spef "SPEF of [get_full_name $copy]"
-    read_spef -path [get_full_name $copy] $block_spef
+    require $::env(FLAT_BLOCK_SPEF) "SPEF of [get_full_name $copy]"
+    read_spef -path [get_full_name $copy] $::env(FLAT_BLOCK_SPEF)
   }
-  require $top_spef "SPEF of $top"
-  read_spef $top_spef
+  require $::env(FLAT_TOP_SPEF) "SPEF of $top"
+  read_spef $::env(FLAT_TOP_SPEF)
   report_parasitic_annotation -report_unannotated > $stem.annotation.rpt
 
-  # A driver without parasitics must drive nothing (dummy clock loads, unused
-  # ports). A partly annotated driver must sit on a net that crosses into or
-  # out of a block copy: sta keeps each level's SPEF on its own side of the
-  # block's pin, so the block's side of such a net carries no wire.
-  set prefixes [lmap copy $copies {string cat [get_full_name $copy] /}]
+  # ANNOTATION
+  # Only a driver that drives nothing may go without parasitics (dummy clock
+  # loads, unused outputs and ports). A partly annotated driver is always a fault.
+  proc loads_of {driver} {
+    set pin [get_pins -quiet $driver]
+    if {[llength $pin] != 1} {
+      set pin [sta::find_pin $driver]
+    }
+    if {$pin eq "NULL" || $pin eq ""} {
+      return -1
+    }
+    set loads 0
+    foreach vertex [$pin vertices] {
+      set edges [$vertex out_edge_iterator]
+      while {[$edges has_next]} {
+        if {[[$edges next] role] eq "wire"} {
+          incr loads
+        }
+      }
+      $edges finish
+    }
+    return $loads
+  }
+
   set section ""
-  set crossing 0
-  set wrong {}
+  set counts {}
+  set unloaded 0
+  set faults {}
   set annotation [open $stem.annotation.rpt r]
   foreach line [split [read $annotation] "\n"] {
-    if {[regexp {^Found (\d+) unannotated drivers} $line -> count]} {
+    if {[regexp {^Found (\d+) unannotated drivers\.$} $line -> count]} {
       set section none
-      puts "flat-timing: $count drivers without parasitics"
-    } elseif {[regexp {^Found (\d+) partially unannotated drivers} $line -> count]} {
+      dict set counts none $count
+    } elseif {[regexp {^Found (\d+) partially unannotated drivers\.$} $line -> count]} {
       set section part
-      puts "flat-timing: $count drivers partly annotated"
-    } elseif {[regexp {^ (\S.*)$} $line -> driver]} {
-      set driver [string trim $driver]
-      if {$section eq "none"} {
-        set loads -1
-        catch {
-          if {[string first / $driver] < 0} {
-            set net [get_nets $driver]
-          } else {
-            set net [get_nets -of_objects [get_pins $driver]]
-          }
-          set loads [expr {[llength $net] ? [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] : 0}]
-          if {[llength $net] == 0 && [llength [get_pins $driver]] != 1} {
-            set loads -1
-          }
-        }
-        if {$loads != 0} {
-          lappend wrong "$driver has no parasitics ([expr {$loads < 0 ? "not found" : "$loads loads"}])"
-        }
-      } elseif {$section eq "part"} {
-        set driver_side ""
-        foreach prefix $prefixes {
-          if {[string first $prefix [string map {\\ {}} $driver]] == 0} { set driver_side $prefix }
-        }
+      dict set counts part $count
+    } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "none"} {
+      set loads [loads_of $driver]
+      if {$loads == 0} {
+        incr unloaded
+      } elseif {$loads < 0} {
+        lappend faults "driver $driver without parasitics is not found"
       } else {
-        lappend wrong "unparsed line '$line'"
+        lappend faults "driver $driver has $loads loads and no parasitics"
       }
-    } elseif {[regexp {^  (\S.*)$} $line -> load] && $section eq "part"} {
-      set load_side ""
-      foreach prefix $prefixes {
-        if {[string first $prefix [string map {\\ {}} [string trim $load]]] == 0} { set load_side $prefix }
-      }
-      if {$load_side eq $driver_side} {
-        lappend wrong "load [string trim $load] of $driver is on the driver's own side"
-      } else {
-        incr crossing
-      }
+    } elseif {[regexp {^ (\S+)$} $line -> driver] && $section eq "part"} {
+      lappend faults "driver $driver is partly annotated"
+    } elseif {[regexp {^  (\S+)$} $line -> load] && $section eq "part"} {
+      lappend faults "load $load of $driver carries no wire"
     } elseif {[string trim $line] ne ""} {
-      lappend wrong "unparsed line '$line'"
+      lappend faults "unparsed line '$line' in the annotation report"
     }
   }
   close $annotation
-  if {$section eq ""} {
+  if {![dict exists $counts none] || ![dict exists $counts part]} {
     stop "no annotation summary in $stem.annotation.rpt"
   }
-  puts "flat-timing: $crossing block-side loads of crossing nets carry no wire"
-  if {[llength $wrong]} {
-    foreach item [lrange $wrong 0 19] {
-      puts "flat-timing: $item"
+  puts "flat-timing: [dict get $counts none] drivers without parasitics, $unloaded of them unloaded;\
+    [dict get $counts part] drivers partly annotated"
+  if {[llength $faults]} {
+    foreach fault [lrange $faults 0 19] {
+      puts "flat-timing: $fault"
     }
-    stop "[llength $wrong] annotation faults, see $stem.annotation.rpt"
+    stop "[llength $faults] annotation faults, see $stem.annotation.rpt"
   }
+  puts "flat-timing: every loaded net is annotated"
 }
 
 # CONSTRAINTS
@@ -155,7 +174,46 @@ if {$::env(FLAT_CLOCK_TREE)} {
   set ::clock_tree_built 1
 }
 require $::env(FLAT_SDC) "$mode SDC"
+
+# REFERENCE REGISTERS
+# The top's port budgets count from the mean arrival at the top's own
+# registers, as at the top's sign-off, where the blocks are cells. Flat, the
+# blocks' flops and memories would join that mean, so the clock is stopped at
+# each copy's clock pins while the SDC picks its reference registers.
+set clock_entries {}
+foreach copy $copies {
+  foreach clock_pin {core_clk apb_pclk} {
+    set inner [get_nets -quiet [get_full_name $copy]/$clock_pin]
+    if {![llength $inner]} continue
+    set pins [$inner connected_pin_iterator]
+    while {[$pins has_next]} {
+      set pin [$pins next]
+      if {[$pin is_load] && ![$pin is_hierarchical] && [string first [get_full_name $copy]/ [get_full_name $pin]] == 0} {
+        lappend clock_entries $pin
+      }
+    }
+    $pins finish
+  }
+}
+if {[llength $copies] && ![llength $clock_entries]} {
+  stop "no clock pin found inside the copies of $block_cell"
+}
+if {[llength $clock_entries]} {
+  set_disable_timing $clock_entries
+}
 read_sdc $::env(FLAT_SDC)
+if {[llength $clock_entries]} {
+  unset_disable_timing $clock_entries
+}
+foreach chosen [lsort [array names ::clock_arrival::chosen]] {
+  lassign [split $chosen ,] clock reference
+  foreach copy $copies {
+    if {[string first [get_full_name $copy]/ $reference] == 0} {
+      stop "the reference register $reference of $clock is inside [get_full_name $copy]"
+    }
+  }
+  puts "flat-timing: port budgets of $clock count from $reference"
+}
 if {$::env(FLAT_CLOCK_TREE)} {
   set_propagated_clock [all_clocks]
 }

@@ -1,6 +1,7 @@
 #!/usr/bin/env python3
 import argparse
 import gzip
+import random
 import re
 import subprocess
 import sys
@@ -12,6 +13,7 @@ FLAVOURS = ["LVT", "RVT", "SLVT"]
 CLOCKS = ["core_clk", "apb_pclk"]
 RESETS = ["core_rst_n", "apb_presetn"]
 SHIFT_MARGIN = 256
+WINDOW = 64
 
 
 def fail(message):
@@ -29,14 +31,30 @@ def run(command, log):
 
 
 # EXPECTED CHAINS
-def chains_from_list(path):
+# A chain list holds a line 'chain N scan_in scan_out LENGTH' and then its
+# flops from scan_in to scan_out, under their database names.
+def chains_from_list(path, orders=None):
     chains = {}
+    chain = None
     for line in Path(path).read_text().splitlines():
         fields = line.split()
+        if not fields or fields[0].startswith("#"):
+            continue
         if len(fields) == 5 and fields[0] == "chain":
-            chains[int(fields[1])] = int(fields[4])
+            chain = int(fields[1])
+            chains[chain] = int(fields[4])
+            if orders is not None:
+                orders[chain] = []
+        elif chain is None or len(fields) != 1:
+            fail(f"unexpected line '{line}' in {path}")
+        elif orders is not None:
+            orders[chain].append((fields[0].replace("\\", ""),))
     if not chains:
         fail(f"no chain lines in {path}")
+    if orders is not None:
+        for chain, length in chains.items():
+            if len(orders[chain]) != length:
+                fail(f"chain {chain} in {path} lists {len(orders[chain])} flops, its header {length}")
     return chains
 
 
@@ -51,21 +69,28 @@ def chains_from_log(path):
     return chains
 
 
-def expected_chains(args):
+# Orders are lists of hierarchical flop names, by chain. The partitions'
+# chains come first in the top, four a copy, in the copies' netlist order.
+def expected_chains(args, copies):
     chains = {}
+    orders = {}
     for path in args.chains:
-        chains.update(chains_from_list(path))
+        chains.update(chains_from_list(path, orders))
     for path in args.chains_log:
         chains.update(chains_from_log(path))
     if args.partition_chains:
-        per_partition = chains_from_list(args.partition_chains)
+        per_partition_orders = {}
+        per_partition = chains_from_list(args.partition_chains, per_partition_orders)
+        if len(copies) != args.partitions:
+            fail(f"{len(copies)} copies of the partition in the netlist, {args.partitions} expected")
         width = len(per_partition)
-        for k in range(args.partitions):
+        for k, copy in enumerate(copies):
             for j, length in per_partition.items():
                 chains[width * k + j] = length
+                orders[width * k + j] = [(copy, *flop) for flop in per_partition_orders[j]]
     if not chains:
         fail("no expected chains given")
-    return chains
+    return chains, orders
 
 
 # CELL MODELS
@@ -146,17 +171,27 @@ def top_ports(netlist, top):
     return ports
 
 
-def write_bench(work, top, ports, scan_width, cycles, seed):
+def reference(path):
+    return ".".join(f"\\{part} " if re.search(r"[^A-Za-z0-9_]", part) else part for part in path)
+
+
+def write_bench(work, top, ports, scan_width, cycles, seed, probes, window_start):
     lines = ["`timescale 1ns/1ps", "module scan_bench;"]
     connections = []
     for name, (direction, width) in ports.items():
         kind = "reg" if direction == "input" else "wire"
         lines.append(f"  {kind} {width} {name};")
         connections.append(f".{name}({name})")
+    # Some bits of $random repeat (bit 9 every 512 draws), which would let a
+    # chain of the wrong length pass, so the patterns come from a file.
+    generator = random.Random(seed)
+    patterns = work / "patterns.txt"
+    patterns.write_text("".join(f"{generator.getrandbits(scan_width):0{scan_width}b}\n" for _ in range(cycles)))
     lines.append(f"  reg [{scan_width - 1}:0] pattern;")
-    lines.append(f"  integer seed = {seed};")
+    lines.append(f"  reg [{scan_width - 1}:0] patterns [0:{cycles - 1}];")
     lines.append("  integer cycle;")
     lines.append("  integer trace;")
+    lines.append("  integer flops;")
     lines.append(f"  {top} dut ({', '.join(connections)});")
 
     clocks = [name for name in CLOCKS if name in ports]
@@ -179,15 +214,23 @@ def write_bench(work, top, ports, scan_width, cycles, seed):
     # Drive and sample at the falling edge, half a period from the shift edge
     lines += [
         "  initial begin",
+        f'    $readmemb("{patterns}", patterns);',
         f'    trace = $fopen("{work / "shift_trace.txt"}", "w");',
+        f'    flops = $fopen("{work / "flop_trace.txt"}", "w");',
         "    scan_in = 0;",
         f"    for (cycle = 0; cycle < {cycles}; cycle = cycle + 1) begin",
         f"      @(negedge {clocks[0]});",
-        "      pattern = {" + ", ".join(["$random(seed)"] * ((scan_width + 31) // 32)) + "};",
+        "      pattern = patterns[cycle];",
         '      $fwrite(trace, "%b %b\\n", pattern, scan_out);',
+        f"      if (cycle >= {window_start} && cycle < {window_start + WINDOW}) begin",
+        *(f'        $fwrite(flops, "%b ", {{{", ".join(f"dut.{reference(name)}.QN" for name in group)}}});'
+          for group in probes if group),
+        '        $fwrite(flops, "\\n");',
+        "      end",
         "      scan_in = pattern;",
         "    end",
         "    $fclose(trace);",
+        "    $fclose(flops);",
         "    $finish;",
         "  end",
         "endmodule",
@@ -231,12 +274,21 @@ def main():
             fail(f"missing input {path}")
         print(f"scan-sim: read {path}")
 
-    chains = expected_chains(args)
+    top_text = Path(args.netlist[0]).read_text()
+    copies = []
+    if args.partition_chains:
+        if len(args.netlist) < 2:
+            fail("--partition-chains needs the partition's netlist")
+        module = re.search(r"^\s*module\s+\\?(\S+?)\s*[(;#]", Path(args.netlist[1]).read_text(), re.M)
+        if not module:
+            fail(f"no module in {args.netlist[1]}")
+        copies = re.findall(rf"^\s*{re.escape(module.group(1))}\s+\\?(\S+)\s*\(", top_text, re.M)
+    chains, orders = expected_chains(args, copies)
 
     # Every scan flop must sit on some chain
-    copies = [1] + [args.partitions] * (len(args.netlist) - 1)
+    counts = [1] + [args.partitions] * (len(args.netlist) - 1)
     scan_flops = sum(count * len(re.findall(r"^\s*SDFH\w+\s", Path(path).read_text(), re.M))
-                     for path, count in zip(args.netlist, copies))
+                     for path, count in zip(args.netlist, counts))
     print(f"scan-sim: {scan_flops} scan flops in the netlist, {sum(chains.values())} in the chain lists")
     if scan_flops != sum(chains.values()):
         fail("the chain lists do not hold every scan flop")
@@ -251,10 +303,23 @@ def main():
     cycles = longest + SHIFT_MARGIN
     print(f"scan-sim: {scan_width} chains, longest {longest}, shifting {cycles} cycles")
 
+    # POSITION PROBES
+    # A chain whose links are swapped still shifts like a good one, so each
+    # flop is watched for a window after the chains are full. The top's own
+    # chains are listed by length only, so their flops are probed as a group.
+    listed = sorted(orders)
+    in_lists = {flop for chain in listed for flop in orders[chain]}
+    unlisted = [(name.lstrip("\\"),) for name in re.findall(r"^\s*SDFH\w+\s+(\S+)\s*\(", top_text, re.M)]
+    unlisted = [flop for flop in unlisted if flop not in in_lists]
+    probes = [orders[chain] for chain in listed] + [unlisted]
+    window_start = longest + 8
+    print(f"scan-sim: {len(in_lists)} flops in {len(listed)} listed chains, "
+          f"{len(unlisted)} in {len(chains) - len(listed)} chains listed by length only")
+
     models = write_cell_models(work)
     defined = module_names(models + args.model + args.netlist)
     models.append(empty_cell_models(work, args.netlist, defined))
-    bench = write_bench(work, args.top, ports, scan_width, cycles, args.seed)
+    bench = write_bench(work, args.top, ports, scan_width, cycles, args.seed, probes, window_start)
 
     simulation = work / "scan_bench.vvp"
     run(["iverilog", "-g2005", "-o", simulation, "-s", "scan_bench", bench, *models, *args.model, *args.netlist],
@@ -283,8 +348,62 @@ def main():
             print(f"scan-sim: chain {chain}: {length} flops, {'inverting' if invert else 'not inverting'}, "
                   f"{len(compared)} bits match")
 
+    # FLOP POSITIONS
+    # The flop at position p from scan_in shows QN equal to scan_in of p + 1
+    # cycles before, inverted when p + 1 is odd, like the end of a chain of p + 1.
+    window = range(window_start, window_start + WINDOW)
+    positions = {}
+    for chain, length in chains.items():
+        for depth in range(1, length + 1):
+            signature = "".join(str(int(bit(inputs[t - depth], chain)) ^ (depth % 2)) for t in window)
+            if signature in positions:
+                fail(f"the pattern does not tell chain {chain} position {depth - 1} "
+                     f"from chain {positions[signature][0]} position {positions[signature][1]}")
+            positions[signature] = (chain, depth - 1)
+    samples = [line.split() for line in (work / "flop_trace.txt").read_text().splitlines()]
+    groups = [group for group in probes if group]
+    if len(samples) != WINDOW or any(len(fields) != len(groups) for fields in samples):
+        fail(f"flop trace has {len(samples)} cycles, expected {WINDOW} of {len(groups)} groups")
+
+    def found(group, index):
+        signature = "".join(fields[group][index] for fields in samples)
+        return positions.get(signature)
+
+    def label(flop):
+        return "/".join(flop)
+
+    group = 0
+    for chain in listed:
+        wrong = [(index, flop, found(group, index)) for index, flop in enumerate(orders[chain])
+                 if found(group, index) != (chain, index)]
+        group += 1
+        if wrong:
+            failures += 1
+            print(f"scan-sim: chain {chain}: FAIL, {len(wrong)} of {len(orders[chain])} flops not at their listed position")
+            for index, flop, seen in wrong[:10]:
+                where = "at no position" if seen is None else f"at chain {seen[0]} position {seen[1]}"
+                print(f"scan-sim:   {label(flop)} listed at position {index}, found {where}")
+        else:
+            print(f"scan-sim: chain {chain}: every flop at its listed position")
+    if unlisted:
+        seen = {}
+        for index, flop in enumerate(unlisted):
+            seen.setdefault(found(group, index), []).append(flop)
+        for chain in sorted(set(chains) - set(listed)):
+            taken = [position for position in range(chains[chain]) if len(seen.get((chain, position), [])) == 1]
+            if len(taken) != chains[chain]:
+                failures += 1
+                print(f"scan-sim: chain {chain}: FAIL, {chains[chain] - len(taken)} of {chains[chain]} positions "
+                      f"not held by exactly one flop")
+            else:
+                print(f"scan-sim: chain {chain}: each of its {chains[chain]} positions held by one flop, order not listed")
+        strays = [flop for key, flops in seen.items() if key is None or key[0] in listed for flop in flops]
+        if strays:
+            failures += 1
+            print(f"scan-sim: FAIL, {len(strays)} unlisted flops on no chain of their own, first {label(strays[0])}")
+
     if failures:
-        fail(f"{failures} of {len(chains)} chains wrong")
+        fail(f"{failures} chain faults")
     print(f"scan-sim: PASS, {len(chains)} chains, {sum(chains.values())} flops")
 
 
