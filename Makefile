@@ -22,7 +22,8 @@ ci: model-test vectors-check fourstate function-ci part-check part-targets early
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)
-	$(SIGNOFF) run signoff/pfp_part.toml --only lock,design,bench --out $(CI_OUT)/pfp_part -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/pfp_part -j $(NUM_CORES)
+	$(MAKE) --no-print-directory bench-probes
 
 early-ci: part-check top-synth-ci
 	$(SIGNOFF) run signoff/pfp_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/pfp_part.early -j $(NUM_CORES)

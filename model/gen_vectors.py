@@ -887,6 +887,9 @@ def run_commits(pool):
     run.write(opens[2] + 100, "COMMIT", 1)
     run.read(opens[2] + 100, "COMMIT", 1, 1)
     run.write(opens[2] + 150, "COMMIT", 1, error=True)
+    # a staging write while set C is busy stays out of it, and R6 below writes it again
+    run.write(opens[2] + 200, "HIT_THRESHOLD", 90)
+    run.read(opens[2] + 200, "HIT_THRESHOLD", 90)
     run.read(opens[2] + 420, "COMMIT", 3, 3)
     run.poll(opens[2] + 420, "COMMIT", 0, 3)
 

@@ -59,3 +59,11 @@ reason = "with two baseline units at most two segments end in one clock, so the 
 what = "unread_input"
 names = ["test_mode"]
 reason = "the partition's reset is synchronous and its scan flops need no bypass, so test_mode has no load inside it; the port keeps the test interface the same at both levels"
+
+# MUTANTS
+# The top never fills a row buffer and never runs on the reset settings, so
+# a bench of the partition alone covers both.
+[[extra_bench]]
+top = "pfp_part_tb"
+files = ["tb/pfp_part_tb.sv"]
+plusargs = ["+test=part"]
