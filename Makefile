@@ -76,11 +76,13 @@ top-check:
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_CHECKS := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
 
+SIGNOFF_FLAGS  ?=
+
 signoff-part:
-	$(SIGNOFF) run signoff/pfp_part.toml --out $(SIGNOFF_OUT)/pfp_part -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_part.toml --out $(SIGNOFF_OUT)/pfp_part -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff-top:
-	$(SIGNOFF) run signoff/pfp_top.toml --out $(SIGNOFF_OUT)/pfp_top -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_top.toml --out $(SIGNOFF_OUT)/pfp_top -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 signoff:
 	$(MAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES)

@@ -130,12 +130,12 @@ if {[llength $hold_buffers]} {
 eco_report unbuffered
 
 # REPAIR
-# Slew first, with a wider margin than the placement stage's 20%: repaired
-# on estimates, 26 pins of new bank routes came back at up to 430 ps once
-# routed (limit 320). Then setup, keeping every buffer (one removed buffer
-# left scan_out[34] without one), then hold with the clock tree stage's
-# margin.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
+# Slew first, with a wider margin than the placement stage's 20% and a
+# repeater at least every ECO_MAX_WIRE_LENGTH: repaired on estimates, new
+# bank routes came back at up to 430 ps once routed (limit 320). Then setup,
+# keeping every buffer, then hold with the clock tree stage's margin.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
+  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
 repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired

@@ -4,8 +4,10 @@ set apb_period  10000
 # CLOCKS
 create_clock -name core_clk -period $core_period [get_ports core_clk]
 create_clock -name apb_pclk -period $apb_period [get_ports apb_pclk]
-set_clock_uncertainty -setup 29 [all_clocks]
-set_clock_uncertainty -hold 8 [all_clocks]
+set setup_uncertainty 29
+set hold_uncertainty 8
+set_clock_uncertainty -setup $setup_uncertainty [all_clocks]
+set_clock_uncertainty -hold $hold_uncertainty [all_clocks]
 
 # TEST PINS
 # The flow leaves both test pins free, so that hold repair also covers the
@@ -99,8 +101,11 @@ set_false_path -hold -from [get_ports core_rst_n]
 # analysis too. Flat timing of top run 4 on partition run 7 found fast-corner
 # hold 10 to 11 ps worse at the partition pins than the views, so the flow
 # repairs hold into and out of the partitions with 12 ps more uncertainty.
+# An uncertainty on a pin replaces the clock's for that pin, so the setup
+# figure is given again.
 if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
-  set boundary_hold_uncertainty 20
+  set boundary_hold_uncertainty [expr {$hold_uncertainty + 12}]
+  set_clock_uncertainty -setup $setup_uncertainty [get_pins u_part*/core_clk]
   set_clock_uncertainty -hold $boundary_hold_uncertainty [get_pins u_part*/core_clk]
   set partition_outputs [get_pins -of_objects [get_cells u_part*] -filter "direction == output"]
   set boundary_registers {}
@@ -111,6 +116,7 @@ if {[info exists ::env(SDC_TEST_PINS)] && $::env(SDC_TEST_PINS) eq "free"} {
     }
   }
   if {[llength $boundary_registers]} {
+    set_clock_uncertainty -setup $setup_uncertainty $boundary_registers
     set_clock_uncertainty -hold $boundary_hold_uncertainty $boundary_registers
   }
 }
