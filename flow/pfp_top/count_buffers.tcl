@@ -119,7 +119,7 @@ proc cell_kind {inst} {
     return wire
   } elseif {[regexp {^load_slew[0-9]+$} $leaf]} {
     return slew
-  } elseif {[regexp {^(rebuffer|split)[0-9]+$} $leaf]} {
+  } elseif {[regexp {^(rebuffer|split|clone)[0-9]+$} $leaf]} {
     return rebuffer
   } elseif {[regexp {^clk_eco_delay_[0-9]+$} $leaf]} {
     return eco_balance
