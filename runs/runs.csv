@@ -32,3 +32,4 @@ top-4,pfp_top,9222569,detailed route,0.3,0,-31.2,,0,,,extracted in the ECO's fir
 top-4,pfp_top,33ec5b8,eco,19.6,0,2.8,,0,,,ECO reports after reroute and clock trim; 4 slew violations; port registers 8.4/14.4 ps from the mean
 top-4,pfp_top,33ec5b8,signoff,22.4,0,2.8,0,0,3082.6,21869,whole run FAIL on drc (2872 markers) clocks (1 pin) electrical (4 pins and 1 port); IR 1.40%
 part-8,pfp_part,9ae93a7,signoff,10.0,0,2.6,0,0,3338.9,25182,SIGNOFF PASS (29 checks); grid vias cut to 82 nm; views with input max_transition 100 ps
+top-5,pfp_top,9ae93a7,signoff,-40.0,-59.4,2.8,0,0,2958.7,19577,FAIL slack (boundary uncertainty dropped the setup figure) and electrical (19 pins); drc and clocks clean; 1236 hold buffers
