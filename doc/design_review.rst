@@ -61,3 +61,36 @@ Case Severity Failing case                                    Fix               
 5    minor    Skewed streams can drop from different rows     The drop decision is made when a row's window   ``stall``  
               when a frame is cut.                            opens, before any stream has started that row.
 ==== ======== =============================================== =============================================== ==========================
+
+Closure review
+--------------
+
+==== ======== =============================================== =============================================== ==========================
+Case Severity Failing case                                    Fix                                             Covered by
+==== ======== =============================================== =============================================== ==========================
+C1   serious  The partition's macro-grid vias pad M4 to the   The M4-M5 vias of the macro grids lose their    ``signoff`` drc on top
+              macros' 96 nm supply bars, which the deck       vertical M4 enclosure (82 nm pads).             run 5 (no M4.W.3 marker
+              rejects once the macros' empty GDS is merged                                                    in 266 windows)
+              (2,871 M4.W.3 markers at the top).
+C2   minor    pdngen leaves a minimum-width M7 strap in the   Slivers narrower than twice M7's minimum width  ``signoff`` drc on top
+              top's east channel, whose M7-M8 via misses the  are removed with their vias after pdngen.       run 5
+              enclosure rule.
+C3   serious  The top's scan stitch tied the last flop to     Scan is stitched after the tree by clock leaf,  ``signoff`` electrical
+              scan_out with no port buffer.                   with a buffer on every scan port.               and ``scan-sim-top`` on
+                                                                                                              top run 5
+C4   serious  The partition views give single-value arcs at   Every view input carries a 100 ps               ``flat-timing``
+              a sharp input edge and no input slew limit, so  max_transition, and the slow view is written at
+              the top drove 138 partition inputs over 320 ps  that slew.
+              unseen.
+C5   serious  The views leave OCV out of their hold arcs and  The top repairs hold at the partition pins with ``flat-timing``
+              use the late clock-to-output arc early, 10 to   12 ps more uncertainty (implementation only).
+              11 ps of hold that only flat timing sees.
+C6   minor    Hold buffers of the tree stage outlive the ECO  The ECO removes every hold buffer and repairs   top run 5 census
+              that moves the taps (460 on partition outputs   hold again on the routed clocks (1,417 removed,
+              served 2 endpoints).                            87 put back).
+C7   minor    After a core reset, the status handshake can    Not fixed, since the RTL is frozen. Copies      ``bench-crossings``
+              complete a copy from a snapshot that the core   within three register clocks of a core reset    (``transfer_core``
+              rewrites in the same register clock, and copy   are counted, not judged.                        run)
+              out of order; a settings copy can follow a
+              stale request after commit_busy falls.
+==== ======== =============================================== =============================================== ==========================
