@@ -14,6 +14,7 @@ TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 include tb/vectors.mk
 include scripts/checks.mk
 include eco/kit.mk
+include flow/handoff.mk
 
 # CI
 test: ci
