@@ -205,3 +205,14 @@ Power
 - Partition grid: M1 and M2 rails, M5 and M6 straps, supply pins on M6. The SRAM supply pins on M4 join the M5 straps through a macro grid.
 - Top grid: M7 straps over the partitions onto their M6 pins, and an M8 and M9 mesh fed from a staggered M9 bump array of 40 um per rail. Each bump is given to sign-off as three feed points on the M9 straps under its 12 um pad. The keep-out carries no metal, and the mesh is closed around it with rings.
 - Static IR budget: 2.5% per rail, 0.5% inside the partition and 2.0% at the top. IR analysis uses 4 mW per 256x64 macro and 2 mW per 1R1W macro.
+- The SRAM supply bars are 96 nm tall on M4, and the macros' GDS holds no bar. The M4-M5 vias of the macro grid therefore have no vertical M4 enclosure (82 nm pads), since the deck rejects M4 shapes whose height is an even multiple of the 24 nm minimum width.
+
+Late kit update
+---------------
+
+After the first closure the kit's late release bans every cell of xp33 drive in all three flavours, and every AOI and OAI cell of five or more inputs, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. Every target of this specification stays as it is. The release is taken by ECO on the frozen databases of both levels, so the RTL, the flow scripts and make's rebuild of the first closure are unchanged.
+
+- The banned list is queried from the installed Liberty files (drive name, and input pins of AOI and OAI cells), 34 cells in each flavour and 102 in all. In the first closure only AOI221x1 occurs: 22 instances in the partition and 14 in the top, 190 in the die. The raised capacitance is the kit's extraction rules and per-layer RC settings scaled per layer, with resistance and every other figure unchanged. ``make kit-update`` writes both under build/kit_update.
+- The ECO of a level replaces each banned instance with another drive of the same cell where the kit still has one, and otherwise with two allowed cells of the same function (an AOI221 as AND2 and AOI211). The new cells are placed with every other cell fixed, the level is extracted with the raised capacitance, setup, hold, slew and capacitance are repaired with the banned list in force, and the level is routed again. Each stage writes a database (eco/pfp_part.mk, eco/pfp_top.mk).
+- The partition's views are written again from its post-ECO database under the updated kit, one corner a session, and the top's ECO reads them.
+- The outline, the pins and their order, the macros, the partitions' placement, the keep-out and the grid stay. ``make eco-floorplan-check`` compares each post-ECO database with its first closure and fails on any change of these, and ``make eco-banned-check`` counts banned instances at every level, the partition's copies in the top included, and fails on any. Sign-off of the post-ECO build uses signoff/pfp_part_eco.toml and signoff/pfp_top_eco.toml, with the same limits, a frozen table whose start is the first closure, and the raised-capacitance rules at every corner.
