@@ -15,6 +15,8 @@ include tb/vectors.mk
 include scripts/checks.mk
 include eco/kit.mk
 include flow/handoff.mk
+include eco/pfp_part.mk
+include eco/pfp_top.mk
 
 # CI
 test: ci
@@ -71,13 +73,14 @@ top-check:
 	$(MAKE) -f flow/pfp_top/Makefile check
 
 # SIGN-OFF
-# Each level is built to GDS first, the partition with its views, which the
-# top reads. Every judgement then runs even when one before it has failed,
-# so that one run lists every miss.
+# The first closure of both levels is built to GDS first, the partition with
+# its views, which the top reads, then the late kit ECO of both levels on
+# those databases. Every judgement then runs even when one before it has
+# failed, so that one run lists every miss.
 SIGNOFF_OUT    := build/signoff
-SIGNOFF_CHECKS := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
-
 SIGNOFF_FLAGS  ?=
+FIRST_CHECKS   := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
+ECO_CHECKS     := eco-banned-check eco-floorplan-check scan-sim-part-eco scan-sim-top-eco flat-timing-eco
 
 signoff-part:
 	$(SIGNOFF) run signoff/pfp_part.toml --out $(SIGNOFF_OUT)/pfp_part -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -85,13 +88,32 @@ signoff-part:
 signoff-top:
 	$(SIGNOFF) run signoff/pfp_top.toml --out $(SIGNOFF_OUT)/pfp_top -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
+signoff-part-eco:
+	$(SIGNOFF) run signoff/pfp_part_eco.toml --out $(SIGNOFF_OUT)/pfp_part_eco -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-eco:
+	$(SIGNOFF) run signoff/pfp_top_eco.toml --out $(SIGNOFF_OUT)/pfp_top_eco -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# The post-ECO databases through the same scripts
+scan-sim-part-eco:
+	$(MAKE) --no-print-directory scan-sim-part SCAN_PART_DB=$(ECO_PART)/6_final.odb CHECKS=build/checks/eco
+
+scan-sim-top-eco:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_PART_DB=$(ECO_PART)/6_final.odb SCAN_TOP_DB=$(ECO_TOP)/6_final.odb \
+	  CHECKS=build/checks/eco
+
+flat-timing-eco:
+	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(SIGNOFF_OUT)/pfp_part_eco SIGNOFF_TOP=$(SIGNOFF_OUT)/pfp_top_eco \
+	  FLAT_REPORTS=build/checks/eco/flat_timing
+
 signoff:
 	$(MAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES)
 	$(MAKE) -f flow/pfp_top/Makefile final NUM_CORES=$(NUM_CORES)
 	@failed=""; \
-	for step in signoff-part signoff-top $(SIGNOFF_CHECKS); do \
+	$(MAKE) --no-print-directory kit-update eco-part eco-top NUM_CORES=$(NUM_CORES) || failed=" eco-build"; \
+	for step in signoff-part signoff-top $(FIRST_CHECKS) signoff-part-eco signoff-top-eco $(ECO_CHECKS); do \
 	  echo "signoff: $$step"; \
 	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: both levels and every own check passed"
+	echo "signoff: both levels, both builds and every own check passed"
