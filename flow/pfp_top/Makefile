@@ -21,7 +21,9 @@ CONFIG_NAMES = TOP_VERILOG_FILES PART_LEF PART_LIB_SLOW PART_LIB_FAST PART_GDS
 $(shell mkdir -p $(STAMPS) && $(ORFS) $(addprefix print-,$(CONFIG_NAMES)) 2>/dev/null \
   | sed -n 's/^\([A-Z_]*\): /\1 := /p' > $(STAMPS)/config_values.mk)
 include $(STAMPS)/config_values.mk
-SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(MAKEOVERRIDES)
+# NUM_CORES is fixed here, so it is left out of the command line's part:
+# given there or not, it must not change a stamp.
+SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
