@@ -13,16 +13,16 @@ pfp_part,synth_cells,22691
 pfp_part,timed_endpoints,12084
 pfp_part,wire_length_um,102503
 pfp_top,bench_row_cycles,72
-pfp_top,cell_area_um2,3082.58
+pfp_top,cell_area_um2,3009.95
 pfp_top,core_area_um2,125019
 pfp_top,die_area_um2,126645
 pfp_top,excepted_endpoints,798
 pfp_top,exceptions,14
-pfp_top,hold_slack_ns,0.002801
+pfp_top,hold_slack_ns,-0.001201
 pfp_top,max_delays_ns,0.952
 pfp_top,period_ns,0.952
-pfp_top,power_mw,298.335
-pfp_top,setup_slack_ns,0.022363
-pfp_top,synth_cells,15760
+pfp_top,power_mw,297.294
+pfp_top,setup_slack_ns,-0.027375
+pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
-pfp_top,wire_length_um,284897
+pfp_top,wire_length_um,273729

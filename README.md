@@ -2,33 +2,35 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Routed partition](doc/images/pfp_part_route.png)
+![Routed top, top run 6](doc/images/pfp_top_route.png)
 
-The partition is signed off: `signoff run signoff/pfp_part.toml` reads SIGNOFF PASS on partition run 7. The top is routed to a merged GDS and passes timing at every corner and mode, IR, function, gate-level simulation and equivalence, but its whole sign-off run fails on layout items (see Status). The RTL is frozen.
+The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack: after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO signs off under the updated kit on partition run 8. The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
 
 ## Targets and measured results
 
-Partition figures are from the whole `signoff` run on partition run 7 (RTL of 9222569, flow of 9f8c23f). Top figures are from the whole `signoff` run on top run 4 (RTL of 9222569, flow of 33ec5b8). Bench figures are from `signoff run --only bench` on the frozen RTL.
+First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, frozen), record runs/clean-1.rst. Post-ECO partition: `make kit-update eco-part` and `signoff run signoff/pfp_part_eco.toml` on partition run 8, which is the same layout as the clean run's partition, record runs/part-eco-1.rst. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
-| Target | Required | Measured | Status |
-| --- | --- | --- | --- |
-| Core clock, setup at SS 0.63 V 100 C | 952 ps, 29 ps uncertainty, 5% OCV | partition +10.0 ps; top +22.4 ps (shift +690.4 ps) | met at both levels |
-| Hold, also at FF | 8 ps uncertainty | partition +2.6 ps; top +2.8 ps at FF, +21.2 ps at TT, +35.4 ps at SS | met at both levels; flat timing misses, see Status |
-| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`, workload run) | met |
-| Partition cells | about 24,000 | 25,182 placed | 2 baseline units |
-| Top cells | about 12,000 | 21,869 placed | over, mostly hold and clock delay buffers |
-| Whole die | about 204,000 placed cells | 223,325 (8 x 25,182 + the top) | reported |
-| Partition utilization | 54% routed | 53.6% | met |
-| SLVT share | at most 28% of cells | partition 18.6%, top 19.5%, whole die 18.7% (`make vt-mix`) | met |
-| IR drop, partition | at most 0.5% | 0.30% (VDD), 0.33% (VSS) | met |
-| IR drop, top | at most 2.0% | 1.27% (VDD), 1.40% (VSS) | met |
-| Port-register clock skew, top | 5% of the period (47.6 ps) | 10.1 ps at SS, 13.3 ps at TT, 16.6 ps at FF | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | partition: nothing above M6; top: M2 to M7 | met |
-| DRC and LVS, partition | no error beyond a stock block's | 0 router violations, drc and lvs pass | met |
-| DRC and LVS, top | no error beyond a stock block's | 0 router violations, lvs passes; drc fails on 2,872 markers (2,871 M4.W.3 on double-width clock trunk routes, 1 V7.M7.EN.1) | open |
-| Bench | every run passes | 11 of 11 | met |
-| Coverage | 90% of lines and branches | 99.6% lines, 98.9% branches (top sign-off run) | met |
-| Mutants | 85% of 30, 70% of 20 control | top 100% and 95% (top sign-off run); partition 86.7% and 95% (e77dcaf) | met |
+| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Status |
+| --- | --- | --- | --- | --- | --- |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | -27.4 ps, 11 endpoints | ECO_SETUP (typ) | top open |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | -1.1 / +5.7 / -1.2 ps | ECO_HOLD (typ) | top open |
+| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +687.4 ps | | met |
+| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | | met |
+| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,258 | ECO_CELLS | reported |
+| Whole die, placed cells | about 204,000 (estimate) | | 221,714 (8 x 25,182 + 20,258) | | reported |
+| Utilization | 54% in the partition | 53.6% | | | met |
+| SLVT share | at most 28% of cells | VT_PART | VT_TOP | | VT_STATUS |
+| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | ECO_IR | met |
+| Port-register skew | 47.6 ps (5% of the period) | | 28.5 / 20.3 / 21.5 ps at SS / TT / FF | | met |
+| Clock pin slew, TT | 60 ps | 20.1 ps | 56.9 ps | | met |
+| Data slew | 320 ps | met | met (0 pins over) | | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers in 266 windows, lvs pass | ECO_DRC | met |
+| Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | met |
+| Flat timing | both corners and modes | | FLAT | | FLAT_STATUS |
+| Scan shift simulation | every chain | 4 chains, 2,824 flops | SCAN_TOP | | SCAN_STATUS |
+| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 (top run 4) | BANNED | partition met, top open |
 
 ## RTL freeze
 
@@ -61,10 +63,15 @@ Other entry points:
 | `make vectors` | regenerate the bench vectors from the reference model |
 | `make -f flow/Makefile part-views` | partition from RTL to GDS and its hand-off views |
 | `make -f flow/pfp_top/Makefile final` | top from RTL to the merged GDS, ECO included |
-| `make signoff` | builds both levels, runs `signoff` at each and every own check below |
+| `make signoff` | builds the first closure of both levels and their late kit ECO, then runs `signoff` on all four and every own check below (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make kit-update` | the late kit release as generated files in build/kit_update (banned cells, raised-capacitance rules) |
+| `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage |
+| `make eco-banned-check`, `make eco-floorplan-check` | banned instances at every level, and the post-ECO floorplan against the first closure |
+| `make handoff-first`, `make handoff-eco` | hand-off views of both levels for each build in build/handoff |
+| `make bench-probes` | baseline loop latency at 1, 2 and 4 units and the crossing handshake checks, in Verilator |
 | `make scan-sim-part`, `make scan-sim-top` | scan shift simulation through every chain of the routed netlists |
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
-| `make flat-timing` | flat timing across the hierarchy in sta, both corners and modes |
+| `make flat-timing` | flat timing across the hierarchy in sta, both corners and modes, on sign-off's netlists and parasitics |
 | `make vt-mix`, `make part-targets-routed`, `make top-targets-routed` | SLVT share, utilization, channels, keep-out, pin sides and layers |
 
 ## Tools
@@ -85,8 +92,8 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 
 ## Status
 
-- Partition: routed to GDS with hand-off views on the corrected outline (run 7). Its whole `signoff` run reads SIGNOFF PASS (28 checks), with setup +10.0 ps at SS, hold +2.6 ps at FF and 0.33% of static drop.
-- Top: routed to a merged GDS on the partition's views (run 4), then an ECO stage on the routed database (flow/pfp_top/eco.tcl): clock taps evened out on the extracted routes, slew, setup and hold repaired, a full reroute, and a clock trim by cell flavour. Its whole `signoff` run in both modes reads SIGNOFF FAIL on three checks, all in signoff/pending: drc (2,871 M4.W.3 markers on the clock trunk routes, whose non-default rule doubles the width, and one V7 enclosure marker by the east clock pin), clocks (one leaf pin at 68.7 ps against 60 ps at TT) and electrical (4 pins over 320 ps of slew on bank nets to the north partitions, and scan_out[34] without a port buffer). Timing, IR, routing, LVS, function, coverage, mutants, gate-level simulation, equivalence and crossings pass.
-- Own checks outside `signoff`, on the routed netlists: scan shift simulation passes through all 4 partition chains and all 36 top chains, the four-state reset simulation passes at both levels, the SLVT share and both levels' floorplan targets pass. Flat timing across the hierarchy (`make flat-timing`) fails: hold misses by 21.4 ps at slow and 19.8 ps at fast (TNS -132.8 ps), worst from a partition's status output (u_part2/sts_rows[3]) into the frame controller, while `signoff` on the partition views passes that path; setup is met (+10.0 ps slow, +210.3 ps fast; shift +690.4 ps). About 1,000 partition-side loads of crossing nets carry no wire in the flat session, so the figures are estimates.
-- The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate, and the counts above are measured against the statement of work.
-- Open items of the top are listed with their figures in signoff/pending.
+- Closed: DRC at both levels (the partition's macro-grid vias and a pdngen sliver were the causes of top run 4's 2,872 markers), clock slew (42.8 ps worst), port buffers on every scan port, slew on the bank nets that cross the south row (a repeater at least every 100 um in the top's ECO), the hold buffer count (4,029 in top run 4, 1,236 in top run 5), fully annotated flat timing with its hold misses at the partition boundary, and scan simulation that checks every flop's place in its chain.
+- Open at the top (signoff/pending): setup and hold after the ECO's full reroute, as above. The ECO repairs on extracted wires to +2.5 ps setup and +10 ps hold, and the reroute that follows moves long nets and clock feeds again. Flat timing of top run 5 failed only the setup path that its sign-off also failed.
+- Open for the late kit update: the top's ECO on the first closure of this checkout, the post-ECO sign-off of the top, the banned-cell and floorplan comparisons on both post-ECO databases, and the hand-off views of the post-ECO build.
+- Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
+- The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
