@@ -33,3 +33,7 @@ top-4,pfp_top,33ec5b8,eco,19.6,0,2.8,,0,,,ECO reports after reroute and clock tr
 top-4,pfp_top,33ec5b8,signoff,22.4,0,2.8,0,0,3082.6,21869,whole run FAIL on drc (2872 markers) clocks (1 pin) electrical (4 pins and 1 port); IR 1.40%
 part-8,pfp_part,9ae93a7,signoff,10.0,0,2.6,0,0,3338.9,25182,SIGNOFF PASS (29 checks); grid vias cut to 82 nm; views with input max_transition 100 ps
 top-5,pfp_top,9ae93a7,signoff,-40.0,-59.4,2.8,0,0,2958.7,19577,FAIL slack (boundary uncertainty dropped the setup figure) and electrical (19 pins); drc and clocks clean; 1236 hold buffers
+part-9,pfp_part,d74a5a3,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout make signoff; SIGNOFF PASS (27 checks); same layout as run 8
+top-6,pfp_top,d74a5a3,eco,2.5,0,10.0,,0,,,ECO after repair on extracted wires (flow SDC); 0 slew violations
+top-6,pfp_top,d74a5a3,signoff,-27.4,-173.7,-1.2,0,0,3010.0,20258,clean-checkout make signoff; FAIL slack after the ECO reroute; drc clocks electrical clean
+part-eco-1,pfp_part,b5c21ad,signoff,9.0,0,7.7,0,0,3344.5,25251,late kit ECO on run 8 under the updated kit; 22 AOI221x1 rebuilt; 29 checks pass

@@ -4,7 +4,7 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 
 ![Routed top, top run 6](doc/images/pfp_top_route.png)
 
-The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack: after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO signs off under the updated kit on partition run 8. The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
+The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack (its drc, clocks and electrical failed in that run only on stale rows of signoff/pending, under which nothing failed): after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO passes every sign-off check under the updated kit on partition run 8. The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
 
 ## Targets and measured results
 
@@ -12,25 +12,25 @@ First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, 
 
 | Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Status |
 | --- | --- | --- | --- | --- | --- |
-| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | -27.4 ps, 11 endpoints | ECO_SETUP (typ) | top open |
-| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | -1.1 / +5.7 / -1.2 ps | ECO_HOLD (typ) | top open |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | -27.4 ps, 11 endpoints | +9.0 ps (typ) | top open |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | -1.1 / +5.7 / -1.2 ps | +29.1 / +16.1 / +7.7 ps (typ) | top open |
 | Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +687.4 ps | | met |
 | Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | | met |
-| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,258 | ECO_CELLS | reported |
+| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,258 | 25,251 | reported |
 | Whole die, placed cells | about 204,000 (estimate) | | 221,714 (8 x 25,182 + 20,258) | | reported |
 | Utilization | 54% in the partition | 53.6% | | | met |
-| SLVT share | at most 28% of cells | VT_PART | VT_TOP | | VT_STATUS |
-| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | ECO_IR | met |
+| SLVT share | at most 28% of cells | 18.6% | 20.0% (18.8% of the whole die) | | met |
+| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | met |
 | Port-register skew | 47.6 ps (5% of the period) | | 28.5 / 20.3 / 21.5 ps at SS / TT / FF | | met |
 | Clock pin slew, TT | 60 ps | 20.1 ps | 56.9 ps | | met |
 | Data slew | 320 ps | met | met (0 pins over) | | met |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers in 266 windows, lvs pass | ECO_DRC | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers in 266 windows, lvs pass | 0 judged markers, lvs pass | met |
 | Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | met |
 | Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | met |
-| Flat timing | both corners and modes | | FLAT | | FLAT_STATUS |
-| Scan shift simulation | every chain | 4 chains, 2,824 flops | SCAN_TOP | | SCAN_STATUS |
-| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 (top run 4) | BANNED | partition met, top open |
+| Flat timing | both corners and modes | | setup -27.4 ps SS, hold -1.1 ps SS and -5.4 ps FF (func); shift setup +687.4 ps | | open |
+| Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops, every flop at its listed place | | met |
+| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 (top run 4) | 0 (22 rebuilt) | partition met, top open |
 
 ## RTL freeze
 
