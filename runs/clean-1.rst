@@ -58,3 +58,26 @@ A slip during the run
 ---------------------
 
 While the top's sign-off ran, a call of ``make -f flow/pfp_top/Makefile route_image`` in the clone, without the ``NUM_CORES=8`` that ``make signoff`` passes, changed the stages' stamps and ran the top again from synthesis until it was stopped in global routing. It rewrote the clone's synthesis, floorplan, placement and tree results and scan_chains.txt. The routed database, GDS, netlist and SPEF of top run 6, which sign-off and the checks read, were not touched. The stamps no longer depend on whether NUM_CORES is given (commit after this run). The layout picture was then made from top run 6's database in a separate work folder.
+
+Own checks
+----------
+
+``make signoff`` ended with ``signoff: FAIL in signoff-top flat-timing``. The own checks read:
+
+==================== ===================================================================
+Check                Result
+==================== ===================================================================
+scan-sim-part        PASS, 4 chains, 2,824 flops, every flop at its listed position
+scan-sim-top         PASS, 36 chains, 26,282 flops
+fourstate            PASS at both levels
+flat-timing          FAIL: func setup -27.4 ps SS, hold -1.1 ps SS and -5.4 ps FF (TNS
+                     -19.2 ps); shift setup +687.4 ps, hold -1.1 ps SS. Every loaded net
+                     was annotated.
+vt-mix               PASS: SLVT 18.6% of the partition, 20.0% of the top, 18.8% of the
+                     221,714 cells of the die (limit 28%)
+part-targets-routed  PASS
+top-targets-routed   PASS: keep-out clear on 20 layers, channels 8.856 um, middle 11.880
+                     um, strips 9.990 um
+==================== ===================================================================
+
+scan-sim-top read the chain list that the slip above had rewritten. It was compared against the netlist of top run 6's routed database, and every flop sat at its listed place, so the list is the one that run stitched.
