@@ -29,6 +29,8 @@ Router violations, DRC          0, 0                                    0, 0
 
 The middle column is the first closure timed with the raised extraction, before any change, by the project's report script; it shows what the raised capacitance cost (5.8 ps of setup). Sign-off counts 69 cells added, 22 resized, 0 moved and 0 removed. ``make eco-floorplan-check ECO_LEVELS=part`` passed every item (die, core, rows, 128 pins and their order, the four macros, blockages and the grid's 36,464 vias), and sign-off's frozen check passed ports, pins, pin order, outline and the clock tree.
 
-Sign-off read 29 checks passed and failed record only, because runs/signoff.csv had no row for this configuration yet. The run was repeated with ``--record`` to write one.
+Sign-off read 29 checks passed and failed record only, because runs/signoff.csv had no row for this configuration yet. The repeat with ``--record`` wrote the rows and read::
+
+    SIGNOFF PASS pfp_part_eco: 29 passed; not applicable: antenna, rebuilt, levels, faults, record
 
 Not done in this record: the top's ECO on the first closure of this checkout, the banned count across both levels (``make eco-banned-check`` needs the top's post-ECO database), and the hand-off views of the post-ECO build.

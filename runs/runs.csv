@@ -36,4 +36,4 @@ top-5,pfp_top,9ae93a7,signoff,-40.0,-59.4,2.8,0,0,2958.7,19577,FAIL slack (bound
 part-9,pfp_part,d74a5a3,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout make signoff; SIGNOFF PASS (27 checks); same layout as run 8
 top-6,pfp_top,d74a5a3,eco,2.5,0,10.0,,0,,,ECO after repair on extracted wires (flow SDC); 0 slew violations
 top-6,pfp_top,d74a5a3,signoff,-27.4,-173.7,-1.2,0,0,3010.0,20258,clean-checkout make signoff; FAIL slack after the ECO reroute; drc clocks electrical clean
-part-eco-1,pfp_part,b5c21ad,signoff,9.0,0,7.7,0,0,3344.5,25251,late kit ECO on run 8 under the updated kit; 22 AOI221x1 rebuilt; 29 checks pass
+part-eco-1,pfp_part,b5c21ad,signoff,9.0,0,7.7,0,0,3344.5,25251,late kit ECO on run 8; SIGNOFF PASS under the updated kit (29 checks); 22 AOI221x1 rebuilt

@@ -12,6 +12,19 @@ pfp_part,setup_slack_ns,0.010042
 pfp_part,synth_cells,22691
 pfp_part,timed_endpoints,12084
 pfp_part,wire_length_um,102503
+pfp_part_eco,bench_row_cycles,72
+pfp_part_eco,cell_area_um2,3344.55
+pfp_part_eco,core_area_um2,9871.24
+pfp_part_eco,die_area_um2,10087.9
+pfp_part_eco,excepted_endpoints,0
+pfp_part_eco,exceptions,4
+pfp_part_eco,hold_slack_ns,0.007676
+pfp_part_eco,period_ns,0.952
+pfp_part_eco,power_mw,35.6725
+pfp_part_eco,setup_slack_ns,0.009016
+pfp_part_eco,synth_cells,22691
+pfp_part_eco,timed_endpoints,12084
+pfp_part_eco,wire_length_um,102609
 pfp_top,bench_row_cycles,72
 pfp_top,cell_area_um2,3009.95
 pfp_top,core_area_um2,125019

@@ -4,7 +4,7 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 
 ![Routed top, top run 6](doc/images/pfp_top_route.png)
 
-The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack (its drc, clocks and electrical failed in that run only on stale rows of signoff/pending, under which nothing failed): after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO passes every sign-off check under the updated kit on partition run 8. The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
+The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack (its drc, clocks and electrical failed in that run only on stale rows of signoff/pending, under which nothing failed): after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO reads SIGNOFF PASS under the updated kit (`signoff run signoff/pfp_part_eco.toml --record` on partition run 8). The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
 
 ## Targets and measured results
 
