@@ -106,14 +106,58 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(SIGNOFF_OUT)/pfp_part_eco SIGNOFF_TOP=$(SIGNOFF_OUT)/pfp_top_eco \
 	  FLAT_REPORTS=build/checks/eco/flat_timing
 
+# The steps run side by side where one doesn't need another
+# (SIGNOFF_JOBS at a time): the partition's judgements and its ECO while the
+# top is built, the top's judgements while the top's ECO runs. Each build
+# step and sub-make runs its own stages in order (-j1). A build step that
+# fails stops what needs it, and a judgement that fails is listed; the run
+# fails at the end if anything is listed in build/signoff/failed.txt.
+SIGNOFF_JOBS   ?= 3
+SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+SUBMAKE        := $(MAKE) -j1 --no-print-directory
+
+.PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top
+
+so-part:
+	$(SUBMAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES) || { echo part-build >> $(SIGNOFF_FAILED); exit 1; }
+so-top: so-part
+	$(SUBMAKE) -f flow/pfp_top/Makefile final NUM_CORES=$(NUM_CORES) || { echo top-build >> $(SIGNOFF_FAILED); exit 1; }
+so-kit:
+	$(SUBMAKE) kit-update || { echo kit-update >> $(SIGNOFF_FAILED); exit 1; }
+so-eco-part: so-part so-kit
+	$(SUBMAKE) eco-part NUM_CORES=$(NUM_CORES) || { echo eco-part-build >> $(SIGNOFF_FAILED); exit 1; }
+so-eco-top: so-top so-eco-part
+	$(SUBMAKE) eco-top NUM_CORES=$(NUM_CORES) || { echo eco-top-build >> $(SIGNOFF_FAILED); exit 1; }
+
+# A judgement and the steps that it needs
+define judge
+.PHONY: so-$(1)
+so-$(1): $(2)
+	@echo "signoff: $(1)"
+	@$(SUBMAKE) $(1) || echo $(1) >> $(SIGNOFF_FAILED)
+endef
+$(eval $(call judge,fourstate,))
+$(eval $(call judge,signoff-part,so-part))
+$(eval $(call judge,scan-sim-part,so-part))
+$(eval $(call judge,part-targets-routed,so-part))
+$(eval $(call judge,signoff-top,so-top))
+$(eval $(call judge,scan-sim-top,so-top))
+$(eval $(call judge,vt-mix,so-top))
+$(eval $(call judge,top-targets-routed,so-top))
+$(eval $(call judge,flat-timing,so-signoff-part so-signoff-top))
+$(eval $(call judge,signoff-part-eco,so-eco-part))
+$(eval $(call judge,scan-sim-part-eco,so-eco-part))
+$(eval $(call judge,signoff-top-eco,so-eco-top))
+$(eval $(call judge,scan-sim-top-eco,so-eco-top))
+$(eval $(call judge,eco-banned-check,so-eco-top))
+$(eval $(call judge,eco-floorplan-check,so-eco-top))
+$(eval $(call judge,flat-timing-eco,so-signoff-part-eco so-signoff-top-eco))
+
+SIGNOFF_STEPS := $(FIRST_CHECKS) $(ECO_CHECKS) signoff-part signoff-top signoff-part-eco signoff-top-eco
+so-all: $(addprefix so-,$(SIGNOFF_STEPS))
+
 signoff:
-	$(MAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES)
-	$(MAKE) -f flow/pfp_top/Makefile final NUM_CORES=$(NUM_CORES)
-	@failed=""; \
-	$(MAKE) --no-print-directory kit-update eco-part eco-top NUM_CORES=$(NUM_CORES) || failed=" eco-build"; \
-	for step in signoff-part signoff-top $(FIRST_CHECKS) signoff-part-eco signoff-top-eco $(ECO_CHECKS); do \
-	  echo "signoff: $$step"; \
-	  $(MAKE) --no-print-directory $$step || failed="$$failed $$step"; \
-	done; \
-	if [ -n "$$failed" ]; then echo "signoff: FAIL in$$failed"; exit 1; fi; \
-	echo "signoff: both levels, both builds and every own check passed"
+	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) so-all || true
+	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: both levels, both builds and every own check passed"

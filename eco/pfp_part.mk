@@ -13,9 +13,13 @@ ECO_PART_VIEWS   ?= $(ECO_REPO)/build/views_eco
 NUM_CORES        ?= 8
 FLOW_HOME        ?= /opt/orfs/flow
 
-# The incremental route stops on this partition (route.tcl), so the
-# partition is routed again in full by default
-ECO_PART_ROUTE_MODE ?= full
+# incremental or full (eco/pfp_part/route.tcl). The incremental route
+# takes the nets of cells within ECO_NEIGHBOUR_X um on either side of a
+# changed cell, and of the rows that abut it, as the top's ECO does
+# (flow/pfp_top/eco.mk), and runs again on a pin without access point, at
+# most four times (flow/scripts/route_attempts.sh).
+ECO_PART_ROUTE_MODE ?= incremental
+ECO_NEIGHBOUR       := ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0 ECO_KEEP_WIRES=0
 
 ECO_PART_SCRIPTS := $(ECO_REPO)/eco/pfp_part
 ECO_PART_STAMPS  := $(ECO_PART)/stamps
@@ -66,8 +70,11 @@ eco-part-repair: eco-part-place
 eco-part-route: eco-part-repair
 	$(ECO_STAGE) --name eco-route --stamp $(ECO_PART_STAMPS)/route --after $(ECO_PART_STAMPS)/repair \
 	  --inputs $(ECO_PART_COMMON) $(ECO_PART_SCRIPTS)/route.tcl $(ECO_PART_CONFIG)/route.mk \
+	    $(ECO_REPO)/flow/scripts/incremental_route.tcl $(ECO_REPO)/flow/scripts/route_attempts.sh \
 	  --outputs $(ECO_PART)/4_route.odb -- \
-	  $(ECO_PART_ORFS) ECO_ROUTE_MODE=$(ECO_PART_ROUTE_MODE) \
+	  sh $(ECO_REPO)/flow/scripts/route_attempts.sh 4 $(ECO_PART)/work/logs/asap7/pfp_part/base/eco_4_route.log \
+	    $(ECO_PART)/4_route.pins \
+	  $(ECO_PART_ORFS) ECO_ROUTE_MODE=$(ECO_PART_ROUTE_MODE) $(ECO_NEIGHBOUR) \
 	    run RUN_SCRIPT=$(ECO_PART_SCRIPTS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route
 
 # Fill and the final products, then the GDS merged from the DEF as the

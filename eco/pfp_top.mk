@@ -14,10 +14,10 @@ ECO_PART_VIEWS   ?= $(ECO_REPO)/build/views_eco
 NUM_CORES        ?= 8
 FLOW_HOME        ?= /opt/orfs/flow
 
-# incremental or full (eco/pfp_part/route.tcl). The partition's incremental
-# route stopped on a pin without access point, so the top is routed again in
-# full by default as well.
-ECO_TOP_ROUTE_MODE ?= full
+# incremental or full (eco/pfp_part/route.tcl). Incremental keeps the clock
+# routes that the first closure was balanced on; its reach around a changed
+# cell is the top flow's (ECO_NEIGHBOUR_X and _Y in flow/pfp_top/eco.mk).
+ECO_TOP_ROUTE_MODE ?= incremental
 
 ECO_TOP_SCRIPTS  := $(ECO_REPO)/eco/pfp_top
 ECO_TOP_SESSIONS := $(ECO_REPO)/eco/pfp_part
@@ -68,8 +68,11 @@ eco-top-repair: eco-top-place
 
 eco-top-route: eco-top-repair
 	$(ECO_TOP_STAGE) --name eco-top-route --stamp $(ECO_TOP_STAMPS)/route --after $(ECO_TOP_STAMPS)/repair \
-	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SESSIONS)/route.tcl $(ECO_TOP_FLOW)/route.mk \
+	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SESSIONS)/route.tcl $(ECO_TOP_FLOW)/route.mk $(ECO_TOP_FLOW)/eco.mk \
+	    $(ECO_REPO)/flow/scripts/incremental_route.tcl $(ECO_REPO)/flow/scripts/route_attempts.sh \
 	  --outputs $(ECO_TOP)/4_route.odb -- \
+	  sh $(ECO_REPO)/flow/scripts/route_attempts.sh 4 $(ECO_TOP)/work/logs/asap7/pfp_top/base/eco_4_route.log \
+	    $(ECO_TOP)/4_route.pins \
 	  $(ECO_TOP_ORFS) ECO_ROUTE_MODE=$(ECO_TOP_ROUTE_MODE) \
 	    run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route
 

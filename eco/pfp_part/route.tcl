@@ -17,48 +17,25 @@ foreach net [$block getNets] {
 }
 set nets [lsort -unique $nets]
 
-# ECO_ROUTE_MODE incremental routes only the changed nets again, and full
-# every signal net, from a fresh global route. On the partition the
-# incremental route stopped in its third pass (DRT-1231, a pin without
-# access point) on a kept scan net that it had ripped up next to a new
-# cell, with pin_access run first too, and a full route started in the same
-# session after that stopped improving at 290 violations. So a failed
-# incremental route ends the stage.
+# ECO_ROUTE_MODE incremental routes only the changed nets again, with the
+# nets of the cells beside a changed one, and full every signal net, from a
+# fresh global route (flow/scripts/incremental_route.tcl). A full reroute
+# of the first-closure top moved its clock taps by up to 45 ps. On the
+# partition, an incremental route without the neighbours' nets stopped in
+# its third pass (DRT-1231, a pin without access point) on a kept scan net
+# that it had ripped up next to a new cell, and a full route started in the
+# same session after that stopped improving at 290 violations. So a pin
+# without access point ends the session, and the stage runs it again with
+# that pin's net in the list (flow/scripts/route_attempts.sh, pins in
+# 4_route.pins).
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_4_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 source $::env(PLATFORM_DIR)/fastroute.tcl
+source [file dirname $::env(ECO_SCRIPTS)]/../flow/scripts/incremental_route.tcl
 
 if {$::env(ECO_ROUTE_MODE) eq "incremental"} {
-  # The changed cells are set down where they stand, inside the incremental
-  # session, so that the global router takes their nets as changed. Every
-  # other net keeps its guides until detailed routing.
-  global_route -start_incremental
-  foreach name $insts {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL"} {
-      $inst setLocation {*}[$inst getLocation]
-    }
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-
-  # The detailed router reroutes every net that has a guide, so the nets
-  # that keep their wires lose their guides.
-  set kept 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && [lsearch -sorted $nets [$net getName]] < 0} {
-      $net clearGuides
-      incr kept
-    }
-  }
-  puts "eco: [llength $nets] nets to route, $kept keep their wires"
-  if {[catch {detailed_route {*}$drt_args} message]} {
-    error "eco: incremental detailed route stopped ($message), route with ECO_ROUTE_MODE=full"
-  }
+  set nets [concat $nets [incremental_route_neighbour_nets $insts $::env(ECO_NEIGHBOUR_X) $::env(ECO_NEIGHBOUR_Y)] \
+    [incremental_route_pin_nets $::env(RESULTS_DIR)/4_route.pins]]
+  incremental_route $insts $nets $drt_args $::env(ECO_KEEP_WIRES)
 } elseif {$::env(ECO_ROUTE_MODE) eq "full"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

@@ -37,13 +37,14 @@ CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl p
                      clock_procs.tcl placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
 ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
-                     final_layer_rc.tcl)
+                     final_layer_rc.tcl) $(REPO)/flow/scripts/incremental_route.tcl $(REPO)/flow/scripts/route_attempts.sh
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
 # STAGES
 # A stage runs again only when the sha256 of its inputs, of its settings or of
 # the stage before it has changed, because the build folder may be restored
-# with new dates. Arguments: stage, stage before, inputs, result, ORFS targets.
+# with new dates. Arguments: stage, stage before, inputs, result, ORFS
+# targets, and a command that runs the ORFS call (optional).
 define stage
 .PHONY: $(1)
 $(1): $(2)
@@ -51,7 +52,7 @@ $(1): $(2)
 	@if cmp -s $(STAMPS)/$(1).want $(STAMPS)/$(1).sha256 && [ -f $(RESULTS)/$(4) ]; then \
 	  echo "$(1): inputs unchanged, $(4) kept"; \
 	else \
-	  rm -f $(STAMPS)/$(1).sha256 && $(ORFS) $(5) && mv $(STAMPS)/$(1).want $(STAMPS)/$(1).sha256; \
+	  rm -f $(STAMPS)/$(1).sha256 && $(6) $(ORFS) $(5) && mv $(STAMPS)/$(1).want $(STAMPS)/$(1).sha256; \
 	fi
 endef
 
@@ -62,14 +63,22 @@ $(eval $(call stage,cts,place,$(CTS_INPUTS),4_cts.odb,do-cts))
 $(eval $(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,do-5_1_grt))
 # Detailed routing, then filler cells in every gap of the rows
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
-# ECO on the routed top in three sessions (eco.tcl): clock taps, repair and
-# reroute, clock trim. The last is written as 6_1_fill.odb in place of the
-# stock fill step, which has nothing to fill on this platform.
-$(eval $(call stage,eco_clock,route,$(ECO_INPUTS),5_4_eco_clock.odb,\
+# ECO on the routed top in five sessions (eco.tcl): extraction, clock taps,
+# repair, incremental route of the changed nets (again with the nets of
+# pins that the router found without access point, route_attempts.sh), and
+# clock trim. The last is written as 6_1_fill.odb in place of the stock
+# fill step, which has nothing to fill on this platform.
+LOGS = $(WORK)/logs/asap7/pfp_top/base
+$(eval $(call stage,eco_extract,route,$(ECO_INPUTS),5_4_eco_before.spef,\
+  ECO_STEP=extract ECO_INPUT=5_route.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run))
+$(eval $(call stage,eco_clock,eco_extract,$(ECO_INPUTS),5_4_eco_clock.odb,\
   ECO_STEP=clock ECO_INPUT=5_route.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_clock run))
-$(eval $(call stage,eco_repair,eco_clock,$(ECO_INPUTS),5_5_eco_routed.odb,\
+$(eval $(call stage,eco_repair,eco_clock,$(ECO_INPUTS),5_5_eco_placed.odb,\
   ECO_STEP=repair ECO_INPUT=5_4_eco_clock.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_repair run))
-$(eval $(call stage,eco,eco_repair,$(ECO_INPUTS),6_1_fill.odb,\
+$(eval $(call stage,eco_route,eco_repair,$(ECO_INPUTS),5_5_eco_routed.odb,\
+  ECO_STEP=route ECO_INPUT=5_5_eco_placed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route run,\
+  sh $(REPO)/flow/scripts/route_attempts.sh 4 $(LOGS)/5_5_eco_route.log $(RESULTS)/5_5_eco_route.pins))
+$(eval $(call stage,eco,eco_route,$(ECO_INPUTS),6_1_fill.odb,\
   ECO_STEP=trim ECO_INPUT=5_5_eco_routed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_trim \
   run do-6_1_fill.sdc))
 # Final report, then the GDS with the partitions' own GDS merged in

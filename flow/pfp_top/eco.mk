@@ -7,3 +7,15 @@ export ECO_SLEW_MARGIN = 35
 # between pins 120 um apart and came back at 418 ps of slew after the ECO's
 # reroute. Repeaters every 100 um bound them whatever way they are routed.
 export ECO_MAX_WIRE_LENGTH = 100
+# Cells within this reach of a cell that the ECO changed, in um, have their
+# nets routed again with the changed ones (flow/scripts/incremental_route.tcl):
+# about nine placement sites on either side, and the cells of the rows that
+# abut.
+export ECO_NEIGHBOUR_X = 0.5
+export ECO_NEIGHBOUR_Y = 0
+# 1 keeps the wires of the nets that the ECO did not change, 0 routes them
+# again on their own guides from the first route
+# (flow/scripts/incremental_route.tcl). On top run 6, with 8,393 nets to
+# route and 12,393 wires kept, the detailed router stalled at 115
+# violations from its fourth pass on.
+export ECO_KEEP_WIRES = 0

@@ -1,15 +1,17 @@
 # ECO ON THE ROUTED TOP
 # Routed wires differ from the global routes that the taps were balanced and
-# repaired on. In two sessions: ECO_STEP=clock evens out the clock taps on
-# the extracted routes, and ECO_STEP=repair repairs slew, setup and hold
-# against the new arrivals and routes the top again. Repair stops
-# (EST-0104) on cells that were moved or added in its own session while
-# their nets keep extracted parasitics, hence the two sessions.
+# repaired on. In sessions: ECO_STEP=clock evens out the clock taps on the
+# extracted routes, ECO_STEP=repair repairs slew, setup and hold against
+# the new arrivals, ECO_STEP=route routes the changed nets again, and
+# ECO_STEP=trim evens out what routing moved. Repair stops (EST-0104) on
+# cells that were moved or added in its own session while their nets keep
+# extracted parasitics, hence the separate clock and repair sessions.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(TOP_FLOW)/placement_reach.tcl
 source $::env(TOP_FLOW)/final_layer_rc.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
+source $::env(TOP_FLOW)/../scripts/incremental_route.tcl
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
@@ -40,14 +42,59 @@ if {$::env(ECO_STEP) eq "trim"} {
   exit
 }
 
+# ROUTE
+# The changed nets get new global routes, and every net is routed again in
+# detail, each unchanged net on its guides from the first route
+# (ECO_KEEP_WIRES in eco.mk). A pin that the detailed router finds
+# without an access point (DRT-1231) stops the session; the stage lists it
+# in 5_5_eco_route.pins and runs the session again, with its net rerouted
+# too (flow/pfp_top/Makefile).
+if {$::env(ECO_STEP) eq "route"} {
+  set insts [incremental_route_read $::env(RESULTS_DIR)/5_5_eco_route.insts]
+  set nets [concat [incremental_route_read $::env(RESULTS_DIR)/5_5_eco_route.nets] \
+    [incremental_route_pin_nets $::env(RESULTS_DIR)/5_5_eco_route.pins]]
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  incremental_route $insts $nets [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1] $::env(ECO_KEEP_WIRES)
+  filler_placement $::env(FILL_CELLS)
+  global_connect
+  check_placement -verbose
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
+
+  # The routed database is written ahead of extraction, which drops the
+  # router's patches. The trim session follows on the extracted routes.
+  orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  eco_extract after
+  eco_report after
+  eco_tap_arrivals
+  exit
+}
+
 # PARASITICS
 # The placement estimate comes first, so that repair can estimate the nets
 # that it changes, and the extracted values then replace it on every routed
 # net. Without the estimate, repair timed its new nets without wire and put
 # an HB1xp67 on a 44 fF route (-370.8 ps once routed).
+# Extraction rewrites the routed wires in memory (the router's patches and
+# about half the wire length were gone from a database written after it),
+# so the routed top is extracted in a session of its own (ECO_STEP=extract)
+# that writes no database, and the clock and repair sessions read its SPEF.
+# The nets that the clock session changes are estimated from placement.
 estimate_parasitics -placement
-define_process_corner -ext_model_index 0 X
-eco_extract $::env(ECO_STEP)
+if {$::env(ECO_STEP) eq "extract"} {
+  define_process_corner -ext_model_index 0 X
+  eco_extract before
+  eco_report before
+  exit
+}
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+}
+est::set_parasitics_src placement
 eco_report $::env(ECO_STEP)
 
 if {$::env(ECO_STEP) eq "clock"} {
@@ -106,6 +153,9 @@ if {$::env(ECO_STEP) eq "clock"} {
 }
 
 # CLOCK NETS
+# What the repair session changes is found against this state
+set before [incremental_route_state]
+
 # Nets of the new and shortened chains and the drivers' old output nets,
 # which have no routed wire that fits their pins, are estimated from
 # placement.
@@ -146,29 +196,14 @@ detailed_placement
 check_placement -verbose
 
 # ROUTING
-# The detailed router reroutes every net that has a guide. Old wires left in
-# place are counted against it (384,000 violations halfway through its first
-# pass), and so are the wires of nets whose guides were cleared. So every
-# signal wire is removed and the top is routed again from fresh global
-# routes.
-foreach net [$::block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-    odb::dbWire_destroy [$net getWire]
-  }
-}
-source $::env(PLATFORM_DIR)/fastroute.tcl
-pin_access
-global_route -congestion_report_file $::env(REPORTS_DIR)/5_4_eco_congestion.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
-detailed_route -output_drc $::env(REPORTS_DIR)/5_4_eco_drc.rpt -or_seed $::env(OR_SEED) -verbose 1
-filler_placement $::env(FILL_CELLS)
-global_connect
-check_placement -verbose
-
-# RESULT
-# The routed database is written ahead of extraction, which drops the
-# router's patches. The new routes move the taps again, by up to 127 ps on a
-# long feed in the first trial, so the trim session follows.
-orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
-eco_extract after
-eco_report after
-eco_tap_arrivals
+# The nets that this session changed, with those of the cells beside a
+# changed one (incremental_route.tcl), go to the route session. Every other
+# net keeps its wires, the clock nets with them: a full reroute of top run
+# 6 moved the taps by up to 45 ps and cost 26 ps of setup after repair.
+lassign [incremental_route_changes $before] insts nets
+set nets [concat $nets [incremental_route_neighbour_nets $insts $::env(ECO_NEIGHBOUR_X) $::env(ECO_NEIGHBOUR_Y)]]
+puts "eco: [llength $insts] instances changed, [llength [lsort -unique $nets]] nets to route again"
+incremental_route_write $::env(RESULTS_DIR)/5_5_eco_route.insts $insts
+incremental_route_write $::env(RESULTS_DIR)/5_5_eco_route.nets $nets
+file delete $::env(RESULTS_DIR)/5_5_eco_route.pins
+orfs_write_db $::env(RESULTS_DIR)/5_5_eco_placed.odb

@@ -1,0 +1,234 @@
+# INCREMENTAL ROUTING OF AN ECO
+# Shared by the top's first-closure ECO (flow/pfp_top/eco.tcl) and the late
+# kit ECO (eco/pfp_part/route.tcl). Only the listed nets are routed again;
+# every other net keeps its wires, and with them its extracted delay and, on
+# clock nets, the clock arrival that the ECO was balanced on. A full
+# reroute of the top moved the clock taps by up to 45 ps and cost 26 ps of
+# setup after the repair (top run 6).
+
+# Signal nets on the pins of instances that lie next to a changed one: the
+# detailed router may rip up a kept wire that fouls a new route, and a
+# kept pin beside a new cell can then lack an access point (DRT-1231). Such
+# nets are routed again with the changed ones. margin_x and margin_y in um.
+proc incremental_route_neighbour_nets {changed margin_x margin_y} {
+  set block [ord::get_db_block]
+  set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
+  set mx [expr {round($margin_x * $dbu)}]
+  set my [expr {round($margin_y * $dbu)}]
+  # Instances binned by 5 um tiles
+  set tile [expr {5 * $dbu}]
+  set bins [dict create]
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] isBlock] || [[$inst getMaster] getType] eq "CORE_SPACER"} {
+      continue
+    }
+    set box [$inst getBBox]
+    for {set ix [expr {[$box xMin] / $tile}]} {$ix <= [$box xMax] / $tile} {incr ix} {
+      for {set iy [expr {[$box yMin] / $tile}]} {$iy <= [$box yMax] / $tile} {incr iy} {
+        dict lappend bins "$ix,$iy" $inst
+      }
+    }
+  }
+  set neighbours [dict create]
+  foreach name $changed {
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      continue
+    }
+    set box [$inst getBBox]
+    set x0 [expr {[$box xMin] - $mx}]
+    set x1 [expr {[$box xMax] + $mx}]
+    set y0 [expr {[$box yMin] - $my}]
+    set y1 [expr {[$box yMax] + $my}]
+    for {set ix [expr {$x0 / $tile}]} {$ix <= $x1 / $tile} {incr ix} {
+      for {set iy [expr {$y0 / $tile}]} {$iy <= $y1 / $tile} {incr iy} {
+        if {![dict exists $bins "$ix,$iy"]} {
+          continue
+        }
+        foreach other [dict get $bins "$ix,$iy"] {
+          set obox [$other getBBox]
+          if {[$obox xMax] >= $x0 && [$obox xMin] <= $x1 && [$obox yMax] >= $y0 && [$obox yMin] <= $y1} {
+            dict set neighbours [$other getName] 1
+          }
+        }
+      }
+    }
+  }
+  set nets {}
+  foreach name [dict keys $neighbours] {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend nets [$net getName]
+      }
+    }
+  }
+  return [lsort -unique $nets]
+}
+
+# Nets on pins that an earlier attempt's detailed router found without an
+# access point, one pin (instance/pin, as the router prints it) a line
+proc incremental_route_pin_nets {path} {
+  set nets {}
+  if {![file exists $path]} {
+    return $nets
+  }
+  set block [ord::get_db_block]
+  set file [open $path]
+  foreach line [split [read $file] \n] {
+    set line [string trim $line]
+    if {$line eq ""} {
+      continue
+    }
+    set slash [string last / $line]
+    set name [string range $line 0 [expr {$slash - 1}]]
+    set inst [$block findInst $name]
+    if {$inst eq "NULL"} {
+      set inst [$block findInst [string map {\\ ""} $name]]
+    }
+    if {$inst eq "NULL"} {
+      error "incremental route: no instance for pin $line"
+    }
+    set iterm [$inst findITerm [string range $line [expr {$slash + 1}] end]]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error "incremental route: no net on pin $line"
+    }
+    lappend nets [[$iterm getNet] getName]
+  }
+  close $file
+  return $nets
+}
+
+# Route the listed nets again, and every net without a wire. The listed
+# instances are set down where they stand inside the incremental session,
+# so that the global router takes their nets as changed; so is one
+# instance of every listed net.
+# keep_wires 1: nets that keep their wires lose their guides, since the
+# detailed router reroutes every net that has one. keep_wires 0: every
+# signal wire is removed, and the nets that are not listed are routed
+# again on their own guides from the first route, so that they come back
+# close to where they were.
+proc incremental_route {insts nets drt_args {keep_wires 1}} {
+  set block [ord::get_db_block]
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
+      lappend nets [$net getName]
+    }
+  }
+  set nets [lsort -unique $nets]
+  set route [dict create]
+  foreach name $nets {
+    dict set route $name 1
+  }
+  global_route -start_incremental
+  set touched [dict create]
+  foreach name $insts {
+    dict set touched $name 1
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net eq "NULL"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      dict set touched [[$iterm getInst] getName] 1
+      break
+    }
+  }
+  foreach name [dict keys $touched] {
+    set inst [$block findInst $name]
+    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+      $inst setLocation {*}[$inst getLocation]
+    }
+  }
+  foreach name $nets {
+    set net [$block findNet $name]
+    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+      odb::dbWire_destroy [$net getWire]
+    }
+  }
+  global_route -end_incremental
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $route [$net getName]]} {
+      if {$keep_wires} {
+        $net clearGuides
+      } else {
+        odb::dbWire_destroy [$net getWire]
+      }
+      incr kept
+    }
+  }
+  if {$keep_wires} {
+    puts "incremental route: [llength $nets] nets to route, $kept keep their wires"
+  } else {
+    puts "incremental route: [llength $nets] nets with new guides, $kept routed again on their own"
+  }
+  detailed_route {*}$drt_args
+}
+
+# WHAT A SESSION CHANGED
+# Master, location and orientation of every instance, and the pins of every
+# signal net, to compare before and after a session's edits
+proc incremental_route_state {} {
+  set insts [dict create]
+  set nets [dict create]
+  foreach inst [[ord::get_db_block] getInsts] {
+    dict set insts [$inst getName] [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+  }
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} {
+      continue
+    }
+    set pins [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName]
+    }]
+    lappend pins {*}[lmap bterm [$net getBTerms] {$bterm getName}]
+    dict set nets [$net getName] [lsort $pins]
+  }
+  return [list $insts $nets]
+}
+
+# Instances that are new or whose master, location or orientation changed,
+# and nets that are new, whose pins changed, or that touch such an
+# instance, as two lists
+proc incremental_route_changes {before} {
+  lassign $before insts nets
+  lassign [incremental_route_state] insts_now nets_now
+  set changed_insts {}
+  dict for {name state} $insts_now {
+    if {![dict exists $insts $name] || [dict get $insts $name] ne $state} {
+      lappend changed_insts $name
+    }
+  }
+  set changed_nets {}
+  dict for {name pins} $nets_now {
+    if {![dict exists $nets $name] || [dict get $nets $name] ne $pins} {
+      lappend changed_nets $name
+    }
+  }
+  set block [ord::get_db_block]
+  foreach name $changed_insts {
+    foreach iterm [[$block findInst $name] getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+        lappend changed_nets [$net getName]
+      }
+    }
+  }
+  return [list $changed_insts [lsort -unique $changed_nets]]
+}
+
+# Lists between sessions, one name a line
+proc incremental_route_write {path names} {
+  set file [open $path w]
+  puts $file [join [lsort -unique $names] \n]
+  close $file
+}
+
+proc incremental_route_read {path} {
+  set file [open $path]
+  set names [lsearch -all -inline -not [split [read $file] \n] ""]
+  close $file
+  return $names
+}
