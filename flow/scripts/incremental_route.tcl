@@ -99,15 +99,17 @@ proc incremental_route_pin_nets {path} {
   return $nets
 }
 
-# Route the listed nets again, and every net without a wire. The listed
-# instances are set down where they stand inside the incremental session,
-# so that the global router takes their nets as changed; so is one
-# instance of every listed net.
-# keep_wires 1: nets that keep their wires lose their guides, since the
-# detailed router reroutes every net that has one. keep_wires 0: every
-# signal wire is removed, and the nets that are not listed are routed
-# again on their own guides from the first route, so that they come back
-# close to where they were.
+# Route the listed nets again, and every net without a wire.
+# keep_wires 1: only those nets are routed; the others keep their wires and
+# lose their guides, since the detailed router reroutes every net that has
+# one. The listed instances are set down where they stand inside an
+# incremental global route, so that their nets are taken as changed.
+# keep_wires 0: every signal wire is removed and the whole level is routed
+# globally, and then every net that is not listed gets its guides from the
+# first route back, so that the detailed router puts it close to where it
+# was. An incremental global route in a fresh session gave no guides to the
+# nets made by an earlier session (69 on the partition's ECO), which the
+# detailed router then left unrouted.
 proc incremental_route {insts nets drt_args {keep_wires 1}} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
@@ -120,49 +122,59 @@ proc incremental_route {insts nets drt_args {keep_wires 1}} {
   foreach name $nets {
     dict set route $name 1
   }
-  global_route -start_incremental
-  set touched [dict create]
-  foreach name $insts {
-    dict set touched $name 1
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net eq "NULL"} {
-      continue
+  if {$keep_wires} {
+    global_route -start_incremental
+    foreach name $insts {
+      set inst [$block findInst $name]
+      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
+        $inst setLocation {*}[$inst getLocation]
+      }
     }
-    foreach iterm [$net getITerms] {
-      dict set touched [[$iterm getInst] getName] 1
-      break
-    }
-  }
-  foreach name [dict keys $touched] {
-    set inst [$block findInst $name]
-    if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-      $inst setLocation {*}[$inst getLocation]
-    }
-  }
-  foreach name $nets {
-    set net [$block findNet $name]
-    if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-    }
-  }
-  global_route -end_incremental
-  set kept 0
-  foreach net [$block getNets] {
-    if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $route [$net getName]]} {
-      if {$keep_wires} {
-        $net clearGuides
-      } else {
+    foreach name $nets {
+      set net [$block findNet $name]
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
         odb::dbWire_destroy [$net getWire]
       }
-      incr kept
     }
-  }
-  if {$keep_wires} {
+    global_route -end_incremental
+    set kept 0
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $route [$net getName]]} {
+        $net clearGuides
+        incr kept
+      }
+    }
     puts "incremental route: [llength $nets] nets to route, $kept keep their wires"
   } else {
-    puts "incremental route: [llength $nets] nets with new guides, $kept routed again on their own"
+    set guides [dict create]
+    foreach net [$block getNets] {
+      if {[$net isSpecial]} {
+        continue
+      }
+      if {![dict exists $route [$net getName]] && [llength [$net getGuides]] > 0} {
+        dict set guides [$net getName] [lmap guide [$net getGuides] {
+          list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+        }]
+      }
+      if {[$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    pin_access
+    global_route -congestion_report_file $::env(REPORTS_DIR)/incremental_route_congestion.rpt \
+      {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+    dict for {name list} $guides {
+      set net [$block findNet $name]
+      $net clearGuides
+      foreach guide $list {
+        lassign $guide layer via_layer box congested term jumper
+        set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+        $made setIsConnectedToTerm $term
+        $made setIsJumper $jumper
+      }
+    }
+    puts "incremental route: [llength $nets] nets with new guides, [dict size $guides] on their first guides"
   }
   detailed_route {*}$drt_args
 }
