@@ -93,4 +93,8 @@ C7   minor    After a core reset, the status handshake can    Not fixed, since t
               rewrites in the same register clock, and copy   are counted, not judged.                        run)
               out of order; a settings copy can follow a
               stale request after commit_busy falls.
+C8   serious  The top's ECO routed every net again from      Only the nets that the ECO changed get new      ``signoff`` slack on
+              fresh global routes: the clock taps moved by    global routes; every other net is routed again  top and top ECO
+              up to 45 ps and setup fell from +2.5 to         on its guides from the first route (ECO
+              -23.9 ps after repair (top run 6).              sessions of both levels).
 ==== ======== =============================================== =============================================== ==========================

@@ -17,17 +17,15 @@ foreach net [$block getNets] {
 }
 set nets [lsort -unique $nets]
 
-# ECO_ROUTE_MODE incremental routes only the changed nets again, with the
-# nets of the cells beside a changed one, and full every signal net, from a
-# fresh global route (flow/scripts/incremental_route.tcl). A full reroute
-# of the first-closure top moved its clock taps by up to 45 ps. On the
-# partition, an incremental route without the neighbours' nets stopped in
-# its third pass (DRT-1231, a pin without access point) on a kept scan net
-# that it had ripped up next to a new cell, and a full route started in the
-# same session after that stopped improving at 290 violations. So a pin
-# without access point ends the session, and the stage runs it again with
-# that pin's net in the list (flow/scripts/route_attempts.sh, pins in
-# 4_route.pins).
+# ECO_ROUTE_MODE incremental gives new global routes only to the changed
+# nets, with the nets of the cells beside a changed one, and routes every
+# other net again on its guides from the first route, or keeps its wires
+# with ECO_KEEP_WIRES=1 (flow/scripts/incremental_route.tcl); full routes
+# every signal net from a fresh global route, which moved the first-closure
+# top's clock taps by up to 45 ps. A pin without access point (DRT-1231,
+# met on the partition on a kept scan net next to a new cell) ends the
+# session, and the stage runs it again with that pin's net in the list
+# (flow/scripts/route_attempts.sh, pins in 4_route.pins).
 set drt_args [list -output_drc $::env(REPORTS_DIR)/eco_4_route_drc.rpt -or_seed $::env(OR_SEED) -verbose 1]
 source $::env(PLATFORM_DIR)/fastroute.tcl
 source [file dirname $::env(ECO_SCRIPTS)]/../flow/scripts/incremental_route.tcl
@@ -35,7 +33,7 @@ source [file dirname $::env(ECO_SCRIPTS)]/../flow/scripts/incremental_route.tcl
 if {$::env(ECO_ROUTE_MODE) eq "incremental"} {
   set nets [concat $nets [incremental_route_neighbour_nets $insts $::env(ECO_NEIGHBOUR_X) $::env(ECO_NEIGHBOUR_Y)] \
     [incremental_route_pin_nets $::env(RESULTS_DIR)/4_route.pins]]
-  incremental_route $insts $nets $drt_args $::env(ECO_KEEP_WIRES)
+  incremental_route $nets $drt_args $::env(ECO_KEEP_WIRES)
 } elseif {$::env(ECO_ROUTE_MODE) eq "full"} {
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] ne "NULL"} {

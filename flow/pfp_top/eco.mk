@@ -19,3 +19,8 @@ export ECO_NEIGHBOUR_Y = 0
 # route and 12,393 wires kept, the detailed router stalled at 115
 # violations from its fourth pass on.
 export ECO_KEEP_WIRES = 0
+# Setup margin of the repair on extracted wires, in ps: the nets that the
+# ECO changes are repaired on placement estimates and then routed, and the
+# taps that the ECO did not touch moved by 3 to 7 ps in the reroute of the
+# first trial on top run 7.
+export ECO_SETUP_MARGIN = 5

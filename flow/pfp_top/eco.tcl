@@ -1,11 +1,13 @@
 # ECO ON THE ROUTED TOP
 # Routed wires differ from the global routes that the taps were balanced and
-# repaired on. In sessions: ECO_STEP=clock evens out the clock taps on the
-# extracted routes, ECO_STEP=repair repairs slew, setup and hold against
-# the new arrivals, ECO_STEP=route routes the changed nets again, and
-# ECO_STEP=trim evens out what routing moved. Repair stops (EST-0104) on
-# cells that were moved or added in its own session while their nets keep
-# extracted parasitics, hence the separate clock and repair sessions.
+# repaired on. In sessions: ECO_STEP=extract extracts the routed top,
+# ECO_STEP=clock evens out the clock taps on the extracted routes,
+# ECO_STEP=clock_route routes the changed clock nets and extracts again,
+# ECO_STEP=repair repairs slew, setup and hold against the routed clocks,
+# ECO_STEP=route routes the changed nets again, and ECO_STEP=trim evens
+# out what routing moved. Repair stops (EST-0104) on cells that were moved
+# or added in its own session while their nets keep extracted parasitics,
+# hence the separate clock and repair sessions.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(TOP_FLOW)/placement_reach.tcl
@@ -50,11 +52,10 @@ if {$::env(ECO_STEP) eq "trim"} {
 # in 5_5_eco_route.pins and runs the session again, with its net rerouted
 # too (flow/pfp_top/Makefile).
 if {$::env(ECO_STEP) eq "route"} {
-  set insts [incremental_route_read $::env(RESULTS_DIR)/5_5_eco_route.insts]
   set nets [concat [incremental_route_read $::env(RESULTS_DIR)/5_5_eco_route.nets] \
     [incremental_route_pin_nets $::env(RESULTS_DIR)/5_5_eco_route.pins]]
   source $::env(PLATFORM_DIR)/fastroute.tcl
-  incremental_route $insts $nets [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
+  incremental_route $nets [list -output_drc $::env(REPORTS_DIR)/5_5_eco_drc.rpt \
     -or_seed $::env(OR_SEED) -verbose 1] $::env(ECO_KEEP_WIRES)
   filler_placement $::env(FILL_CELLS)
   global_connect
@@ -74,6 +75,30 @@ if {$::env(ECO_STEP) eq "route"} {
   exit
 }
 
+# CLOCK ROUTE
+# The clock nets that the clock session changed are routed, every other net
+# keeping its wires, and the top is extracted again, so that repair sees the
+# routed clocks. Repaired against placement estimates of those nets, a
+# driver that had lost four buffers came out 47 ps early once routed, and
+# setup fell from +2.5 to -38.3 ps (trial on top run 7).
+if {$::env(ECO_STEP) eq "clock_route"} {
+  set nets [concat [incremental_route_read $::env(RESULTS_DIR)/5_4_eco_clock.nets] \
+    [incremental_route_pin_nets $::env(RESULTS_DIR)/5_4_eco_clock_route.pins]]
+  source $::env(PLATFORM_DIR)/fastroute.tcl
+  incremental_route $nets [list -output_drc $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt \
+    -or_seed $::env(OR_SEED) -verbose 1] 1
+  if {![design_is_routed]} {
+    error "eco: nets are left unrouted"
+  }
+  orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock_routed.odb
+  estimate_parasitics -placement
+  define_process_corner -ext_model_index 0 X
+  eco_extract clocked
+  eco_report clocked
+  eco_tap_arrivals
+  exit
+}
+
 # PARASITICS
 # The placement estimate comes first, so that repair can estimate the nets
 # that it changes, and the extracted values then replace it on every routed
@@ -82,8 +107,8 @@ if {$::env(ECO_STEP) eq "route"} {
 # Extraction rewrites the routed wires in memory (the router's patches and
 # about half the wire length were gone from a database written after it),
 # so the routed top is extracted in a session of its own (ECO_STEP=extract)
-# that writes no database, and the clock and repair sessions read its SPEF.
-# The nets that the clock session changes are estimated from placement.
+# that writes no database, and the clock session reads its SPEF; the repair
+# session reads the one that the clock route session extracted.
 estimate_parasitics -placement
 if {$::env(ECO_STEP) eq "extract"} {
   define_process_corner -ext_model_index 0 X
@@ -91,8 +116,9 @@ if {$::env(ECO_STEP) eq "extract"} {
   eco_report before
   exit
 }
+set spef [expr {$::env(ECO_STEP) eq "repair" ? "5_4_eco_clocked.spef" : "5_4_eco_before.spef"}]
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_before.spef
+  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
 }
 est::set_parasitics_src placement
 eco_report $::env(ECO_STEP)
@@ -101,6 +127,7 @@ if {$::env(ECO_STEP) eq "clock"} {
   set arrivals [eco_tap_arrivals]
   remove_fillers
   set ::eco_changed_nets {}
+  set before [incremental_route_state]
 
   # CLOCK TAPS
   # Every register tap and partition driver is brought to one arrival at the
@@ -136,36 +163,27 @@ if {$::env(ECO_STEP) eq "clock"} {
   detailed_placement
   check_placement -verbose
 
-  # The changed nets lose their wires, which still name pins of removed
-  # buffers (the extractor crashes on them), and are listed for the repair
-  # session
-  foreach name $::eco_changed_nets {
+  # The changed nets, with those of cells that legalization moved, lose
+  # their wires, which still name pins of removed buffers (the extractor
+  # crashes on them), and are listed for the clock route session
+  lassign [incremental_route_changes $before] insts nets
+  set nets [lsort -unique [concat $nets $::eco_changed_nets]]
+  foreach name $nets {
     set wire [[$::block findNet $name] getWire]
     if {$wire ne "NULL"} {
       odb::dbWire_destroy $wire
     }
   }
-  set file [open $::env(RESULTS_DIR)/5_4_eco_clock.nets w]
-  puts $file [join $::eco_changed_nets \n]
-  close $file
+  puts "eco: [llength $insts] instances changed, [llength $nets] nets to route again"
+  incremental_route_write $::env(RESULTS_DIR)/5_4_eco_clock.nets $nets
   orfs_write_db $::env(RESULTS_DIR)/5_4_eco_clock.odb
   exit
 }
 
-# CLOCK NETS
+# CLOCK TAPS AS ROUTED
 # What the repair session changes is found against this state
 set before [incremental_route_state]
-
-# Nets of the new and shortened chains and the drivers' old output nets,
-# which have no routed wire that fits their pins, are estimated from
-# placement.
-set file [open $::env(RESULTS_DIR)/5_4_eco_clock.nets]
-foreach name [split [string trim [read $file]] \n] {
-  est::estimate_parasitic_net [get_nets $name]
-}
-close $file
 eco_tap_arrivals
-eco_report balanced
 
 # HOLD BUFFERS
 # Hold was repaired before the taps took their routed arrivals, and the
@@ -183,10 +201,11 @@ eco_report unbuffered
 # Slew first, with a wider margin than the placement stage's 20% and a
 # repeater at least every ECO_MAX_WIRE_LENGTH: repaired on estimates, new
 # bank routes came back at up to 430 ps once routed (limit 320). Then setup,
-# keeping every buffer, then hold with the clock tree stage's margin.
+# keeping every buffer, with ECO_SETUP_MARGIN, then hold with the clock tree
+# stage's margin.
 repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
   -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-repair_timing -setup -setup_margin 0 -repair_tns 100 -skip_buffer_removal
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired
 

@@ -99,18 +99,20 @@ proc incremental_route_pin_nets {path} {
   return $nets
 }
 
-# Route the listed nets again, and every net without a wire.
-# keep_wires 1: only those nets are routed; the others keep their wires and
-# lose their guides, since the detailed router reroutes every net that has
-# one. The listed instances are set down where they stand inside an
-# incremental global route, so that their nets are taken as changed.
-# keep_wires 0: every signal wire is removed and the whole level is routed
-# globally, and then every net that is not listed gets its guides from the
-# first route back, so that the detailed router puts it close to where it
-# was. An incremental global route in a fresh session gave no guides to the
-# nets made by an earlier session (69 on the partition's ECO), which the
+# Route the listed nets again, and every net without a wire. Every net to
+# route loses its wire, and the whole level is routed globally, since an
+# incremental global route in a fresh session gave no guides to the nets
+# made by an earlier session (69 on the partition's ECO), which the
 # detailed router then left unrouted.
-proc incremental_route {insts nets drt_args {keep_wires 1}} {
+# keep_wires 1: only those nets are routed in detail; the others keep their
+# wires and lose their guides, since the detailed router reroutes every net
+# that has one. For a few nets, such as the clock nets of the top's ECO.
+# keep_wires 0: every signal wire is removed, and every net that is not
+# listed gets its guides from the first route back, so that the detailed
+# router puts it close to where it was. With 8,393 nets to route and
+# 12,393 wires kept, the detailed router stalled at 115 violations on top
+# run 6; this way it finished clean.
+proc incremental_route {nets drt_args keep_wires} {
   set block [ord::get_db_block]
   foreach net [$block getNets] {
     if {![$net isSpecial] && [$net getWire] eq "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
@@ -122,60 +124,44 @@ proc incremental_route {insts nets drt_args {keep_wires 1}} {
   foreach name $nets {
     dict set route $name 1
   }
-  if {$keep_wires} {
-    global_route -start_incremental
-    foreach name $insts {
-      set inst [$block findInst $name]
-      if {$inst ne "NULL" && ![[$inst getMaster] isBlock]} {
-        $inst setLocation {*}[$inst getLocation]
-      }
+  set guides [dict create]
+  foreach net [$block getNets] {
+    if {[$net isSpecial]} {
+      continue
     }
-    foreach name $nets {
-      set net [$block findNet $name]
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
+    set listed [dict exists $route [$net getName]]
+    if {!$keep_wires && !$listed && [llength [$net getGuides]] > 0} {
+      dict set guides [$net getName] [lmap guide [$net getGuides] {
+        list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
+          [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
+      }]
     }
-    global_route -end_incremental
-    set kept 0
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL" && ![dict exists $route [$net getName]]} {
-        $net clearGuides
-        incr kept
-      }
+    if {[$net getWire] ne "NULL" && ($listed || !$keep_wires)} {
+      odb::dbWire_destroy [$net getWire]
     }
-    puts "incremental route: [llength $nets] nets to route, $kept keep their wires"
-  } else {
-    set guides [dict create]
-    foreach net [$block getNets] {
-      if {[$net isSpecial]} {
-        continue
-      }
-      if {![dict exists $route [$net getName]] && [llength [$net getGuides]] > 0} {
-        dict set guides [$net getName] [lmap guide [$net getGuides] {
-          list [$guide getLayer] [$guide getViaLayer] [$guide getBox] \
-            [$guide isCongested] [$guide isConnectedToTerm] [$guide isJumper]
-        }]
-      }
-      if {[$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    pin_access
-    global_route -congestion_report_file $::env(REPORTS_DIR)/incremental_route_congestion.rpt \
-      {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
-    dict for {name list} $guides {
-      set net [$block findNet $name]
-      $net clearGuides
-      foreach guide $list {
-        lassign $guide layer via_layer box congested term jumper
-        set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
-        $made setIsConnectedToTerm $term
-        $made setIsJumper $jumper
-      }
-    }
-    puts "incremental route: [llength $nets] nets with new guides, [dict size $guides] on their first guides"
   }
+  pin_access
+  global_route -congestion_report_file $::env(REPORTS_DIR)/incremental_route_congestion.rpt \
+    {*}[expr {[info exists ::env(GLOBAL_ROUTE_ARGS)] ? $::env(GLOBAL_ROUTE_ARGS) : ""}]
+  set kept 0
+  foreach net [$block getNets] {
+    if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+      $net clearGuides
+      incr kept
+    }
+  }
+  dict for {name list} $guides {
+    set net [$block findNet $name]
+    $net clearGuides
+    foreach guide $list {
+      lassign $guide layer via_layer box congested term jumper
+      set made [odb::dbGuide_create $net $layer $via_layer $box $congested]
+      $made setIsConnectedToTerm $term
+      $made setIsJumper $jumper
+    }
+  }
+  puts "incremental route: [llength $nets] nets with new guides, $kept keep their wires,\
+    [dict size $guides] routed again on their first guides"
   detailed_route {*}$drt_args
 }
 
