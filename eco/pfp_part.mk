@@ -17,8 +17,12 @@ FLOW_HOME        ?= /opt/orfs/flow
 # takes the nets of cells within ECO_NEIGHBOUR_X um on either side of a
 # changed cell, and of the rows that abut it, as the top's ECO does
 # (flow/pfp_top/eco.mk), and runs again on a pin without access point, at
-# most four times (flow/scripts/route_attempts.sh).
-ECO_PART_ROUTE_MODE ?= incremental
+# most four times (flow/scripts/route_attempts.sh). On the partition it
+# stalled at 7 violations in two runs, with 1,370 nets on new guides and
+# 24,008 on their first ones, so the partition is routed again in full: its
+# clock nets are short, and its full reroute kept +9.0 ps of setup and
+# +7.7 ps of fast hold (partition ECO 1).
+ECO_PART_ROUTE_MODE ?= full
 ECO_NEIGHBOUR       := ECO_NEIGHBOUR_X=0.5 ECO_NEIGHBOUR_Y=0 ECO_KEEP_WIRES=0
 
 ECO_PART_SCRIPTS := $(ECO_REPO)/eco/pfp_part

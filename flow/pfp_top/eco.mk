@@ -17,7 +17,8 @@ export ECO_NEIGHBOUR_Y = 0
 # again on their own guides from the first route
 # (flow/scripts/incremental_route.tcl). On top run 6, with 8,393 nets to
 # route and 12,393 wires kept, the detailed router stalled at 115
-# violations from its fourth pass on.
+# violations from its fourth pass on, and with 27 clock nets to route it
+# left 210 spacing violations on M1 and M2 after its first pass.
 export ECO_KEEP_WIRES = 0
 # Setup margin of the repair on extracted wires, in ps: the nets that the
 # ECO changes are repaired on placement estimates and then routed, and the

@@ -77,8 +77,9 @@ if {$::env(ECO_STEP) eq "route"} {
 
 # CLOCK ROUTE
 # The clock nets that the clock session changed are routed, every other net
-# keeping its wires, and the top is extracted again, so that repair sees the
-# routed clocks. Repaired against placement estimates of those nets, a
+# again on its first-route guides, and the top is extracted again, so that
+# repair sees the routed clocks. Keeping the other nets' wires instead left
+# 210 spacing violations on M1 and M2 after the first pass. Repaired against placement estimates of those nets, a
 # driver that had lost four buffers came out 47 ps early once routed, and
 # setup fell from +2.5 to -38.3 ps (trial on top run 7).
 if {$::env(ECO_STEP) eq "clock_route"} {
@@ -86,7 +87,7 @@ if {$::env(ECO_STEP) eq "clock_route"} {
     [incremental_route_pin_nets $::env(RESULTS_DIR)/5_4_eco_clock_route.pins]]
   source $::env(PLATFORM_DIR)/fastroute.tcl
   incremental_route $nets [list -output_drc $::env(REPORTS_DIR)/5_4_eco_clock_drc.rpt \
-    -or_seed $::env(OR_SEED) -verbose 1] 1
+    -or_seed $::env(OR_SEED) -verbose 1] $::env(ECO_KEEP_WIRES)
   if {![design_is_routed]} {
     error "eco: nets are left unrouted"
   }
