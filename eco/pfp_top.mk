@@ -58,11 +58,11 @@ eco-top-place: eco-top-swap
 	  --outputs $(ECO_TOP)/2_place.odb $(ECO_TOP)/2_place.nets $(ECO_TOP)/2_place.spef -- \
 	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/place.tcl RUN_LOG_NAME_STEM=eco_2_place
 
-# Repair margins come from the top flow's place.mk and cts.mk
+# Repair margins come from the top flow's place.mk, cts.mk and eco.mk
 eco-top-repair: eco-top-place
 	$(ECO_TOP_STAGE) --name eco-top-repair --stamp $(ECO_TOP_STAMPS)/repair --after $(ECO_TOP_STAMPS)/place \
 	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SESSIONS)/repair.tcl \
-	    $(ECO_TOP_FLOW)/place.mk $(ECO_TOP_FLOW)/cts.mk \
+	    $(ECO_TOP_FLOW)/place.mk $(ECO_TOP_FLOW)/cts.mk $(ECO_TOP_FLOW)/eco.mk \
 	  --outputs $(ECO_TOP)/3_repair.odb $(ECO_TOP)/3_repair.insts $(ECO_TOP)/3_repair.nets -- \
 	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/repair.tcl RUN_LOG_NAME_STEM=eco_3_repair
 

@@ -23,9 +23,20 @@ set before [eco_inst_state]
 
 # REPAIR
 # Slew and capacitance with the placement stage's margins, then setup, then
-# hold with the clock tree stage's margin
-repair_design -slew_margin $::env(SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
-repair_timing -setup -setup_margin $::env(SETUP_SLACK_MARGIN) -repair_tns 100 -skip_buffer_removal
+# hold with the clock tree stage's margin.
+# A level whose flow has its own ECO settings (the top's eco.mk: a wider
+# slew margin, a repeater at least every ECO_MAX_WIRE_LENGTH um and a setup
+# margin for the reroute) repairs with those, as its first-closure ECO did.
+proc eco_setting {name fallback} {
+  return [expr {[info exists ::env($name)] ? $::env($name) : $::env($fallback)}]
+}
+set design_args [list -slew_margin [eco_setting ECO_SLEW_MARGIN SLEW_MARGIN] -cap_margin $::env(CAP_MARGIN)]
+if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
+  lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+}
+repair_design {*}$design_args
+repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN SETUP_SLACK_MARGIN] -repair_tns 100 \
+  -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 
 set wire_buffer BUFx6f_ASAP7_75t_L
