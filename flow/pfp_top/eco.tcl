@@ -78,10 +78,13 @@ if {$::env(ECO_STEP) eq "route"} {
 # CLOCK ROUTE
 # The clock nets that the clock session changed are routed, every other net
 # again on its first-route guides, and the top is extracted again, so that
-# repair sees the routed clocks. Keeping the other nets' wires instead left
-# 210 spacing violations on M1 and M2 after the first pass. Repaired against placement estimates of those nets, a
-# driver that had lost four buffers came out 47 ps early once routed, and
-# setup fell from +2.5 to -38.3 ps (trial on top run 7).
+# repair sees the routed clocks. In a first trial these nets were routed
+# only with the repair's nets, by an incremental global route that gave
+# them no guides, and a driver that had lost four buffers came out 47 ps
+# earlier than its placement estimate (setup -38.3 ps after the route).
+# Routed here, before repair, the drivers came within 3 ps of their
+# estimates, 10.7 ps at most (top run 7). Keeping the other nets' wires
+# instead left 210 spacing violations on M1 and M2 after the first pass.
 if {$::env(ECO_STEP) eq "clock_route"} {
   set nets [concat [incremental_route_read $::env(RESULTS_DIR)/5_4_eco_clock.nets] \
     [incremental_route_pin_nets $::env(RESULTS_DIR)/5_4_eco_clock_route.pins]]
