@@ -214,8 +214,15 @@ repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired
 
 # Legalization comes last, since repair stops on moved cells whose nets keep
-# their extracted parasitics (EST-0104)
+# their extracted parasitics (EST-0104). The cells that drive clock nets are
+# locked meanwhile, so that the clock keeps its routed arrivals: in a trial
+# on top run 7, 11 of them moved and 313 clock nets were routed again, and
+# three south taps came out 35 to 39 ps earlier.
+set locked [eco_lock_clock_drivers]
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 
 # ROUTING

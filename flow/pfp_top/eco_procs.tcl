@@ -238,3 +238,22 @@ proc eco_median_tap {arrivals} {
   }]]
   return [lindex $taps [expr {[llength $taps] / 2}]]
 }
+
+# Cells that drive a clock net, set LOCKED; returns those that were PLACED
+proc eco_lock_clock_drivers {} {
+  set locked {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] ne "CLOCK"} {
+      continue
+    }
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {[$iterm isOutputSignal] && [$inst getPlacementStatus] eq "PLACED"} {
+        $inst setPlacementStatus LOCKED
+        lappend locked $inst
+      }
+    }
+  }
+  puts "eco: [llength $locked] clock drivers locked"
+  return $locked
+}

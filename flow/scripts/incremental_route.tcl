@@ -9,7 +9,8 @@
 # Signal nets on the pins of instances that lie next to a changed one: the
 # detailed router may rip up a kept wire that fouls a new route, and a
 # kept pin beside a new cell can then lack an access point (DRT-1231). Such
-# nets are routed again with the changed ones. margin_x and margin_y in um.
+# nets are routed again with the changed ones; clock nets are left out, so
+# that the clock keeps its routes. margin_x and margin_y in um.
 proc incremental_route_neighbour_nets {changed margin_x margin_y} {
   set block [ord::get_db_block]
   set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -58,7 +59,7 @@ proc incremental_route_neighbour_nets {changed margin_x margin_y} {
   foreach name [dict keys $neighbours] {
     foreach iterm [[$block findInst $name] getITerms] {
       set net [$iterm getNet]
-      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND}} {
+      if {$net ne "NULL" && ![$net isSpecial] && [$net getSigType] ni {POWER GROUND CLOCK}} {
         lappend nets [$net getName]
       }
     }
