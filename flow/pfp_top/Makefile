@@ -64,10 +64,11 @@ $(eval $(call stage,grt,cts,$(ROUTE_INPUTS),5_1_grt.odb,do-5_1_grt))
 # Detailed routing, then filler cells in every gap of the rows
 $(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc))
 # ECO on the routed top in six sessions (eco.tcl): extraction, clock taps,
-# route of the changed clock nets, repair, route of the changed nets (each
-# route again with the nets of pins that the router found without access
-# point, route_attempts.sh), and clock trim. The last is written as 6_1_fill.odb in place of the stock
-# fill step, which has nothing to fill on this platform.
+# route of the changed clock nets, clock trim and repair, route of the
+# changed nets (each route again with the nets of pins that the router found
+# without access point, route_attempts.sh), and report. The last writes
+# 6_1_fill.odb in place of the stock fill step, which has nothing to fill on
+# this platform.
 LOGS = $(WORK)/logs/asap7/pfp_top/base
 $(eval $(call stage,eco_extract,route,$(ECO_INPUTS),5_4_eco_before.spef,\
   ECO_STEP=extract ECO_INPUT=5_route.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_4_eco_extract run))
@@ -82,7 +83,7 @@ $(eval $(call stage,eco_route,eco_repair,$(ECO_INPUTS),5_5_eco_routed.odb,\
   ECO_STEP=route ECO_INPUT=5_5_eco_placed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route run,\
   sh $(REPO)/flow/scripts/route_attempts.sh 4 $(LOGS)/5_5_eco_route.log $(RESULTS)/5_5_eco_route.pins))
 $(eval $(call stage,eco,eco_route,$(ECO_INPUTS),6_1_fill.odb,\
-  ECO_STEP=trim ECO_INPUT=5_5_eco_routed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_trim \
+  ECO_STEP=report ECO_INPUT=5_5_eco_routed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_report \
   run do-6_1_fill.sdc))
 # Final report, then the GDS with the partitions' own GDS merged in
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,do-6_final.sdc do-6_report do-gds))

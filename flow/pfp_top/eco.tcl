@@ -3,9 +3,10 @@
 # repaired on. In sessions: ECO_STEP=extract extracts the routed top,
 # ECO_STEP=clock evens out the clock taps on the extracted routes,
 # ECO_STEP=clock_route routes the changed clock nets and extracts again,
-# ECO_STEP=repair repairs slew, setup and hold against the routed clocks,
-# ECO_STEP=route routes the changed nets again, and ECO_STEP=trim evens
-# out what routing moved. Repair stops (EST-0104) on cells that were moved
+# ECO_STEP=repair trims the clock by cell flavour and repairs slew, setup
+# and hold against the routed clocks, ECO_STEP=route routes the changed
+# nets again, and ECO_STEP=report reports the result and writes it as the
+# stage's database. Repair stops (EST-0104) on cells that were moved
 # or added in its own session while their nets keep extracted parasitics,
 # hence the separate clock and repair sessions.
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -24,21 +25,19 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# CLOCK TRIM
-# On the routed top, from the SPEF that the repair session extracted. The
-# extractor drops the router's patches from the database (thousands of
-# minimum-area and corner-spacing markers at sign-off), so the routed
-# database is written before extraction and trimmed here in a session of
-# its own.
-if {$::env(ECO_STEP) eq "trim"} {
+# FINAL
+# The routed top is reported on the SPEF that the route session extracted,
+# and written as the stage's result. The clock is trimmed before repair
+# (CLOCK TAPS AS ROUTED below), not here: trimmed after the route, with no
+# repair after it, setup fell from -9.8 to -27.3 ps in a trial on top run 7
+# (and from -23.9 to -27.4 ps on top run 6).
+if {$::env(ECO_STEP) eq "report"} {
   estimate_parasitics -placement
   foreach corner $::env(CORNERS) {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
   }
   est::set_parasitics_src placement
-  eco_tap_arrivals
-  eco_clock_trim 5.0
-  eco_report trimmed
+  eco_report final
   eco_tap_arrivals
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
   exit
@@ -65,7 +64,7 @@ if {$::env(ECO_STEP) eq "route"} {
   }
 
   # The routed database is written ahead of extraction, which drops the
-  # router's patches. The trim session follows on the extracted routes.
+  # router's patches. The last session reports on the extracted routes.
   orfs_write_db $::env(RESULTS_DIR)/5_5_eco_routed.odb
   estimate_parasitics -placement
   define_process_corner -ext_model_index 0 X
@@ -185,9 +184,14 @@ if {$::env(ECO_STEP) eq "clock"} {
 }
 
 # CLOCK TAPS AS ROUTED
-# What the repair session changes is found against this state
-set before [incremental_route_state]
+# The clock trim evens out the routed taps by cell flavour, which changes no
+# wire, and repair then works on the trimmed arrivals. What the repair
+# session changes is found against the state after the trim.
 eco_tap_arrivals
+eco_clock_trim 5.0
+eco_report trimmed
+eco_tap_arrivals
+set before [incremental_route_state]
 
 # HOLD BUFFERS
 # Hold was repaired before the taps took their routed arrivals, and the
