@@ -9,6 +9,9 @@
 # stage's database. Repair stops (EST-0104) on cells that were moved
 # or added in its own session while their nets keep extracted parasitics,
 # hence the separate clock and repair sessions.
+if {$::env(ECO_STEP) ni {extract clock clock_route repair route report}} {
+  error "eco: unknown ECO_STEP $::env(ECO_STEP)"
+}
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design $::env(ECO_INPUT) 5_route.sdc
 source $::env(TOP_FLOW)/placement_reach.tcl
