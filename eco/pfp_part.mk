@@ -40,7 +40,7 @@ ECO_PART_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
 ECO_STAGE = python3 $(ECO_REPO)/flow/scripts/stage.py
 
 ECO_KIT_FILES     = $(addprefix $(ECO_KIT)/,READY banned_cells.txt dont_use.txt rcx_patterns.rules setRC.tcl)
-ECO_PART_COMMON   = $(ECO_PART_SCRIPTS)/eco_procs.tcl $(ECO_PART_CONFIG)/config.mk $(ECO_KIT_FILES)
+ECO_PART_COMMON   = $(ECO_PART_SCRIPTS)/eco_procs.tcl $(ECO_REPO)/flow/scripts/incremental_route.tcl $(ECO_PART_CONFIG)/config.mk $(ECO_KIT_FILES)
 ECO_PART_SDC      = $(ECO_PART_CONFIG)/constraints.sdc
 ECO_PART_CORNERS  = slow fast typical
 

@@ -36,7 +36,7 @@ ECO_TOP_STAGE = python3 $(ECO_REPO)/flow/scripts/stage.py
 
 ECO_TOP_KIT      = $(addprefix $(ECO_KIT)/,READY banned_cells.txt dont_use.txt rcx_patterns.rules setRC.tcl)
 ECO_TOP_PART     = $(addprefix $(ECO_PART_VIEWS)/pfp_part,.lef _slow.lib _fast.lib .gds)
-ECO_TOP_COMMON   = $(ECO_TOP_SESSIONS)/eco_procs.tcl $(ECO_TOP_SCRIPTS)/level.tcl $(ECO_TOP_FLOW)/config.mk \
+ECO_TOP_COMMON   = $(ECO_TOP_SESSIONS)/eco_procs.tcl $(ECO_REPO)/flow/scripts/incremental_route.tcl $(ECO_TOP_SCRIPTS)/level.tcl $(ECO_TOP_FLOW)/config.mk \
   $(ECO_TOP_FLOW)/placement_reach.tcl $(ECO_TOP_FLOW)/region_members.tcl $(ECO_TOP_KIT) $(ECO_TOP_PART)
 ECO_TOP_SDC      = $(ECO_TOP_FLOW)/constraints/pfp_top.sdc
 

@@ -55,18 +55,10 @@ proc eco_require_no_banned {tag} {
 }
 
 # LISTS BETWEEN SESSIONS
-proc eco_write_list {path names} {
-  set file [open $path w]
-  puts $file [join [lsort -unique $names] \n]
-  close $file
-}
-
-proc eco_read_list {path} {
-  set file [open $path]
-  set names [lsearch -all -inline -not [split [read $file] \n] ""]
-  close $file
-  return $names
-}
+# One name a line, as the incremental route writes them
+source [file dirname $::env(ECO_SCRIPTS)]/../flow/scripts/incremental_route.tcl
+interp alias {} eco_write_list {} incremental_route_write
+interp alias {} eco_read_list {} incremental_route_read
 
 # Signal nets on the pins of the named instances
 proc eco_inst_nets {names} {
