@@ -192,6 +192,13 @@ if {$::env(ECO_STEP) eq "clock"} {
 # session changes is found against the state after the trim.
 eco_tap_arrivals
 eco_clock_trim 5.0
+# The swapped cells' nets keep their extracted wires, but repair stops on
+# them (EST-0104) until the parasitics are read again
+estimate_parasitics -placement
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/$spef
+}
+est::set_parasitics_src placement
 eco_report trimmed
 eco_tap_arrivals
 set before [incremental_route_state]
