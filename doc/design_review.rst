@@ -93,8 +93,10 @@ C7   minor    After a core reset, the status handshake can    Not fixed, since t
               rewrites in the same register clock, and copy   are counted, not judged.                        run)
               out of order; a settings copy can follow a
               stale request after commit_busy falls.
-C8   serious  The top's ECO routed every net again from      Only the nets that the ECO changed get new      ``signoff`` slack on
-              fresh global routes: the clock taps moved by    global routes; every other net is routed again  top and top ECO
-              up to 45 ps and setup fell from +2.5 to         on its guides from the first route (ECO
-              -23.9 ps after repair (top run 6).              sessions of both levels).
+C8   serious  The top's ECO routed every net again from      Partly fixed. The changed clock nets are        ECO reports of top run
+              fresh global routes: the clock taps moved by    routed before repair, the clock drivers are     8 (-13.9 ps setup after
+              up to 45 ps and setup fell from +2.5 to         locked, and every unchanged net is routed again the route); open
+              -23.9 ps after repair (top run 6).              on its first-closure guides. The south row's
+                                                              taps still come out about 45 ps early after
+                                                              the route; the cause is not found.
 ==== ======== =============================================== =============================================== ==========================

@@ -37,3 +37,6 @@ part-9,pfp_part,d74a5a3,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout make 
 top-6,pfp_top,d74a5a3,eco,2.5,0,10.0,,0,,,ECO after repair on extracted wires (flow SDC); 0 slew violations
 top-6,pfp_top,d74a5a3,signoff,-27.4,-173.7,-1.2,0,0,3010.0,20258,clean-checkout make signoff; FAIL slack after the ECO reroute; drc clocks electrical clean
 part-eco-1,pfp_part,b5c21ad,signoff,9.0,0,7.7,0,0,3344.5,25251,late kit ECO on run 8; SIGNOFF PASS under the updated kit (29 checks); 22 AOI221x1 rebuilt
+top-8,pfp_top,68bd276,eco,5.1,0,10.0,,0,,,clean-checkout run 2; ECO after clock route trim and repair on extracted wires (flow SDC)
+top-8,pfp_top,a49358e,eco route,-13.9,-78.4,1.2,,0,,,clean-checkout run 2; after the route on first-closure guides (flow SDC; stages run by hand)
+part-eco-2,pfp_part,e803587,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout run 2; SIGNOFF PASS pfp_part_eco (28 checks); same figures as partition ECO 1

@@ -23,7 +23,11 @@ $(shell mkdir -p $(STAMPS) && $(ORFS) $(addprefix print-,$(CONFIG_NAMES)) 2>/dev
 include $(STAMPS)/config_values.mk
 # NUM_CORES is fixed here, so it is left out of the command line's part:
 # given there or not, it must not change a stamp.
-SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(filter-out NUM_CORES=%,$(MAKEOVERRIDES))
+# The root Makefile's sign-off settings (SIGNOFF_JOBS, SIGNOFF_FLAGS) reach
+# this make through make signoff's command line and change no stage either:
+# with them in, a direct call after a make signoff built the top again from
+# synthesis (clean-checkout run 2).
+SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(filter-out NUM_CORES=% SIGNOFF_%,$(MAKEOVERRIDES))
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \

@@ -4,16 +4,16 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 
 ![Routed top, top run 6](doc/images/pfp_top_route.png)
 
-The design is not signed off. One `make signoff` from a clean checkout at d74a5a3 built both levels from the RTL (partition run 9, top run 6) and judged them. The partition reads SIGNOFF PASS. The top passes every check but slack (its drc, clocks and electrical failed in that run only on stale rows of signoff/pending, under which nothing failed): after its ECO's full reroute, setup misses by 27.4 ps at SS on 11 FIFO endpoints and hold by 1.2 ps on two single endpoints. The late kit update has its scripts and checks, and its partition ECO reads SIGNOFF PASS under the updated kit (`signoff run signoff/pfp_part_eco.toml --record` on partition run 8). The top's ECO and the post-ECO sign-off of both levels have not yet run in a `make signoff`, so there is no release 1.0.
+The design is not signed off, and there is no release 1.0. The partition reads SIGNOFF PASS in its first closure and, under the late kit update, after its ECO (`signoff run signoff/pfp_part_eco.toml`, 28 checks): both were rebuilt from a clean checkout by `make signoff` in clean-checkout run 2 (runs/clean-2.rst), with the same figures as partition runs 8 to 10 and partition ECO 1. The top fails on setup only. Its first-closure ECO no longer routes the whole top again from fresh global routes: the changed clock nets are routed first, the trim and repair work on routed clocks, and every unchanged net is routed again on its first-closure guides. That took the loss in the final route from 26 ps to 19 ps of setup, but top run 8 still ends at -13.9 ps setup and +1.2 ps hold in the ECO's own report (runs/top-7.rst, runs/clean-2.rst), because the south row's clock taps come out about 45 ps early after the route, for a cause not yet found. The top's late kit ECO has therefore not been run on a closed first closure.
 
 ## Targets and measured results
 
-First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, frozen), record runs/clean-1.rst. Post-ECO partition: `make kit-update eco-part` and `signoff run signoff/pfp_part_eco.toml` on partition run 8, which is the same layout as the clean run's partition, record runs/part-eco-1.rst. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
+First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, frozen), record runs/clean-1.rst (top run 6). Figures marked run 8 are top run 8 of clean-checkout run 2 (runs/clean-2.rst), judged by `signoff run signoff/pfp_top.toml --only slack,clocks,electrical` only; its other figures were not judged. Post-ECO partition: partition ECO 1 (runs/part-eco-1.rst), which clean-checkout run 2 rebuilt with the same figures and SIGNOFF PASS. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
 | Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Status |
 | --- | --- | --- | --- | --- | --- |
-| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | -27.4 ps, 11 endpoints | +9.0 ps (typ) | top open |
-| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | -1.1 / +5.7 / -1.2 ps | +29.1 / +16.1 / +7.7 ps (typ) | top open |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | run 6: -27.4 ps, 11 endpoints; run 8: -13.9 ps, 8 endpoints | +9.0 ps (typ) | top open |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | run 6: -1.1 / +5.7 / -1.2 ps; run 8: +3.6 / +6.7 / +3.1 ps | +29.1 / +16.1 / +7.7 ps (typ) | top met in run 8 |
 | Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +687.4 ps | | met |
 | Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | | met |
 | Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,258 | 25,251 | reported |
@@ -21,8 +21,8 @@ First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, 
 | Utilization | 54% in the partition | 53.6% | | | met |
 | SLVT share | at most 28% of cells | 18.6% | 20.0% (18.8% of the whole die) | | met |
 | Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | met |
-| Port-register skew | 47.6 ps (5% of the period) | | 28.5 / 20.3 / 21.5 ps at SS / TT / FF | | met |
-| Clock pin slew, TT | 60 ps | 20.1 ps | 56.9 ps | | met |
+| Port-register skew | 47.6 ps (5% of the period) | | run 6: 28.5 / 20.3 / 21.5 ps at SS / TT / FF; run 8: 42.8 ps | | met |
+| Clock pin slew, TT | 60 ps | 20.1 ps | run 6: 56.9 ps; run 8: 55.4 ps | | met |
 | Data slew | 320 ps | met | met (0 pins over) | | met |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | | met |
 | DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers in 266 windows, lvs pass | 0 judged markers, lvs pass | met |
@@ -93,7 +93,8 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 ## Status
 
 - Closed: DRC at both levels (the partition's macro-grid vias and a pdngen sliver were the causes of top run 4's 2,872 markers), clock slew (42.8 ps worst), port buffers on every scan port, slew on the bank nets that cross the south row (a repeater at least every 100 um in the top's ECO), the hold buffer count (4,029 in top run 4, 1,236 in top run 5), fully annotated flat timing with its hold misses at the partition boundary, and scan simulation that checks every flop's place in its chain.
-- Open at the top (signoff/pending): setup and hold after the ECO's full reroute, as above. The ECO repairs on extracted wires to +2.5 ps setup and +10 ps hold, and the reroute that follows moves long nets and clock feeds again. Flat timing of top run 5 failed only the setup path that its sign-off also failed.
-- Open for the late kit update: the top's ECO on the first closure of this checkout, the post-ECO sign-off of the top, the banned-cell and floorplan comparisons on both post-ECO databases, and the hand-off views of the post-ECO build.
+- Open at the top (signoff/pending): setup after the ECO's route. The ECO of 68bd276 routes the changed clock nets before repair (their arrivals then came within 3 ps of the estimates, 10.7 ps at most), trims and repairs on routed clocks (+5.1 ps setup, +10.0 ps hold), locks the clock drivers and routes every unchanged net on its first-closure guides (0 router violations), and still loses 19 ps of setup in that route (top run 8: -13.9 ps setup, +1.2 ps hold), with the south row's taps about 45 ps early. Flat timing was last run on top run 6 and fails on the same kind of paths.
+- Open for the late kit update: the top's ECO on a closed first closure, the post-ECO sign-off of the top, the banned-cell and floorplan comparisons across both levels, and the hand-off views of the post-ECO build. The partition's side passes from a clean checkout (clean-checkout run 2).
+- `make signoff` now runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt. The top's stage stamps held the sign-off settings that `make signoff` passes down, so a direct call of a top stage built the top again (clean-checkout run 2 lost its synthesis this way); they are now left out of the stamps, which changes every top stamp once.
 - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
 - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
