@@ -98,5 +98,7 @@ C8   serious  The top's ECO routed every net again from      Partly fixed. The c
               up to 45 ps and setup fell from +2.5 to         locked, and every unchanged net is routed again the route); open
               -23.9 ps after repair (top run 6).              on its first-closure guides. The south row's
                                                               taps still come out about 45 ps early after
-                                                              the route; the cause is not found.
+                                                              the route: their feeds, routed again on the
+                                                              same guides, lose a third of their wire
+                                                              capacitance.
 ==== ======== =============================================== =============================================== ==========================

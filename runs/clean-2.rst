@@ -35,7 +35,7 @@ The top ECO of 68bd276 (runs/top-7.rst): extraction, clock taps, route of the 27
     eco: 2525 instances changed, 7960 nets to route again
     eco: final     setup -13.9 ps, hold  +1.2 ps  (after the route, extracted; 0 slew violations)
 
-Both routes of the ECO finished at 0 router violations (27 clock nets on new guides and 20,192 on their first ones; then 7,960 and 12,732). Setup fell by 19 ps in the route after repair: the taps of the south row came out early again (clk_tap_4_south 779.8 ps against 825.9 ps after the clock route), though no clock driver moved and no clock net was on the route list as a neighbour. The cause is not yet found.
+Both routes of the ECO finished at 0 router violations (27 clock nets on new guides and 20,192 on their first ones; then 7,960 and 12,732). Setup fell by 19 ps in the route after repair: the taps of the south row came out early again (clk_tap_4_south 779.8 ps against 825.9 ps after the clock route), though no clock driver moved and no clock net was on the route list as a neighbour. The long feed of the south taps was routed again on the same first-closure guides and came out with less wire capacitance: clk_feed_4_south_net read 28.9 fF in the extraction before the ECO and after the clock route, and 18.9 fF after the final route (5_4_eco_before, _clocked and _after.spef), with the nets on either side of it unchanged (clk_delay_92_net 0.02 fF, clk_registers_column_4_net 10.4 to 10.7 fF). Keeping the clock nets' wires through the final route is the next step.
 
 The EST-0104 stop in invocation 3 (remove_buffers after the clock trim's flavour swaps) was fixed in a49358e by reading the parasitics again after the trim. A direct ``make -f flow/pfp_top/Makefile final`` in the checkout then started synthesis again: the stage stamps hold the command line's overrides, and ``make signoff`` had passed SIGNOFF_JOBS and SIGNOFF_FLAGS down. It was stopped during synthesis, and the ECO's repair, route, report and final stages were then run by hand with the ORFS calls of flow/pfp_top/Makefile, on the clock-routed database of invocation 3 (top run 8); synthesis was rerun by hand for the netlist that sign-off reads. So top run 8's ECO result is not a product of ``make``.
 

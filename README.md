@@ -4,7 +4,7 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 
 ![Routed top, top run 6](doc/images/pfp_top_route.png)
 
-The design is not signed off, and there is no release 1.0. The partition reads SIGNOFF PASS in its first closure and, under the late kit update, after its ECO (`signoff run signoff/pfp_part_eco.toml`, 28 checks): both were rebuilt from a clean checkout by `make signoff` in clean-checkout run 2 (runs/clean-2.rst), with the same figures as partition runs 8 to 10 and partition ECO 1. The top fails on setup only. Its first-closure ECO no longer routes the whole top again from fresh global routes: the changed clock nets are routed first, the trim and repair work on routed clocks, and every unchanged net is routed again on its first-closure guides. That took the loss in the final route from 26 ps to 19 ps of setup, but top run 8 still ends at -13.9 ps setup and +1.2 ps hold in the ECO's own report (runs/top-7.rst, runs/clean-2.rst), because the south row's clock taps come out about 45 ps early after the route, for a cause not yet found. The top's late kit ECO has therefore not been run on a closed first closure.
+The design is not signed off, and there is no release 1.0. The partition reads SIGNOFF PASS in its first closure and, under the late kit update, after its ECO (`signoff run signoff/pfp_part_eco.toml`, 28 checks): both were rebuilt from a clean checkout by `make signoff` in clean-checkout run 2 (runs/clean-2.rst), with the same figures as partition runs 8 to 10 and partition ECO 1. The top fails on setup only. Its first-closure ECO no longer routes the whole top again from fresh global routes: the changed clock nets are routed first, the trim and repair work on routed clocks, and every unchanged net is routed again on its first-closure guides. That took the loss in the final route from 26 ps to 19 ps of setup, but top run 8 still ends at -13.9 ps setup and +1.2 ps hold in the ECO's own report (runs/top-7.rst, runs/clean-2.rst), because the south row's clock taps come out about 45 ps early after the route: their long feed nets are routed again on the same guides, and the detailed router takes a different path (clk_feed_4_south_net: 28.9 fF extracted before the route, 18.9 fF after). The top's late kit ECO has therefore not been run on a closed first closure.
 
 ## Targets and measured results
 
@@ -93,7 +93,7 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 ## Status
 
 - Closed: DRC at both levels (the partition's macro-grid vias and a pdngen sliver were the causes of top run 4's 2,872 markers), clock slew (42.8 ps worst), port buffers on every scan port, slew on the bank nets that cross the south row (a repeater at least every 100 um in the top's ECO), the hold buffer count (4,029 in top run 4, 1,236 in top run 5), fully annotated flat timing with its hold misses at the partition boundary, and scan simulation that checks every flop's place in its chain.
-- Open at the top (signoff/pending): setup after the ECO's route. The ECO of 68bd276 routes the changed clock nets before repair (their arrivals then came within 3 ps of the estimates, 10.7 ps at most), trims and repairs on routed clocks (+5.1 ps setup, +10.0 ps hold), locks the clock drivers and routes every unchanged net on its first-closure guides (0 router violations), and still loses 19 ps of setup in that route (top run 8: -13.9 ps setup, +1.2 ps hold), with the south row's taps about 45 ps early. Flat timing was last run on top run 6 and fails on the same kind of paths.
+- Open at the top (signoff/pending): setup after the ECO's route. The ECO of 68bd276 routes the changed clock nets before repair (their arrivals then came within 3 ps of the estimates, 10.7 ps at most), trims and repairs on routed clocks (+5.1 ps setup, +10.0 ps hold), locks the clock drivers and routes every unchanged net on its first-closure guides (0 router violations), and still loses 19 ps of setup in that route (top run 8: -13.9 ps setup, +1.2 ps hold), with the south row's taps about 45 ps early, since their long feed nets come out of the detailed router with less capacitance on the same guides (clk_feed_4_south_net 28.9 fF before, 18.9 fF after). Next: keep the clock nets' wires through the ECO's route. Flat timing was last run on top run 6 and fails on the same kind of paths.
 - Open for the late kit update: the top's ECO on a closed first closure, the post-ECO sign-off of the top, the banned-cell and floorplan comparisons across both levels, and the hand-off views of the post-ECO build. The partition's side passes from a clean checkout (clean-checkout run 2).
 - `make signoff` now runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt. The top's stage stamps held the sign-off settings that `make signoff` passes down, so a direct call of a top stage built the top again (clean-checkout run 2 lost its synthesis this way); they are now left out of the stamps, which changes every top stamp once.
 - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
