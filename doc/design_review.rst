@@ -93,12 +93,16 @@ C7   minor    After a core reset, the status handshake can    Not fixed, since t
               rewrites in the same register clock, and copy   are counted, not judged.                        run)
               out of order; a settings copy can follow a
               stale request after commit_busy falls.
-C8   serious  The top's ECO routed every net again from      Partly fixed. The changed clock nets are        ECO reports of top run
+C8   serious  The top's ECO routed every net again from       Partly fixed. The changed clock nets are        ECO reports of top run
               fresh global routes: the clock taps moved by    routed before repair, the clock drivers are     8 (-13.9 ps setup after
-              up to 45 ps and setup fell from +2.5 to         locked, and every unchanged net is routed again the route); open
-              -23.9 ps after repair (top run 6).              on its first-closure guides. The south row's
-                                                              taps still come out about 45 ps early after
-                                                              the route: their feeds, routed again on the
-                                                              same guides, lose a third of their wire
-                                                              capacitance.
+              up to 45 ps and setup fell from +2.5 to         locked, and every unchanged net is routed again the route); the spacing
+              -23.9 ps after repair (top run 6).              on its first-closure guides. The south row's    rule is judged by the
+                                                              taps still came out about 40 ps early after     next top run
+                                                              the route of top run 8: their feeds' wires
+                                                              were unchanged, but the signal beside them
+                                                              moved (clk_feed_4_south_net lost 10 fF of
+                                                              coupling, 13.3 fF of it to one bank net).
+                                                              The trunk and feed nets now keep three times
+                                                              the minimum spacing on M4 to M7
+                                                              (clock_trunk.tcl).
 ==== ======== =============================================== =============================================== ==========================

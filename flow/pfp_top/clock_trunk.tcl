@@ -14,6 +14,7 @@ set clock_port [$::block findBTerm core_clk]
 set root_net [$clock_port getNet]
 set ::clock_taps [dict create]
 set ::clock_partition_drivers [dict create]
+set ::clock_trunk_nets {}
 
 proc clock_buffer {name x y input_net} {
   set inst [odb::dbInst_create $::block $::clock_buffer $name]
@@ -23,6 +24,7 @@ proc clock_buffer {name x y input_net} {
   set net [odb::dbNet_create $::block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm Y] connect $net
+  lappend ::clock_trunk_nets $net
   return $net
 }
 
@@ -177,6 +179,32 @@ foreach iterm $partition_pins {
   $iterm connect $net
   dict set ::clock_partition_drivers $name [$inst getName]
 }
+
+# SPACING
+# The trunk, column and feed wires run up to 170 um without a repeater (a
+# feed crosses a south partition to its tap), so their delay follows their
+# wire capacitance, and at minimum spacing most of it was coupling to
+# whichever signal the router put on the next track. In top run 8 the ECO
+# routed the signal nets again on the same guides, and the three south
+# feeds, whose own wires were unchanged, lost 7 to 10 fF of coupling
+# (clk_feed_4_south_net 28.9 to 18.9 fF, 13.3 fF of it to one bank net
+# beside it before): their taps came about 40 ps early and setup failed by
+# 13.9 ps. Three times the minimum spacing keeps one free track on each side
+# on M4 to M7, where these nets run. Widths stay at the minimum, since the
+# deck rejects M4 widths that are an even multiple of it (M4.W.3), and the
+# pins' layers (M1 to M3) keep the default rule for pin access. The tap
+# nets are the tree builder's, and stay on its rule.
+create_ndr -name clk_trunk_spacing -spacing {M1:M3 *1 M4:M7 *3 M8:M9 *1} -width *1
+set trunk_rule [$::block findNonDefaultRule clk_trunk_spacing]
+set spaced 0
+foreach net $::clock_trunk_nets {
+  if {[string match clk_tap_* [$net getName]]} {
+    continue
+  }
+  $net setNonDefaultRule $trunk_rule
+  incr spaced
+}
+puts "clock_trunk: $spaced trunk and feed nets at three times the minimum spacing on M4 to M7"
 
 # TREE BUILDER
 # Only the register taps and the clock nets behind gates are built; without
