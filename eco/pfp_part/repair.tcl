@@ -25,16 +25,15 @@ set before [eco_inst_state]
 # Slew and capacitance with the placement stage's margins, then setup, then
 # hold with the clock tree stage's margin.
 # A level whose flow has its own ECO settings (the top's eco.mk: a wider
-# slew margin, a repeater at least every ECO_MAX_WIRE_LENGTH um and a setup
-# margin for the reroute) repairs with those, as its first-closure ECO did.
+# slew margin and a setup margin for the reroute) repairs with those, as its
+# first-closure ECO did. No repeater spacing is asked for: in a trial on top
+# run 8 a repeater every 100 um put 103 buffers on 92 routed nets, which then
+# went to the route on placement estimates, and scan_in[17] into u_part4
+# read +5.4 ps of setup at repair and -51.2 ps at sign-off after the route.
 proc eco_setting {name fallback} {
   return [expr {[info exists ::env($name)] ? $::env($name) : $::env($fallback)}]
 }
-set design_args [list -slew_margin [eco_setting ECO_SLEW_MARGIN SLEW_MARGIN] -cap_margin $::env(CAP_MARGIN)]
-if {[info exists ::env(ECO_MAX_WIRE_LENGTH)]} {
-  lappend design_args -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
-}
-repair_design {*}$design_args
+repair_design -slew_margin [eco_setting ECO_SLEW_MARGIN SLEW_MARGIN] -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin [eco_setting ECO_SETUP_MARGIN SETUP_SLACK_MARGIN] -repair_tns 100 \
   -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)

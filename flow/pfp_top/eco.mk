@@ -1,12 +1,6 @@
 # ECO
 # Slew margin of the repair on extracted wires (eco.tcl)
 export ECO_SLEW_MARGIN = 35
-# Longest wire that repair leaves without a repeater, in um. Nets from the
-# strips to the middle channel cross a partition row and route round it
-# through a plain channel: in top run 5 such a net had 200 um of route
-# between pins 120 um apart and came back at 418 ps of slew after the ECO's
-# reroute. Repeaters every 100 um bound them whatever way they are routed.
-export ECO_MAX_WIRE_LENGTH = 100
 # Cells within this reach of a cell that the ECO changed, in um, have their
 # nets routed again with the changed ones (flow/scripts/incremental_route.tcl):
 # about nine placement sites on either side, and the cells of the rows that

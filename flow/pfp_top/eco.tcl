@@ -40,6 +40,44 @@ if {$::env(ECO_STEP) eq "report"} {
     read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
   }
   est::set_parasitics_src placement
+  eco_report routed
+  # Setup that the route leaves short is mended by cell flavour alone: a
+  # faster Vt of the same cell has the same footprint and pins, so no wire
+  # changes and the extraction still holds. In a trial on top run 9 the
+  # route left -5.9 ps after the repair had read +16.6 ps on estimates.
+  set masters [dict create]
+  foreach inst [$::block getInsts] {
+    dict set masters [$inst getName] [$inst getMaster]
+  }
+  # repair_timing -sequence vt_swap crashed here (segmentation fault), so
+  # the swaps are made along the worst path (eco_procs.tcl), at most one
+  # cell a round.
+  eco_setup_flavour $::env(ECO_SETUP_MARGIN) 400
+  # The same for slew: in that trial two bank pins came out of the route at
+  # 326 and 335 ps (limit 320).
+  set over [eco_slew_flavour]
+  puts "eco: [llength $over] pins over their slew limit after the flavour swaps: $over"
+  set swapped 0
+  foreach inst [$::block getInsts] {
+    set name [$inst getName]
+    if {![dict exists $masters $name]} {
+      error "eco: $name was added after the route"
+    }
+    set old [dict get $masters $name]
+    set new [$inst getMaster]
+    if {$new eq $old} {
+      continue
+    }
+    if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight] ||
+        [lsort [lmap m [$new getMTerms] {$m getName}]] ne [lsort [lmap m [$old getMTerms] {$m getName}]]} {
+      error "eco: $name went from [$old getName] to [$new getName], another footprint"
+    }
+    incr swapped
+  }
+  if {[llength [$::block getInsts]] != [dict size $masters]} {
+    error "eco: instances were removed after the route"
+  }
+  puts "eco: $swapped cells changed flavour after the route"
   eco_report final
   eco_tap_arrivals
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
@@ -216,13 +254,18 @@ if {[llength $hold_buffers]} {
 eco_report unbuffered
 
 # REPAIR
-# Slew first, with a wider margin than the placement stage's 20% and a
-# repeater at least every ECO_MAX_WIRE_LENGTH: repaired on estimates, new
-# bank routes came back at up to 430 ps once routed (limit 320). Then setup,
-# keeping every buffer, with ECO_SETUP_MARGIN, then hold with the clock tree
-# stage's margin.
-repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN) \
-  -max_wire_length $::env(ECO_MAX_WIRE_LENGTH)
+# Slew first, with a wider margin than the placement stage's 20%: repaired
+# on estimates, new bank routes came back at up to 430 ps once routed (limit
+# 320) after the full reroute of top run 5. Then setup, keeping every
+# buffer, with ECO_SETUP_MARGIN, then hold with the clock tree stage's
+# margin. A repeater every 100 um as well (-max_wire_length) is no longer
+# asked for: the unchanged nets now keep their routes, and in top run 9 that
+# rule put 785 buffers on 760 nets, which went from their extracted wires to
+# placement estimates. Setup read +9.6 ps after repair and -39.6 ps after
+# the route, on a path through three of those buffers
+# (u_settings_xfer/cfg_data[0] to u_part7), while the taps moved by 9 ps at
+# most.
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(CAP_MARGIN)
 repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -repair_tns 100 -skip_buffer_removal
 repair_timing -hold -hold_margin $::env(HOLD_SLACK_MARGIN)
 eco_report repaired
