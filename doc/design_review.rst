@@ -93,16 +93,23 @@ C7   minor    After a core reset, the status handshake can    Not fixed, since t
               rewrites in the same register clock, and copy   are counted, not judged.                        run)
               out of order; a settings copy can follow a
               stale request after commit_busy falls.
-C8   serious  The top's ECO routed every net again from       Partly fixed. The changed clock nets are        ECO reports of top run
-              fresh global routes: the clock taps moved by    routed before repair, the clock drivers are     8 (-13.9 ps setup after
-              up to 45 ps and setup fell from +2.5 to         locked, and every unchanged net is routed again the route); the spacing
-              -23.9 ps after repair (top run 6).              on its first-closure guides. The south row's    rule is judged by the
-                                                              taps still came out about 40 ps early after     next top run
-                                                              the route of top run 8: their feeds' wires
-                                                              were unchanged, but the signal beside them
-                                                              moved (clk_feed_4_south_net lost 10 fF of
-                                                              coupling, 13.3 fF of it to one bank net).
-                                                              The trunk and feed nets now keep three times
-                                                              the minimum spacing on M4 to M7
-                                                              (clock_trunk.tcl).
+C8   serious  The top's ECO routed every net again from       Fixed. The changed clock nets are routed        ECO reports of top runs
+              fresh global routes: the clock taps moved by    before repair, the clock drivers are locked,    8 and 9 (clean-checkout
+              up to 45 ps and setup fell from +2.5 to         and every unchanged net is routed again on its  runs 2 and 3)
+              -23.9 ps after repair (top run 6).              first-closure guides. The trunk and feed nets
+                                                              keep three times the minimum spacing on M4 to
+                                                              M7 (clock_trunk.tcl): in top run 8 a south
+                                                              feed had lost 10 fF of coupling to the signal
+                                                              beside it and its tap came 40 ps early; in
+                                                              top run 9 the taps moved by 9 ps at most.
+C9   serious  The top's ECO spaced repeaters at most          Fixed in the scripts, not yet run by make.      Trials in clean-checkout
+              100 um apart on routed nets, which then went    Both ECOs leave the spacing out, and setup      run 3's record; open
+              to repair on placement estimates: 785           that the route leaves short is mended by cell
+              buffers on 760 nets, setup +9.6 ps at repair    flavour on the routed database. A trial by
+              and -39.6 ps after the route (top run 9).       hand on top run 9's clock-routed database
+                                                              passed sign-off's slack check; one net
+                                                              stayed at 324 ps of slew (limit 320).
+C10  minor    The top's clock pins reach 58.6 ps of slew      Not fixed. The leaf clusters need more          Top ECO 1 (clean-checkout
+              at TT (limit 60), and the late kit's raised     margin, or the late kit ECO a repair of the     run 3); open
+              capacitance takes one to 60.03 ps.              leaf drivers.
 ==== ======== =============================================== =============================================== ==========================

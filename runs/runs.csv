@@ -40,3 +40,9 @@ part-eco-1,pfp_part,b5c21ad,signoff,9.0,0,7.7,0,0,3344.5,25251,late kit ECO on r
 top-8,pfp_top,68bd276,eco,5.1,0,10.0,,0,,,clean-checkout run 2; ECO after clock route trim and repair on extracted wires (flow SDC)
 top-8,pfp_top,a49358e,eco route,-13.9,-78.4,1.2,,0,,,clean-checkout run 2; after the route on first-closure guides (flow SDC; stages run by hand)
 part-eco-2,pfp_part,e803587,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout run 2; SIGNOFF PASS pfp_part_eco (28 checks); same figures as partition ECO 1
+part-11,pfp_part,4bbdb85,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout run 3; SIGNOFF PASS (27 checks) and --release PASS; same figures as runs 8 to 10
+part-eco-3,pfp_part,4bbdb85,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout run 3; SIGNOFF PASS pfp_part_eco (28 checks) and --release PASS; same figures as partition ECO 1 and 2
+top-9,pfp_top,f612aeb,eco,9.6,0,10.0,,0,,,clean-checkout run 3; trunk spacing rule; ECO after repair on estimates (785 buffers in 760 nets from the repeater spacing; flow SDC)
+top-9,pfp_top,f612aeb,signoff,-39.6,-39.6,4.4,0,0,3019.6,20109,clean-checkout run 3; FAIL slack at one endpoint (u_settings_xfer/cfg_data[0] to u_part7); 27 other checks pass
+top-eco-1,pfp_top,c4ed7a4,signoff,-42.8,-141.4,10.2,0,0,3039.1,20331,clean-checkout run 3; late kit ECO on top run 9; FAIL slack and clocks (TT clock pin slew 60.03 ps); 0 banned; floorplan unchanged
+top-9-trial,pfp_top,c4ed7a4+,eco report,16.0,0,6.5,,0,,,eco.tcl of the commit after c4ed7a4 run by hand on run 9's clock-routed database: no repeater spacing (152 buffers in 139 nets; +16.6 ps at repair; -5.9 ps after the route); 3 flavour swaps after the route; flow SDC

@@ -2,35 +2,41 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Routed top, top run 6](doc/images/pfp_top_route.png)
+![Routed top, top run 9 (clean-checkout run 3)](doc/images/pfp_top_route.png)
 
-The design is not signed off, and there is no release 1.0. The partition reads SIGNOFF PASS in its first closure and, under the late kit update, after its ECO (`signoff run signoff/pfp_part_eco.toml`, 28 checks): both were rebuilt from a clean checkout by `make signoff` in clean-checkout run 2 (runs/clean-2.rst), with the same figures as partition runs 8 to 10 and partition ECO 1. The top fails on setup only. Its first-closure ECO no longer routes the whole top again from fresh global routes: the changed clock nets are routed first, the trim and repair work on routed clocks, and every unchanged net is routed again on its first-closure guides. That took the loss in the final route from 26 ps to 19 ps of setup, but top run 8 still ends at -13.9 ps setup and +1.2 ps hold in the ECO's own report (runs/top-7.rst, runs/clean-2.rst), because the south row's clock taps come out about 45 ps early after the route: their long feed nets are routed again on the same guides, and the detailed router takes a different path (clk_feed_4_south_net: 28.9 fF extracted before the route, 18.9 fF after). The top's late kit ECO has therefore not been run on a closed first closure.
+The design is not signed off, and there is no release 1.0. One `make signoff` from a clean checkout (clean-checkout run 3, runs/clean-3.rst) built both levels, their late kit ECO and every own check:
+
+- The partition reads SIGNOFF PASS in its first closure and after its late kit ECO, with `--release` as well, and passes its own checks.
+- The top's first closure (top run 9) passes 27 of its 28 checks, drc, lvs, ir, clocks and electrical among them. It fails setup at one endpoint by 39.6 ps, and flat timing fails on the same path. The top's late kit ECO fails slack (-42.8 ps) and the TT clock pin slew limit (60.03 ps against 60), and passes its 27 other checks. The banned-cell count (zero at every level), the floorplan comparison and both scan simulations pass.
+- The cause of the first closure's miss is the ECO's repeater spacing. It put 785 buffers on 760 routed nets, which the repair then judged on placement estimates: +9.6 ps at repair, -39.6 ps after the route. That rule is now gone from both ECOs. Setup that the route leaves short is now mended by cell flavour, which moves no wire. A trial by hand on run 9's clock-routed database read +16.0 ps of setup in the flow's report and passed sign-off's slack check. Its electrical check still failed on one net. The net into wire8141 ended at 335 ps of slew, and at 324 ps at SS after its driver's swap, against 320. These fixes have not run in a `make signoff` yet.
+- The trunk and feed nets now keep three times the minimum spacing. Their taps moved by 9 ps at most in the ECO's route, against about 40 ps in top run 8.
 
 ## Targets and measured results
 
-First closure: `make signoff` from a clean checkout at d74a5a3 (RTL of 5dd8efe, frozen), record runs/clean-1.rst (top run 6). Figures marked run 8 are top run 8 of clean-checkout run 2 (runs/clean-2.rst), judged by `signoff run signoff/pfp_top.toml --only slack,clocks,electrical` only; its other figures were not judged. Post-ECO partition: partition ECO 1 (runs/part-eco-1.rst), which clean-checkout run 2 rebuilt with the same figures and SIGNOFF PASS. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
+All figures are from clean-checkout run 3 (runs/clean-3.rst), one `make signoff` from a clean checkout that started at 4bbdb85 and ended at c4ed7a4 (the RTL of 5dd8efe, frozen). They are partition run 11 (the same figures as runs 8 to 10), top run 9, partition ECO 3 and top ECO 1. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
-| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Status |
-| --- | --- | --- | --- | --- | --- |
-| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | run 6: -27.4 ps, 11 endpoints; run 8: -13.9 ps, 8 endpoints | +9.0 ps (typ) | top open |
-| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | run 6: -1.1 / +5.7 / -1.2 ps; run 8: +3.6 / +6.7 / +3.1 ps | +29.1 / +16.1 / +7.7 ps (typ) | top met in run 8 |
-| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +687.4 ps | | met |
-| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | | met |
-| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,258 | 25,251 | reported |
-| Whole die, placed cells | about 204,000 (estimate) | | 221,714 (8 x 25,182 + 20,258) | | reported |
-| Utilization | 54% in the partition | 53.6% | | | met |
-| SLVT share | at most 28% of cells | 18.6% | 20.0% (18.8% of the whole die) | | met |
-| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | met |
-| Port-register skew | 47.6 ps (5% of the period) | | run 6: 28.5 / 20.3 / 21.5 ps at SS / TT / FF; run 8: 42.8 ps | | met |
-| Clock pin slew, TT | 60 ps | 20.1 ps | run 6: 56.9 ps; run 8: 55.4 ps | | met |
-| Data slew | 320 ps | met | met (0 pins over) | | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers in 266 windows, lvs pass | 0 judged markers, lvs pass | met |
-| Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | met |
-| Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | met |
-| Flat timing | both corners and modes | | setup -27.4 ps SS, hold -1.1 ps SS and -5.4 ps FF (func); shift setup +687.4 ps | | open |
-| Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops, every flop at its listed place | | met |
-| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 (top run 4) | 0 (22 rebuilt) | partition met, top open |
+| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Status |
+| --- | --- | --- | --- | --- | --- | --- |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | -39.6 ps, 1 endpoint | +9.0 ps (typ) | -42.8 ps, 9 endpoints | top open |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +12.1 / +12.9 / +4.4 ps | +29.1 / +16.1 / +7.7 ps (typ) | +14.3 / +13.8 / +10.2 ps | met |
+| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +688.4 ps | +4,112 ps | +684.9 ps | met |
+| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | 72 | 72 | met |
+| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 20,109 | 25,251 | 20,331 | reported |
+| Whole die, placed cells | about 204,000 (estimate) | | 221,565 (8 x 25,182 + 20,109) | | | reported |
+| Utilization | 54% in the partition | 53.6% | | 53.7% | | met |
+| SLVT share | at most 28% of cells | 18.6% | 20.0% (18.8% of the whole die) | | | met |
+| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.34% | 0.33% | 1.35% | met |
+| Port-register skew | 47.6 ps (5% of the period) | | 16.5 ps | | 17.7 ps | met |
+| Clock pin slew, TT | 60 ps | 20.1 ps | 58.6 ps | 25.2 ps | 60.03 ps | top post-ECO open |
+| Data slew | 320 ps | met | met | met | met | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | met |
+| Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | | met |
+| Flat timing | both corners and modes | | func setup -32.2 ps SS; hold +12.1 ps SS, +3.5 ps FF; shift met | | func setup -37.9 ps SS; hold +14.3 ps SS, +7.7 ps FF; shift met | open |
+| Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 4 chains, 2,824 flops | 36 chains, 26,282 flops | met |
+| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 before the ECO | 0 (22 rebuilt) | 0, the partition's copies included | met |
+| Post-ECO floorplan against the first closure | unchanged | | | unchanged | unchanged | met |
 
 ## RTL freeze
 
@@ -92,9 +98,20 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 
 ## Status
 
-- Closed: DRC at both levels (the partition's macro-grid vias and a pdngen sliver were the causes of top run 4's 2,872 markers), clock slew (42.8 ps worst), port buffers on every scan port, slew on the bank nets that cross the south row (a repeater at least every 100 um in the top's ECO), the hold buffer count (4,029 in top run 4, 1,236 in top run 5), fully annotated flat timing with its hold misses at the partition boundary, and scan simulation that checks every flop's place in its chain.
-- Open at the top (signoff/pending): setup after the ECO's route. The ECO of 68bd276 routes the changed clock nets before repair (their arrivals then came within 3 ps of the estimates, 10.7 ps at most), trims and repairs on routed clocks (+5.1 ps setup, +10.0 ps hold), locks the clock drivers and routes every unchanged net on its first-closure guides (0 router violations), and still loses 19 ps of setup in that route (top run 8: -13.9 ps setup, +1.2 ps hold), with the south row's taps about 45 ps early, since their long feed nets come out of the detailed router with less capacitance on the same guides (clk_feed_4_south_net 28.9 fF before, 18.9 fF after). Next: keep the clock nets' wires through the ECO's route. Flat timing was last run on top run 6 and fails on the same kind of paths.
-- Open for the late kit update: the top's ECO on a closed first closure, the post-ECO sign-off of the top, the banned-cell and floorplan comparisons across both levels, and the hand-off views of the post-ECO build. The partition's side passes from a clean checkout (clean-checkout run 2).
-- `make signoff` now runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt. The top's stage stamps held the sign-off settings that `make signoff` passes down, so a direct call of a top stage built the top again (clean-checkout run 2 lost its synthesis this way); they are now left out of the stamps, which changes every top stamp once.
+- Closed:
+  - DRC at both levels. The partition's macro-grid vias and a pdngen sliver caused top run 4's 2,872 markers.
+  - Port buffers on every scan port.
+  - The hold buffer count: 4,029 in top run 4, 1,236 in top run 5, 31 put back after the ECO's removal in top run 9.
+  - Fully annotated flat timing.
+  - Scan simulation that checks every flop's place in its chain.
+  - The clock taps' drift in the ECO's route, now held by the spacing rule on the trunk and feed nets.
+  - The banned-cell count and the floorplan comparison of the late kit ECO, at both levels.
+- Open at the top (signoff/pending):
+  - First-closure setup: -39.6 ps at one endpoint in top run 9. Fixed in the scripts since that run and tried by hand only; it is not a product of `make`.
+  - Data slew after that fix: in the trial, one net stayed at 324 ps at SS against 320.
+  - The post-ECO build's setup (-42.8 ps, scan_in[17] into u_part4) and TT clock pin slew (60.03 ps against 60). The raised wire capacitance took the clock pins from 58.6 ps to 60.03 ps.
+  - Flat timing of both builds. It fails on the same setup paths and passes hold.
+- Hand-off views: `make handoff-first handoff-eco` built both folders from clean-checkout run 3's databases (runs/clean-3.rst).
+- `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt.
 - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
 - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
