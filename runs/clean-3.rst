@@ -106,7 +106,7 @@ None of these was made by make; the scripts they tried are committed after c4ed7
 Hand-off views
 --------------
 
-`make handoff-first handoff-eco HANDOFF_THREADS=4` ran in the clone after the run, on its databases.
+`make handoff-first handoff-eco HANDOFF_THREADS=4` ran in the clone after the run, on its databases. It wrote both folders for both levels: GDS, LEF, netlist, Liberty and SPEF at each corner, and the SDC of each mode. Both ended with ``handoff-check: every folder is complete and its Liberty and SPEF parse``. The top's first-closure views give ``core_clk`` a clock-tree path of 458 to 506 ps at the slow corner. Sign-off's clock latency of the same database is 733 ps, and the ECO's report puts the port registers at 773.7 ps. This is not traced yet (integration notes).
 
 Not run
 -------
