@@ -40,7 +40,7 @@ ECO_TOP_COMMON   = $(ECO_TOP_SESSIONS)/eco_procs.tcl $(ECO_REPO)/flow/scripts/in
   $(ECO_TOP_FLOW)/placement_reach.tcl $(ECO_TOP_FLOW)/region_members.tcl $(ECO_TOP_KIT) $(ECO_TOP_PART)
 ECO_TOP_SDC      = $(ECO_TOP_FLOW)/constraints/pfp_top.sdc
 
-.PHONY: eco-top eco-top-swap eco-top-place eco-top-repair eco-top-route eco-top-final
+.PHONY: eco-top eco-top-swap eco-top-place eco-top-repair eco-top-route eco-top-trim eco-top-final
 
 eco-top: eco-top-final
 
@@ -76,15 +76,25 @@ eco-top-route: eco-top-repair
 	  $(ECO_TOP_ORFS) ECO_ROUTE_MODE=$(ECO_TOP_ROUTE_MODE) \
 	    run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route
 
+# Setup and slew that the route leaves, by cell flavour on the extracted
+# routed top (eco/pfp_top/trim.tcl); the setup margin is the top flow's
+# ECO_SETUP_MARGIN (flow/pfp_top/eco.mk)
+eco-top-trim: eco-top-route
+	$(ECO_TOP_STAGE) --name eco-top-trim --stamp $(ECO_TOP_STAMPS)/trim --after $(ECO_TOP_STAMPS)/route \
+	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SCRIPTS)/trim.tcl $(ECO_REPO)/flow/scripts/flavour_swap.tcl \
+	    $(ECO_TOP_FLOW)/eco.mk \
+	  --outputs $(ECO_TOP)/4_trim.odb $(ECO_TOP)/4_trim.spef -- \
+	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim
+
 # Fill and the final products, then the GDS with the partition's ECO GDS
 # merged in, as the top flow's final stage does it. The stage fails unless
 # die, rows, pins, partitions, macros, keep-out and power grid equal those
 # of its input.
-eco-top-final: eco-top-route
-	$(ECO_TOP_STAGE) --name eco-top-final --stamp $(ECO_TOP_STAMPS)/final --after $(ECO_TOP_STAMPS)/route \
+eco-top-final: eco-top-trim
+	$(ECO_TOP_STAGE) --name eco-top-final --stamp $(ECO_TOP_STAMPS)/final --after $(ECO_TOP_STAMPS)/trim \
 	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SESSIONS)/final.tcl $(ECO_TOP_SESSIONS)/check_frozen.tcl \
 	  --outputs $(addprefix $(ECO_TOP)/6_final.,odb v def sdc gds) -- sh -c '\
-	  $(ECO_TOP_ORFS) run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/final.tcl RUN_LOG_NAME_STEM=eco_6_final && \
+	  $(ECO_TOP_ORFS) ECO_FINAL_INPUT=4_trim.odb run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/final.tcl RUN_LOG_NAME_STEM=eco_6_final && \
 	  { ECO_START=$(ECO_TOP_INPUT) ECO_RESULT=$(ECO_TOP)/6_final.odb \
 	      openroad -no_init -exit $(ECO_TOP_SESSIONS)/check_frozen.tcl > $(ECO_TOP)/6_final_frozen.log 2>&1 || \
 	    { tail -5 $(ECO_TOP)/6_final_frozen.log; exit 1; }; } && \

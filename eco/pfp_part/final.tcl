@@ -1,7 +1,8 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_route.odb
+# The top's late kit ECO ends on its flavour session (ECO_FINAL_INPUT)
+read_db $::env(RESULTS_DIR)/[expr {[info exists ::env(ECO_FINAL_INPUT)] ? $::env(ECO_FINAL_INPUT) : "4_route.odb"}]
 source $::env(ECO_SCRIPTS)/eco_procs.tcl
 source_env_var_if_exists ECO_LEVEL_TCL
 eco_read_kit

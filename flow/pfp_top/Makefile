@@ -41,7 +41,8 @@ CTS_INPUTS       = $(addprefix $(TOP_FLOW)/,cts.mk pre_cts.tcl clock_trunk.tcl p
                      clock_procs.tcl placement_reach.tcl)
 ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
 ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
-                     final_layer_rc.tcl) $(REPO)/flow/scripts/incremental_route.tcl $(REPO)/flow/scripts/route_attempts.sh
+                     final_layer_rc.tcl) $(REPO)/flow/scripts/incremental_route.tcl $(REPO)/flow/scripts/route_attempts.sh \
+                   $(REPO)/flow/scripts/flavour_swap.tcl
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
 # STAGES

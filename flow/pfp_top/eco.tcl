@@ -18,6 +18,7 @@ source $::env(TOP_FLOW)/placement_reach.tcl
 source $::env(TOP_FLOW)/final_layer_rc.tcl
 source $::env(TOP_FLOW)/eco_procs.tcl
 source $::env(TOP_FLOW)/../scripts/incremental_route.tcl
+source $::env(TOP_FLOW)/../scripts/flavour_swap.tcl
 set_thread_count $::env(NUM_CORES)
 set_propagated_clock [all_clocks]
 set ::block [ord::get_db_block]
@@ -41,43 +42,12 @@ if {$::env(ECO_STEP) eq "report"} {
   }
   est::set_parasitics_src placement
   eco_report routed
-  # Setup that the route leaves short is mended by cell flavour alone: a
-  # faster Vt of the same cell has the same footprint and pins, so no wire
-  # changes and the extraction still holds. In a trial on top run 9 the
-  # route left -5.9 ps after the repair had read +16.6 ps on estimates.
-  set masters [dict create]
-  foreach inst [$::block getInsts] {
-    dict set masters [$inst getName] [$inst getMaster]
-  }
-  # repair_timing -sequence vt_swap crashed here (segmentation fault), so
-  # the swaps are made along the worst path (eco_procs.tcl), at most one
-  # cell a round.
-  eco_setup_flavour $::env(ECO_SETUP_MARGIN) 400
-  # The same for slew: in that trial two bank pins came out of the route at
-  # 326 and 335 ps (limit 320).
-  set over [eco_slew_flavour]
-  puts "eco: [llength $over] pins over their slew limit after the flavour swaps: $over"
-  set swapped 0
-  foreach inst [$::block getInsts] {
-    set name [$inst getName]
-    if {![dict exists $masters $name]} {
-      error "eco: $name was added after the route"
-    }
-    set old [dict get $masters $name]
-    set new [$inst getMaster]
-    if {$new eq $old} {
-      continue
-    }
-    if {[$new getWidth] != [$old getWidth] || [$new getHeight] != [$old getHeight] ||
-        [lsort [lmap m [$new getMTerms] {$m getName}]] ne [lsort [lmap m [$old getMTerms] {$m getName}]]} {
-      error "eco: $name went from [$old getName] to [$new getName], another footprint"
-    }
-    incr swapped
-  }
-  if {[llength [$::block getInsts]] != [dict size $masters]} {
-    error "eco: instances were removed after the route"
-  }
-  puts "eco: $swapped cells changed flavour after the route"
+  # Setup that the route leaves short is mended by cell flavour alone
+  # (flavour_swap.tcl). In a trial on top run 9 the route left -5.9 ps after
+  # the repair had read +16.6 ps on estimates, one swap gave +16.0 ps, and
+  # two bank pins came out of the route at 326 and 335 ps of slew (limit
+  # 320).
+  flavour_after_route $::env(ECO_SETUP_MARGIN)
   eco_report final
   eco_tap_arrivals
   orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb

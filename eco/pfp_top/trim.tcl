@@ -1,0 +1,35 @@
+# CELL FLAVOUR ON THE ROUTED TOP, LATE KIT UPDATE
+# Between the route and the final stage of the top's late kit ECO. The
+# routed top is extracted with the raised capacitance, and setup and slew
+# that the route leaves short are mended by faster flavours of the same
+# cells (flow/scripts/flavour_swap.tcl), which moves no wire. A probe of
+# this session on top ECO 1 (clean-checkout run 3) read -40.5 ps of setup
+# after the route and +6.2 ps after 21 swaps, with hold unchanged at +7.5 ps.
+# No swap takes a banned cell: the SLVT twin of an allowed cell has its
+# drive and inputs, and the session fails on any banned instance.
+source $::env(SCRIPTS_DIR)/util.tcl
+source_env_var_if_exists PLATFORM_TCL
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
+read_db $::env(RESULTS_DIR)/4_route.odb
+source $::env(ECO_KIT)/setRC.tcl
+source $::env(ECO_SCRIPTS)/eco_procs.tcl
+source_env_var_if_exists ECO_LEVEL_TCL
+source $::env(ECO_REPO)/flow/scripts/flavour_swap.tcl
+eco_read_kit
+set_thread_count $::env(NUM_CORES)
+set ::block [ord::get_db_block]
+
+set ::clock_tree_built 1
+read_sdc $::env(ECO_SDC)
+set_propagated_clock [all_clocks]
+set_dont_use $::eco_dont_use
+
+eco_extract $::env(RESULTS_DIR)/4_trim.spef
+foreach corner $::env(CORNERS) {
+  read_spef -corner $corner $::env(RESULTS_DIR)/4_trim.spef
+}
+eco_report routed
+flavour_after_route $::env(ECO_SETUP_MARGIN)
+eco_report trimmed
+eco_require_no_banned trimmed
+orfs_write_db $::env(RESULTS_DIR)/4_trim.odb
