@@ -103,6 +103,14 @@ None of these was made by make; the scripts they tried are committed after c4ed7
 - ``repair_timing -sequence vt_swap`` had crashed there (segmentation fault), hence the project's own swap loop.
 - `signoff --only slack,clocks,electrical` on the result, before the slew swaps: slack passed (42 of 42), electrical failed at wire8141/A (335.1 ps) and at one bank register's D pin (325.9 ps). The same check after the slew swaps: slack passed, and electrical failed only at wire8141/A, now at 324.0 ps at SS (TT and FF within the limit).
 
+**Flavour session for the top's late kit ECO** (eco/pfp_top/trim.tcl, new stage eco-top-trim). Its ORFS call, as make would issue it, ran by hand on top ECO 1's routed database, and the final stage after it:
+
+- Extraction with the raised capacitance: setup -40.5 ps, hold +7.5 ps (flow SDC).
+- 21 cells took their SLVT twin: setup +6.2 ps, hold unchanged, 0 banned instances.
+- The final stage's frozen check: 5,123 items compared, 0 differ.
+- `signoff run signoff/pfp_top_eco.toml --only slack,clocks,electrical,frozen` on the result read setup +6.2 ps and hold +10.2 ps. Slack's only failure was the pending row with nothing under it. Electrical and frozen passed. Clocks failed on the TT clock pin slew, 60.028 ps.
+- The TT clock pin slew (60.03 ps) is not a target of this session.
+
 Hand-off views
 --------------
 

@@ -9,6 +9,7 @@ The design is not signed off, and there is no release 1.0. One `make signoff` fr
 - The partition reads SIGNOFF PASS in its first closure and after its late kit ECO, with `--release` as well, and passes its own checks.
 - The top's first closure (top run 9) passes 27 of its 28 checks, drc, lvs, ir, clocks and electrical among them. It fails setup at one endpoint by 39.6 ps, and flat timing fails on the same path. The top's late kit ECO fails slack (-42.8 ps) and the TT clock pin slew limit (60.03 ps against 60), and passes its 27 other checks. The banned-cell count (zero at every level), the floorplan comparison and both scan simulations pass.
 - The cause of the first closure's miss is the ECO's repeater spacing. It put 785 buffers on 760 routed nets, which the repair then judged on placement estimates: +9.6 ps at repair, -39.6 ps after the route. That rule is now gone from both ECOs. Setup that the route leaves short is now mended by cell flavour, which moves no wire. A trial by hand on run 9's clock-routed database read +16.0 ps of setup in the flow's report and passed sign-off's slack check. Its electrical check still failed on one net. The net into wire8141 ended at 335 ps of slew, and at 324 ps at SS after its driver's swap, against 320. These fixes have not run in a `make signoff` yet.
+- The top's late kit ECO has a new last stage, which mends by cell flavour what its route leaves. Tried by hand on top ECO 1, it took sign-off's setup from -42.8 ps to +6.2 ps, but the TT clock pin slew stays at 60.03 ps.
 - The trunk and feed nets now keep three times the minimum spacing. Their taps moved by 9 ps at most in the ECO's route, against about 40 ps in top run 8.
 
 ## Targets and measured results
@@ -71,7 +72,7 @@ Other entry points:
 | `make -f flow/pfp_top/Makefile final` | top from RTL to the merged GDS, ECO included |
 | `make signoff` | builds the first closure of both levels and their late kit ECO, then runs `signoff` on all four and every own check below (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make kit-update` | the late kit release as generated files in build/kit_update (banned cells, raised-capacitance rules) |
-| `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage |
+| `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage (the top's last one mends setup and slew by cell flavour) |
 | `make eco-banned-check`, `make eco-floorplan-check` | banned instances at every level, and the post-ECO floorplan against the first closure |
 | `make handoff-first`, `make handoff-eco` | hand-off views of both levels for each build in build/handoff |
 | `make bench-probes` | baseline loop latency at 1, 2 and 4 units and the crossing handshake checks, in Verilator |
