@@ -21,7 +21,7 @@ include eco/pfp_top.mk
 # CI
 test: ci
 
-ci: model-test vectors-check fourstate function-ci part-check part-targets early-ci
+ci: model-test vectors-check fourstate eco-guards function-ci part-check part-targets early-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)

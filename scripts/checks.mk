@@ -7,7 +7,17 @@ PART_BASE       := build/flow_part/results/asap7/pfp_part/base
 TOP_BASE        := build/flow_top/results/asap7/pfp_top/base
 SRAM_MODELS     := $(sort $(wildcard rtl/sram_models/*.v))
 
-.PHONY: scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
+.PHONY: scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed eco-guards
+
+# GUARDS OF THE ECO SCRIPTS
+# The footprint and added-cell guards and the slew-report reader of
+# flow/scripts/flavour_swap.tcl, and the route midpoint of
+# flow/pfp_top/eco_mend.tcl, each fed a bad input and a good one on a
+# two-buffer design (tests/eco/guards.tcl). Needs no build.
+eco-guards:
+	@mkdir -p $(CHECKS)
+	timeout 300 openroad -no_splash -no_init -exit tests/eco/guards.tcl > $(CHECKS)/eco_guards.log 2>&1; \
+	  status=$$?; grep '^guards:' $(CHECKS)/eco_guards.log; exit $$status
 
 # SCAN SHIFT SIMULATION
 # On the routed databases. A placed level can be given as 3_place.odb.

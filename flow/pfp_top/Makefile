@@ -43,6 +43,8 @@ ROUTE_INPUTS     = $(addprefix $(TOP_FLOW)/,route.mk placement_reach.tcl)
 ECO_INPUTS       = $(addprefix $(TOP_FLOW)/,route.mk eco.mk eco.tcl eco_procs.tcl clock_procs.tcl placement_reach.tcl \
                      final_layer_rc.tcl) $(REPO)/flow/scripts/incremental_route.tcl $(REPO)/flow/scripts/route_attempts.sh \
                    $(REPO)/flow/scripts/flavour_swap.tcl
+# The last stage's own sessions
+ECO_REPORT_INPUTS = $(ECO_INPUTS) $(addprefix $(TOP_FLOW)/,eco_report.tcl eco_mend.tcl eco_report.sh)
 FINAL_INPUTS     = $(TOP_FLOW)/route.mk $(TOP_FLOW)/final_layer_rc.tcl $(PART_GDS)
 
 # STAGES
@@ -71,7 +73,8 @@ $(eval $(call stage,route,grt,$(ROUTE_INPUTS),5_route.odb,do-5_2_route do-5_3_fi
 # ECO on the routed top in six sessions (eco.tcl): extraction, clock taps,
 # route of the changed clock nets, clock trim and repair, route of the
 # changed nets (each route again with the nets of pins that the router found
-# without access point, route_attempts.sh), and report. The last writes
+# without access point, route_attempts.sh), and report, with a route and a
+# report more when the report repairs a slew (eco_report.sh). The last writes
 # 6_1_fill.odb in place of the stock fill step, which has nothing to fill on
 # this platform.
 LOGS = $(WORK)/logs/asap7/pfp_top/base
@@ -87,9 +90,8 @@ $(eval $(call stage,eco_repair,eco_clock_route,$(ECO_INPUTS),5_5_eco_placed.odb,
 $(eval $(call stage,eco_route,eco_repair,$(ECO_INPUTS),5_5_eco_routed.odb,\
   ECO_STEP=route ECO_INPUT=5_5_eco_placed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_5_eco_route run,\
   sh $(REPO)/flow/scripts/route_attempts.sh 4 $(LOGS)/5_5_eco_route.log $(RESULTS)/5_5_eco_route.pins))
-$(eval $(call stage,eco,eco_route,$(ECO_INPUTS),6_1_fill.odb,\
-  ECO_STEP=report ECO_INPUT=5_5_eco_routed.odb RUN_SCRIPT=$(TOP_FLOW)/eco.tcl RUN_LOG_NAME_STEM=5_6_eco_report \
-  run do-6_1_fill.sdc))
+$(eval $(call stage,eco,eco_route,$(ECO_REPORT_INPUTS),6_1_fill.odb,,\
+  rm -f $(RESULTS)/6_1_fill.odb && sh $(TOP_FLOW)/eco_report.sh $(TOP_FLOW) $(LOGS) $(RESULTS)))
 # Final report, then the GDS with the partitions' own GDS merged in
 $(eval $(call stage,final,eco,$(FINAL_INPUTS),6_final.gds,do-6_final.sdc do-6_report do-gds))
 

@@ -19,3 +19,10 @@ export ECO_KEEP_WIRES = 0
 # taps that the ECO did not touch moved by 3 to 7 ps in the reroute of the
 # first trial on top run 7.
 export ECO_SETUP_MARGIN = 5
+# Register clock pins over this slew at the slow corner, in ps, have their
+# leaf driver moved to the centre of its pins (eco_centre_leaf_drivers in
+# eco_procs.tcl). In top run 9 the slow corner read 1.08 times the typical
+# one at the worst pin, so 55 ps is about 51 ps at the typical corner, 15%
+# below sign-off's 60 ps: room for the late kit's wire capacitance, which
+# added 1.4 ps at that pin in top ECO 1. No other pin of run 9 was over 48 ps.
+export ECO_CLOCK_PIN_SLEW = 55

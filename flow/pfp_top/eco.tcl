@@ -8,8 +8,12 @@
 # nets again, and ECO_STEP=report reports the result and writes it as the
 # stage's database. Repair stops (EST-0104) on cells that were moved
 # or added in its own session while their nets keep extracted parasitics,
-# hence the separate clock and repair sessions.
-if {$::env(ECO_STEP) ni {extract clock clock_route repair route report}} {
+# hence the separate clock and repair sessions. When the report session
+# finds a slew that cell flavour cannot mend, it repairs it with buffers
+# and ends there; ECO_STEP=mend_route routes the changed nets again, and
+# ECO_STEP=mend_report reports that result and writes
+# it as the stage's database (eco_report.sh).
+if {$::env(ECO_STEP) ni {extract clock clock_route repair route report mend_route mend_report}} {
   error "eco: unknown ECO_STEP $::env(ECO_STEP)"
 }
 source $::env(SCRIPTS_DIR)/load.tcl
@@ -29,28 +33,11 @@ set_dont_use $::env(DONT_USE_CELLS)
 unset_dont_use [get_lib_cells */SDFH*]
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 
-# FINAL
-# The routed top is reported on the SPEF that the route session extracted,
-# and written as the stage's result. The clock is trimmed before repair
-# (CLOCK TAPS AS ROUTED below), not here: trimmed after the route, with no
-# repair after it, setup fell from -9.8 to -27.3 ps in a trial on top run 7
-# (and from -23.9 to -27.4 ps on top run 6).
-if {$::env(ECO_STEP) eq "report"} {
-  estimate_parasitics -placement
-  foreach corner $::env(CORNERS) {
-    read_spef -corner $corner $::env(RESULTS_DIR)/5_4_eco_after.spef
-  }
-  est::set_parasitics_src placement
-  eco_report routed
-  # Setup that the route leaves short is mended by cell flavour alone
-  # (flavour_swap.tcl). In a trial on top run 9 the route left -5.9 ps after
-  # the repair had read +16.6 ps on estimates, one swap gave +16.0 ps, and
-  # two bank pins came out of the route at 326 and 335 ps of slew (limit
-  # 320).
-  flavour_after_route $::env(ECO_SETUP_MARGIN)
-  eco_report final
-  eco_tap_arrivals
-  orfs_write_db $::env(RESULTS_DIR)/6_1_fill.odb
+# REPORT AND MEND
+# The last stage's sessions (report, mend_route, mend_report) are in
+# eco_report.tcl, which only that stage reads.
+if {$::env(ECO_STEP) in {report mend_route mend_report}} {
+  source $::env(TOP_FLOW)/eco_report.tcl
   exit
 }
 
@@ -174,6 +161,9 @@ if {$::env(ECO_STEP) eq "clock"} {
       }
     }
   }
+  # CLOCK LEAVES
+  # (eco_centre_leaf_drivers in eco_procs.tcl, ECO_CLOCK_PIN_SLEW in eco.mk)
+  eco_centre_leaf_drivers $::env(ECO_CLOCK_PIN_SLEW)
   detailed_placement
   check_placement -verbose
 

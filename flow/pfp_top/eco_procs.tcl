@@ -32,6 +32,7 @@ proc eco_report {tag} {
   report_worst_slack -min -digits 1
   report_tns -min -digits 1
   puts "eco: $tag, [sta::max_slew_violation_count] slew violations"
+  eco_report_clock_pin_slew $tag
   foreach {corner property} {slow arrival_max_rise fast arrival_min_rise} {
     set arrivals {}
     foreach register [eco_port_registers] {
@@ -258,3 +259,70 @@ proc eco_lock_clock_drivers {} {
   return $locked
 }
 
+
+# CLOCK LEAVES
+# Register clock pins over the limit at the slow corner, worst first, as
+# {pin slew net} in ps
+proc eco_clock_pin_slews {limit} {
+  set rows {}
+  foreach pin [get_pins -hierarchical */CLK] {
+    if {[get_property $pin direction] ne "input" || ![get_property $pin is_register_clock]} {
+      continue
+    }
+    set slew [expr {max([get_property $pin slew_max_rise], [get_property $pin slew_max_fall])}]
+    if {$slew > $limit} {
+      lappend rows [list [get_full_name $pin] $slew [get_full_name [get_nets -of_objects $pin]]]
+    }
+  }
+  return [lsort -real -decreasing -index 1 $rows]
+}
+
+# The worst register clock pin at the slow corner, in the stage's log
+proc eco_report_clock_pin_slew {tag} {
+  set worst [lindex [eco_clock_pin_slews 0.0] 0]
+  puts [format "eco: %s, worst clock pin slew %.1f ps at the slow corner, %s" $tag [lindex $worst 1] [lindex $worst 0]]
+}
+
+# A leaf driver whose register clock pins reach the limit at the slow corner
+# moves to the centre of its pins' bounding box, and legalization then
+# places it. The tree builder clusters the sinks within
+# -sink_clustering_max_diameter, but leaves some clusters with a far sink:
+# in top run 9, two FIFO registers 50 um from their leaf driver read 63.3 ps
+# at the slow corner and 58.6 ps at the typical one, where sign-off's limit
+# is 60 ps, while no other clock pin was over 48 ps. Returns the moved
+# drivers.
+proc eco_centre_leaf_drivers {limit} {
+  set moved {}
+  set nets [lsort -unique [lmap row [eco_clock_pin_slews $limit] {lindex $row 2}]]
+  foreach name $nets {
+    set net [$::block findNet $name]
+    set driver ""
+    set xs {}
+    set ys {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      } else {
+        lassign [$iterm getAvgXY] found x y
+        if {!$found} {
+          error "eco: [[$iterm getInst] getName] on $name has no pin shape"
+        }
+        lappend xs $x
+        lappend ys $y
+      }
+    }
+    if {$driver eq "" || [$driver getPlacementStatus] ni {PLACED LOCKED}} {
+      error "eco: clock net $name has no movable driver"
+    }
+    set x [expr {([tcl::mathfunc::min {*}$xs] + [tcl::mathfunc::max {*}$xs]) / 2 - [[$driver getMaster] getWidth] / 2}]
+    set y [expr {([tcl::mathfunc::min {*}$ys] + [tcl::mathfunc::max {*}$ys]) / 2 - [[$driver getMaster] getHeight] / 2}]
+    lassign [$driver getLocation] x0 y0
+    puts [format "eco: %s (%s, %d pins) from %.1f %.1f to %.1f %.1f um" [$driver getName] $name \
+      [llength $xs] [expr {$x0 / 1000.0}] [expr {$y0 / 1000.0}] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+    $driver setPlacementStatus PLACED
+    $driver setLocation [expr {int($x)}] [expr {int($y)}]
+    lappend moved [$driver getName]
+  }
+  puts "eco: [llength $moved] clock leaf drivers moved to their pins' centre"
+  return $moved
+}
