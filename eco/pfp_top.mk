@@ -77,14 +77,18 @@ eco-top-route: eco-top-repair
 	    run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/route.tcl RUN_LOG_NAME_STEM=eco_4_route
 
 # Setup and slew that the route leaves, by cell flavour on the extracted
-# routed top (eco/pfp_top/trim.tcl); the setup margin is the top flow's
-# ECO_SETUP_MARGIN (flow/pfp_top/eco.mk)
+# routed top (eco/pfp_top/trim.tcl), in two sessions: extraction, then the
+# swaps; the setup margin is the top flow's ECO_SETUP_MARGIN
+# (flow/pfp_top/eco.mk)
 eco-top-trim: eco-top-route
 	$(ECO_TOP_STAGE) --name eco-top-trim --stamp $(ECO_TOP_STAMPS)/trim --after $(ECO_TOP_STAMPS)/route \
 	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SCRIPTS)/trim.tcl $(ECO_REPO)/flow/scripts/flavour_swap.tcl \
 	    $(ECO_TOP_FLOW)/eco.mk \
-	  --outputs $(ECO_TOP)/4_trim.odb $(ECO_TOP)/4_trim.spef -- \
-	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim
+	  --outputs $(ECO_TOP)/4_trim.odb $(ECO_TOP)/4_trim.spef -- sh -c '\
+	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) ECO_TRIM_STEP=extract \
+	    run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim_extract && \
+	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) ECO_TRIM_STEP=swap \
+	    run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim
 
 # Fill and the final products, then the GDS with the partition's ECO GDS
 # merged in, as the top flow's final stage does it. The stage fails unless

@@ -7,6 +7,16 @@
 # after the route and +6.2 ps after 21 swaps, with hold unchanged at +7.5 ps.
 # No swap takes a banned cell: the SLVT twin of an allowed cell has its
 # drive and inputs, and the session fails on any banned instance.
+# ECO_TRIM_STEP=extract extracts the routed top into 4_trim.spef in a
+# session that writes no database, and ECO_TRIM_STEP=swap reads that SPEF,
+# makes the swaps and writes 4_trim.odb. Extraction rewrites the routed
+# wires in memory: in clean-checkout run 4 the database written after it in
+# the same session had lost the router's patches (16,336 M2 minimum-area
+# and 1,525 corner-spacing markers in sign-off's routing check, and three
+# M2 shapes missing from the GDS in its lvs check).
+if {$::env(ECO_TRIM_STEP) ni {extract swap}} {
+  error "eco: unknown ECO_TRIM_STEP $::env(ECO_TRIM_STEP)"
+}
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
@@ -24,7 +34,10 @@ read_sdc $::env(ECO_SDC)
 set_propagated_clock [all_clocks]
 set_dont_use $::eco_dont_use
 
-eco_extract $::env(RESULTS_DIR)/4_trim.spef
+if {$::env(ECO_TRIM_STEP) eq "extract"} {
+  eco_extract $::env(RESULTS_DIR)/4_trim.spef
+  exit
+}
 foreach corner $::env(CORNERS) {
   read_spef -corner $corner $::env(RESULTS_DIR)/4_trim.spef
 }
