@@ -102,14 +102,31 @@ C8   serious  The top's ECO routed every net again from       Fixed. The changed
                                                               feed had lost 10 fF of coupling to the signal
                                                               beside it and its tap came 40 ps early; in
                                                               top run 9 the taps moved by 9 ps at most.
-C9   serious  The top's ECO spaced repeaters at most          Fixed in the scripts, not yet run by make.      Trials in clean-checkout
-              100 um apart on routed nets, which then went    Both ECOs leave the spacing out, and setup      run 3's record; open
-              to repair on placement estimates: 785           that the route leaves short is mended by cell
-              buffers on 760 nets, setup +9.6 ps at repair    flavour on the routed database. A trial by
-              and -39.6 ps after the route (top run 9).       hand on top run 9's clock-routed database
-                                                              passed sign-off's slack check; one net
-                                                              stayed at 324 ps of slew (limit 320).
-C10  minor    The top's clock pins reach 58.6 ps of slew      Not fixed. The leaf clusters need more          Top ECO 1 (clean-checkout
-              at TT (limit 60), and the late kit's raised     margin, or the late kit ECO a repair of the     run 3); open
-              capacitance takes one to 60.03 ps.              leaf drivers.
+C9   serious  The top's ECO spaced repeaters at most          Fixed. Both ECOs leave the spacing out. Setup   Clean-checkout run 4
+              100 um apart on routed nets, which then went    that the route leaves short is mended by cell   (runs/clean-4.rst):
+              to repair on placement estimates: 785           flavour on the routed database, and a slew      route -4.1 ps, flavour
+              buffers on 760 nets, setup +9.6 ps at repair    that flavour cannot mend gets a buffer half     +12.0 ps, one net
+              and -39.6 ps after the route (top run 9).       way along the net's route, which the stage      mended, +13.8 ps after
+                                                              then routes again (eco_report.tcl).             its route
+C10  minor    The top's clock pins reached 58.6 ps of slew    Fixed. The ECO moves a leaf driver whose        Clean-checkout run 4:
+              at TT (limit 60), at two FIFO registers 50 um   register clock pins pass 55 ps at the slow      worst clock pin 61.6 ps
+              from their leaf driver, and the late kit's      corner to the centre of its pins, before the    at the slow corner
+              raised capacitance took one to 60.03 ps.        clock nets are routed (eco_centre_leaf_drivers, before the ECO, 38.9
+                                                              flow/pfp_top/eco_procs.tcl).                    ps after it
+C11  minor    A repeater that the ECO's repair places on      A buffer half way along the routed path         Clean-checkout run 4
+              either side of a partition is routed round it:  (eco_mend_slew, flow/pfp_top/eco_mend.tcl),     (one net, 200 um
+              a 128 um net took a 217 um route, 41 fF         which the stage routes again; make eco-guards   routed)
+              against 22 fF on the placement estimate, and    feeds its midpoint one bad and one good route
+              324 ps of slew (limit 320) with its driver      in CI.
+              already SLVT (trial on top run 9).
+C12  serious  The late kit ECO's flavour stage wrote the      Fixed in the scripts, not yet run by make.      Trial by hand on top
+              top's database in the session that had          Extraction has a session of its own, and the    ECO 2 (clean-checkout
+              extracted it, which drops the router's          swaps read its SPEF (eco/pfp_top/trim.tcl).     run 4): routing, lvs and
+              patches: 18,402 minimum-area markers, 15,990                                                    drc pass; open
+              judged drc markers and three M2 shapes
+              missing from the GDS (top ECO 2).
+C13  serious  After the late kit's capacitance and the ECO's  Not fixed. The late kit ECO needs the           Top ECO 2; open
+              route, two long nets of the top exceed 320 ps   first-closure ECO's buffer half way along the
+              of slew (337.8 and 322.6 ps at SS) with their   route, with a route after it.
+              drivers already SLVT.
 ==== ======== =============================================== =============================================== ==========================

@@ -51,17 +51,17 @@ In ``func``, ``core_rst_n`` is bounded to 952 ps without clock latency and has n
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, the earliest and latest arrival at the level's registers, with no source latency. The rising-edge figures below are read from the first-closure views that ``make handoff-first`` wrote from clean-checkout run 3 (partition run 11, top run 9). The post-ECO views carry their own.
+The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, the earliest and latest arrival at the level's registers, with no source latency. The rising-edge figures below are read from the first-closure views that ``make handoff-first`` wrote from clean-checkout run 4 (partition run 12, top run 10). The post-ECO views carry their own.
 
 ============ ============ ============== ============== ==============
 Level        Clock        slow (ps)      typical (ps)   fast (ps)
 ============ ============ ============== ============== ==============
 ``pfp_part`` ``core_clk`` 219 to 283     165 to 213     134 to 174
-``pfp_top``  ``core_clk`` 458 to 506     347 to 400     284 to 340
-``pfp_top``  ``apb_pclk`` 248 to 277     202 to 224     176 to 194
+``pfp_top``  ``core_clk`` 458 to 499     349 to 395     285 to 335
+``pfp_top``  ``apb_pclk`` 241 to 271     196 to 218     170 to 189
 ============ ============ ============== ============== ==============
 
-The top's ``core_clk`` figures do not agree with two other readings of the same database, top run 9. Sign-off gives a clock latency of 733 ps, and the ECO's report puts the top's port registers at a mean of 773.7 ps at the slow corner. Both are well above the view's 506 ps. The view's range is close to the clock's arrival at the partitions' clock pins instead: 453 ps at ``u_part7/core_clk`` at the slow corner, in the top's worst setup path. The difference has not been traced further, so the top's clock-tree arcs should not be relied on yet.
+The top's ``core_clk`` figures do not agree with two other readings of the same database, top run 10. Sign-off gives a clock latency of 732 ps, and the ECO's report puts the top's port registers at a mean of 775.9 ps at the slow corner. Both are well above the view's 499 ps. The view's range is close to the clock's arrival at the partitions' clock pins instead: 294 ps at ``u_part7/core_clk`` at the fast corner on the worst hold path of the ECO's first route, inside the view's 285 to 335 ps. The difference has not been traced further (the same held for top run 9), so the top's clock-tree arcs should not be relied on yet.
 
 Power
 ~~~~~

@@ -46,3 +46,9 @@ top-9,pfp_top,f612aeb,eco,9.6,0,10.0,,0,,,clean-checkout run 3; trunk spacing ru
 top-9,pfp_top,f612aeb,signoff,-39.6,-39.6,4.4,0,0,3019.6,20109,clean-checkout run 3; FAIL slack at one endpoint (u_settings_xfer/cfg_data[0] to u_part7); 27 other checks pass
 top-eco-1,pfp_top,c4ed7a4,signoff,-42.8,-141.4,10.2,0,0,3039.1,20331,clean-checkout run 3; late kit ECO on top run 9; FAIL slack and clocks (TT clock pin slew 60.03 ps); 0 banned; floorplan unchanged
 top-9-trial,pfp_top,c4ed7a4+,eco report,16.0,0,6.5,,0,,,eco.tcl of the commit after c4ed7a4 run by hand on run 9's clock-routed database: no repeater spacing (152 buffers in 139 nets; +16.6 ps at repair; -5.9 ps after the route); 3 flavour swaps after the route; flow SDC
+part-12,pfp_part,813f4f8,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout run 4; SIGNOFF PASS (27 checks) and --release PASS (28); same figures as runs 8 to 11
+part-eco-4,pfp_part,813f4f8,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout run 4; SIGNOFF PASS pfp_part_eco (28 checks) and --release PASS (29); same figures as partition ECO 1 to 3
+top-10,pfp_top,813f4f8,eco,13.8,0,6.3,,0,,,clean-checkout run 4; clock leaf driver centred (worst clock pin 61.6 to 39.6 ps SS); route -4.1 ps; 3 flavour swaps +12.0 ps; one slew net mended with a buffer and routed again; flow SDC
+top-10,pfp_top,813f4f8,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout run 4; SIGNOFF PASS (28 checks) and --release PASS (29); flat timing passes
+top-eco-2,pfp_top,813f4f8,signoff,7.7,0,9.6,0,15990,,19658,clean-checkout run 4; late kit ECO on top run 10; FAIL electrical (2 pins 337.8 and 322.6 ps) and routing/drc/lvs (router patches lost to extraction in the flavour stage); 0 banned; floorplan unchanged; flat timing passes
+top-eco-2-trial,pfp_top,99bbc1a,signoff,7.7,0,9.6,0,0,,19658,flavour stage split into extraction and swap sessions, run by hand on top ECO 2's routed database; routing lvs drc frozen slack clocks pass; electrical fails on the same 2 pins

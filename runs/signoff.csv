@@ -26,30 +26,30 @@ pfp_part_eco,synth_cells,22691
 pfp_part_eco,timed_endpoints,12084
 pfp_part_eco,wire_length_um,102609
 pfp_top,bench_row_cycles,72
-pfp_top,cell_area_um2,3019.59
+pfp_top,cell_area_um2,2965.31
 pfp_top,core_area_um2,125019
 pfp_top,die_area_um2,126645
 pfp_top,excepted_endpoints,798
 pfp_top,exceptions,14
-pfp_top,hold_slack_ns,0.004361
+pfp_top,hold_slack_ns,0.005614
 pfp_top,max_delays_ns,0.952
 pfp_top,period_ns,0.952
-pfp_top,power_mw,297.261
-pfp_top,setup_slack_ns,-0.039605
+pfp_top,power_mw,297.217
+pfp_top,setup_slack_ns,0.017532
 pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
-pfp_top,wire_length_um,275407
+pfp_top,wire_length_um,274504
 pfp_top_eco,bench_row_cycles,72
-pfp_top_eco,cell_area_um2,3039.1
+pfp_top_eco,cell_area_um2,2994.54
 pfp_top_eco,core_area_um2,125019
 pfp_top_eco,die_area_um2,126645
 pfp_top_eco,excepted_endpoints,798
 pfp_top_eco,exceptions,14
-pfp_top_eco,hold_slack_ns,0.010183
+pfp_top_eco,hold_slack_ns,0.009589
 pfp_top_eco,max_delays_ns,0.952
 pfp_top_eco,period_ns,0.952
-pfp_top_eco,power_mw,297.827
-pfp_top_eco,setup_slack_ns,-0.042823
+pfp_top_eco,power_mw,297.809
+pfp_top_eco,setup_slack_ns,0.00773
 pfp_top_eco,synth_cells,15733
 pfp_top_eco,timed_endpoints,16431
-pfp_top_eco,wire_length_um,275895
+pfp_top_eco,wire_length_um,275116

@@ -11,7 +11,7 @@
 # session that writes no database, and ECO_TRIM_STEP=swap reads that SPEF,
 # makes the swaps and writes 4_trim.odb. Extraction rewrites the routed
 # wires in memory: in clean-checkout run 4 the database written after it in
-# the same session had lost the router's patches (16,336 M2 minimum-area
+# the same session had lost the router's patches (18,402 minimum-area
 # and 1,525 corner-spacing markers in sign-off's routing check, and three
 # M2 shapes missing from the GDS in its lvs check).
 if {$::env(ECO_TRIM_STEP) ni {extract swap}} {
