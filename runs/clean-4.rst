@@ -78,6 +78,23 @@ The flow's hold figure carries 12 ps of extra uncertainty at the partition pins 
 
 Sign-off (``SIGNOFF PASS pfp_top: 28 passed``): setup +17.5 ps at SS, shift setup +688.6 ps, hold +5.6 ps at FF, port-register skew 14.6 ps (limit 47.6), clock pin slew 32.7 ps at TT, IR drop 1.35%, 19,489 cells, 0 drc markers, lvs passing, power 297.2 mW.
 
+Worst setup paths of top run 10 in sign-off (func, SS), slack in ns::
+
+    0.0175  u_settings_xfer/cfg_data[4]$_DFF_P_  to  u_part7 (cfg_data[4])
+    0.0177  u_settings_xfer/cfg_data[0]$_DFF_P_  to  u_part7 (cfg_data[0])
+    0.0183  scan_in[16] (input port)             to  u_part4
+    0.0246  gen_fifo[3].u_fifo/fill[3]$_SDFF_PN0_ to gen_fifo[7].u_fifo/fill[2]$_SDFF_PN0_
+
+The worst, data part (from build/signoff/pfp_top/timing/func/SS/setup.rpt)::
+
+    0.7840 ^ u_settings_xfer/cfg_data[4]$_DFF_P_/CLK (SDFHx1_ASAP7_75t_L)
+    0.8718 ^ u_settings_xfer/cfg_data[4]$_DFF_P_/QN
+    0.9044 v u_settings_xfer/_703_/Y (INVx4_ASAP7_75t_R)
+    0.9549 v wire8083/Y (BUFx2_ASAP7_75t_L)
+    ...      eight more repeaters across the die (BUFx16f, BUFx12f, BUFx2)
+    1.4290 v place4613/Y (BUFx2_ASAP7_75t_L)
+    1.4354 v u_part7/cfg_data[4] (pfp_part)
+
 Top late kit ECO (top ECO 2)
 ----------------------------
 
@@ -113,6 +130,8 @@ pfp_top_eco         not run, since the plain sign-off fails
 The layout picture doc/images/pfp_top_route.png is top run 10's 6_final.odb, rendered by the ORFS call of flow/pfp_top/Makefile's route_image recipe, run by hand.
 
 After those, ``make -f flow/pfp_top/Makefile route_image NUM_CORES=4`` in the clone rebuilt the top from synthesis through global route, since NUM_CORES is part of every stage's stamp, and was stopped at its detailed route. It overwrote the clone's top results from 1_synth to 5_1_grt; the routed and final databases, the sign-off reports and the hand-off folders below had been written before it.
+
+runs/runs.csv has this run's stage rows of the partition (from ORFS's stage metrics), and for the top its ECO and sign-off rows only: the top's stage logs before its detailed route were overwritten by that call.
 
 ``make handoff-first`` and ``make handoff-eco`` (HANDOFF_THREADS=4) ran in the clone on this run's databases; both ended with ``handoff-check: every folder is complete and its Liberty and SPEF parse``. The post-ECO top's folder carries the defects of top ECO 2 above.
 

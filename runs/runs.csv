@@ -52,3 +52,10 @@ top-10,pfp_top,813f4f8,eco,13.8,0,6.3,,0,,,clean-checkout run 4; clock leaf driv
 top-10,pfp_top,813f4f8,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout run 4; SIGNOFF PASS (28 checks) and --release PASS (29); flat timing passes
 top-eco-2,pfp_top,813f4f8,signoff,7.7,0,9.6,0,15990,,19658,clean-checkout run 4; late kit ECO on top run 10; FAIL electrical (2 pins 337.8 and 322.6 ps) and routing/drc/lvs (router patches lost to extraction in the flavour stage); 0 banned; floorplan unchanged; flat timing passes
 top-eco-2-trial,pfp_top,99bbc1a,signoff,7.7,0,9.6,0,0,,19658,flavour stage split into extraction and swap sessions, run by hand on top ECO 2's routed database; routing lvs drc frozen slack clocks pass; electrical fails on the same 2 pins
+part-12,pfp_part,ee81d61,floorplan,161.7,,-18.6,,,,22826,clean-checkout run 4; ORFS stage metrics, flow SDC
+part-12,pfp_part,ee81d61,global placement,36.6,,-15.8,,,,23303,clean-checkout run 4; ORFS stage metrics, flow SDC
+part-12,pfp_part,ee81d61,placement repair,28.8,,-12.0,,,,23303,clean-checkout run 4; ORFS stage metrics, flow SDC
+part-12,pfp_part,ee81d61,detailed placement,26.9,,-11.9,,,,23303,clean-checkout run 4; ORFS stage metrics, flow SDC
+part-12,pfp_part,ee81d61,clock tree,-121.4,,-341.8,,,,23904,clean-checkout run 4; ORFS stage metrics, flow SDC; before the post-tree repair (SKIP_CTS_REPAIR_TIMING)
+part-12,pfp_part,ee81d61,global route,-3.4,,10.0,,,,26441,clean-checkout run 4; ORFS stage metrics, flow SDC
+part-12,pfp_part,ee81d61,final report,10.0,,-0.0,,,,26441,clean-checkout run 4; ORFS stage metrics, flow SDC (sign-off: hold +2.6 ps at FF)

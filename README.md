@@ -30,7 +30,7 @@ All figures are from clean-checkout run 4 (runs/clean-4.rst): one `make signoff`
 | Clock pin slew, TT | 60 ps | 20.1 ps | 32.7 ps | 25.2 ps | 37.2 ps | met |
 | Data slew | 320 ps | met | met | met | 2 pins over: 337.8 and 322.6 ps at SS | top post-ECO open |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 15,990 judged markers, lvs fails on 3 missing M2 shapes (flavour stage wrote after extraction; fixed in the scripts, routing and lvs pass in a trial by hand) | top post-ECO open |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 15,990 judged markers, lvs fails on 3 missing M2 shapes (flavour stage wrote after extraction; fixed in the scripts; routing, lvs and drc pass in a trial by hand) | top post-ECO open |
 | Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | | met |
 | Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | | met |
 | Flat timing | both corners and modes | | func setup +8.3 ps SS; hold +17.3 ps SS, +3.5 ps FF; shift met | | func setup +7.7 ps SS; hold +19.8 ps SS, +7.7 ps FF; shift met | met |
