@@ -30,7 +30,7 @@ ECO_TOP_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7*
 ECO_TOP_ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(ECO_TOP_FLOW)/config.mk WORK_HOME=$(ECO_TOP)/work RESULTS_DIR=$(ECO_TOP) \
   NUM_CORES=$(NUM_CORES) DONT_USE_CELLS="$(ECO_TOP_DONT_USE)" PART_VIEWS=$(ECO_PART_VIEWS) \
-  ECO_KIT=$(ECO_KIT) ECO_SCRIPTS=$(ECO_TOP_SESSIONS) ECO_SDC=$(ECO_TOP_FLOW)/constraints/pfp_top.sdc \
+  ECO_KIT=$(ECO_KIT) ECO_REPO=$(ECO_REPO) ECO_SCRIPTS=$(ECO_TOP_SESSIONS) ECO_SDC=$(ECO_TOP_FLOW)/constraints/pfp_top.sdc \
   ECO_LEVEL_TCL=$(ECO_TOP_SCRIPTS)/level.tcl ECO_PRE_PLACE_TCL=$(ECO_TOP_FLOW)/region_members.tcl
 ECO_TOP_STAGE = python3 $(ECO_REPO)/flow/scripts/stage.py
 
@@ -40,7 +40,7 @@ ECO_TOP_COMMON   = $(ECO_TOP_SESSIONS)/eco_procs.tcl $(ECO_REPO)/flow/scripts/in
   $(ECO_TOP_FLOW)/placement_reach.tcl $(ECO_TOP_FLOW)/region_members.tcl $(ECO_TOP_KIT) $(ECO_TOP_PART)
 ECO_TOP_SDC      = $(ECO_TOP_FLOW)/constraints/pfp_top.sdc
 
-.PHONY: eco-top eco-top-swap eco-top-place eco-top-repair eco-top-route eco-top-trim eco-top-final
+.PHONY: eco-top eco-top-swap eco-top-place eco-top-repair eco-top-route eco-top-trim eco-top-mend eco-top-final
 
 eco-top: eco-top-final
 
@@ -85,20 +85,33 @@ eco-top-trim: eco-top-route
 	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SCRIPTS)/trim.tcl $(ECO_REPO)/flow/scripts/flavour_swap.tcl \
 	    $(ECO_TOP_FLOW)/eco.mk \
 	  --outputs $(ECO_TOP)/4_trim.odb $(ECO_TOP)/4_trim.spef -- sh -c '\
-	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) ECO_TRIM_STEP=extract \
+	  $(ECO_TOP_ORFS) ECO_TRIM_STEP=extract ECO_TRIM_INPUT=4_route.odb ECO_TRIM_OUTPUT=4_trim \
 	    run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim_extract && \
-	  $(ECO_TOP_ORFS) ECO_REPO=$(ECO_REPO) ECO_TRIM_STEP=swap \
-	    run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim
+	  $(ECO_TOP_ORFS) ECO_TRIM_STEP=swap ECO_TRIM_INPUT=4_route.odb ECO_TRIM_OUTPUT=4_trim \
+	    run RUN_SCRIPT=$(ECO_TOP_SCRIPTS)/trim.tcl RUN_LOG_NAME_STEM=eco_5_trim'
+
+# Slew that flavour leaves: a buffer half way along the net's route, the
+# changed nets routed again, and the flavour stage's two sessions on the
+# result (eco/pfp_top/mend.tcl, mend.sh). With nothing to mend the stage
+# writes the flavour stage's database again.
+eco-top-mend: eco-top-trim
+	$(ECO_TOP_STAGE) --name eco-top-mend --stamp $(ECO_TOP_STAMPS)/mend --after $(ECO_TOP_STAMPS)/trim \
+	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SCRIPTS)/mend.tcl $(ECO_TOP_SCRIPTS)/mend.sh \
+	    $(ECO_TOP_SCRIPTS)/trim.tcl $(ECO_REPO)/flow/scripts/flavour_swap.tcl $(ECO_TOP_FLOW)/eco_mend.tcl \
+	    $(ECO_TOP_FLOW)/eco.mk $(ECO_TOP_FLOW)/route.mk $(ECO_REPO)/flow/scripts/route_attempts.sh \
+	  --outputs $(ECO_TOP)/4_mend.odb -- \
+	  sh $(ECO_TOP_SCRIPTS)/mend.sh $(ECO_TOP_SCRIPTS) $(ECO_TOP)/work/logs/asap7/pfp_top/base $(ECO_TOP) $(ECO_REPO) \
+	  $(ECO_TOP_ORFS)
 
 # Fill and the final products, then the GDS with the partition's ECO GDS
 # merged in, as the top flow's final stage does it. The stage fails unless
 # die, rows, pins, partitions, macros, keep-out and power grid equal those
 # of its input.
-eco-top-final: eco-top-trim
-	$(ECO_TOP_STAGE) --name eco-top-final --stamp $(ECO_TOP_STAMPS)/final --after $(ECO_TOP_STAMPS)/trim \
+eco-top-final: eco-top-mend
+	$(ECO_TOP_STAGE) --name eco-top-final --stamp $(ECO_TOP_STAMPS)/final --after $(ECO_TOP_STAMPS)/mend \
 	  --inputs $(ECO_TOP_COMMON) $(ECO_TOP_SDC) $(ECO_TOP_SESSIONS)/final.tcl $(ECO_TOP_SESSIONS)/check_frozen.tcl \
 	  --outputs $(addprefix $(ECO_TOP)/6_final.,odb v def sdc gds) -- sh -c '\
-	  $(ECO_TOP_ORFS) ECO_FINAL_INPUT=4_trim.odb run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/final.tcl RUN_LOG_NAME_STEM=eco_6_final && \
+	  $(ECO_TOP_ORFS) ECO_FINAL_INPUT=4_mend.odb run RUN_SCRIPT=$(ECO_TOP_SESSIONS)/final.tcl RUN_LOG_NAME_STEM=eco_6_final && \
 	  { ECO_START=$(ECO_TOP_INPUT) ECO_RESULT=$(ECO_TOP)/6_final.odb \
 	      openroad -no_init -exit $(ECO_TOP_SESSIONS)/check_frozen.tcl > $(ECO_TOP)/6_final_frozen.log 2>&1 || \
 	    { tail -5 $(ECO_TOP)/6_final_frozen.log; exit 1; }; } && \

@@ -14,13 +14,19 @@
 # the same session had lost the router's patches (18,402 minimum-area
 # and 1,525 corner-spacing markers in sign-off's routing check, and three
 # M2 shapes missing from the GDS in its lvs check).
+# ECO_TRIM_INPUT names the routed database and ECO_TRIM_OUTPUT the stem of
+# the SPEF and database written: 4_route.odb and 4_trim for the flavour
+# stage, and 4_mend_routed.odb and 4_mend for the mend stage, which runs
+# the same two sessions after its own route (eco/pfp_top/mend.sh).
 if {$::env(ECO_TRIM_STEP) ni {extract swap}} {
   error "eco: unknown ECO_TRIM_STEP $::env(ECO_TRIM_STEP)"
 }
+set input $::env(RESULTS_DIR)/$::env(ECO_TRIM_INPUT)
+set output $::env(RESULTS_DIR)/$::env(ECO_TRIM_OUTPUT)
 source $::env(SCRIPTS_DIR)/util.tcl
 source_env_var_if_exists PLATFORM_TCL
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
-read_db $::env(RESULTS_DIR)/4_route.odb
+read_db $input
 source $::env(ECO_KIT)/setRC.tcl
 source $::env(ECO_SCRIPTS)/eco_procs.tcl
 source_env_var_if_exists ECO_LEVEL_TCL
@@ -35,14 +41,14 @@ set_propagated_clock [all_clocks]
 set_dont_use $::eco_dont_use
 
 if {$::env(ECO_TRIM_STEP) eq "extract"} {
-  eco_extract $::env(RESULTS_DIR)/4_trim.spef
+  eco_extract $output.spef
   exit
 }
 foreach corner $::env(CORNERS) {
-  read_spef -corner $corner $::env(RESULTS_DIR)/4_trim.spef
+  read_spef -corner $corner $output.spef
 }
 eco_report routed
 flavour_after_route $::env(ECO_SETUP_MARGIN)
 eco_report trimmed
 eco_require_no_banned trimmed
-orfs_write_db $::env(RESULTS_DIR)/4_trim.odb
+orfs_write_db $output.odb
