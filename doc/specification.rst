@@ -213,6 +213,6 @@ Late kit update
 After the first closure the kit's late release bans every cell of xp33 drive in all three flavours, and every AOI and OAI cell of five or more inputs, and raises wire capacitance by 10% on M1 to M3 and by 6% on M4 to M7. Every target of this specification stays as it is. The release is taken by ECO on the frozen databases of both levels, so the RTL, the flow scripts and make's rebuild of the first closure are unchanged.
 
 - The banned list is queried from the installed Liberty files (drive name, and input pins of AOI and OAI cells), 34 cells in each flavour and 102 in all. In the first closure only AOI221x1 occurs: 22 instances in the partition and 14 in the top, 190 in the die. The raised capacitance is the kit's extraction rules and per-layer RC settings scaled per layer, with resistance and every other figure unchanged. ``make kit-update`` writes both under build/kit_update.
-- The ECO of a level replaces each banned instance with another drive of the same cell where the kit still has one, and otherwise with two allowed cells of the same function (an AOI221 as AND2 and AOI211). The new cells are placed with every other cell fixed, the level is extracted with the raised capacitance, setup, hold, slew and capacitance are repaired with the banned list in force (at the top with the margins of its first-closure ECO: 35% slew margin and 5 ps setup margin, with no repeater spacing, since repeaters added to routed nets leave them on placement estimates), and the level is routed again. At the top, a last stage extracts the routed top with the raised capacitance in one session and, in a second that reads that extraction, mends the setup and slew that the route left by faster flavours of the same cells, which moves no wire (eco/pfp_top/trim.tcl); a database written in the session that extracted loses the router's patches. A slew that flavour cannot mend is left to sign-off: the late kit ECO has no buffer repair after its route yet, unlike the first-closure ECO of the top. At the top, the changed nets and those of the cells beside them get new global routes and every other net is routed again on its guides from the first closure, so that the clock keeps the arrivals that the first closure balanced; the partition is routed again in full, since its incremental route stalled at 7 router violations. Each stage writes a database (eco/pfp_part.mk, eco/pfp_top.mk).
+- The ECO of a level replaces each banned instance with another drive of the same cell where the kit still has one, and otherwise with two allowed cells of the same function (an AOI221 as AND2 and AOI211). The new cells are placed with every other cell fixed, the level is extracted with the raised capacitance, setup, hold, slew and capacitance are repaired with the banned list in force (at the top with the margins of its first-closure ECO: 35% slew margin and 5 ps setup margin, with no repeater spacing, since repeaters added to routed nets leave them on placement estimates), and the level is routed again. At the top, a last stage extracts the routed top with the raised capacitance in one session and, in a second that reads that extraction, mends the setup and slew that the route left by faster flavours of the same cells, which moves no wire (eco/pfp_top/trim.tcl); a database written in the session that extracted loses the router's patches. A slew that flavour cannot mend, on a long net whose driver is already SLVT, gets a buffer of the driver's own master half way along the net's route, worked out from the router's guides, as in the first-closure ECO of the top; the new cell is legalized with every other cell locked, the changed nets are routed again, and the extraction and flavour sessions run again on the result (eco/pfp_top/mend.tcl). With nothing to mend, that stage passes the flavour stage's database on unchanged. At the top, the changed nets and those of the cells beside them get new global routes and every other net is routed again on its guides from the first closure, so that the clock keeps the arrivals that the first closure balanced; the partition is routed again in full, since its incremental route stalled at 7 router violations. Each stage writes a database (eco/pfp_part.mk, eco/pfp_top.mk).
 - The partition's views are written again from its post-ECO database under the updated kit, one corner a session, and the top's ECO reads them.
 - The outline, the pins and their order, the macros, the partitions' placement, the keep-out and the grid stay. ``make eco-floorplan-check`` compares each post-ECO database with its first closure and fails on any change of these, and ``make eco-banned-check`` counts banned instances at every level, the partition's copies in the top included, and fails on any. Sign-off of the post-ECO build uses signoff/pfp_part_eco.toml and signoff/pfp_top_eco.toml, with the same limits, a frozen table whose start is the first closure, and the raised-capacitance rules at every corner.
