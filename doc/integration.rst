@@ -61,7 +61,7 @@ Level        Clock        slow (ps)      typical (ps)   fast (ps)
 ``pfp_top``  ``apb_pclk`` 241 to 271     196 to 218     170 to 189
 ============ ============ ============== ============== ==============
 
-The top's ``core_clk`` figures do not agree with two other readings of the same database, top run 10. Sign-off gives a clock latency of 732 ps, and the ECO's report puts the top's port registers at a mean of 775.9 ps at the slow corner. Both are well above the view's 499 ps. The view's range is close to the clock's arrival at the partitions' clock pins instead: 294 ps at ``u_part7/core_clk`` at the fast corner on the worst hold path of the ECO's first route, inside the view's 285 to 335 ps. The difference has not been traced further (the same held for top run 9), so the top's clock-tree arcs should not be relied on yet.
+The top's ``core_clk`` figures are not the arrival at its registers. Sign-off gives a clock latency of 732 ps at the slow corner for top run 10 (the mean at its port registers), and the ECO's report puts them at a mean of 775.9 ps. The hand-off session now prints the rising arrival at every register clock pin before it writes the model (flow/handoff/timing_model.tcl). Run on top run 10's database with the hand-off's slow-corner setup, it read 752.2 to 785.4 ps at the top's 3,382 own register clock pins and 490.6 to 523.6 ps at the eight partitions' clock pins, with the 5% late derate of the constraints. The view's latest figure is the latest partition clock pin without that derate (523.6 / 1.05 = 498.6 ps), and its latest ``apb_pclk`` figure is the latest APB register read the same way (284.3 / 1.05 = 270.8 ps); the earliest figures were not compared, since the session printed only late arrivals. So the top's ``core_clk`` arcs stop at the partitions' clock pins; the arrival at the partitions' registers adds their own view's arcs, and the top's own registers are not in them. Why write_timing_model leaves the top's registers out was not traced. Integration should take the top's register latency from the figures above, not from the view.
 
 Power
 ~~~~~

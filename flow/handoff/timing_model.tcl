@@ -52,4 +52,30 @@ set_propagated_clock [all_clocks]
 # source latency.
 set_clock_latency -source 0 [all_clocks]
 
+# CLOCK ARRIVALS
+# The earliest and latest rising arrival (late timing) of each clock at the
+# clock pins of the hardened blocks inside the level and at its own
+# register clock pins, printed to the log for the integration note. On
+# top run 10 the model's core_clk clock-tree arcs (458 to 499 ps at the
+# slow corner) lay near the partitions' clock pins (490.6 to 523.6 ps),
+# well before the top's own registers (752.2 to 785.4 ps).
+foreach clock [all_clocks] {
+  set arrivals [dict create blocks {} registers {}]
+  foreach pin [all_registers -clock_pins -clock $clock] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {![string is double -strict $arrival]} {
+      continue
+    }
+    set kind [expr {[string match *_ASAP7_* [get_property [get_cells -of_objects $pin] ref_name]] ? "registers" : "blocks"}]
+    dict lappend arrivals $kind $arrival
+  }
+  dict for {kind list} $arrivals {
+    if {[llength $list]} {
+      puts [format "timing_model: %s at %d %s clock pins, rising arrival %.1f to %.1f ps" \
+        [get_name $clock] [llength $list] [expr {$kind eq "blocks" ? "block" : "register"}] \
+        [tcl::mathfunc::min {*}$list] [tcl::mathfunc::max {*}$list]]
+    }
+  }
+}
+
 write_timing_model -library_name ${design}_$corner -cell_name $design $out/${design}_$corner.lib
