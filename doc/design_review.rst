@@ -119,14 +119,24 @@ C11  minor    A repeater that the ECO's repair places on      A buffer half way 
               against 22 fF on the placement estimate, and    feeds its midpoint one bad and one good route
               324 ps of slew (limit 320) with its driver      in CI.
               already SLVT (trial on top run 9).
-C12  serious  The late kit ECO's flavour stage wrote the      Fixed in the scripts, not yet run by make.      Trial by hand on top
-              top's database in the session that had          Extraction has a session of its own, and the    ECO 2 (clean-checkout
-              extracted it, which drops the router's          swaps read its SPEF (eco/pfp_top/trim.tcl).     run 4): routing, lvs and
-              patches: 18,402 minimum-area markers, 15,990                                                    drc pass; open
-              judged drc markers and three M2 shapes
-              missing from the GDS (top ECO 2).
-C13  serious  After the late kit's capacitance and the ECO's  Not fixed. The late kit ECO needs the           Top ECO 2; open
-              route, two long nets of the top exceed 320 ps   first-closure ECO's buffer half way along the
-              of slew (337.8 and 322.6 ps at SS) with their   route, with a route after it.
-              drivers already SLVT.
+C12  serious  The late kit ECO's flavour stage wrote the      Fixed in the scripts (99bbc1a). Extraction has  Trial by hand on top ECO 2
+              top's database in the session that had          a session of its own, and the swaps read its    (clean-checkout run 4):
+              extracted it, which drops the router's patches: SPEF (eco/pfp_top/trim.tcl).                    routing, lvs and drc pass
+              18,402 minimum-area markers, 15,990 judged drc
+              markers and three M2 shapes missing from the
+              GDS (top ECO 2).
+
+C13  serious  After the late kit's capacitance and the ECO's  Fixed in the scripts (81ee60e). A mend stage    Trial by hand on top ECO
+              route, two long nets of the top exceed 320 ps   after the flavour stage gives such a net a      2: electrical passes,
+              of slew (337.8 and 322.6 ps at SS) with their   buffer of its driver's master half way along    setup +8.2 ps, hold +9.2
+              drivers already SLVT (top ECO 2).               its route, routes the changed nets again, and   ps
+                                                              extracts and trims by flavour again
+                                                              (eco/pfp_top/mend.tcl).
+
+C14  serious  The flavour stage's recipe in eco/pfp_top.mk    Fixed (81ee60e). The recipe was read before     Found by reading the
+              had lost the closing quote of its sh -c command clean-checkout run 5 reached it; make -n and sh recipe
+              when the stage was split in two, so make could  -n now parse it.
+              not have run the top's late kit ECO past its
+              route. The trial of C12 ran the sessions by
+              hand and did not see it.
 ==== ======== =============================================== =============================================== ==========================
