@@ -24,6 +24,34 @@ $(KIT_UPDATE)/READY: eco/kit/banned_cells.py eco/kit/scale_capacitance.py \
 	  --setrc $(KIT_PLATFORM)/setRC.tcl --tech-lef $(KIT_TECH_LEF) --out $(KIT_UPDATE)
 	cd $(KIT_UPDATE) && sha256sum $(KIT_OUTPUTS) > READY.tmp && mv READY.tmp READY
 
+# WHAT THE RAISED CAPACITANCE COSTS
+# Each level's first closure, unchanged, timed on its flow constraints with
+# the platform's extraction rules and then with the late kit's, one session
+# each (eco/check/rc_cost.tcl); prints the slack of both and the difference.
+# A measurement for the ECO records, not a pass or fail of the design; it
+# fails when a session fails or prints no figure.
+ECO_COST     ?= build/checks/eco/rc_cost
+ECO_COST_THREADS ?= 4
+ECO_COST_VIEWS ?= build/views
+
+.PHONY: eco-rc-cost
+eco-rc-cost: kit-update
+	@set -e; for level in part top; do \
+	  db=$$( [ $$level = part ] && echo $(abspath $(FIRST_PART_DB)) || echo $(abspath $(FIRST_TOP_DB)) ); \
+	  sdc=$$( [ $$level = part ] && echo $(CURDIR)/flow/pfp_part/constraints.sdc || echo $(CURDIR)/flow/pfp_top/constraints/pfp_top.sdc ); \
+	  [ -s $$db ] || { echo "eco-rc-cost: $$db is missing"; exit 1; }; \
+	  for rules in stock raised; do \
+	    out=$(CURDIR)/$(ECO_COST)/$$level; mkdir -p $$out; \
+	    $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pfp_$$level/config.mk \
+	      WORK_HOME=$$out/work NUM_CORES=$(ECO_COST_THREADS) PART_VIEWS=$(abspath $(ECO_COST_VIEWS)) \
+	      ECO_KIT=$(CURDIR)/$(KIT_UPDATE) ECO_COST_DB=$$db ECO_COST_SDC=$$sdc ECO_COST_RULES=$$rules \
+	      ECO_COST_OUT=$$out run RUN_SCRIPT=$(CURDIR)/eco/check/rc_cost.tcl RUN_LOG_NAME_STEM=rc_cost_$$rules \
+	      > $$out/$$rules.log 2>&1 || { tail -5 $$out/$$rules.log; exit 1; }; \
+	    grep "^rc_cost: " $$out/$$rules.log > $$out/$$rules.txt || { echo "eco-rc-cost: no figure in $$out/$$rules.log"; exit 1; }; \
+	  done; \
+	  python3 $(CURDIR)/eco/check/rc_cost.py pfp_$$level $$out/stock.txt $$out/raised.txt; \
+	done
+
 # ECO CHECKS
 # First-closure and post-ECO databases of both levels. ECO_LEVELS picks the
 # levels that eco-floorplan-check compares.
