@@ -119,23 +119,22 @@ C11  minor    A repeater that the ECO's repair places on      A buffer half way 
               against 22 fF on the placement estimate, and    feeds its midpoint one bad and one good route
               324 ps of slew (limit 320) with its driver      in CI.
               already SLVT (trial on top run 9).
-C12  serious  The late kit ECO's flavour stage wrote the      Fixed in the scripts (99bbc1a). Extraction has  Trial by hand on top ECO 2
-              top's database in the session that had          a session of its own, and the swaps read its    (clean-checkout run 4):
-              extracted it, which drops the router's patches: SPEF (eco/pfp_top/trim.tcl).                    routing, lvs and drc pass
+C12  serious  The late kit ECO's flavour stage wrote the      Fixed (99bbc1a). Extraction has a session of    Clean-checkout run 5 (top
+              top's database in the session that had          its own, and the swaps read its SPEF            ECO 3): routing, lvs and
+              extracted it, which drops the router's patches: (eco/pfp_top/trim.tcl).                         drc pass, 0 judged markers
               18,402 minimum-area markers, 15,990 judged drc
               markers and three M2 shapes missing from the
               GDS (top ECO 2).
 
-C13  serious  After the late kit's capacitance and the ECO's  Fixed in the scripts (81ee60e). A mend stage    Trial by hand on top ECO
-              route, two long nets of the top exceed 320 ps   after the flavour stage gives such a net a      2: electrical passes,
-              of slew (337.8 and 322.6 ps at SS) with their   buffer of its driver's master half way along    setup +8.2 ps, hold +9.2
-              drivers already SLVT (top ECO 2).               its route, routes the changed nets again, and   ps
-                                                              extracts and trims by flavour again
-                                                              (eco/pfp_top/mend.tcl).
+C13  serious  After the late kit's capacitance and the ECO's  Fixed (81ee60e). A mend stage after the flavour Clean-checkout run 5: two
+              route, two long nets of the top exceed 320 ps   stage gives such a net a buffer of its driver's buffers; electrical
+              of slew (337.8 and 322.6 ps at SS) with their   master half way along its route, routes the     passes, worst 317.8 ps at
+              drivers already SLVT (top ECO 2).               changed nets again, and extracts and trims by   SS; setup +8.2 ps
+                                                              flavour again (eco/pfp_top/mend.tcl).
 
-C14  serious  The flavour stage's recipe in eco/pfp_top.mk    Fixed (81ee60e). The recipe was read before     Found by reading the
-              had lost the closing quote of its sh -c command clean-checkout run 5 reached it; make -n and sh recipe
-              when the stage was split in two, so make could  -n now parse it.
+C14  serious  The flavour stage's recipe in eco/pfp_top.mk    Fixed (81ee60e), found by reading the recipe    Clean-checkout run 5 ran
+              had lost the closing quote of its sh -c command before clean-checkout run 5 reached it; make -n the stage through make
+              when the stage was split in two, so make could  and sh -n parse it now.
               not have run the top's late kit ECO past its
               route. The trial of C12 ran the sessions by
               hand and did not see it.

@@ -51,7 +51,7 @@ In ``func``, ``core_rst_n`` is bounded to 952 ps without clock latency and has n
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, meant as the earliest and latest arrival at the level's registers, with no source latency; the top's ``core_clk`` arcs stop at the partitions' clock pins instead (below). The rising-edge figures below are read from the first-closure views that ``make handoff-first`` wrote from clean-checkout run 4 (partition run 12, top run 10). The post-ECO views carry their own.
+The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, meant as the earliest and latest arrival at the level's registers, with no source latency; the top's ``core_clk`` arcs stop at the partitions' clock pins instead (below). The rising-edge figures below are read from the first-closure views that ``make handoff-first`` wrote from clean-checkout run 4 (partition run 12, top run 10); the views of clean-checkout run 5 (partition run 13, top run 11) have the same figures (the Liberty files compared line by line, their date lines left out). The post-ECO views carry their own.
 
 ============ ============ ============== ============== ==============
 Level        Clock        slow (ps)      typical (ps)   fast (ps)

@@ -59,3 +59,24 @@ part-12,pfp_part,ee81d61,detailed placement,26.9,,-11.9,,,,23303,clean-checkout 
 part-12,pfp_part,ee81d61,clock tree,-121.4,,-341.8,,,,23904,clean-checkout run 4; ORFS stage metrics, flow SDC; before the post-tree repair (SKIP_CTS_REPAIR_TIMING)
 part-12,pfp_part,ee81d61,global route,-3.4,,10.0,,,,26441,clean-checkout run 4; ORFS stage metrics, flow SDC
 part-12,pfp_part,ee81d61,final report,10.0,,-0.0,,,,26441,clean-checkout run 4; ORFS stage metrics, flow SDC (sign-off: hold +2.6 ps at FF)
+part-13,pfp_part,c6e394b,floorplan,161.7,,-18.6,,,,22826,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,global placement,36.6,,-15.8,,,,23303,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,placement repair,28.8,,-12.0,,,,23303,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,detailed placement,26.9,,-11.9,,,,23303,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,clock tree,-121.4,,-341.8,,,,23904,clean-checkout run 5; ORFS stage metrics, flow SDC; before the post-tree repair (SKIP_CTS_REPAIR_TIMING)
+part-13,pfp_part,c6e394b,global route,-3.4,,10.0,,,,26441,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,final report,10.0,,-0.0,,,,26441,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,floorplan,344.7,,-39.0,,,,15752,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,global placement,-22.8,,-32.6,,,,28110,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,placement repair,-22.8,,-32.6,,,,28172,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,detailed placement,-20.0,,-32.6,,,,28172,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,clock tree,-749.2,,-592.6,,,,28810,clean-checkout run 5; ORFS stage metrics, flow SDC; before the post-tree repair (SKIP_CTS_REPAIR_TIMING)
+top-11,pfp_top,c6e394b,global route,-185.3,,9.4,,,,30887,clean-checkout run 5; ORFS stage metrics, flow SDC
+top-11,pfp_top,c6e394b,final report,13.8,,4.0,,,,30629,clean-checkout run 5; ORFS stage metrics, flow SDC
+part-13,pfp_part,c6e394b,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout run 5; SIGNOFF PASS (27 checks) and --release PASS (28); same figures as runs 8 to 12
+part-eco-5,pfp_part,88b2cd7,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout run 5; SIGNOFF PASS pfp_part_eco (28 checks) and --release PASS (29); same figures as partition ECO 1 to 4
+top-11,pfp_top,c6e394b,eco,13.8,0,6.3,,0,,,clean-checkout run 5; same ECO log lines as top run 10; flow SDC
+top-11,pfp_top,c6e394b,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout run 5; SIGNOFF PASS (28 checks) and --release PASS (29); flat timing passes; same figures as top run 10
+top-eco-3,pfp_top,88b2cd7,flavour,7.7,0,8.6,,,,,clean-checkout run 5; late kit ECO on top run 11; route -8.7 ps and 2 slew pins; 5 flavour swaps; flow SDC
+top-eco-3,pfp_top,88b2cd7,mend,8.2,0,6.6,,,,,clean-checkout run 5; 2 buffers at route midpoints (place5448/A and wire7476/A); changed nets routed again; 0 slew; flow SDC
+top-eco-3,pfp_top,88b2cd7,signoff,8.2,0,9.2,0,0,2995.1,19660,clean-checkout run 5; SIGNOFF PASS pfp_top_eco (29 checks) and --release PASS (30); 0 banned; floorplan unchanged; flat timing passes

@@ -40,16 +40,16 @@ pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
 pfp_top,wire_length_um,274504
 pfp_top_eco,bench_row_cycles,72
-pfp_top_eco,cell_area_um2,2994.54
+pfp_top_eco,cell_area_um2,2995.13
 pfp_top_eco,core_area_um2,125019
 pfp_top_eco,die_area_um2,126645
 pfp_top_eco,excepted_endpoints,798
 pfp_top_eco,exceptions,14
-pfp_top_eco,hold_slack_ns,0.009589
+pfp_top_eco,hold_slack_ns,0.009193
 pfp_top_eco,max_delays_ns,0.952
 pfp_top_eco,period_ns,0.952
-pfp_top_eco,power_mw,297.809
-pfp_top_eco,setup_slack_ns,0.00773
+pfp_top_eco,power_mw,297.812
+pfp_top_eco,setup_slack_ns,0.008223
 pfp_top_eco,synth_cells,15733
 pfp_top_eco,timed_endpoints,16431
-pfp_top_eco,wire_length_um,275116
+pfp_top_eco,wire_length_um,275180

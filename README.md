@@ -2,42 +2,48 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Routed top, top run 10 (clean-checkout run 4)](doc/images/pfp_top_route.png)
+![Routed top after the late kit ECO, top ECO 3 (clean-checkout run 5)](doc/images/pfp_top_route.png)
 
-The design is not signed off, and there is no release 1.0. One `make signoff` from a clean checkout (clean-checkout run 4, runs/clean-4.rst) built both levels, their late kit ECO and every own check:
+This is release 1.0. One `make signoff` from a clean checkout (clean-checkout run 5, runs/clean-5.rst) built the first closure of both levels, then their late kit ECO, and ran `signoff` on all four configurations and every own check; all of them pass. `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on all four:
 
-- The first closure is signed off at both levels. The partition reads SIGNOFF PASS (27 checks), and the top SIGNOFF PASS (28 checks, top run 10), with setup +17.5 ps, hold +5.6 ps at FF and a clock pin slew of 32.7 ps at TT. `signoff run --release` reads SIGNOFF PASS on both (28 and 29 checks). Flat timing across the hierarchy passes at both corners in both modes, and so do the scan simulations, four-state reset and the floorplan and SLVT checks.
-- The partition's late kit ECO reads SIGNOFF PASS (28 checks; `--release` 29). The banned-cell count (zero at every level, the eight copies included), the floorplan comparison at both levels and the post-ECO scan simulation pass.
-- The top's late kit ECO fails sign-off. Setup, hold, clocks and frozen pass. Electrical fails on two pins over the 320 ps slew limit (place5448/A at 337.8 ps and wire7476/A at 322.6 ps at SS), which cell flavour could not mend and for which the late kit ECO has no buffer repair after its route yet. Routing, lvs and drc fail because the ECO's flavour session wrote its database after extracting in the same session, which dropped the router's patches. That session is now split in two (99bbc1a). Run by hand with the split on this run's routed database, the flavour and final stages passed sign-off's routing, lvs and drc checks, and electrical still failed on the same two pins (runs/clean-4.rst).
-- What closed the top's first closure: the ECO no longer spaces repeaters on routed nets, mends the setup that its route leaves by cell flavour, gives a buffer half way along its route to a net whose slew flavour cannot mend (one net of 200 um routed length in this run), and moves a clock leaf driver whose pins reach 55 ps of slew at the slow corner to the centre of its pins (design review C9 to C11).
+| Build | Level | Sign-off (`make signoff`) | `--release` |
+| --- | --- | --- | --- |
+| First closure | `pfp_part` (partition run 13) | SIGNOFF PASS, 27 checks | SIGNOFF PASS, 28 checks |
+| First closure | `pfp_top` (top run 11) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| Post-ECO, updated kit | `pfp_part_eco` (partition ECO 5) | SIGNOFF PASS, 28 checks | SIGNOFF PASS, 29 checks |
+| Post-ECO, updated kit | `pfp_top_eco` (top ECO 3) | SIGNOFF PASS, 29 checks | SIGNOFF PASS, 30 checks |
+
+- Closed: the first closure of both levels, and the late kit update taken by ECO on the frozen databases of both levels: no banned cell at any level, the floorplan unchanged, and every target of the specification met under the raised capacitance.
+- Open: nothing in signoff/pending. The weaknesses that remain are listed under Status below.
+- What closed the top's late kit ECO in this run: its flavour stage extracts in a session of its own (design review C12), and a mend stage gives a net whose slew flavour cannot mend a buffer half way along its route, then routes and trims again (C13). The flavour stage's recipe had lost a closing quote (C14).
 
 ## Targets and measured results
 
-All figures are from clean-checkout run 4 (runs/clean-4.rst): one `make signoff` from a clean checkout, started at ee81d61 and started again at 813f4f8 with its finished stages kept (the RTL of 5dd8efe, frozen). They are partition run 12 (the same figures as runs 8 to 11), top run 10, partition ECO 4 (the same figures as ECO 1 to 3) and top ECO 2. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
+All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff` from a clean checkout, started at c6e394b and moved to 88b2cd7 before any stage that reads the files changed between them had started (the RTL of 5dd8efe, frozen). They are partition run 13, top run 11, partition ECO 5 and top ECO 3; the first three have the same figures as partition run 12, top run 10 and partition ECO 4 of clean-checkout run 4. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
 | Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Status |
 | --- | --- | --- | --- | --- | --- | --- |
-| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | +17.5 ps | +9.0 ps (typ) | +7.7 ps | met |
-| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +17.3 / +18.2 / +5.6 ps | +29.1 / +16.1 / +7.7 ps (typ) | +19.8 / +18.1 / +9.6 ps | met |
-| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +688.6 ps | +4,112 ps | +684.5 ps | met |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | +17.5 ps | +9.0 ps (typ) | +8.2 ps | met |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +17.3 / +18.2 / +5.6 ps | +29.1 / +16.1 / +7.7 ps (typ) | +20.0 / +18.2 / +9.2 ps | met |
+| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +688.6 ps | +4,112 ps | +685.5 ps | met |
 | Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | 72 | 72 | met |
-| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 19,489 | 25,251 | 19,658 | reported |
-| Whole die, placed cells | about 204,000 (estimate) | | 220,945 (8 x 25,182 + 19,489) | | 221,666 (8 x 25,251 + 19,658) | reported |
+| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 19,489 | 25,251 | 19,660 | reported |
+| Whole die, placed cells | about 204,000 (estimate) | | 220,945 (8 x 25,182 + 19,489) | | 221,668 (8 x 25,251 + 19,660) | reported |
 | Utilization | 54% in the partition | 53.6% | | 53.7% | | met |
 | SLVT share | at most 28% of cells | 18.6% | 20.7% (18.8% of the whole die) | | | met |
 | Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | 1.35% | met |
-| Port-register skew | 47.6 ps (5% of the period) | | 14.6 ps | | 16.8 ps | met |
+| Port-register skew | 47.6 ps (5% of the period) | | 14.6 ps | | 16.4 ps | met |
 | Clock pin slew, TT | 60 ps | 20.1 ps | 32.7 ps | 25.2 ps | 37.2 ps | met |
-| Data slew | 320 ps | met | met | met | 2 pins over: 337.8 and 322.6 ps at SS | top post-ECO open |
+| Data slew | 320 ps | met | met | met | met (worst 317.8 ps at SS) | met |
 | Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 15,990 judged markers, lvs fails on 3 missing M2 shapes (flavour stage wrote after extraction; fixed in the scripts; routing, lvs and drc pass in a trial by hand) | top post-ECO open |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | met |
 | Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | | met |
 | Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | | met |
-| Flat timing | both corners and modes | | func setup +8.3 ps SS; hold +17.3 ps SS, +3.5 ps FF; shift met | | func setup +7.7 ps SS; hold +19.8 ps SS, +7.7 ps FF; shift met | met |
+| Flat timing | both corners and modes | | func setup +8.3 ps SS; hold +17.3 ps SS, +3.5 ps FF; shift met | | func setup +8.2 ps SS; hold +20.0 ps SS, +7.1 ps FF; shift met | met |
 | Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 4 chains, 2,824 flops | 36 chains, 26,282 flops | met |
 | Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 before the ECO | 0 (22 rebuilt) | 0, the partition's copies included | met |
 | Post-ECO floorplan against the first closure | unchanged | | | unchanged | unchanged | met |
-| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | FAIL: 25 passed; routing, drc, lvs, electrical fail | top post-ECO open |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 30 | met |
 
 ## RTL freeze
 
@@ -72,8 +78,9 @@ Other entry points:
 | `make -f flow/pfp_top/Makefile final` | top from RTL to the merged GDS, ECO included |
 | `make signoff` | builds the first closure of both levels and their late kit ECO, then runs `signoff` on all four and every own check below (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make kit-update` | the late kit release as generated files in build/kit_update (banned cells, raised-capacitance rules) |
-| `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage (the top's last one mends setup and slew by cell flavour) |
+| `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage (at the top, setup and slew after the route are mended by cell flavour, and a slew that flavour cannot mend by a buffer half way along the net's route) |
 | `make eco-banned-check`, `make eco-floorplan-check` | banned instances at every level, and the post-ECO floorplan against the first closure |
+| `make eco-rc-cost` | each level's first closure timed with the stock and the raised extraction rules, to show what the raised capacitance costs |
 | `make handoff-first`, `make handoff-eco` | hand-off views of both levels for each build in build/handoff |
 | `make bench-probes` | baseline loop latency at 1, 2 and 4 units and the crossing handshake checks, in Verilator |
 | `make scan-sim-part`, `make scan-sim-top` | scan shift simulation through every chain of the routed netlists |
@@ -101,19 +108,16 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 ## Status
 
 - Closed:
-  - The first closure of both levels: SIGNOFF PASS, with `--release` too, from clean-checkout run 4.
+  - The first closure of both levels: SIGNOFF PASS, with `--release` too, from clean-checkout run 5.
+  - The late kit update of both levels by ECO: SIGNOFF PASS under the updated kit, with `--release` too, from the same run. Banned instances are zero at every level, the eight copies included, and the floorplan comparison passes at both levels.
+  - Hand-off views of both builds, built by `make handoff-first` and `make handoff-eco` from the run's databases (both ended with their check passing: every folder complete, its Liberty and SPEF parsed).
   - DRC at both levels. The partition's macro-grid vias and a pdngen sliver caused top run 4's 2,872 markers.
-  - Port buffers on every scan port.
-  - The hold buffer count: 4,029 in top run 4, 1,236 in top run 5, 25 put back after the ECO's removal in top run 10.
-  - Fully annotated flat timing, which passes on the first closure.
-  - Scan simulation that checks every flop's place in its chain.
-  - The clock taps' drift in the ECO's route, now held by the spacing rule on the trunk and feed nets.
-  - The top's setup after its ECO's route, its data slew and its clock pin slew (design review C9 to C11).
-  - The banned-cell count and the floorplan comparison of the late kit ECO, at both levels.
-- Open at the top's late kit ECO (signoff/pending):
-  - Data slew: two pins over 320 ps after the raised capacitance and the ECO's route. The late kit ECO has flavour swaps after its route but not yet the first-closure ECO's buffer half way along a net's route, with the route after it.
-  - Routing, lvs and drc of the post-ECO top in clean-checkout run 4: the flavour session wrote its database after extraction. Fixed in the scripts (99bbc1a) and tried by hand; not yet a product of `make signoff`.
-- Hand-off views: `make handoff-first` built the first closure's folders from clean-checkout run 4's databases, and its check passed (runs/clean-4.rst). `make handoff-eco` built the post-ECO folders from the same run, which carry top ECO 2's defects.
+  - Port buffers on every scan port; the hold buffer count (25 put back after the ECO's removal of 1,400 in top run 11); fully annotated flat timing, which passes on both builds; scan simulation that checks every flop's place in its chain.
+  - The top's setup after its ECO's route, its data slew and its clock pin slew (design review C9 to C11), and the late kit ECO's routing, drc, lvs and data slew at the top (C12 to C14).
+- Open, or weak:
+  - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds records and documents to 88b2cd7, and flow/handoff/timing_model.tcl's clock-arrival report, which the hand-off runs after the run read.
+  - The top's hand-off view gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers (integration note, Clocks and insertion delay); why write_timing_model does so was not traced.
+  - Margins are thin: hold at FF is +2.6 ps in the partition (on the SRAMs' typical-only views) and +5.6 ps in the first-closure top, and the post-ECO top's worst data slew is 317.8 ps at SS (gen_bank[4] part_data[2]/D) against 320.
+  - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
+  - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
 - `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt.
-- Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
-- The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
