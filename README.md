@@ -115,7 +115,7 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
   - Port buffers on every scan port; the hold buffer count (25 put back after the ECO's removal of 1,400 in top run 11); fully annotated flat timing, which passes on both builds; scan simulation that checks every flop's place in its chain.
   - The top's setup after its ECO's route, its data slew and its clock pin slew (design review C9 to C11), and the late kit ECO's routing, drc, lvs and data slew at the top (C12 to C14).
 - Open, or weak:
-  - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds records and documents to 88b2cd7, and flow/handoff/timing_model.tcl's clock-arrival report, which the hand-off runs after the run read.
+  - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds to 88b2cd7 records, documents, `make eco-rc-cost` and the clock-arrival lines of the hand-off's timing-model session, none of which `make signoff` reads; the hand-off folders of the run were made at 88b2cd7, without those lines.
   - The top's hand-off view gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers (integration note, Clocks and insertion delay); why write_timing_model does so was not traced.
   - Margins are thin: hold at FF is +2.6 ps in the partition (on the SRAMs' typical-only views) and +5.6 ps in the first-closure top, and the post-ECO top's worst data slew is 317.8 ps at SS (gen_bank[4] part_data[2]/D) against 320.
   - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
