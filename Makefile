@@ -8,7 +8,7 @@ CI_OUT    := build/signoff_ci
 PART_RESULTS := build/flow_part/results/asap7/pfp_part/base
 TOP_RESULTS  := build/flow_top/results/asap7/pfp_top/base
 
-.PHONY: test ci function-ci early-ci top-synth-ci part-place part-check part-targets part-cts top-place top-check \
+.PHONY: test ci function-ci fix-ci early-ci top-synth-ci part-place part-check part-targets part-cts top-place top-check \
         signoff-part signoff-top signoff
 
 include tb/vectors.mk
@@ -17,16 +17,26 @@ include eco/kit.mk
 include flow/handoff.mk
 include eco/pfp_part.mk
 include eco/pfp_top.mk
+-include eco/fix/function.mk
+-include eco/pfp_top_fix.mk
+-include scripts/scan_enable.mk
 
 # CI
 test: ci
 
-ci: model-test vectors-check fourstate eco-guards function-ci part-check part-targets early-ci
+ci: model-test vectors-check fourstate eco-guards function-ci fix-ci part-check part-targets early-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/pfp_part.toml --only lock,design,bench,mutants --out $(CI_OUT)/pfp_part -j $(NUM_CORES)
 	$(MAKE) --no-print-directory bench-probes
+
+# The fix's testbench on its RTL, and on the RTL of release 1.0, where it
+# must fail. Its sign-off configuration reads the late kit's extraction
+# rules, which kit-update writes in seconds.
+fix-ci: kit-update fix-sources
+	$(SIGNOFF) run signoff/pfp_top_fix.toml --only lock,design,bench --out $(CI_OUT)/pfp_top_fix -j $(NUM_CORES)
+	$(MAKE) --no-print-directory fix-bench-old fourstate-fix
 
 early-ci: part-check top-synth-ci
 	$(SIGNOFF) run signoff/pfp_part.toml --early $(PART_RESULTS)/3_3_place_gp.odb --out $(CI_OUT)/pfp_part.early -j $(NUM_CORES)
@@ -75,12 +85,19 @@ top-check:
 # SIGN-OFF
 # The first closure of both levels is built to GDS first, the partition with
 # its views, which the top reads, then the late kit ECO of both levels on
-# those databases. Every judgement then runs even when one before it has
-# failed, so that one run lists every miss.
+# those databases, then the functional fix of the top on its late kit ECO.
+# Every judgement then runs even when one before it has failed, so that one
+# run lists every miss.
 SIGNOFF_OUT    := build/signoff
 SIGNOFF_FLAGS  ?=
-FIRST_CHECKS   := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed
-ECO_CHECKS     := eco-banned-check eco-floorplan-check scan-sim-part-eco scan-sim-top-eco flat-timing-eco
+ECO_FIX        ?= build/eco_fix
+FIRST_CHECKS   := scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed \
+                  scan-enable-timing
+ECO_CHECKS     := eco-banned-check eco-floorplan-check scan-sim-part-eco scan-sim-top-eco flat-timing-eco vt-mix-eco \
+                  part-targets-routed-eco top-targets-routed-eco scan-enable-timing-eco
+FIX_CHECKS     := fix-bench-old fourstate-fix eco-banned-check-fix eco-floorplan-check-fix scan-sim-top-fix \
+                  flat-timing-fix vt-mix-fix top-targets-routed-fix scan-enable-timing-fix
+SIGNOFF_CONFIGS := pfp_part pfp_top pfp_part_eco pfp_top_eco pfp_top_fix
 
 signoff-part:
 	$(SIGNOFF) run signoff/pfp_part.toml --out $(SIGNOFF_OUT)/pfp_part -j $(NUM_CORES) $(SIGNOFF_FLAGS)
@@ -94,7 +111,15 @@ signoff-part-eco:
 signoff-top-eco:
 	$(SIGNOFF) run signoff/pfp_top_eco.toml --out $(SIGNOFF_OUT)/pfp_top_eco -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
-# The post-ECO databases through the same scripts
+signoff-top-fix:
+	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# POST-ECO AND FIX BUILDS
+# The first closure's scripts, pointed at the later databases
+.PHONY: vt-mix-eco vt-mix-fix part-targets-routed-eco top-targets-routed-eco top-targets-routed-fix \
+        scan-sim-part-eco scan-sim-top-eco scan-sim-top-fix flat-timing-eco flat-timing-fix \
+        eco-banned-check-fix eco-floorplan-check-fix fourstate-fix
+
 scan-sim-part-eco:
 	$(MAKE) --no-print-directory scan-sim-part SCAN_PART_DB=$(ECO_PART)/6_final.odb CHECKS=build/checks/eco
 
@@ -106,6 +131,40 @@ flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(SIGNOFF_OUT)/pfp_part_eco SIGNOFF_TOP=$(SIGNOFF_OUT)/pfp_top_eco \
 	  FLAT_REPORTS=build/checks/eco/flat_timing
 
+flat-timing-fix:
+	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(SIGNOFF_OUT)/pfp_part_eco SIGNOFF_TOP=$(SIGNOFF_OUT)/pfp_top_fix \
+	  FLAT_REPORTS=build/checks/fix/flat_timing
+
+vt-mix-eco:
+	$(MAKE) --no-print-directory vt-mix VT_NETLISTS="$(ECO_PART)/6_final.v $(ECO_TOP)/6_final.v"
+
+vt-mix-fix:
+	$(MAKE) --no-print-directory vt-mix VT_NETLISTS="$(ECO_PART)/6_final.v $(ECO_FIX)/6_final.v"
+
+part-targets-routed-eco:
+	$(MAKE) --no-print-directory part-targets-routed ROUTED_PART_DB=$(ECO_PART)/6_final.odb CHECKS=build/checks/eco
+
+top-targets-routed-eco:
+	$(MAKE) --no-print-directory top-targets-routed ROUTED_TOP_DB=$(ECO_TOP)/6_final.odb \
+	  TOP_PART_VIEWS=$(CURDIR)/build/views_eco TARGETS_WORK=$(CURDIR)/build/checks/eco/targets
+
+top-targets-routed-fix:
+	$(MAKE) --no-print-directory top-targets-routed ROUTED_TOP_DB=$(ECO_FIX)/6_final.odb \
+	  TOP_PART_VIEWS=$(CURDIR)/build/views_eco TARGETS_WORK=$(CURDIR)/build/checks/fix/targets
+
+eco-banned-check-fix:
+	$(MAKE) --no-print-directory eco-banned-check ECO_TOP_DB=$(ECO_FIX)/6_final.odb
+
+# The fix's floorplan against the first closure and against the late kit ECO
+eco-floorplan-check-fix:
+	$(MAKE) --no-print-directory eco-floorplan-check ECO_LEVELS=top ECO_TOP_DB=$(ECO_FIX)/6_final.odb
+	$(MAKE) --no-print-directory eco-floorplan-check ECO_LEVELS=top FIRST_TOP_DB=$(ECO_TOP)/6_final.odb \
+	  ECO_TOP_DB=$(ECO_FIX)/6_final.odb
+
+fourstate-fix: fix-sources
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=build/fix/src/rtl CHECKS=build/checks/fix
+
+# STEPS
 # The steps run side by side where one doesn't need another
 # (SIGNOFF_JOBS at a time): the partition's judgements and its ECO while the
 # top is built, the top's judgements while the top's ECO runs. Each build
@@ -114,9 +173,10 @@ flat-timing-eco:
 # fails at the end if anything is listed in build/signoff/failed.txt.
 SIGNOFF_JOBS   ?= 3
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_RUN    := $(SIGNOFF_OUT)/run.txt
 SUBMAKE        := $(MAKE) -j1 --no-print-directory
 
-.PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top
+.PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top so-fix-synth so-fix
 
 so-part:
 	$(SUBMAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES) || { echo part-build >> $(SIGNOFF_FAILED); exit 1; }
@@ -128,6 +188,10 @@ so-eco-part: so-part so-kit
 	$(SUBMAKE) eco-part NUM_CORES=$(NUM_CORES) || { echo eco-part-build >> $(SIGNOFF_FAILED); exit 1; }
 so-eco-top: so-top so-eco-part
 	$(SUBMAKE) eco-top NUM_CORES=$(NUM_CORES) || { echo eco-top-build >> $(SIGNOFF_FAILED); exit 1; }
+so-fix-synth: so-part
+	$(SUBMAKE) eco-fix-synth NUM_CORES=$(NUM_CORES) || { echo fix-synth >> $(SIGNOFF_FAILED); exit 1; }
+so-fix: so-eco-top so-fix-synth
+	$(SUBMAKE) eco-fix NUM_CORES=$(NUM_CORES) || { echo fix-build >> $(SIGNOFF_FAILED); exit 1; }
 
 # A judgement and the steps that it needs
 define judge
@@ -145,19 +209,80 @@ $(eval $(call judge,scan-sim-top,so-top))
 $(eval $(call judge,vt-mix,so-top))
 $(eval $(call judge,top-targets-routed,so-top))
 $(eval $(call judge,flat-timing,so-signoff-part so-signoff-top))
+$(eval $(call judge,scan-enable-timing,so-signoff-part so-signoff-top))
 $(eval $(call judge,signoff-part-eco,so-eco-part))
 $(eval $(call judge,scan-sim-part-eco,so-eco-part))
+$(eval $(call judge,part-targets-routed-eco,so-eco-part))
 $(eval $(call judge,signoff-top-eco,so-eco-top))
 $(eval $(call judge,scan-sim-top-eco,so-eco-top))
+$(eval $(call judge,vt-mix-eco,so-eco-top))
+$(eval $(call judge,top-targets-routed-eco,so-eco-top))
 $(eval $(call judge,eco-banned-check,so-eco-top))
 $(eval $(call judge,eco-floorplan-check,so-eco-top))
 $(eval $(call judge,flat-timing-eco,so-signoff-part-eco so-signoff-top-eco))
+$(eval $(call judge,scan-enable-timing-eco,so-signoff-part-eco so-signoff-top-eco))
+$(eval $(call judge,fix-bench-old,))
+$(eval $(call judge,fourstate-fix,))
+$(eval $(call judge,signoff-top-fix,so-fix so-signoff-part-eco))
+$(eval $(call judge,scan-sim-top-fix,so-fix))
+$(eval $(call judge,vt-mix-fix,so-fix))
+$(eval $(call judge,top-targets-routed-fix,so-fix))
+$(eval $(call judge,eco-banned-check-fix,so-fix))
+$(eval $(call judge,eco-floorplan-check-fix,so-fix))
+$(eval $(call judge,flat-timing-fix,so-signoff-part-eco so-signoff-top-fix))
+$(eval $(call judge,scan-enable-timing-fix,so-signoff-part-eco so-signoff-top-fix))
 
-SIGNOFF_STEPS := $(FIRST_CHECKS) $(ECO_CHECKS) signoff-part signoff-top signoff-part-eco signoff-top-eco
+SIGNOFF_STEPS := $(FIRST_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) \
+                 signoff-part signoff-top signoff-part-eco signoff-top-eco signoff-top-fix
 so-all: $(addprefix so-,$(SIGNOFF_STEPS))
 
+# The run writes its commit, start, end and exit status to build/signoff/run.txt.
+# A commit that moves while it runs is a failure of the run.
 signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo none)"; \
+	   echo "changed files at start: $$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)"; \
+	   echo "flags: NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)"; \
+	   echo "started $$(date -u +%FT%TZ)"; } > $(SIGNOFF_RUN)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) so-all || true
-	@if [ -s $(SIGNOFF_FAILED) ]; then echo "signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: both levels, both builds and every own check passed"
+	@grep -q "^commit $$(git rev-parse HEAD 2>/dev/null || echo none)$$" $(SIGNOFF_RUN) || echo commit-moved >> $(SIGNOFF_FAILED)
+	@status=0; [ -s $(SIGNOFF_FAILED) ] && status=1; \
+	  { echo "ended $$(date -u +%FT%TZ)"; echo "failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; echo "exit status $$status"; } >> $(SIGNOFF_RUN); \
+	  if [ $$status -ne 0 ]; then echo "signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
+	@echo "signoff: both levels, all three builds and every own check passed"
+
+# RELEASE
+# After make signoff: every configuration with the release bars, the
+# hand-off views of each build and the layout picture, with the run's
+# commit and exit status in build/release/run.txt.
+RELEASE_OUT    := build/release
+RELEASE_FAILED := $(RELEASE_OUT)/failed.txt
+RELEASE_RUN    := $(RELEASE_OUT)/run.txt
+RELEASE_STEPS  := $(addprefix release-,$(SIGNOFF_CONFIGS)) handoff-first handoff-eco handoff-fix layout-image
+
+.PHONY: release rel-all layout-image $(addprefix release-,$(SIGNOFF_CONFIGS))
+
+$(addprefix release-,$(SIGNOFF_CONFIGS)): release-%:
+	$(SIGNOFF) run signoff/$*.toml --release --out $(RELEASE_OUT)/$* -j $(NUM_CORES)
+
+$(foreach step,$(RELEASE_STEPS),$(eval .PHONY: rel-$(step)))
+$(foreach step,$(RELEASE_STEPS),$(eval rel-$(step): ; @echo "release: $(step)"; $(SUBMAKE) $(step) || echo $(step) >> $(RELEASE_FAILED)))
+rel-all: $(addprefix rel-,$(RELEASE_STEPS))
+
+release:
+	@mkdir -p $(RELEASE_OUT) && rm -f $(RELEASE_FAILED) && touch $(RELEASE_FAILED)
+	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo none)"; echo "started $$(date -u +%FT%TZ)"; } > $(RELEASE_RUN)
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) rel-all || true
+	@status=0; [ -s $(RELEASE_FAILED) ] && status=1; \
+	  { echo "ended $$(date -u +%FT%TZ)"; echo "failed: $$(cat $(RELEASE_FAILED) | tr '\n' ' ')"; echo "exit status $$status"; } >> $(RELEASE_RUN); \
+	  if [ $$status -ne 0 ]; then echo "release: FAIL in" $$(cat $(RELEASE_FAILED)); exit 1; fi
+	@echo "release: every configuration, hand-off and picture made"
+
+# The routed top of the fix build, as the README shows it
+layout-image:
+	mkdir -p $(RELEASE_OUT)/image
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(abspath $(ECO_FIX))/6_final.odb IMAGE=$(CURDIR)/$(RELEASE_OUT)/image/pfp_top_route.png \
+	  IMAGE_RESOLUTION=0.5 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pfp_top/config.mk \
+	  WORK_HOME=$(CURDIR)/$(RELEASE_OUT)/image/work NUM_CORES=4 PART_VIEWS=$(CURDIR)/build/views_eco \
+	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/image.tcl RUN_LOG_NAME_STEM=route_image
+	cp $(RELEASE_OUT)/image/pfp_top_route.png doc/images/pfp_top_route.png

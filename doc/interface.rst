@@ -152,11 +152,18 @@ its event occurs                               request reaches the core, and the
 Window memory read and write of one address    Never happens: the write of a word lags its read by two or
                                                more clocks and goes to the slot being retired.
 Row buffer write and read in one clock         The write wins, the read waits for a free clock.
-Core reset during a commit                     The core side restarts, the request is seen again after
-                                               reset and the commit completes from the start.
-Register reset during a commit                 The request is withdrawn. If the core had taken it, the
-                                               settings stand and the acknowledge is dropped; if not, the
-                                               commit never happens.
-Core reset during a status copy                The copy restarts after reset. Counters read 0.
+Core reset during a commit                     If the core had not acknowledged the commit, it takes it
+                                               again from the start after the reset, and ``COMMIT`` stays
+                                               busy until then. If it had, the commit ends and the
+                                               settings are at their reset values until the next commit.
+``COMMIT`` write during a core reset           Accepted. The core takes it once it leaves reset.
+Register reset during a commit                 The request is withdrawn, and ``COMMIT`` reads 0 after the
+                                               reset. If the core had already copied the set, the set is
+                                               broadcast and applied, else the commit never happens.
+Core reset during a status copy                The copy completes, with the snapshot taken before the
+                                               reset or one taken after it. Counters read 0 once a copy
+                                               taken after the reset has arrived.
+Register reset during a status copy            The copies read 0 until the first copy after the reset.
+                                               Clears that the core had not taken are lost.
 ``axis_tready`` low during a row               Beats are held, ``axis_tvalid`` stays high.
 ============================================== ============================================================

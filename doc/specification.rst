@@ -133,7 +133,7 @@ Settings, commit and apply
 The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD``, ``ENERGY_RECIP``, ``FILTER``, ``MIN_COUNT``) are written into staging registers in the ``apb_pclk`` domain. They take effect only through a commit.
 
 - A write of 1 to ``COMMIT`` bit 0 copies the staging registers into a transfer register and starts one request-acknowledge handshake to the core. ``COMMIT`` reads bit 0 (busy) as 1 from that write until the acknowledge returns. A commit written while busy is ignored and answered with ``apb_pslverr``.
-- On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The settings are then written to every partition's shadow registers over the ``cfg`` bus, the top's own fields are held for the next frame, and the acknowledge is raised.
+- On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The core then copies the transfer register, writes the settings to every partition's shadow registers over the ``cfg`` bus, holds the top's own fields for the next frame, and raises the acknowledge.
 - The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. A set that no frame has applied yet is replaced by a later commit.
 - In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into the second pass at once, so a dead stream never blocks a commit.
 - The ``cfg`` writes go to addresses 0 to 4 on consecutive clocks, and the apply flag is armed 2 clocks after the last one. No frame takes the apply flag during the broadcast. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
@@ -141,7 +141,7 @@ The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD
 Status and counters
 -------------------
 
-Status lives in the core domain. A free-running handshake copies it to the register port about every 6 ``apb_pclk`` cycles, and carries clear requests the other way. A read therefore shows status that is at most about 100 ns old. A clear shows 0 at once in the register-side copy. ``COMMIT`` bit 1 is the OR of the partitions' ``sts_pending``, so it does not show a committed set that no frame has applied yet.
+Status lives in the core domain. A free-running handshake copies it to the register port, about every 6 ``apb_pclk`` cycles at the nominal clocks, and carries clear requests the other way. The age of a read is given under Clock-domain crossings. A clear shows 0 at once in the register-side copy. ``COMMIT`` bit 1 is the OR of the partitions' ``sts_pending``, so it does not show a committed set that no frame has applied yet.
 
 Resets
 ------
@@ -155,18 +155,36 @@ Reset                  Effect when it acts alone                             Min
                        register port keeps its staging registers, so the
                        settings must be committed again. ``axis_tvalid`` is
                        low and pixel input is ignored during reset and for
-                       the synchronizer's 2 cycles after. A commit that was
-                       in flight is repeated from the start once the core
-                       leaves reset.
-``apb_presetn``        Clears the staging, transfer and status copies and    4 ``apb_pclk``
-                       ``apb_pready``. The core keeps running with the       cycles
-                       settings it has. A commit in flight completes on the
-                       core side if its request had been seen, else not at
-                       all.
+                       the synchronizer's 2 cycles after. A commit that the
+                       core had not acknowledged is taken again from the
+                       start once the core leaves reset, and a commit
+                       written during the reset waits for it. A status copy
+                       in flight completes, with the snapshot taken before
+                       the reset or one taken after it.
+``apb_presetn``        Clears the staging registers, the status copies and   4 ``apb_pclk``
+                       ``apb_pready``. The core keeps running with the       cycles and
+                       settings it has. A commit in flight is withdrawn. If  16 ``core_clk``
+                       the core had already copied its set, the set is       cycles
+                       broadcast and applied, else the commit never
+                       happens. Clears that the core had not taken are
+                       lost.
 both                   Both of the above.                                    both lengths
 ====================== ===================================================== ====================
 
-Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. The synchronized core reset reaches the partitions through two registered stages, so the partition's reset is synchronous. Every register other than a synchronizer stage has a synchronous reset, so that it can be a scan flop. The clock-gate wrapper ORs the reset into the functional enable, so that gated registers see clock edges while the reset is held. The 16-cycle minimum covers the synchronizer (2), the reset stages (2), the gate latency (1) and the handshake synchronizers (2), with margin.
+Both resets are asserted asynchronously and released through a two-flop synchronizer in their own domain. The synchronized core reset reaches the partitions through two registered stages, so the partition's reset is synchronous. Every control register other than a synchronizer stage has a synchronous reset. The data registers of the crossings (the transfer register, the clear mask and the status snapshot) have none, so that a reset on one side never moves data that the other side can still be copying. The clock-gate wrapper ORs the reset into the functional enable, so that gated registers see clock edges while the reset is held. The 16-cycle minimum of the core reset covers the synchronizer (2), the reset stages (2), the gate latency (1) and the handshake synchronizers (2), with margin. The register reset must also last 16 ``core_clk`` cycles. The core can still take a request that the reset has withdrawn for 3 ``core_clk`` cycles, and the acknowledge that it may raise is gone within 5, which must be through the register port's synchronizer before the port leaves reset.
+
+Clock-domain crossings
+----------------------
+
+The settings and the status handshakes are four-phase: a request level from the register port and an acknowledge level from the core, each through a two-flop ``pfp_sync``. The data that goes with a request (the transfer register or the clear mask) is loaded on the edge that raises the request, and the data that comes back (the status snapshot) on the edge that raises the acknowledge. Each side waits for the other, so the handshakes hold at any ratio of the two clocks.
+
+- The register port raises a request only while its synchronized acknowledge is low, and holds the request and its data until the synchronized acknowledge is high. ``COMMIT`` bit 0 reads the request ORed with the synchronized acknowledge, so once it has read 0 it stays 0 until the next commit.
+- The core takes a request only while its own acknowledge is low, and lowers the acknowledge only when it sees the request low. A commit copies the transfer register when its wait for pending sets ends, and raises the acknowledge after the broadcast only if the request is still high then. A status copy takes the clear mask, and on the next clock the snapshot, with the acknowledge.
+- A core reset clears the core side, but a raised acknowledge stays up until the request falls. The core therefore never takes one request twice, and a request that it had not acknowledged is served again from the start.
+- A register reset withdraws the request and keeps the transfer register and the clear mask, which the core can copy while the withdrawn request is still in its synchronizer. A commit withdrawn during the core's wait is dropped, and one withdrawn later is broadcast without an acknowledge.
+- Each status copy is of a snapshot that the core took after the request was launched, with that request's clears applied, so copies arrive in order and no clear is lost. A read shows status that is at most 8 ``core_clk`` cycles plus 10 ``apb_pclk`` cycles old (108 ns at the nominal clocks), plus the time that the core spent in reset within that span.
+
+These are the rules of release 1.1. Release 1.0 lowers the acknowledge at a core reset, so that after a core reset alone the core can take a request a second time from its synchronizer and answer it after the register port has moved on (the design review, C7).
 
 Clocks and test
 ---------------

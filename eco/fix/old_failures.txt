@@ -1,0 +1,3 @@
+settings crossing: core copy taken while the register port was free to change commit_xfer
+status crossing: register copy of a snapshot
+commit check:
