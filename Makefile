@@ -19,7 +19,7 @@ include eco/pfp_part.mk
 include eco/pfp_top.mk
 -include eco/fix/function.mk
 -include eco/pfp_top_fix.mk
--include scripts/scan_enable.mk
+include scripts/scan_enable.mk
 
 # CI
 test: ci
@@ -111,8 +111,12 @@ signoff-part-eco:
 signoff-top-eco:
 	$(SIGNOFF) run signoff/pfp_top_eco.toml --out $(SIGNOFF_OUT)/pfp_top_eco -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
+FIX_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-top-fix:
-	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix -j $(NUM_CORES) $(FIX_SIGNOFF_FLAGS)
+
+release-top-fix:
+	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix_release -j $(NUM_CORES) --release
 
 # POST-ECO AND FIX BUILDS
 # The first closure's scripts, pointed at the later databases
@@ -193,12 +197,13 @@ so-fix-synth: so-part
 so-fix: so-eco-top so-fix-synth
 	$(SUBMAKE) eco-fix NUM_CORES=$(NUM_CORES) || { echo fix-build >> $(SIGNOFF_FAILED); exit 1; }
 
-# A judgement and the steps that it needs
+# A judgement and the steps that it needs. Judgements run at a lower
+# priority than the builds, which are the run's longest path.
 define judge
 .PHONY: so-$(1)
 so-$(1): $(2)
 	@echo "signoff: $(1)"
-	@$(SUBMAKE) $(1) || echo $(1) >> $(SIGNOFF_FAILED)
+	@nice -n 10 $(SUBMAKE) $(1) || echo $(1) >> $(SIGNOFF_FAILED)
 endef
 $(eval $(call judge,fourstate,))
 $(eval $(call judge,signoff-part,so-part))
@@ -234,7 +239,8 @@ $(eval $(call judge,scan-enable-timing-fix,so-signoff-part-eco so-signoff-top-fi
 
 SIGNOFF_STEPS := $(FIRST_CHECKS) $(ECO_CHECKS) $(FIX_CHECKS) \
                  signoff-part signoff-top signoff-part-eco signoff-top-eco signoff-top-fix
-so-all: $(addprefix so-,$(SIGNOFF_STEPS))
+SIGNOFF_EXTRA ?=
+so-all: $(addprefix so-,$(SIGNOFF_STEPS) $(SIGNOFF_EXTRA))
 
 # The run writes its commit, start, end and exit status to build/signoff/run.txt.
 # A commit that moves while it runs is a failure of the run.
@@ -242,7 +248,8 @@ signoff:
 	@mkdir -p $(SIGNOFF_OUT) && rm -f $(SIGNOFF_FAILED) && touch $(SIGNOFF_FAILED)
 	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo none)"; \
 	   echo "changed files at start: $$(git status --porcelain --untracked-files=no 2>/dev/null | wc -l)"; \
-	   echo "flags: NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS)"; \
+	   echo "flags: NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) FIX_SIGNOFF_FLAGS=$(FIX_SIGNOFF_FLAGS)"; \
+	   echo "extra steps: $(SIGNOFF_EXTRA)"; \
 	   echo "started $$(date -u +%FT%TZ)"; } > $(SIGNOFF_RUN)
 	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) so-all || true
 	@grep -q "^commit $$(git rev-parse HEAD 2>/dev/null || echo none)$$" $(SIGNOFF_RUN) || echo commit-moved >> $(SIGNOFF_FAILED)
@@ -252,37 +259,27 @@ signoff:
 	@echo "signoff: both levels, all three builds and every own check passed"
 
 # RELEASE
-# After make signoff: every configuration with the release bars, the
-# hand-off views of each build and the layout picture, with the run's
-# commit and exit status in build/release/run.txt.
-RELEASE_OUT    := build/release
-RELEASE_FAILED := $(RELEASE_OUT)/failed.txt
-RELEASE_RUN    := $(RELEASE_OUT)/run.txt
-RELEASE_STEPS  := $(addprefix release-,$(SIGNOFF_CONFIGS)) handoff-first handoff-eco handoff-fix layout-image
-
-.PHONY: release rel-all layout-image $(addprefix release-,$(SIGNOFF_CONFIGS))
-
-$(addprefix release-,$(SIGNOFF_CONFIGS)): release-%:
-	$(SIGNOFF) run signoff/$*.toml --release --out $(RELEASE_OUT)/$* -j $(NUM_CORES)
-
-$(foreach step,$(RELEASE_STEPS),$(eval .PHONY: rel-$(step)))
-$(foreach step,$(RELEASE_STEPS),$(eval rel-$(step): ; @echo "release: $(step)"; $(SUBMAKE) $(step) || echo $(step) >> $(RELEASE_FAILED)))
-rel-all: $(addprefix rel-,$(RELEASE_STEPS))
+# make signoff with the release bars, which compare the figures with
+# runs/signoff.csv, and with the hand-off views of each build and the layout
+# picture as steps of the same run. The four configurations of release 1.0
+# are judged against its records. The fix is recorded first and then judged
+# with the release bars.
+.PHONY: release release-top-fix layout-image
+RELEASE_STEPS := release-top-fix handoff-first handoff-eco handoff-fix layout-image
+$(eval $(call judge,release-top-fix,so-signoff-top-fix))
+$(eval $(call judge,handoff-first,so-part so-top))
+$(eval $(call judge,handoff-eco,so-eco-part so-eco-top))
+$(eval $(call judge,handoff-fix,so-eco-part so-fix))
+$(eval $(call judge,layout-image,so-fix))
 
 release:
-	@mkdir -p $(RELEASE_OUT) && rm -f $(RELEASE_FAILED) && touch $(RELEASE_FAILED)
-	@{ echo "commit $$(git rev-parse HEAD 2>/dev/null || echo none)"; echo "started $$(date -u +%FT%TZ)"; } > $(RELEASE_RUN)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) rel-all || true
-	@status=0; [ -s $(RELEASE_FAILED) ] && status=1; \
-	  { echo "ended $$(date -u +%FT%TZ)"; echo "failed: $$(cat $(RELEASE_FAILED) | tr '\n' ' ')"; echo "exit status $$status"; } >> $(RELEASE_RUN); \
-	  if [ $$status -ne 0 ]; then echo "release: FAIL in" $$(cat $(RELEASE_FAILED)); exit 1; fi
-	@echo "release: every configuration, hand-off and picture made"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release FIX_SIGNOFF_FLAGS=--record SIGNOFF_EXTRA="$(RELEASE_STEPS)"
 
 # The routed top of the fix build, as the README shows it
 layout-image:
-	mkdir -p $(RELEASE_OUT)/image
-	QT_QPA_PLATFORM=offscreen ODB_FILE=$(abspath $(ECO_FIX))/6_final.odb IMAGE=$(CURDIR)/$(RELEASE_OUT)/image/pfp_top_route.png \
+	mkdir -p build/image
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(abspath $(ECO_FIX))/6_final.odb IMAGE=$(CURDIR)/build/image/pfp_top_route.png \
 	  IMAGE_RESOLUTION=0.5 $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/pfp_top/config.mk \
-	  WORK_HOME=$(CURDIR)/$(RELEASE_OUT)/image/work NUM_CORES=4 PART_VIEWS=$(CURDIR)/build/views_eco \
+	  WORK_HOME=$(CURDIR)/build/image/work NUM_CORES=4 PART_VIEWS=$(CURDIR)/build/views_eco \
 	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/image.tcl RUN_LOG_NAME_STEM=route_image
-	cp $(RELEASE_OUT)/image/pfp_top_route.png doc/images/pfp_top_route.png
+	cp build/image/pfp_top_route.png doc/images/pfp_top_route.png
