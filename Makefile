@@ -17,8 +17,8 @@ include eco/kit.mk
 include flow/handoff.mk
 include eco/pfp_part.mk
 include eco/pfp_top.mk
--include eco/fix/function.mk
--include eco/pfp_top_fix.mk
+include eco/fix/function.mk
+include eco/pfp_top_fix.mk
 include scripts/scan_enable.mk
 
 # CI
@@ -131,6 +131,11 @@ scan-sim-top-eco:
 	$(MAKE) --no-print-directory scan-sim-top SCAN_PART_DB=$(ECO_PART)/6_final.odb SCAN_TOP_DB=$(ECO_TOP)/6_final.odb \
 	  CHECKS=build/checks/eco
 
+# The fix's chains as its database holds them (make eco-fix-chains)
+scan-sim-top-fix:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_PART_DB=$(ECO_PART)/6_final.odb SCAN_TOP_DB=$(ECO_FIX)/6_final.odb \
+	  SCAN_TOP_CHAINS=$(ECO_FIX)/scan_chains.txt SCAN_TOP_LOG=$(ECO_FIX)/scan_chains.log CHECKS=build/checks/fix
+
 flat-timing-eco:
 	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(SIGNOFF_OUT)/pfp_part_eco SIGNOFF_TOP=$(SIGNOFF_OUT)/pfp_top_eco \
 	  FLAT_REPORTS=build/checks/eco/flat_timing
@@ -175,12 +180,14 @@ fourstate-fix: fix-sources
 # step and sub-make runs its own stages in order (-j1). A build step that
 # fails stops what needs it, and a judgement that fails is listed; the run
 # fails at the end if anything is listed in build/signoff/failed.txt.
-SIGNOFF_JOBS   ?= 3
+# Two at a time: a top's detailed route takes about 17 GB, and a second
+# route beside it with the judgements ran the machine out of memory.
+SIGNOFF_JOBS   ?= 2
 SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
 SIGNOFF_RUN    := $(SIGNOFF_OUT)/run.txt
 SUBMAKE        := $(MAKE) -j1 --no-print-directory
 
-.PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top so-fix-synth so-fix
+.PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top so-fix-sources so-fix-synth so-fix
 
 so-part:
 	$(SUBMAKE) -f flow/Makefile part-views NUM_CORES=$(NUM_CORES) || { echo part-build >> $(SIGNOFF_FAILED); exit 1; }
@@ -192,7 +199,9 @@ so-eco-part: so-part so-kit
 	$(SUBMAKE) eco-part NUM_CORES=$(NUM_CORES) || { echo eco-part-build >> $(SIGNOFF_FAILED); exit 1; }
 so-eco-top: so-top so-eco-part
 	$(SUBMAKE) eco-top NUM_CORES=$(NUM_CORES) || { echo eco-top-build >> $(SIGNOFF_FAILED); exit 1; }
-so-fix-synth: so-part
+so-fix-sources:
+	$(SUBMAKE) fix-sources || { echo fix-sources >> $(SIGNOFF_FAILED); exit 1; }
+so-fix-synth: so-part so-fix-sources
 	$(SUBMAKE) eco-fix-synth NUM_CORES=$(NUM_CORES) || { echo fix-synth >> $(SIGNOFF_FAILED); exit 1; }
 so-fix: so-eco-top so-fix-synth
 	$(SUBMAKE) eco-fix NUM_CORES=$(NUM_CORES) || { echo fix-build >> $(SIGNOFF_FAILED); exit 1; }
@@ -226,8 +235,8 @@ $(eval $(call judge,eco-banned-check,so-eco-top))
 $(eval $(call judge,eco-floorplan-check,so-eco-top))
 $(eval $(call judge,flat-timing-eco,so-signoff-part-eco so-signoff-top-eco))
 $(eval $(call judge,scan-enable-timing-eco,so-signoff-part-eco so-signoff-top-eco))
-$(eval $(call judge,fix-bench-old,))
-$(eval $(call judge,fourstate-fix,))
+$(eval $(call judge,fix-bench-old,so-fix-sources))
+$(eval $(call judge,fourstate-fix,so-fix-sources))
 $(eval $(call judge,signoff-top-fix,so-fix so-signoff-part-eco))
 $(eval $(call judge,scan-sim-top-fix,so-fix))
 $(eval $(call judge,vt-mix-fix,so-fix))

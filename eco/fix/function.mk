@@ -32,13 +32,24 @@ define fix_patch
 	fi
 endef
 
+# The copies are made in a folder of their own and take the place of the
+# last ones only when they differ, so that steps reading build/fix/src while
+# another step calls fix-sources see no change.
 fix-sources:
-	rm -rf $(FIX_SRC)
-	mkdir -p $(FIX_SRC)
-	cp -r rtl tb $(FIX_SRC)/
-	$(call fix_patch,$(FIX_SRC)/rtl,eco/fix/rtl.patch)
-	$(call fix_patch,$(FIX_SRC)/tb,eco/fix/bench.patch)
-	python3 eco/fix/design_json.py --design design.json --src $(FIX_SRC) --runs $(FIX_RUNS) --out $(FIX_DESIGN)
+	mkdir -p $(FIX_DIR)
+	$(eval fix_new := $(FIX_DIR)/src.$(shell echo $$$$))
+	rm -rf $(fix_new)
+	mkdir -p $(fix_new)
+	cp -r rtl tb $(fix_new)/
+	$(call fix_patch,$(fix_new)/rtl,eco/fix/rtl.patch)
+	$(call fix_patch,$(fix_new)/tb,eco/fix/bench.patch)
+	@if [ -d $(FIX_SRC) ] && diff -r -q $(fix_new) $(FIX_SRC) > /dev/null; then \
+	  rm -rf $(fix_new); echo "fix-sources: $(FIX_SRC) is up to date"; \
+	else \
+	  rm -rf $(FIX_SRC) && mv -T $(fix_new) $(FIX_SRC); \
+	fi
+	python3 eco/fix/design_json.py --design design.json --src $(FIX_SRC) --runs $(FIX_RUNS) --out $(FIX_DESIGN).$$$$ && \
+	  mv $(FIX_DESIGN).$$$$ $(FIX_DESIGN)
 
 # PROBE BENCH
 # The patched testbench with the crossing checks bound into the handshakes,
