@@ -274,8 +274,15 @@ signoff:
 # are judged against its records. The fix is recorded first and then judged
 # with the release bars.
 .PHONY: release release-top-fix layout-image
-RELEASE_STEPS := release-top-fix handoff-first handoff-eco handoff-fix layout-image
+RELEASE_STEPS := release-top-fix handoff-first handoff-eco handoff-fix handoff-note layout-image
 $(eval $(call judge,release-top-fix,so-signoff-top-fix))
+$(eval $(call judge,handoff-note,so-handoff-fix so-signoff-part-eco so-signoff-top-fix))
+
+# The integration note's clock and power tables, from the released build
+.PHONY: handoff-note
+handoff-note:
+	$(MAKE) --no-print-directory handoff-clock-table handoff-power-table HANDOFF_TABLE_BUILD=fix \
+	  HANDOFF_POWER_RUN="the release run of 1.1"
 $(eval $(call judge,handoff-first,so-part so-top))
 $(eval $(call judge,handoff-eco,so-eco-part so-eco-top))
 $(eval $(call judge,handoff-fix,so-eco-part so-fix))

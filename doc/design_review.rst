@@ -88,11 +88,15 @@ C5   serious  The views leave OCV out of their hold arcs and  The top repairs ho
 C6   minor    Hold buffers of the tree stage outlive the ECO  The ECO removes every hold buffer and repairs   top run 5 census
               that moves the taps (460 on partition outputs   hold again on the routed clocks (1,417 removed,
               served 2 endpoints).                            87 put back).
-C7   minor    After a core reset, the status handshake can    Not fixed, since the RTL is frozen. Copies      ``bench-crossings``
-              complete a copy from a snapshot that the core   within three register clocks of a core reset    (``transfer_core``
-              rewrites in the same register clock, and copy   are counted, not judged.                        run)
-              out of order; a settings copy can follow a
-              stale request after commit_busy falls.
+C7   serious  After a core reset alone the core dropped a     Fixed in release 1.1 by a functional ECO of the ``make fix-bench-old``
+              raised acknowledge while its request was still  top (eco/fix/rtl.patch). A core reset keeps a   (fails on 1.0 as
+              high, took the request again from its           raised acknowledge until the request falls, a   expected), ``make
+              synchronizer after commit_busy had fallen, and  register reset keeps the transfer register and  fix-probes`` and the
+              a late acknowledge could end the next request.  the clear mask, and a commit copies at the end  fix's ``crossings`` run
+              The register port could copy a snapshot written of its wait and is acknowledged only if its     (``core_clk`` 952 ps to
+              in the same register clock, or one taken before request is still high. The register reset must  27.3 ns)
+              its request, and lose a clear. Release 1.0's    last 16 ``core_clk`` cycles. No flop is added.
+              bench counted these copies and judged none.
 C8   serious  The top's ECO routed every net again from       Fixed. The changed clock nets are routed        ECO reports of top runs
               fresh global routes: the clock taps moved by    before repair, the clock drivers are locked,    8 and 9 (clean-checkout
               up to 45 ps and setup fell from +2.5 to         and every unchanged net is routed again on its  runs 2 and 3)
@@ -138,4 +142,43 @@ C14  serious  The flavour stage's recipe in eco/pfp_top.mk    Fixed (81ee60e), f
               not have run the top's late kit ECO past its
               route. The trial of C12 ran the sessions by
               hand and did not see it.
+==== ======== =============================================== =============================================== ==========================
+
+Reading of release 1.0
+----------------------
+
+A reading of release 1.0 against its records gave these cases for the hand-off.
+
+==== ======== =============================================== =============================================== ==========================
+Id   Severity Failing case                                    Fix                                             Covered by
+==== ======== =============================================== =============================================== ==========================
+H1   serious  The top's Liberty views gave ``core_clk``       The top's timing-model session measures the     Release 1.0 rebuild: 677.4
+              clock-tree arcs of 458 to 499 ps at the slow    earliest and the latest arrival at every kind   to 781.3 ps at the slow
+              corner, while its own registers see 700 to 748  of sink, checks them against OpenSTA's          corner, against 681.4 to
+              ps. write_timing_model picks the sink whose     latency with internal latency, and writes them  785.4 ps in flat timing;
+              arrival plus its own arcs is earliest or        into both arcs. ``make handoff-clock-table``    the hand-off check holds
+              latest, here a partition's registers, but       writes the note's table from the views of one   every view to its table
+              writes only the arrival at that sink's pin.     build.
+H2   minor    ``vt-mix``, ``part-targets-routed`` and         ``make signoff`` runs them on every build       ``make signoff`` and
+              ``top-targets-routed`` ran only on the first    (``vt-mix-eco``, ``-fix``,                      ``make release``
+              closure, so the post-ECO build's SLVT share     ``part-targets-routed-eco``,
+              rested on no run.                               ``top-targets-routed-eco``, ``-fix``).
+H3   minor    The integration note gave no power figure, no   ``make handoff-power-table`` writes the power,  Release 1.0 rebuild:
+              feed point and no rule for which pin shapes of  rail current and IR drop of each level against  partition 35.62 mW and
+              the abstracts integration must join.            its share, the bump positions by rail and the   0.33%, top 297.22 mW and
+                                                              pin shapes to join, from the sign-off folders   1.35% (share 0.5% and
+                                                              and abstracts of one build.                     2.0%)
+H4   serious  ``scan_en`` and ``test_mode`` are held by case  ``make scan-enable-timing`` (-eco, -fix)        Release 1.0 rebuild: 26,634
+              analysis in every mode, so nothing timed the    releases ``scan_en`` in shift mode and fails    of 26,634 pins reached,
+              enable tree to its 26,634 scan-enable and       when the enable does not settle within the      settle slack +2,723.5 ps,
+              clock-gate test pins.                           shift period less the setup uncertainty, when   slew 220.2 ps at most;
+                                                              a slew passes its limit, or when a pin is not   seen failing on a late
+                                                              reached.                                        SDC and a cut pin
+H5   serious  The release run of 1.0 started at one commit    ``make signoff`` writes its commit, flags,      ``make release``
+              and finished at another, its exit status was    start, end and exit status to                   (runs/ once made)
+              not captured, and the ``--release`` runs, the   build/signoff/run.txt, and fails when the
+              hand-off folders and the layout picture were    commit moved. ``make release`` runs the
+              made by hand.                                   release bars on all five configurations, the
+                                                              hand-off views of each build and the layout
+                                                              picture in the same run.
 ==== ======== =============================================== =============================================== ==========================

@@ -51,22 +51,106 @@ In ``func``, ``core_rst_n`` is bounded to 952 ps without clock latency and has n
 Clocks and insertion delay
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc, meant as the earliest and latest arrival at the level's registers, with no source latency; the top's ``core_clk`` arcs stop at the partitions' clock pins instead (below). The rising-edge figures below are read from the first-closure views that ``make handoff-first`` wrote from clean-checkout run 4 (partition run 12, top run 10); the views of clean-checkout run 5 (partition run 13, top run 11) have the same figures (the Liberty files compared line by line, their date lines left out). The post-ECO views carry their own.
+The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. They are the earliest and the latest rising arrival at any register of the level, counted from the clock pin, with no source latency and no OCV. A partition's registers count at the top with their own tree, which is the arrival at the partition's clock pin plus the arcs of the partition's view. The clock pins of the clock gates are not sinks, and the registers behind a gate count like any other.
 
-============ ============ ============== ============== ==============
-Level        Clock        slow (ps)      typical (ps)   fast (ps)
-============ ============ ============== ============== ==============
-``pfp_part`` ``core_clk`` 219 to 283     165 to 213     134 to 174
-``pfp_top``  ``core_clk`` 458 to 499     349 to 395     285 to 335
-``pfp_top``  ``apb_pclk`` 241 to 271     196 to 218     170 to 189
-============ ============ ============== ============== ==============
+Each timing-model session of the hand-off measures these arrivals at every kind of sink and writes them beside the views as ``LEVEL_CORNER_clocks.tsv``, and the hand-off check holds every view's arcs to that table. ``make handoff-clock-table`` turns the tables of one build (``HANDOFF_TABLE_BUILD``, ``first`` by default) into the table below, between its marks, and into ``clock_arrivals.rst`` in that build's folder. The table below was generated from the first-closure views of the release 1.0 build, and the post-ECO views carry their own. The view rows are the arcs. Registers behind a clock gate are also counted among the registers.
 
-The top's ``core_clk`` figures are not the arrival at its registers. Sign-off gives a clock latency of 732 ps at the slow corner for top run 10 (the mean at its port registers), and the ECO's report puts them at a mean of 775.9 ps. The hand-off session now prints the rising arrival at every register clock pin before it writes the model (flow/handoff/timing_model.tcl). Run on top run 10's database with the hand-off's slow-corner setup, it read 752.2 to 785.4 ps at the top's 3,382 own register clock pins and 490.6 to 523.6 ps at the eight partitions' clock pins, with the 5% late derate of the constraints. The view's latest figure is the latest partition clock pin without that derate (523.6 / 1.05 = 498.6 ps), and its latest ``apb_pclk`` figure is the latest APB register read the same way (284.3 / 1.05 = 270.8 ps); the earliest figures were not compared, since the session printed only late arrivals. So the top's ``core_clk`` arcs stop at the partitions' clock pins; the arrival at the partitions' registers adds their own view's arcs, and the top's own registers are not in them. Why write_timing_model leaves the top's registers out was not traced. Integration should take the top's register latency from the figures above, not from the view.
+.. clock table begin
 
-Power
-~~~~~
+============ ============ ============================= ===== ============== ============== ==============
+Level        Clock        Sinks                         Count slow (ps)      typical (ps)   fast (ps)
+============ ============ ============================= ===== ============== ============== ==============
+``pfp_part`` ``core_clk`` registers                     2,824 219.1 to 271.6 164.8 to 204.8 133.7 to 167.5
+``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 219.1 to 271.6 164.8 to 204.8 133.7 to 167.5
+``pfp_part`` ``core_clk`` clock gates                   43    83.1 to 190.5  64.7 to 145.6  54.1 to 120.7
+``pfp_part`` ``core_clk`` SRAM clock pins               4     260.6 to 282.7 195.1 to 212.9 158.3 to 173.5
+``pfp_part`` ``core_clk`` view arcs                           219.1 to 282.7 164.8 to 212.9 133.7 to 173.5
+``pfp_top``  ``core_clk`` registers                     3,382 699.6 to 748.0 535.5 to 575.4 436.6 to 476.9
+``pfp_top``  ``core_clk`` registers behind a clock gate 77    713.4 to 738.3 542.3 to 562.0 444.8 to 461.5
+``pfp_top``  ``core_clk`` clock gates                   1     631.4 to 644.0 481.9 to 491.6 396.4 to 404.2
+``pfp_top``  ``core_clk`` partition clock pins          8     458.3 to 498.6 349.5 to 395.2 284.7 to 335.4
+``pfp_top``  ``core_clk`` partition registers                 677.4 to 781.3 514.2 to 608.0 418.4 to 508.9
+``pfp_top``  ``core_clk`` view arcs                           677.4 to 781.3 514.2 to 608.0 418.4 to 508.9
+``pfp_top``  ``apb_pclk`` registers                     320   241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
+``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
+``pfp_top``  ``apb_pclk`` clock gates                   7     173.5 to 181.3 146.3 to 152.4 130.9 to 136.1
+``pfp_top``  ``apb_pclk`` view arcs                           241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
+============ ============ ============================= ===== ============== ============== ==============
 
-The supply pins are ``VDD`` and ``VSS``. The partition's are straps on M6. The top is fed from its M9 bump array, although its abstract lists the whole grid from the M1 rails up as pin shapes. The Liberty views and the netlists carry no supply pins, so supply connection comes from the LEF and the GDS. The static IR drop inside the die is shared out between the levels: a partition may add 0.5% of the supply and the top 2.0%.
+.. clock table end
+
+The top's arcs are written by the hand-off session, and not left as OpenSTA's write_timing_model writes them. For each clock, write_timing_model picks the sink whose arrival plus that sink's own clock tree arcs is the earliest or the latest, but it writes only the arrival at that sink's pin. At the top both ends are set by the partitions' registers, so the ``core_clk`` arcs were the earliest and the latest partition clock pin (458 to 499 ps at the slow corner in clean-checkout runs 4 and 5 and in the release 1.0 build), which no register of the level sees. On small netlists of a few cells and a hand-written block view, the arcs followed that rule whenever a block with clock tree arcs was among the sinks, with ideal or propagated clocks, with derates or none, and with the test pins held or free. The session now replaces both arcs of every clock pin with the measured earliest and latest arrival, after checking them against OpenSTA's ``report_clock_latency -include_internal_latency``, which picks the same sinks and adds their own arcs.
+
+============ ================== ================= ======================= ====================
+Slow corner  View arcs before   View arcs now     Flat timing, partition  Flat timing, top
+             (ps)               (ps)              registers (ps)          registers (ps)
+============ ================== ================= ======================= ====================
+``core_clk`` 458.3 to 498.6     677.4 to 781.3    681.4 to 785.4          699.6 to 748.0
+``apb_pclk`` 241.4 to 270.8     241.4 to 270.8                            241.4 to 270.8
+============ ================== ================= ======================= ====================
+
+The flat figures are from both netlists and their SPEF in one sta session, without derates. The partitions' registers come 4 ps later there than in the view, because the partition's view is written with a sharp edge at its clock pin. The partition's own views are right as written, since its SRAM views have no clock tree arcs, and the hand-off only checks them against its own measurement.
+
+Sign-off's clock latency of the top (731.6 ps at the slow corner in the release 1.0 build) is the mean arrival at the top's own registers, midway between early and late, so it lies within their row of the table and leaves the partitions' registers out.
+
+In shift mode ``scan_en`` holds the test enable of every clock gate at 1, and OpenSTA then passes no rising edge through ``ICGx1_ASAP7_75t_L``. The views are written in ``func``, where every gate passes the clock, so the arcs and the table include the registers behind gates. A shift-mode analysis of the netlists in OpenSTA with the kit's Liberty leaves those registers untimed: 77 ``core_clk`` and 154 ``apb_pclk`` registers of the top, and 1,799 registers of each partition.
+
+Power and supply
+~~~~~~~~~~~~~~~~
+
+The supply pins are ``VDD`` and ``VSS``. The Liberty views and the netlists carry no supply pins, so supply connection comes from the LEF and the GDS. The top is fed from bumps on M9, each rail on a 40 um grid and the two grids offset by half a pitch in both directions, with no bump over the TSV keep-out. Each bump pad must be joined to the M9 straps of its rail that run under it, and to nothing else. The top's abstract lists every shape of its grid from the M1 rails up as pin shapes (below), because write_abstract_lef writes the whole supply net as the pin, but only the M9 straps under the bumps are meant to be joined from outside. The partitions' pins are the M6 straps of their own grid, which the top's grid joins inside the die.
+
+The static IR drop of each level is held to its share of the specification's 2.5% per rail, because the drops of the levels add: 0.5% in a partition and 2.0% at the top. In the release 1.0 build the two together drop at most 0.33% + 1.35% = 1.68% of the supply, on ``VSS``.
+
+The tables below are made by ``make handoff-power-table`` from the sign-off folders of both levels, the build's hand-off abstracts and the top's feed points (``[power] sources`` in the top's sign-off configuration, written by ``make -C flow/pfp_top power_sources``). The generator is scripts/handoff_power/power_table.py, and the tables are committed with it. Sign-off measures power at one corner, on the bench's workload run. The current of a rail is that power over the supply voltage, and the largest segment is the highest current in any one resistor of the grid. At the top the macros are the eight partitions, each counted at its own run's power. A bump's position is given as the centre of the feed points on its straps, which lies within its 12 um pad.
+
+.. power table begin
+
+From the sign-off of the release 1.0 build: power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
+
+============ ========== =========== ========== ============
+Level        Power (mW) Macros (mW) Clock (mW) Leakage (mW)
+============ ========== =========== ========== ============
+``pfp_part`` 35.62      29.50       2.44       0.59
+``pfp_top``  297.22     284.98      5.68       0.07
+============ ========== =========== ========== ============
+
+============ ======= ============ ==================== ================ ===== ============== ======================
+Level        Rail    Current (mA) Largest segment (mA) Static drop (mV) Share Worst at (um)  Supply in the analysis
+============ ======= ============ ==================== ================ ===== ============== ======================
+``pfp_part`` ``VDD`` 50.9         1.12                 2.13 (0.30%)     0.5%  (80.4, 73.2)   40 pin shapes on M6
+``pfp_part`` ``VSS`` 50.9         0.87                 2.31 (0.33%)     0.5%  (80.4, 72.9)   41 pin shapes on M6
+``pfp_top``  ``VDD`` 424.6        3.10                 8.90 (1.27%)     2.0%  (352.2, 185.8) 444 bump feed points
+``pfp_top``  ``VSS`` 424.6        2.87                 9.42 (1.35%)     2.0%  (50.2, 65.0)   414 bump feed points
+============ ======= ============ ==================== ================ ===== ============== ======================
+
+============ ======= ====== ==========================================================================================
+Abstract     Pin     Use    Pin shapes
+============ ======= ====== ==========================================================================================
+``pfp_part`` ``VDD`` power  40 on M6
+``pfp_part`` ``VSS`` ground 41 on M6
+``pfp_top``  ``VDD`` power  2,265 on M1, 2,265 on M2, 11,772 on M3, 237 on M5, 227 on M6, 51 on M7, 39 on M8, 62 on M9
+``pfp_top``  ``VSS`` ground 2,266 on M1, 2,266 on M2, 11,865 on M3, 237 on M5, 227 on M6, 50 on M7, 39 on M8, 63 on M9
+============ ======= ====== ==========================================================================================
+
+======= ====== ===== ===================================================================================================
+Rail    y (um) Bumps x of each bump's feed points, centre (um)
+======= ====== ===== ===================================================================================================
+``VDD`` 15.82  11    11.08, 51.08, 91.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 55.82  11    11.08, 51.08, 91.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 95.82  13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 135.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 175.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 215.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VSS`` 35.82  9     31.08, 71.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 75.82  12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 115.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 155.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 195.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 235.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+======= ====== ===== ===================================================================================================
+
+.. power table end
 
 What the views leave out
 ~~~~~~~~~~~~~~~~~~~~~~~~
@@ -84,8 +168,8 @@ Typical-only SRAM models
 Clocks and resets
 -----------------
 
-- ``core_clk`` must be 952 ps or slower and ``apb_pclk`` 10 ns or slower. The two are asynchronous and may start in either order.
-- Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles and ``apb_presetn`` for at least 4 ``apb_pclk`` cycles, with both clocks running. Either can be asserted alone.
+- ``core_clk`` must be 952 ps or slower and ``apb_pclk`` 10 ns or slower. The two are asynchronous and may start in either order, and any ratio of the two is allowed: ``core_clk`` may also be slower than ``apb_pclk``, because both crossings are handshakes that wait for each side (the specification, Clock-domain crossings). The testbench runs ``core_clk`` from 952 ps to 27.3 ns.
+- Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles, and ``apb_presetn`` for at least 4 ``apb_pclk`` cycles and at least 16 ``core_clk`` cycles, with both clocks running. Either can be asserted alone.
 - After a core reset alone the settings must be committed again, because the core's active settings return to their reset values while the register port keeps its staging registers.
 
 Bring-up sequence

@@ -9,7 +9,7 @@ if {$step eq "files"} {
   # FILES
   set names [list $design.gds $design.lef $design.v ${design}_func.sdc ${design}_shift.sdc]
   foreach corner $corners {
-    lappend names ${design}_$corner.lib ${design}_$corner.spef
+    lappend names ${design}_$corner.lib ${design}_$corner.spef ${design}_${corner}_clocks.tsv
   }
   foreach name $names {
     set path $folder/$name
@@ -51,6 +51,55 @@ if {$step eq "files"} {
     }
     if {[llength $cells] != 1 || [get_name [lindex $cells 0]] ne $design} {
       lappend failures "${design}_$corner.lib holds [llength $cells] cells, not the single cell $design"
+    }
+  }
+
+  # CLOCK TREE ARCS
+  # Each clock pin's min and max clock_tree_path arcs must be the earliest
+  # and latest rising arrival that the timing-model session measured at the
+  # level's registers (the view row of its table, to 0.1 ps).
+  foreach corner $corners {
+    set library $folder/${design}_$corner.lib
+    set table $folder/${design}_${corner}_clocks.tsv
+    if {![file exists $library] || ![file exists $table]} continue
+    set measured {}
+    set handle [open $table]
+    foreach line [lrange [split [string trim [read $handle]] "\n"] 1 end] {
+      lassign [split $line "\t"] clock kind count earliest latest
+      if {$kind eq "view"} {
+        dict set measured $clock [list $earliest $latest]
+      }
+    }
+    close $handle
+    set handle [open $library]
+    set text [read $handle]
+    close $handle
+    # An arc belongs to the last pin group opened before it.
+    set headers [regexp -all -inline -indices {\n\s*pin\("([^"]+)"\)\s*\{} $text]
+    set arcs {}
+    foreach {arc side value} [regexp -all -inline -indices {timing_type : (min|max)_clock_tree_path;\s*cell_rise\(scalar\) \{\s*values\("([^"]+)"\)} $text] {
+      set pin ""
+      foreach {header name} $headers {
+        if {[lindex $header 0] > [lindex $arc 0]} break
+        set pin [string range $text {*}$name]
+      }
+      dict set arcs $pin [string range $text {*}$side] [string range $text {*}$value]
+    }
+    if {[dict size $arcs] != [dict size $measured]} {
+      lappend failures "${design}_$corner.lib has clock tree arcs on [dict keys $arcs], its table measures [dict keys $measured]"
+      continue
+    }
+    # Each clock is named after its port.
+    dict for {pin sides} $arcs {
+      if {![dict exists $measured $pin] || ![dict exists $sides min] || ![dict exists $sides max]} {
+        lappend failures "${design}_$corner.lib: $pin has no measured row or lacks an arc"
+        continue
+      }
+      lassign [dict get $measured $pin] earliest latest
+      if {abs([dict get $sides min] - $earliest) > 0.051 || abs([dict get $sides max] - $latest) > 0.051} {
+        lappend failures "${design}_$corner.lib: $pin clock tree arcs [dict get $sides min] to [dict get $sides max] ps,\
+          measured $earliest to $latest ps"
+      }
     }
   }
 
