@@ -234,3 +234,36 @@ After the first closure the kit's late release bans every cell of xp33 drive in 
 - The ECO of a level replaces each banned instance with another drive of the same cell where the kit still has one, and otherwise with two allowed cells of the same function (an AOI221 as AND2 and AOI211). The new cells are placed with every other cell fixed, the level is extracted with the raised capacitance, setup, hold, slew and capacitance are repaired with the banned list in force (at the top with the margins of its first-closure ECO: 35% slew margin and 5 ps setup margin, with no repeater spacing, since repeaters added to routed nets leave them on placement estimates), and the level is routed again. At the top, a last stage extracts the routed top with the raised capacitance in one session and, in a second that reads that extraction, mends the setup and slew that the route left by faster flavours of the same cells, which moves no wire (eco/pfp_top/trim.tcl); a database written in the session that extracted loses the router's patches. A slew that flavour cannot mend, on a long net whose driver is already SLVT, gets a buffer of the driver's own master half way along the net's route, worked out from the router's guides, as in the first-closure ECO of the top; the new cell is legalized with every other cell locked, the changed nets are routed again, and the extraction and flavour sessions run again on the result (eco/pfp_top/mend.tcl). With nothing to mend, that stage passes the flavour stage's database on unchanged. At the top, the changed nets and those of the cells beside them get new global routes and every other net is routed again on its guides from the first closure, so that the clock keeps the arrivals that the first closure balanced; the partition is routed again in full, since its incremental route stalled at 7 router violations. Each stage writes a database (eco/pfp_part.mk, eco/pfp_top.mk).
 - The partition's views are written again from its post-ECO database under the updated kit, one corner a session, and the top's ECO reads them.
 - The outline, the pins and their order, the macros, the partitions' placement, the keep-out and the grid stay. ``make eco-floorplan-check`` compares each post-ECO database with its first closure and fails on any change of these, and ``make eco-banned-check`` counts banned instances at every level, the partition's copies in the top included, and fails on any. Sign-off of the post-ECO build uses signoff/pfp_part_eco.toml and signoff/pfp_top_eco.toml, with the same limits, a frozen table whose start is the first closure, and the raised-capacitance rules at every corner.
+
+Functional fix of the crossings (release 1.1)
+---------------------------------------------
+
+Release 1.1 corrects the settings and status handshakes (Clock-domain crossings, and the design review, C7) by a functional ECO of the routed top. The RTL in rtl/ stays frozen, so that make still rebuilds release 1.0. The fix is a patch of pfp_settings_xfer and pfp_status_xfer (eco/fix/rtl.patch), and the testbench change a patch of tb/ (eco/fix/bench.patch), which ``make fix-sources`` applies to copies under build/fix/src. The partition does not change.
+
+- The ECO starts from the late kit ECO's final top (top ECO 3) under the updated kit: the banned list is in force in every step that adds or sizes a cell, and the raised capacitance in estimation, extraction and sign-off.
+- The patched RTL is synthesized with the top flow's own recipe. Its netlist is ``files.synth`` of signoff/pfp_top_fix.toml, so equivalence proves the routed netlist against the patched RTL.
+- The registers and clock-gate enables whose next-state logic changed are found by comparing that netlist with the first closure's (register names match, gate and net names do not). Their fan-in cones are copied into the routed database, and the gates that no longer drive anything are removed. The fix adds no register, so the scan chains and the clock tree keep their sinks.
+- The new cells are placed with every other cell locked, the changed nets are routed on the first guides, and the late kit ECO's stages follow: repair, route, flavour and mend (eco/pfp_top_fix.mk, a database after each stage in build/eco_fix).
+
+The fix has these targets of its own, on top of every target of this specification.
+
+============================================== ==========================================================
+Target                                         Measured by
+============================================== ==========================================================
+Every bench run passes on the patched RTL and  sign-off's bench check on signoff/pfp_top_fix.toml
+on the routed netlist
+The patched bench fails on the RTL of release  ``make fix-bench-old``, and the configuration's fault
+1.0
+Only the listed cells are removed, no flop is  sign-off's frozen check against top ECO 3 (ports, pins,
+added, and no other cell moves                 pin order, outline, placement, clock tree)
+No banned instance at any level                ``make eco-banned-check-fix``
+Floorplan unchanged against the first closure  ``make eco-floorplan-check-fix``
+and against top ECO 3
+Scan shift through every chain                 ``make scan-sim-top-fix``
+Flat timing with the post-ECO partition        ``make flat-timing-fix``
+No unknown control output after reset          ``make fourstate-fix``
+SLVT share, routed floorplan targets           ``make vt-mix-fix``, ``make top-targets-routed-fix``
+Scan enable settles in shift mode              ``make scan-enable-timing-fix``
+============================================== ==========================================================
+
+The counts of cells added, removed, resized and moved, and of nets routed again, come from sign-off's frozen figures and the ECO's change report (build/eco_fix/6_final_changes.rpt), and are recorded with the run.

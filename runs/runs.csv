@@ -80,3 +80,8 @@ top-11,pfp_top,c6e394b,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout run 5;
 top-eco-3,pfp_top,88b2cd7,flavour,7.7,0,8.6,,,,,clean-checkout run 5; late kit ECO on top run 11; route -8.7 ps and 2 slew pins; 5 flavour swaps; flow SDC
 top-eco-3,pfp_top,88b2cd7,mend,8.2,0,6.6,,,,,clean-checkout run 5; 2 buffers at route midpoints (place5448/A and wire7476/A); changed nets routed again; 0 slew; flow SDC
 top-eco-3,pfp_top,88b2cd7,signoff,8.2,0,9.2,0,0,2995.1,19660,clean-checkout run 5; SIGNOFF PASS pfp_top_eco (29 checks) and --release PASS (30); 0 banned; floorplan unchanged; flat timing passes
+part-14,pfp_part,4e9ae41,signoff,10.0,0,2.6,0,0,3338.9,25182,clean-checkout rebuild 6 (no lock beside the clone); SIGNOFF PASS (28 checks) and --release PASS (28) against release 1.0's record; same figures as partition run 13
+part-eco-6,pfp_part,4e9ae41,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout rebuild 6; SIGNOFF PASS pfp_part_eco (29 checks); same figures as partition ECO 5
+top-12,pfp_top,4e9ae41,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout rebuild 6; SIGNOFF PASS (29 checks); same figures as top run 11
+fix-1,pfp_top,bd10772,route,,,,,0,,,trial of make eco-fix on top run 12's 5_route.odb (not a release database); 141 cells copied and 174 removed; route 0 violations
+fix-1,pfp_top,bd10772,flavour,-33.0,,,,,,,trial; scan_in[17] into u_part4 (the raw route's path); worst path through a fix cell +281 ps; mend's route out of memory beside another route

@@ -4,7 +4,9 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 
 ![Routed top after the late kit ECO, top ECO 3 (clean-checkout run 5)](doc/images/pfp_top_route.png)
 
-This is release 1.0. One `make signoff` from a clean checkout (clean-checkout run 5, runs/clean-5.rst) built the first closure of both levels, then their late kit ECO, and ran `signoff` on all four configurations and every own check; all of them pass. `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on all four:
+This is release 1.0, which carries a known defect of the settings and status handshakes after a core reset alone (design review C7). Release 1.1 corrects it by a functional ECO of the top on its released database; its scripts, bench and sign-off configuration are in place and tried, and it is not yet built on the released database or signed off (see Release 1.1 below).
+
+Release 1.0 came from one `make signoff` from a clean checkout (clean-checkout run 5, runs/clean-5.rst). It built the first closure of both levels, then their late kit ECO, and ran `signoff` on all four configurations and every own check; all of them pass. `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on all four:
 
 | Build | Level | Sign-off (`make signoff`) | `--release` |
 | --- | --- | --- | --- |
@@ -16,6 +18,22 @@ This is release 1.0. One `make signoff` from a clean checkout (clean-checkout ru
 - Closed: the first closure of both levels, and the late kit update taken by ECO on the frozen databases of both levels: no banned cell at any level, the floorplan unchanged, and every target of the specification met under the raised capacitance.
 - Open: nothing in signoff/pending. The weaknesses that remain are listed under Status below.
 - What closed the top's late kit ECO in this run: its flavour stage extracts in a session of its own (design review C12), and a mend stage gives a net whose slew flavour cannot mend a buffer half way along its route, then routes and trims again (C13). The flavour stage's recipe had lost a closing quote (C14).
+
+## Release 1.1
+
+The fix is a patch of the frozen RTL (eco/fix/rtl.patch) that `make fix-sources` applies to a copy, so that make still rebuilds release 1.0. It changes pfp_settings_xfer and pfp_status_xfer only and adds no flop. `make eco-fix` synthesizes the patched RTL with the top flow's recipe, copies the cones of the 104 registers and clock-gate enables whose next state changed into top ECO 3, and runs the late kit ECO's stages on the result (specification, Functional fix of the crossings). `make release` builds release 1.0 and then the fix, and runs the release bars on all five configurations, every own check, the hand-off views of each build and the layout picture, recording its commit and exit status in build/signoff/run.txt.
+
+What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.rst):
+
+| Item | Result |
+| --- | --- |
+| Patched bench on the RTL of 1.0 (`make fix-bench-old`) | fails as expected: 320 failure lines, all of the expected kinds; sign-off's bench check fails the crossings run |
+| Patched bench on the fixed RTL (sign-off's bench check) | 16 of 16 items pass; `make fix-probes` 24 of 24 runs, the crossings run on 12 seeds |
+| Four-state reset simulation of the fixed RTL | PASS at both levels |
+| Scan enable in shift mode, first closure (`make scan-enable-timing`) | 26,634 of 26,634 pins, settle slack +2,723.5 ps, slew 220.2 ps at most |
+| Fix ECO trial on the rebuild's routed top before its own ECO stages | 141 cells copied, 174 removed, no flop added, route 0 violations; not a release database |
+
+Not yet run: the fix ECO on top ECO 3 through its route, sign-off of pfp_top_fix, and the release run. One `make release` is estimated at about eight hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds two full detailed routes and two sign-off runs of the top. A stopped run can be started again in the same clone at the same commit, and keeps the stages that it has built.
 
 ## Targets and measured results
 
@@ -76,7 +94,7 @@ Other entry points:
 | `make vectors` | regenerate the bench vectors from the reference model |
 | `make -f flow/Makefile part-views` | partition from RTL to GDS and its hand-off views |
 | `make -f flow/pfp_top/Makefile final` | top from RTL to the merged GDS, ECO included |
-| `make signoff` | builds the first closure of both levels and their late kit ECO, then runs `signoff` on all four and every own check below (`SIGNOFF_FLAGS=--record` records the figures) |
+| `make signoff` | builds the first closure of both levels, their late kit ECO and the fix, then runs `signoff` on all five configurations and every own check below on each build (`SIGNOFF_FLAGS=--record` records the figures) |
 | `make kit-update` | the late kit release as generated files in build/kit_update (banned cells, raised-capacitance rules) |
 | `make eco-part`, `make eco-top` | the late kit ECO of each level on its first closure, a database after each stage (at the top, setup and slew after the route are mended by cell flavour, and a slew that flavour cannot mend by a buffer half way along the net's route) |
 | `make eco-banned-check`, `make eco-floorplan-check` | banned instances at every level, and the post-ECO floorplan against the first closure |
@@ -87,6 +105,11 @@ Other entry points:
 | `make fourstate` | four-state reset simulation of both levels in Icarus |
 | `make flat-timing` | flat timing across the hierarchy in sta, both corners and modes, on sign-off's netlists and parasitics |
 | `make vt-mix`, `make part-targets-routed`, `make top-targets-routed` | SLVT share, utilization, channels, keep-out, pin sides and layers |
+| `make fix-sources` | the frozen RTL and testbench with eco/fix's patches, in build/fix/src, and the fix's design.json |
+| `make fix-bench-old`, `make fix-probes` | the patched bench on the RTL of 1.0, where it must fail in the expected way, and on the fixed RTL |
+| `make eco-fix` | the functional ECO of the top on top ECO 3, a database after each stage in build/eco_fix |
+| `make scan-enable-timing` (`-eco`, `-fix`) | scan_en released in shift mode: arrival and slew at every scan-enable pin, the partition alone and the top flat |
+| `make release` | `make signoff` with the release bars on all five configurations, the hand-off views of each build and the layout picture |
 | `make eco-guards` | the guards of the ECO scripts (footprint and added-cell guards, slew-report reader, route midpoint), each fed one bad and one good input; in CI |
 
 ## Tools
@@ -118,6 +141,8 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
   - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds to 88b2cd7 records, documents, `make eco-rc-cost` and the clock-arrival lines of the hand-off's timing-model session, none of which `make signoff` reads; the hand-off folders of the run were made at 88b2cd7, without those lines.
   - The top's hand-off view gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers (integration note, Clocks and insertion delay); why write_timing_model does so was not traced.
   - Margins are thin: hold at FF is +2.6 ps in the partition (on the SRAMs' typical-only views) and +5.6 ps in the first-closure top, and the post-ECO top's worst data slew is 317.8 ps at SS (gen_bank[4] part_data[2]/D) against 320.
-  - Found by the bench and not fixed, because the RTL is frozen: within three register clocks of a core reset, the status handshake can copy a snapshot that the core rewrites in the same register clock, and copies can come out of order (design review, closure case C7).
+  - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it, and is not yet signed off.
+  - The fix needs the register reset to last 16 `core_clk` cycles as well as 4 `apb_pclk` cycles (integration note, Clocks and resets). In release 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks: at the ports, the patched bench fails 1.0 through the register-reset case at a slow core clock.
+  - Each route of the fix ECO is a full detailed route on the first guides (about 1 h and 16 GB at 4 threads in the trial), and two such routes beside each other ran the machine out of memory, so `make signoff` runs two steps at a time.
   - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
-- `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 3) and lists every failed step in build/signoff/failed.txt.
+- `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 2), judgements at a lower priority than builds, lists every failed step in build/signoff/failed.txt, and writes its commit and exit status to build/signoff/run.txt.
