@@ -17,6 +17,70 @@ start = "build/eco_top/6_final.odb"
 keep = ["ports", "pins", "pin_order", "outline", "placement", "clock_tree"]
 layers = ["V7", "M8", "V8", "M9"]
 
+# The gates that the fix leaves without a load, as make eco-fix-cone lists
+# them in build/eco_fix/1_cone.removed for top ECO 3 of the release 1.0
+# rebuild (clean-checkout rebuild 6). The fix adds no flop to the tree.
+except = [
+  "u_settings_xfer._710_", "u_settings_xfer._711_", "u_settings_xfer._712_",
+  "u_settings_xfer._715_", "u_settings_xfer._716_", "u_settings_xfer._717_",
+  "u_settings_xfer._718_", "u_settings_xfer._719_", "u_settings_xfer._720_",
+  "u_settings_xfer._721_", "u_settings_xfer._722_", "u_settings_xfer._723_",
+  "u_settings_xfer._724_", "u_settings_xfer._725_", "u_settings_xfer._726_",
+  "u_settings_xfer._727_", "u_settings_xfer._728_", "u_settings_xfer._729_",
+  "u_settings_xfer._731_", "u_settings_xfer._732_", "u_settings_xfer._733_",
+  "u_settings_xfer._735_", "u_settings_xfer._736_", "u_settings_xfer._737_",
+  "u_settings_xfer._738_", "u_settings_xfer._739_", "u_settings_xfer._740_",
+  "u_settings_xfer._741_", "u_settings_xfer._742_", "u_settings_xfer._743_",
+  "u_settings_xfer._744_", "u_settings_xfer._745_", "u_settings_xfer._746_",
+  "u_settings_xfer._748_", "u_settings_xfer._749_", "u_settings_xfer._750_",
+  "u_settings_xfer._751_", "u_settings_xfer._752_", "u_settings_xfer._753_",
+  "u_settings_xfer._754_", "u_settings_xfer._755_", "u_settings_xfer._756_",
+  "u_settings_xfer._757_", "u_settings_xfer._758_", "u_settings_xfer._759_",
+  "u_settings_xfer._761_", "u_settings_xfer._762_", "u_settings_xfer._763_",
+  "u_settings_xfer._764_", "u_settings_xfer._765_", "u_settings_xfer._766_",
+  "u_settings_xfer._767_", "u_settings_xfer._768_", "u_settings_xfer._769_",
+  "u_settings_xfer._770_", "u_settings_xfer._772_", "u_settings_xfer._773_",
+  "u_settings_xfer._774_", "u_settings_xfer._775_", "u_settings_xfer._776_",
+  "u_settings_xfer._777_", "u_settings_xfer._778_", "u_settings_xfer._779_",
+  "u_settings_xfer._780_", "u_settings_xfer._781_", "u_settings_xfer._782_",
+  "u_settings_xfer._783_", "u_settings_xfer._784_", "u_settings_xfer._785_",
+  "u_settings_xfer._786_", "u_settings_xfer._787_", "u_settings_xfer._789_",
+  "u_settings_xfer._790_", "u_settings_xfer._791_", "u_settings_xfer._792_",
+  "u_settings_xfer._793_", "u_settings_xfer._794_", "u_settings_xfer._795_",
+  "u_settings_xfer._796_", "u_settings_xfer._797_", "u_settings_xfer._798_",
+  "u_settings_xfer._799_", "u_settings_xfer._800_", "u_settings_xfer._801_",
+  "u_settings_xfer._802_", "u_settings_xfer._885_", "u_settings_xfer._886_",
+  "u_settings_xfer._887_", "u_settings_xfer._888_", "u_settings_xfer._889_",
+  "u_settings_xfer._890_", "u_settings_xfer._891_", "u_settings_xfer._892_",
+  "u_settings_xfer._893_", "u_settings_xfer._894_", "u_settings_xfer._896_",
+  "u_settings_xfer._897_", "u_settings_xfer._898_", "u_settings_xfer._899_",
+  "u_settings_xfer._900_", "u_settings_xfer._902_", "u_settings_xfer._903_",
+  "u_settings_xfer._904_", "u_settings_xfer._905_", "u_settings_xfer._906_",
+  "u_settings_xfer._907_", "u_settings_xfer._908_", "u_settings_xfer._909_",
+  "u_settings_xfer._911_", "u_settings_xfer._912_", "u_settings_xfer._913_",
+  "u_settings_xfer._914_", "u_settings_xfer._915_", "u_settings_xfer._916_",
+  "u_settings_xfer._917_", "u_settings_xfer._918_", "u_settings_xfer._919_",
+  "u_settings_xfer._920_", "u_settings_xfer._921_", "u_settings_xfer._922_",
+  "u_settings_xfer._923_", "u_settings_xfer._924_", "u_settings_xfer._925_",
+  "u_settings_xfer._926_", "u_settings_xfer._940_", "u_settings_xfer._942_",
+  "u_settings_xfer._943_", "u_settings_xfer._944_", "u_settings_xfer._945_",
+  "u_settings_xfer._946_", "u_settings_xfer._947_", "u_settings_xfer._948_",
+  "u_settings_xfer._949_", "u_settings_xfer._950_", "u_settings_xfer._951_",
+  "u_settings_xfer._956_", "u_settings_xfer._957_", "u_settings_xfer._957__eco",
+  "u_settings_xfer._958_", "u_settings_xfer._959_", "u_settings_xfer._960_",
+  "u_settings_xfer._961_", "u_settings_xfer._962_", "u_settings_xfer._972_",
+  "u_settings_xfer.u_gate_copy._1_", "u_settings_xfer.u_gate_copy._2_",
+  "u_settings_xfer.u_gate_xfer._2_", "u_status_xfer._1063_", "u_status_xfer._1066_",
+  "u_status_xfer._1070_", "u_status_xfer._1071_", "u_status_xfer._1076_", "u_status_xfer._1077_",
+  "u_status_xfer._1082_", "u_status_xfer._1083_", "u_status_xfer._1087_", "u_status_xfer._1089_",
+  "u_status_xfer._1093_", "u_status_xfer._1094_", "u_status_xfer._1098_", "u_status_xfer._1099_",
+  "u_status_xfer._1103_", "u_status_xfer._1104_", "u_status_xfer._1108_", "u_status_xfer._1109_",
+  "u_status_xfer._1113_", "u_status_xfer._1114_", "u_status_xfer._1118_", "u_status_xfer._1119_",
+  "u_status_xfer._1123_", "u_status_xfer._1124_", "u_status_xfer._1640_", "u_status_xfer._1641_",
+  "u_status_xfer._1705_", "u_status_xfer._1706_"
+]
+reason = "the fix removes the reset gating of the transfer register and the clear mask, and the old next-state gates of the settings and status handshakes, which no longer drive anything"
+
 # The patched testbench fails on the RTL of release 1.0
 [[fault]]
 patch = "tests/faults/fix_without_rtl_patch.patch"

@@ -874,7 +874,7 @@ def new_points_net(design, key):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__.splitlines()[0])
+    parser = argparse.ArgumentParser()
     parser.add_argument("--old", required=True, help="first closure's synthesized netlist")
     parser.add_argument("--new", required=True, help="synthesized netlist of the patched RTL")
     parser.add_argument("--top", default="pfp_top")

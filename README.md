@@ -48,7 +48,7 @@ All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff`
 | Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 19,489 | 25,251 | 19,660 | reported |
 | Whole die, placed cells | about 204,000 (estimate) | | 220,945 (8 x 25,182 + 19,489) | | 221,668 (8 x 25,251 + 19,660) | reported |
 | Utilization | 54% in the partition | 53.6% | | 53.7% | | met |
-| SLVT share | at most 28% of cells | 18.6% | 20.7% (18.8% of the whole die) | | | met |
+| SLVT share | at most 28% of cells | 18.6% | 20.7% (18.8% of the whole die) | 18.6% (rebuild 6) | 20.7% (18.8% of the whole die, rebuild 6) | met |
 | Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | 1.35% | met |
 | Port-register skew | 47.6 ps (5% of the period) | | 14.6 ps | | 16.4 ps | met |
 | Clock pin slew, TT | 60 ps | 20.1 ps | 32.7 ps | 25.2 ps | 37.2 ps | met |
