@@ -12,7 +12,7 @@ Step                      Ended     Result
 Partition first closure   10:12     49 min from the start at 09:23
 Top first closure         13:01     2 h 50 min; its four detailed routes took 35, 32, 34 and 42 min
 Partition late kit ECO    10:54     beside the top, views included
-Top late kit ECO          ECO_END   ECO_DURATION
+Top late kit ECO          14:13     1 h 12 min after the top, mend stage included (make exit status 0)
 ========================= ========= =============================================================
 
 A trial route of the fix ran beside the top from 11:08 to 13:19, so these times are longer than on an idle machine.
@@ -25,6 +25,8 @@ Run                             Result
 ``signoff`` pfp_part_eco        SIGNOFF PASS, 29 passed; setup +9.0 ps, hold +7.7 ps at FF, 25,251 cells
 ``signoff`` pfp_top             SIGNOFF PASS, 29 passed; setup +17.5 ps, hold +5.6 ps at FF, 19,489 cells
 ``part-targets-routed-eco``     PASS: utilization 53.7%, 126 pins, M6 at most, 4 chains of 2,824 flops
+``top-targets-routed-eco``      PASS: keep-out clear, channels 8.856 to 11.880 um, 572 pins on their sides, M2 to M7
+``vt-mix-eco``                  PASS: SLVT 18.6% of the partition's 25,251 cells, 20.7% of the top's 19,660, 18.8% of the die's 221,668
 =============================== ================================================================
 
 Every figure equals release 1.0's, so the release configurations can be judged against release 1.0's records. ``signoff run --release --record`` is refused ("CI and releases compare figures with the record; write it in a run of your own"), so a configuration without a record, the fix's, is recorded in a run of its own before its release run.
@@ -69,3 +71,24 @@ Fix ECO trial
 - Sign-off's equiv, structure, crossings, placement and routing passed on the trial. Frozen failed only on the 174 removed cells, which the fix's configuration must list. Equivalence of the trial against the first closure's netlist failed on 179 registers, as it should.
 
 Setup on the trial missed (-33.0 ps after flavour), on scan_in[17] into u_part4, the raw route's own path that the first closure's ECO stages mend; the worst path through a cell of the fix had +281 ps. The fix ECO has not run on top ECO 3 yet.
+
+Fix ECO on top ECO 4
+--------------------
+
+Top ECO 4 is the rebuild's top ECO 3. ``make eco-fix-cone`` and the stages through ``eco-fix-repair`` ran on it with the rebuild's first-closure netlist, views and kit update (NUM_CORES 4 for the cone stage, 8 after it). The cone stage first stopped at once, because netlist_diff.py built its argument parser from a module docstring that had been dropped from the file; fixed in 302171e. Its log::
+
+    changed endpoints                        104
+    new registers and clock gates            0
+    cells copied from the new netlist        141
+    nets taken from the database's gates     103
+    eco: 0 instances resized, 0 rebuilt as two cells      (swap stage: no banned cell among the copies)
+    eco: 141 cells placed, wires of 206 nets removed
+    eco: placed, slow setup 8.2 ps, hold 21.6 ps
+    eco: placed, fast setup 207.0 ps, hold 6.6 ps
+    eco: repaired, slow setup 8.2 ps, hold 21.6 ps
+    eco: repaired, fast setup 221.6 ps, hold 10.0 ps
+    eco: repaired, 0 slew, 0 capacitance violations, 0 banned instances
+    eco: 78 cells added, resized or moved by repair
+
+It removes 175 gates, which signoff/pfp_top_fix.toml now lists under its frozen exceptions. ROUTE_STATUS
+
