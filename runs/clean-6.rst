@@ -47,6 +47,11 @@ Hand-off views of the first closure
 
 ``make handoff-first`` on the rebuild's databases, with the corrected timing-model session: the top's ``core_clk`` arcs read 677.4 to 781.3 ps at the slow corner, where the old session wrote 458.3 to 498.6 ps, the earliest and latest partition clock pin. A flat sta session of both netlists and their SPEF read 681.4 to 785.4 ps at the partitions' registers and 699.6 to 748.0 ps at the top's. ``make handoff-power-table``: partition 35.62 mW and 0.33% IR drop (share 0.5%), top with its eight partitions 297.22 mW and 1.35% (share 2.0%), at TT on the workload run.
 
+Detailed routing and the thread count
+-------------------------------------
+
+The partition's detailed route (ORFS do-5_2_route on the rebuild's 5_1_grt.odb, same configuration) ran again with 6 threads in place of 8. The violation count of every iteration was the same, the final wire length (102,503 um) and via count (244,982) too, and the DEF written from both databases is identical apart from its date line. So the router's result does not depend on its thread count here, and a stage that only routes could be given more threads without changing the build. The other stages were not tried.
+
 Fix of the crossings
 --------------------
 
