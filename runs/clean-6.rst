@@ -24,6 +24,7 @@ Run                             Result
 ``signoff --release`` pfp_part  SIGNOFF PASS, 28 passed; record 15 of 15 against runs/signoff.csv
 ``signoff`` pfp_part_eco        SIGNOFF PASS, 29 passed; setup +9.0 ps, hold +7.7 ps at FF, 25,251 cells
 ``signoff`` pfp_top             SIGNOFF PASS, 29 passed; setup +17.5 ps, hold +5.6 ps at FF, 19,489 cells
+``signoff`` pfp_top_eco         SIGNOFF PASS, 30 passed; setup +8.2 ps, hold +9.2 ps at FF, 19,660 cells, 171 added, 23 resized
 ``part-targets-routed-eco``     PASS: utilization 53.7%, 126 pins, M6 at most, 4 chains of 2,824 flops
 ``top-targets-routed-eco``      PASS: keep-out clear, channels 8.856 to 11.880 um, 572 pins on their sides, M2 to M7
 ``vt-mix-eco``                  PASS: SLVT 18.6% of the partition's 25,251 cells, 20.7% of the top's 19,660, 18.8% of the die's 221,668

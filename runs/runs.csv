@@ -85,5 +85,5 @@ part-eco-6,pfp_part,4e9ae41,signoff,9.0,0,7.7,0,0,3344.5,25251,clean-checkout re
 top-12,pfp_top,4e9ae41,signoff,17.5,0,5.6,0,0,2965.3,19489,clean-checkout rebuild 6; SIGNOFF PASS (29 checks); same figures as top run 11
 fix-1,pfp_top,bd10772,route,,,,,0,,,trial of make eco-fix on top run 12's 5_route.odb (not a release database); 141 cells copied and 174 removed; route 0 violations
 fix-1,pfp_top,bd10772,flavour,-33.0,,,,,,,trial; scan_in[17] into u_part4 (the raw route's path); worst path through a fix cell +281 ps; mend's route out of memory beside another route
-top-eco-4,pfp_top,4e9ae41,final,,,,,,,19660,clean-checkout rebuild 6; late kit ECO on top run 12; make exit status 0; SLVT 20.7%; routed targets pass
+top-eco-4,pfp_top,4e9ae41,signoff,8.2,0,9.2,0,0,2995.1,19660,clean-checkout rebuild 6; late kit ECO on top run 12; SIGNOFF PASS pfp_top_eco (30 checks; no lock beside the clone); same figures as top ECO 3; SLVT 20.7%; routed targets pass
 fix-2,pfp_top,302171e,repair,8.2,0,10.0,,,,,make eco-fix through repair on top ECO 4 (rebuild of top ECO 3); 104 endpoints; 141 cells copied; 175 removed; 78 cells added resized or moved by repair; flow SDC

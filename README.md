@@ -27,6 +27,7 @@ What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.
 
 | Item | Result |
 | --- | --- |
+| Rebuild of release 1.0, sign-off of its four configurations | SIGNOFF PASS on all four, every figure equal to 1.0's; `--release` of the partition passes against 1.0's record |
 | Patched bench on the RTL of 1.0 (`make fix-bench-old`) | fails as expected: 320 failure lines, all of the expected kinds; sign-off's bench check fails the crossings run |
 | Patched bench on the fixed RTL (sign-off's bench check) | 16 of 16 items pass; `make fix-probes` 24 of 24 runs, the crossings run on 12 seeds |
 | Four-state reset simulation of the fixed RTL | PASS at both levels |
