@@ -96,5 +96,5 @@ Top ECO 4 is the rebuild's top ECO 3. ``make eco-fix-cone`` and the stages throu
     eco: repaired, 0 slew, 0 capacitance violations, 0 banned instances
     eco: 78 cells added, resized or moved by repair
 
-It removes 175 gates, which signoff/pfp_top_fix.toml now lists under its frozen exceptions. ROUTE_STATUS
+It removes 175 gates, which signoff/pfp_top_fix.toml now lists under its frozen exceptions. ``make eco-fix-route`` then routed the top in 33 minutes at 8 threads and ended at 0 router violations (764, 354 and 5 in the last iterations before its guide-tile passes). The flavour, mend and final stages, sign-off of pfp_top_fix and the fix's own checks on the result have not run.
 

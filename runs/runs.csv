@@ -87,3 +87,4 @@ fix-1,pfp_top,bd10772,route,,,,,0,,,trial of make eco-fix on top run 12's 5_rout
 fix-1,pfp_top,bd10772,flavour,-33.0,,,,,,,trial; scan_in[17] into u_part4 (the raw route's path); worst path through a fix cell +281 ps; mend's route out of memory beside another route
 top-eco-4,pfp_top,4e9ae41,signoff,8.2,0,9.2,0,0,2995.1,19660,clean-checkout rebuild 6; late kit ECO on top run 12; SIGNOFF PASS pfp_top_eco (30 checks; no lock beside the clone); same figures as top ECO 3; SLVT 20.7%; routed targets pass
 fix-2,pfp_top,302171e,repair,8.2,0,10.0,,,,,make eco-fix through repair on top ECO 4 (rebuild of top ECO 3); 104 endpoints; 141 cells copied; 175 removed; 78 cells added resized or moved by repair; flow SDC
+fix-2,pfp_top,302171e,route,,,,,0,,,make eco-fix-route on top ECO 4; 33 min at 8 threads; 0 router violations; flavour, mend, final and sign-off not run

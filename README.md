@@ -33,9 +33,9 @@ What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.
 | Four-state reset simulation of the fixed RTL | PASS at both levels |
 | Scan enable in shift mode, first closure (`make scan-enable-timing`) | 26,634 of 26,634 pins, settle slack +2,723.5 ps, slew 220.2 ps at most |
 | Fix ECO trial on the rebuild's routed top before its own ECO stages | 141 cells copied, 174 removed, no flop added, route 0 violations; not a release database |
-| Fix ECO on the rebuild's top ECO 3 (top ECO 4), through repair | 104 endpoints, 141 cells copied, 175 removed, 0 banned; setup +8.2 ps at the slow corner, hold +10.0 ps at the fast, 0 slew on estimates with the raised capacitance |
+| Fix ECO on the rebuild's top ECO 3 (top ECO 4), through its route | 104 endpoints, 141 cells copied, 175 removed, 0 banned; setup +8.2 ps at the slow corner, hold +10.0 ps at the fast, 0 slew on estimates with the raised capacitance; route 0 violations in 33 min |
 
-Not yet run: the fix ECO's route, flavour, mend and final stages on top ECO 3, sign-off of pfp_top_fix, and the release run. One `make release` is estimated at about eight hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds two full detailed routes and two sign-off runs of the top. A stopped run can be started again in the same clone at the same commit, and keeps the stages that it has built.
+Not yet run: the fix ECO's flavour, mend and final stages on top ECO 3, sign-off of pfp_top_fix, and the release run. One `make release` is estimated at about eight hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds two full detailed routes and two sign-off runs of the top. A stopped run can be started again in the same clone at the same commit, and keeps the stages that it has built.
 
 ## Targets and measured results
 
