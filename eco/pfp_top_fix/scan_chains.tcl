@@ -103,7 +103,9 @@ proc fix_leaf_root {net} {
 
 # SCAN CHAINS
 # The scan input pins that a net reaches, directly or through buffers, and
-# whether it reaches a partition or a scan output port
+# whether it reaches a partition or a scan output port. Repair strings up to
+# nine buffers on a scan net of the routed top (scan_in[16] of the fix
+# build), so the walk follows up to 64.
 proc fix_scan_reach {net depth} {
   set found {}
   set macro 0
@@ -123,7 +125,7 @@ proc fix_scan_reach {net depth} {
       set macro 1
     } elseif {[[$iterm getMTerm] getName] eq "SI"} {
       lappend found $inst
-    } elseif {$depth < 8 && [regexp {^(BUF|HB)} [$master getName]]} {
+    } elseif {$depth < 64 && [regexp {^(BUF|HB)} [$master getName]]} {
       set output [$inst findITerm Y]
       if {$output ne "NULL" && [$output getNet] ne "NULL"} {
         lassign [fix_scan_reach [$output getNet] [expr {$depth + 1}]] more more_macro more_port
