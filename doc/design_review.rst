@@ -182,3 +182,40 @@ H5   serious  The release run of 1.0 started at one commit    ``make signoff`` w
                                                               hand-off views of each build and the layout
                                                               picture in the same run.
 ==== ======== =============================================== =============================================== ==========================
+
+Surviving mutants
+-----------------
+
+Sign-off of clean-checkout rebuild 6 and of the fix build leaves the same mutants alive: 13, 15 and 28 of the partition's draw (27 of 30 and 20 of 20 caught) and 98 of the top's (30 of 30 and 19 of 20), all within the mutant bars. Each was run again on scratch copies of the benches that trace every port, and no output of the partition or the top differed in any cycle of any bench run. No bench change can catch them, for the reasons below. ``make survivor-proofs`` runs the SymbiYosys proofs for 13, 98 and 28 in CI. Each mutant is written from the frozen RTL at run time, and each proof also runs without its assumptions, where it must give a counterexample.
+
+====== ============================== =============================================== ============================
+Id     Change                         Why no test catches it                          Covered by
+====== ============================== =============================================== ============================
+13, 98 The row buffer's read register The window takes the word three clocks after    ``make survivor-proofs``
+       loads on every clock, not only the read, and both versions hold the same word  (m13 and schedule), and
+       after an issued read           then. Reads are never on two clocks in a row    identical outputs in all
+       (``issued`` stuck at 1 in      and keep their group, writes are at least four  eleven pfp_tb runs
+       pfp_row_buffer).               clocks apart, and the macro holds its read data
+                                      until its next read. In other clocks the word
+                                      reaches only registers that are not read in
+                                      that clock. Sign-off's proof cuts the macro
+                                      out, so it cannot see this. That the word is
+                                      used only in that clock is argued from the RTL
+                                      and not proved.
+15     Bit 11 of the reciprocal table Verilator keeps only the 11 index bits that the Nothing to add, because no
+       index is set, past the         table needs, so the mutated model reads the     Verilator run can differ
+       2048-bit table.                same entry for every count. Yosys reads X
+                                      there, which is why sign-off's proof keeps it.
+                                      With the read past the table taken as 0, 10 of
+                                      the 11 pfp_tb runs fail, so a real fault in the
+                                      reciprocal is caught.
+28     ``cut_pending`` is no longer   The versions differ only from a row start to    ``make survivor-proofs``
+       cleared by a row start         the next ``pix_sof``, so an output can differ   (m28 under the frame
+       (pfp_input_stage).             only when a row 0 starts after another row of   protocol), and identical
+                                      the same frame. The frame controller never      outputs in all eleven pfp_tb
+                                      sends that, because it numbers rows from 0 at   runs
+                                      the window that ``pix_sof`` opens. The
+                                      interface gives no outcome for a second row 0
+                                      in a frame, so a test would only fix
+                                      unspecified behaviour.
+====== ============================== =============================================== ============================

@@ -84,7 +84,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the reference model's self-test, checks the committed vectors against their generator, runs `signoff` on the RTL (lock, design, bench, coverage, mutants) at both levels, takes the partition through global placement with the flow's own checks, and runs `signoff run --early` on the placed partition.
+It runs the reference model's self-test, checks the committed vectors against their generator, runs `signoff` on the RTL (lock, design, bench, coverage, mutants) at both levels, proves that two of the mutants which survive sign-off cannot change an output (under the frame protocol for one of them), takes the partition through global placement with the flow's own checks, and runs `signoff run --early` on the placed partition.
 
 Other entry points:
 
@@ -113,10 +113,11 @@ Other entry points:
 | `make scan-enable-timing` (`-eco`, `-fix`) | scan_en released in shift mode: arrival and slew at every scan-enable pin, the partition alone and the top flat |
 | `make release` | `make signoff` with the release bars on all five configurations, the hand-off views of each build and the layout picture |
 | `make eco-guards` | the guards of the ECO scripts (footprint and added-cell guards, slew-report reader, route midpoint), each fed one bad and one good input; in CI |
+| `make survivor-proofs` | SymbiYosys proofs for the mutants that survive `signoff` (13 and 98 in the row buffer, 28 in the input stage, design review, Surviving mutants), with each mutant written from rtl/ at run time; in CI, about 10 s |
 
 ## Tools
 
-The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
+The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7 platform, Yosys with read_slang, SymbiYosys with z3, Verilator, Icarus Verilog, KLayout, Python 3 with pytest, and the `signoff` command, which is the project's sign-off. Only `SIGNOFF PASS` from `signoff` counts as signed off.
 
 ## Layout of the repository
 
@@ -124,6 +125,7 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 | --- | --- |
 | rtl/ | SystemVerilog RTL, one module per file; rtl/sram_models/ has the macro behavioural models |
 | tb/ | self-checking top-level testbench and its generated vectors |
+| formal/ | formal proofs of the surviving mutants, with their miters and the abstract row buffer macro |
 | model/ | Python reference model, vector generator and model self-test |
 | flow/ | ORFS configuration, constraints and hook scripts of both levels |
 | signoff/ | sign-off configurations and the specification's limits |
