@@ -116,9 +116,6 @@ FIX_SIGNOFF_FLAGS ?= $(SIGNOFF_FLAGS)
 signoff-top-fix:
 	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix -j $(NUM_CORES) $(FIX_SIGNOFF_FLAGS)
 
-release-top-fix:
-	$(SIGNOFF) run signoff/pfp_top_fix.toml --out $(SIGNOFF_OUT)/pfp_top_fix_release -j $(NUM_CORES) --release
-
 # POST-ECO AND FIX BUILDS
 # The first closure's scripts, pointed at the later databases
 .PHONY: vt-mix-eco vt-mix-fix part-targets-routed-eco top-targets-routed-eco top-targets-routed-fix \
@@ -272,11 +269,10 @@ signoff:
 # make signoff with the release bars, which compare the figures with
 # runs/signoff.csv, and with the hand-off views of each build and the layout
 # picture as steps of the same run. The four configurations of release 1.0
-# are judged against its records. The fix is recorded first and then judged
-# with the release bars.
-.PHONY: release release-top-fix layout-image
-RELEASE_STEPS := release-top-fix handoff-first handoff-eco handoff-fix handoff-note layout-image
-$(eval $(call judge,release-top-fix,so-signoff-top-fix))
+# are judged against its records, and the fix against the record of fix
+# run 3.
+.PHONY: release layout-image
+RELEASE_STEPS := handoff-first handoff-eco handoff-fix handoff-note layout-image
 $(eval $(call judge,handoff-note,so-handoff-fix so-signoff-part-eco so-signoff-top-fix))
 
 # The integration note's clock and power tables, from the released build
@@ -290,7 +286,7 @@ $(eval $(call judge,handoff-fix,so-eco-part so-fix))
 $(eval $(call judge,layout-image,so-fix))
 
 release:
-	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release FIX_SIGNOFF_FLAGS=--record SIGNOFF_EXTRA="$(RELEASE_STEPS)"
+	@$(MAKE) --no-print-directory signoff SIGNOFF_FLAGS=--release SIGNOFF_EXTRA="$(RELEASE_STEPS)"
 
 # The routed top of the fix build, as the README shows it
 layout-image:

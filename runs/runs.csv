@@ -88,3 +88,6 @@ fix-1,pfp_top,bd10772,flavour,-33.0,,,,,,,trial; scan_in[17] into u_part4 (the r
 top-eco-4,pfp_top,4e9ae41,signoff,8.2,0,9.2,0,0,2995.1,19660,clean-checkout rebuild 6; late kit ECO on top run 12; SIGNOFF PASS pfp_top_eco (30 checks; no lock beside the clone); same figures as top ECO 3; SLVT 20.7%; routed targets pass
 fix-2,pfp_top,302171e,repair,8.2,0,10.0,,,,,make eco-fix through repair on top ECO 4 (rebuild of top ECO 3); 104 endpoints; 141 cells copied; 175 removed; 78 cells added resized or moved by repair; flow SDC
 fix-2,pfp_top,302171e,route,,,,,0,,,make eco-fix-route on top ECO 4; 33 min at 8 threads; 0 router violations; flavour, mend, final and sign-off not run
+fix-3,pfp_top,6a94cfc,route,,,,,0,,,make eco-fix-changes on top ECO 4; every stage again from the cone after the chains fix; same log lines as fix-2; route 34.5 min and 18.7 GB peak at 8 threads
+fix-3,pfp_top,6a94cfc,flavour,7.5,0,9.3,,,,,5 cells changed flavour; 0 slew; mend found no pin to mend
+fix-3,pfp_top,6a94cfc,sign-off,7.5,,9.6,,0,3008.0,19703,SIGNOFF PASS pfp_top_fix 31 checks with --record; hold +17.4 SS +18.4 TT +9.6 FF; frozen 218 added 175 removed 4 resized 0 moved

@@ -53,3 +53,17 @@ pfp_top_eco,setup_slack_ns,0.008223
 pfp_top_eco,synth_cells,15733
 pfp_top_eco,timed_endpoints,16431
 pfp_top_eco,wire_length_um,275180
+pfp_top_fix,bench_row_cycles,72
+pfp_top_fix,cell_area_um2,3008
+pfp_top_fix,core_area_um2,125019
+pfp_top_fix,die_area_um2,126645
+pfp_top_fix,excepted_endpoints,798
+pfp_top_fix,exceptions,14
+pfp_top_fix,hold_slack_ns,0.009586
+pfp_top_fix,max_delays_ns,0.952
+pfp_top_fix,period_ns,0.952
+pfp_top_fix,power_mw,297.857
+pfp_top_fix,setup_slack_ns,0.007455
+pfp_top_fix,synth_cells,15614
+pfp_top_fix,timed_endpoints,16431
+pfp_top_fix,wire_length_um,276296

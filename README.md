@@ -2,9 +2,9 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Routed top after the late kit ECO, top ECO 3 (clean-checkout run 5)](doc/images/pfp_top_route.png)
+![Routed top of the fix build (fix run 3, the functional ECO on top ECO 4 of clean-checkout rebuild 6)](doc/images/pfp_top_route.png)
 
-This is release 1.0, which carries a known defect of the settings and status handshakes after a core reset alone (design review C7). Release 1.1 corrects it by a functional ECO of the top on its released database; its scripts, bench and sign-off configuration are in place and tried, and it is not yet built on the released database or signed off (see Release 1.1 below).
+This is release 1.0, which carries a known defect of the settings and status handshakes after a core reset alone (design review C7). Release 1.1 corrects it by a functional ECO of the top on its released database. The fix build reads SIGNOFF PASS on a rebuild of release 1.0 (fix run 3), and the release run of 1.1 has not finished yet (see Release 1.1 below).
 
 Release 1.0 came from one `make signoff` from a clean checkout (clean-checkout run 5, runs/clean-5.rst). It built the first closure of both levels, then their late kit ECO, and ran `signoff` on all four configurations and every own check; all of them pass. `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on all four:
 
@@ -33,37 +33,40 @@ What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.
 | Four-state reset simulation of the fixed RTL | PASS at both levels |
 | Scan enable in shift mode, first closure (`make scan-enable-timing`) | 26,634 of 26,634 pins, settle slack +2,723.5 ps, slew 220.2 ps at most |
 | Fix ECO trial on the rebuild's routed top before its own ECO stages | 141 cells copied, 174 removed, no flop added, route 0 violations; not a release database |
-| Fix ECO on the rebuild's top ECO 3 (top ECO 4), through its route | 104 endpoints, 141 cells copied, 175 removed, 0 banned; setup +8.2 ps at the slow corner, hold +10.0 ps at the fast, 0 slew on estimates with the raised capacitance; route 0 violations in 33 min |
+| Fix ECO on the rebuild's top ECO 3 (top ECO 4), all stages (fix run 3 at 6a94cfc, runs/fix-3.rst) | 104 endpoints, 141 cells copied, 175 removed, 0 banned; route 0 violations in 35 min; after flavour setup +7.5 ps at SS, hold +9.3 ps at FF, 0 slew, nothing to mend; frozen check of the final stage 5,123 items, 0 differ |
+| Sign-off of the fix build, `signoff run signoff/pfp_top_fix.toml` (fix run 3) | SIGNOFF PASS, 31 checks, with `--record`; the first run passed every check but `record`, for want of a row. Frozen against top ECO 4: 218 cells added, 175 removed, 4 resized, 0 moved, 9,074 nets rerouted. Its fault (the RTL of 1.0) fails the bench check |
+| The fix's own checks on the fix build (fix run 3) | all pass: fix-bench-old, fourstate-fix, eco-banned-check-fix, eco-floorplan-check-fix (against the first closure and top ECO 4), scan-sim-top-fix, vt-mix-fix, top-targets-routed-fix, flat timing, scan-enable timing, handoff-fix |
+| Surviving mutants (`make survivor-proofs`) | 13 and 98 proved equivalent at the outputs, 28 under the frame protocol; 15 cannot show in Verilator (design review, Surviving mutants) |
 
-Not yet run: the fix ECO's flavour, mend and final stages on top ECO 3, sign-off of pfp_top_fix, and the release run. One `make release` is estimated at about eight hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds two full detailed routes and two sign-off runs of the top. A stopped run can be started again in the same clone at the same commit, and keeps the stages that it has built.
+Not yet run: the release run. One `make release` is estimated at about seven hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds one full detailed route of the top (a second only when the mend stage has a net to mend) and one sign-off run of the top. The fix is judged with `--release` against the record of fix run 3. A stopped run can be started again in the same clone, and keeps every stage whose inputs have not changed.
 
 ## Targets and measured results
 
-All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff` from a clean checkout, started at c6e394b and moved to 88b2cd7 before any stage that reads the files changed between them had started (the RTL of 5dd8efe, frozen). They are partition run 13, top run 11, partition ECO 5 and top ECO 3; the first three have the same figures as partition run 12, top run 10 and partition ECO 4 of clean-checkout run 4. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
+All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff` from a clean checkout, started at c6e394b and moved to 88b2cd7 before any stage that reads the files changed between them had started (the RTL of 5dd8efe, frozen). They are partition run 13, top run 11, partition ECO 5 and top ECO 3; the first three have the same figures as partition run 12, top run 10 and partition ECO 4 of clean-checkout run 4. The fix build's column is from fix run 3 at 6a94cfc (runs/fix-3.rst), the functional ECO on top ECO 4 of clean-checkout rebuild 6, whose figures equal top ECO 3's. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
-| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Status |
-| --- | --- | --- | --- | --- | --- | --- |
-| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | +17.5 ps | +9.0 ps (typ) | +8.2 ps | met |
-| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +17.3 / +18.2 / +5.6 ps | +29.1 / +16.1 / +7.7 ps (typ) | +20.0 / +18.2 / +9.2 ps | met |
-| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +688.6 ps | +4,112 ps | +685.5 ps | met |
-| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | 72 | 72 | met |
-| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 19,489 | 25,251 | 19,660 | reported |
-| Whole die, placed cells | about 204,000 (estimate) | | 220,945 (8 x 25,182 + 19,489) | | 221,668 (8 x 25,251 + 19,660) | reported |
-| Utilization | 54% in the partition | 53.6% | | 53.7% | | met |
-| SLVT share | at most 28% of cells | 18.6% | 20.7% (18.8% of the whole die) | 18.6% (rebuild 6) | 20.7% (18.8% of the whole die, rebuild 6) | met |
-| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | 1.35% | met |
-| Port-register skew | 47.6 ps (5% of the period) | | 14.6 ps | | 16.4 ps | met |
-| Clock pin slew, TT | 60 ps | 20.1 ps | 32.7 ps | 25.2 ps | 37.2 ps | met |
-| Data slew | 320 ps | met | met | met | met (worst 317.8 ps at SS) | met |
-| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | met |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | met |
-| Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | | met |
-| Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | | met |
-| Flat timing | both corners and modes | | func setup +8.3 ps SS; hold +17.3 ps SS, +3.5 ps FF; shift met | | func setup +8.2 ps SS; hold +20.0 ps SS, +7.1 ps FF; shift met | met |
-| Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 4 chains, 2,824 flops | 36 chains, 26,282 flops | met |
-| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 before the ECO | 0 (22 rebuilt) | 0, the partition's copies included | met |
-| Post-ECO floorplan against the first closure | unchanged | | | unchanged | unchanged | met |
-| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 30 | met |
+| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Top, fix build (fix run 3) | Status |
+| --- | --- | --- | --- | --- | --- | --- | --- |
+| Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | +17.5 ps | +9.0 ps (typ) | +8.2 ps | +7.5 ps | met |
+| Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +17.3 / +18.2 / +5.6 ps | +29.1 / +16.1 / +7.7 ps (typ) | +20.0 / +18.2 / +9.2 ps | +17.4 / +18.4 / +9.6 ps | met |
+| Shift mode setup, SS | 10 ns shift clock | +4,115 ps | +688.6 ps | +4,112 ps | +685.5 ps | +687.1 ps | met |
+| Throughput | 72 clocks a row | 72 (`FIGURE row_cycles`) | 72 | 72 | 72 | 72 | met |
+| Cells, placed | about 24,000 and 12,000 (estimates) | 25,182 | 19,489 | 25,251 | 19,660 | 19,703 | reported |
+| Whole die, placed cells | about 204,000 (estimate) | | 220,945 (8 x 25,182 + 19,489) | | 221,668 (8 x 25,251 + 19,660) | 221,711 (8 x 25,251 + 19,703) | reported |
+| Utilization | 54% in the partition | 53.6% | | 53.7% |  | | met |
+| SLVT share | at most 28% of cells | 18.6% | 20.7% (18.8% of the whole die) | 18.6% (rebuild 6) | 20.7% (18.8% of the whole die, rebuild 6) | 21.0% (18.9% of the whole die) | met |
+| Static IR drop | 0.5% partition, 2.0% top | 0.33% | 1.35% | 0.33% | 1.35% | 1.35% | met |
+| Port-register skew | 47.6 ps (5% of the period) | | 14.6 ps | | 16.4 ps | 18.2 ps | met |
+| Clock pin slew, TT | 60 ps | 20.1 ps | 32.7 ps | 25.2 ps | 37.2 ps | 37.2 ps | met |
+| Data slew | 320 ps | met | met | met | met (worst 317.8 ps at SS) | met (worst 317.7 ps at SS) | met |
+| Routing layers | partition M1 to M6, top M1 to M7 | M2 to M6 | M2 to M7 | M2 to M6 | M2 to M7 | M2 to M7 | met |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | 0 judged markers, lvs pass | met |
+| Bench, coverage | every run passes, 90% lines and branches | 14 of 14, 99.2% / 98.7% | 15 of 15, 99.6% / 98.9% | | | 16 of 16 (the patched bench), 99.6% / 98.9% | met |
+| Mutants | 85% of 30, 70% of 20 control | 90% / 100% | 100% / 95% | | | 100% / 95% | met |
+| Flat timing | both corners and modes | | func setup +8.3 ps SS; hold +17.3 ps SS, +3.5 ps FF; shift met | | func setup +8.2 ps SS; hold +20.0 ps SS, +7.1 ps FF; shift met | func setup +7.5 ps SS; hold +17.4 ps SS, +7.7 ps FF; shift met | met |
+| Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 36 chains, 26,282 flops | met |
+| Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 before the ECO | 0 (22 rebuilt) | 0, the partition's copies included | 0, the partition's copies included | met |
+| Post-ECO floorplan against the first closure | unchanged | | | unchanged | unchanged | unchanged, and unchanged against top ECO 4 | met |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 30 | PASS, 31 checks (with `--record`); `--release` not run yet | met |
 
 ## RTL freeze
 
@@ -143,10 +146,11 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
   - The top's setup after its ECO's route, its data slew and its clock pin slew (design review C9 to C11), and the late kit ECO's routing, drc, lvs and data slew at the top (C12 to C14).
 - Open, or weak:
   - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds to 88b2cd7 records, documents, `make eco-rc-cost` and the clock-arrival lines of the hand-off's timing-model session, none of which `make signoff` reads; the hand-off folders of the run were made at 88b2cd7, without those lines.
-  - The top's hand-off view gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers (integration note, Clocks and insertion delay); why write_timing_model does so was not traced.
+  - Release 1.0's hand-off view of the top gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers. The cause is traced and the views of later builds carry the measured latency (design review, H1).
   - Margins are thin: hold at FF is +2.6 ps in the partition (on the SRAMs' typical-only views) and +5.6 ps in the first-closure top, and the post-ECO top's worst data slew is 317.8 ps at SS (gen_bank[4] part_data[2]/D) against 320.
-  - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it, and is not yet signed off.
+  - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it. Its fix build reads SIGNOFF PASS on a rebuild (fix run 3), and its release run has not finished.
   - The fix needs the register reset to last 16 `core_clk` cycles as well as 4 `apb_pclk` cycles (integration note, Clocks and resets). In release 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks: at the ports, the patched bench fails 1.0 through the register-reset case at a slow core clock.
-  - Each route of the fix ECO is a full detailed route on the first guides (about 1 h and 16 GB at 4 threads in the trial), and two such routes beside each other ran the machine out of memory, so `make signoff` runs two steps at a time.
+  - Each route of the fix ECO is a full detailed route on the first guides (35 min and 18.7 GB at 8 threads in fix run 3), and two such routes beside each other ran the machine out of memory, so `make signoff` runs two steps at a time.
+  - Four mutants survive sign-off (13, 15 and 28 in the partition, 98 in the top). Two are proved equivalent, one under the frame protocol, and one is out of Verilator's reach (design review, Surviving mutants).
   - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
 - `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 2), judgements at a lower priority than builds, lists every failed step in build/signoff/failed.txt, and writes its commit and exit status to build/signoff/run.txt.
