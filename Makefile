@@ -277,9 +277,10 @@ $(eval $(call judge,handoff-note,so-handoff-fix so-signoff-part-eco so-signoff-t
 
 # The integration note's clock and power tables, from the released build
 .PHONY: handoff-note
+HANDOFF_NOTE_RUN ?= the release run of 1.1
 handoff-note:
 	$(MAKE) --no-print-directory handoff-clock-table handoff-power-table HANDOFF_TABLE_BUILD=fix \
-	  HANDOFF_POWER_RUN="the release run of 1.1"
+	  HANDOFF_CLOCK_RUN="the fix build, $(HANDOFF_NOTE_RUN)" HANDOFF_POWER_RUN="$(HANDOFF_NOTE_RUN)"
 $(eval $(call judge,handoff-first,so-part so-top))
 $(eval $(call judge,handoff-eco,so-eco-part so-eco-top))
 $(eval $(call judge,handoff-fix,so-eco-part so-fix))

@@ -53,28 +53,30 @@ Clocks and insertion delay
 
 The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. They are the earliest and the latest rising arrival at any register of the level, counted from the clock pin, with no source latency and no OCV. A partition's registers count at the top with their own tree, which is the arrival at the partition's clock pin plus the arcs of the partition's view. The clock pins of the clock gates are not sinks, and the registers behind a gate count like any other.
 
-Each timing-model session of the hand-off measures these arrivals at every kind of sink and writes them beside the views as ``LEVEL_CORNER_clocks.tsv``, and the hand-off check holds every view's arcs to that table. ``make handoff-clock-table`` turns the tables of one build (``HANDOFF_TABLE_BUILD``, ``first`` by default) into the table below, between its marks, and into ``clock_arrivals.rst`` in that build's folder. The table below was generated from the first-closure views of the release 1.0 build, and the post-ECO views carry their own. The view rows are the arcs. Registers behind a clock gate are also counted among the registers.
+Each timing-model session of the hand-off measures these arrivals at every kind of sink and writes them beside the views as ``LEVEL_CORNER_clocks.tsv``, and the hand-off check holds every view's arcs to that table. ``make handoff-clock-table`` turns the tables of one build (``HANDOFF_TABLE_BUILD``, ``first`` by default) into the table below, between its marks, and into ``clock_arrivals.rst`` in that build's folder. The line above the table names the build and the run whose views it comes from, and each build's hand-off folder carries its own table. The view rows are the arcs. Registers behind a clock gate are also counted among the registers.
 
 .. clock table begin
+
+From the hand-off views of the fix build, fix run 3.
 
 ============ ============ ============================= ===== ============== ============== ==============
 Level        Clock        Sinks                         Count slow (ps)      typical (ps)   fast (ps)
 ============ ============ ============================= ===== ============== ============== ==============
-``pfp_part`` ``core_clk`` registers                     2,824 219.1 to 271.6 164.8 to 204.8 133.7 to 167.5
-``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 219.1 to 271.6 164.8 to 204.8 133.7 to 167.5
-``pfp_part`` ``core_clk`` clock gates                   43    83.1 to 190.5  64.7 to 145.6  54.1 to 120.7
-``pfp_part`` ``core_clk`` SRAM clock pins               4     260.6 to 282.7 195.1 to 212.9 158.3 to 173.5
-``pfp_part`` ``core_clk`` view arcs                           219.1 to 282.7 164.8 to 212.9 133.7 to 173.5
-``pfp_top``  ``core_clk`` registers                     3,382 699.6 to 748.0 535.5 to 575.4 436.6 to 476.9
-``pfp_top``  ``core_clk`` registers behind a clock gate 77    713.4 to 738.3 542.3 to 562.0 444.8 to 461.5
-``pfp_top``  ``core_clk`` clock gates                   1     631.4 to 644.0 481.9 to 491.6 396.4 to 404.2
-``pfp_top``  ``core_clk`` partition clock pins          8     458.3 to 498.6 349.5 to 395.2 284.7 to 335.4
-``pfp_top``  ``core_clk`` partition registers                 677.4 to 781.3 514.2 to 608.0 418.4 to 508.9
-``pfp_top``  ``core_clk`` view arcs                           677.4 to 781.3 514.2 to 608.0 418.4 to 508.9
-``pfp_top``  ``apb_pclk`` registers                     320   241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
-``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
-``pfp_top``  ``apb_pclk`` clock gates                   7     173.5 to 181.3 146.3 to 152.4 130.9 to 136.1
-``pfp_top``  ``apb_pclk`` view arcs                           241.4 to 270.8 196.1 to 218.5 170.4 to 188.8
+``pfp_part`` ``core_clk`` registers                     2,824 222.1 to 274.8 167.4 to 208.7 136.0 to 171.8
+``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 222.1 to 274.8 167.4 to 208.7 136.0 to 171.8
+``pfp_part`` ``core_clk`` clock gates                   43    84.4 to 192.2  66.0 to 147.3  55.3 to 122.5
+``pfp_part`` ``core_clk`` SRAM clock pins               4     262.2 to 284.6 196.2 to 214.5 159.2 to 174.9
+``pfp_part`` ``core_clk`` view arcs                           222.1 to 284.6 167.4 to 214.5 136.0 to 174.9
+``pfp_top``  ``core_clk`` registers                     3,382 711.6 to 762.6 544.3 to 586.6 442.1 to 486.8
+``pfp_top``  ``core_clk`` registers behind a clock gate 77    723.6 to 748.4 550.2 to 569.5 450.9 to 467.4
+``pfp_top``  ``core_clk`` clock gates                   1     641.5 to 654.2 489.8 to 499.4 402.9 to 410.7
+``pfp_top``  ``core_clk`` partition clock pins          8     464.5 to 509.8 351.3 to 404.1 286.1 to 343.2
+``pfp_top``  ``core_clk`` partition registers                 686.6 to 794.5 518.7 to 618.5 422.2 to 518.1
+``pfp_top``  ``core_clk`` view arcs                           686.6 to 794.5 518.7 to 618.5 422.2 to 518.1
+``pfp_top``  ``apb_pclk`` registers                     320   250.9 to 279.5 204.5 to 226.0 178.3 to 195.5
+``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   250.9 to 279.5 204.5 to 226.0 178.3 to 195.5
+``pfp_top``  ``apb_pclk`` clock gates                   7     183.1 to 190.8 154.8 to 160.9 138.7 to 143.9
+``pfp_top``  ``apb_pclk`` view arcs                           250.9 to 279.5 204.5 to 226.0 178.3 to 195.5
 ============ ============ ============================= ===== ============== ============== ==============
 
 .. clock table end
@@ -106,22 +108,22 @@ The tables below are made by ``make handoff-power-table`` from the sign-off fold
 
 .. power table begin
 
-From the sign-off of the release 1.0 build: power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
+From the sign-off of fix run 3: power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
 
 ============ ========== =========== ========== ============
 Level        Power (mW) Macros (mW) Clock (mW) Leakage (mW)
 ============ ========== =========== ========== ============
-``pfp_part`` 35.62      29.50       2.44       0.59
-``pfp_top``  297.22     284.98      5.68       0.07
+``pfp_part`` 35.67      29.50       2.46       0.59
+``pfp_top``  297.86     285.38      5.76       0.08
 ============ ========== =========== ========== ============
 
 ============ ======= ============ ==================== ================ ===== ============== ======================
 Level        Rail    Current (mA) Largest segment (mA) Static drop (mV) Share Worst at (um)  Supply in the analysis
 ============ ======= ============ ==================== ================ ===== ============== ======================
-``pfp_part`` ``VDD`` 50.9         1.12                 2.13 (0.30%)     0.5%  (80.4, 73.2)   40 pin shapes on M6
-``pfp_part`` ``VSS`` 50.9         0.87                 2.31 (0.33%)     0.5%  (80.4, 72.9)   41 pin shapes on M6
-``pfp_top``  ``VDD`` 424.6        3.10                 8.90 (1.27%)     2.0%  (352.2, 185.8) 444 bump feed points
-``pfp_top``  ``VSS`` 424.6        2.87                 9.42 (1.35%)     2.0%  (50.2, 65.0)   414 bump feed points
+``pfp_part`` ``VDD`` 51.0         1.12                 2.13 (0.30%)     0.5%  (80.4, 73.2)   40 pin shapes on M6
+``pfp_part`` ``VSS`` 51.0         0.87                 2.31 (0.33%)     0.5%  (80.4, 72.9)   41 pin shapes on M6
+``pfp_top``  ``VDD`` 425.5        3.11                 8.91 (1.27%)     2.0%  (352.2, 185.8) 444 bump feed points
+``pfp_top``  ``VSS`` 425.5        2.87                 9.44 (1.35%)     2.0%  (50.2, 65.0)   414 bump feed points
 ============ ======= ============ ==================== ================ ===== ============== ======================
 
 ============ ======= ====== ==========================================================================================

@@ -190,10 +190,11 @@ handoff-fix: $(foreach level,$(HANDOFF_LEVELS),handoff-fix-$(level))
 # HANDOFF_NOTE leaves the note alone.
 HANDOFF_TABLE_BUILD ?= first
 HANDOFF_NOTE        ?= $(CURDIR)/doc/integration.rst
+HANDOFF_CLOCK_RUN   ?= the $(handoff_$(HANDOFF_TABLE_BUILD)_title)
 
 .PHONY: handoff-clock-table
 handoff-clock-table:
-	python3 $(HANDOFF_SCRIPTS)/clock_table.py $(HANDOFF)/$(HANDOFF_TABLE_BUILD) \
+	python3 $(HANDOFF_SCRIPTS)/clock_table.py $(HANDOFF)/$(HANDOFF_TABLE_BUILD) --run "$(HANDOFF_CLOCK_RUN)" \
 	  --out $(HANDOFF)/$(HANDOFF_TABLE_BUILD)/clock_arrivals.rst $(if $(HANDOFF_NOTE),--note $(HANDOFF_NOTE))
 
 # POWER TABLE

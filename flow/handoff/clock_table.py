@@ -115,12 +115,13 @@ def main():
     parser.add_argument("folder", type=pathlib.Path, help="one build's hand-off folder, such as build/handoff/first")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="RST table to write")
     parser.add_argument("--note", type=pathlib.Path, help="note whose marked table is replaced")
+    parser.add_argument("--run", required=True, help="the build and run of the views, as the note names them")
     args = parser.parse_args()
     try:
         rows = []
         for level in LEVELS:
             rows += level_rows(args.folder, level)
-        table = render(rows)
+        table = f"From the hand-off views of {args.run}.\n\n" + render(rows)
         args.out.write_text(table)
         if args.note:
             replace_in_note(args.note, table)
