@@ -53,7 +53,7 @@ Clocks and insertion delay
 
 The Liberty views give each clock pin a ``min_clock_tree_path`` and a ``max_clock_tree_path`` arc. They are the earliest and the latest rising arrival at any register of the level, counted from the clock pin, with no source latency and no OCV. A partition's registers count at the top with their own tree, which is the arrival at the partition's clock pin plus the arcs of the partition's view. The clock pins of the clock gates are not sinks, and the registers behind a gate count like any other.
 
-Each timing-model session of the hand-off measures these arrivals at every kind of sink and writes them beside the views as ``LEVEL_CORNER_clocks.tsv``, and the hand-off check holds every view's arcs to that table. ``make handoff-clock-table`` turns the tables of one build (``HANDOFF_TABLE_BUILD``, ``first`` by default) into the table below, between its marks, and into ``clock_arrivals.rst`` in that build's folder. The line above the table names the build and the run whose views it comes from, and each build's hand-off folder carries its own table. The view rows are the arcs. Registers behind a clock gate are also counted among the registers.
+Each timing-model session of the hand-off measures these arrivals at every kind of sink and writes them beside the views as ``LEVEL_CORNER_clocks.tsv``, and the hand-off check holds every view's arcs to that table. The session stops when a register's clock pin has no arrival of any clock, since that register would be missing from the table and the arcs. ``make handoff-clock-table`` turns the tables of one build (``HANDOFF_TABLE_BUILD``, ``first`` by default) into the table below, between its marks, and into ``clock_arrivals.rst`` in that build's folder. The line above the table names the build and the run whose views it comes from, and each build's hand-off folder carries its own table. The view rows are the arcs. Registers behind a clock gate are also counted among the registers.
 
 .. clock table begin
 

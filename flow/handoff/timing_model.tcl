@@ -198,6 +198,7 @@ proc add_arrivals {table_name kind times} {
 # clock_tree_path arcs to its pin.
 set gates [get_cells -quiet -filter "ref_name =~ ICG*"]
 set tables [dict create]
+set timed [dict create]
 foreach clock [all_clocks] {
   set name [get_name $clock]
   set table [dict create]
@@ -219,9 +220,9 @@ foreach clock [all_clocks] {
   foreach pin [all_registers -clock_pins -clock $clock] {
     set times [arrivals $pin $clock]
     if {![llength $times]} {
-      puts "timing_model: [get_full_name $pin] has no arrival of $name"
       continue
     }
+    dict set timed [get_full_name $pin] 1
     set master [get_property [get_cells -of_objects $pin] ref_name]
     if {$master ni $macro_masters} {
       add_arrivals table registers $times
@@ -244,6 +245,18 @@ foreach clock [all_clocks] {
     add_arrivals table macro_registers $times
   }
   dict set tables $name $table
+}
+
+# A register that no clock reaches would be missing from the table and the
+# arcs, so the session stops on it.
+set untimed {}
+foreach pin [all_registers -clock_pins] {
+  if {![dict exists $timed [get_full_name $pin]]} {
+    lappend untimed [get_full_name $pin]
+  }
+}
+if {[llength $untimed]} {
+  error "timing_model.tcl: [llength $untimed] register clock pins have no clock arrival, such as [lrange $untimed 0 4]"
 }
 
 # VIEW ARCS
