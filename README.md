@@ -151,6 +151,7 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
   - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it. Its fix build reads SIGNOFF PASS on a rebuild (fix run 3), and its release run has not finished.
   - The fix needs the register reset to last 16 `core_clk` cycles as well as 4 `apb_pclk` cycles (integration note, Clocks and resets). In release 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks: at the ports, the patched bench fails 1.0 through the register-reset case at a slow core clock.
   - Each route of the fix ECO is a full detailed route on the first guides (35 min and 18.7 GB at 8 threads in fix run 3), and two such routes beside each other ran the machine out of memory, so `make signoff` runs two steps at a time.
+  - The scan enable is a serial chain of placement buffers through the top into each partition, not a balanced tree. In the fix build it reaches its last pin (in u_part4) 7,343.5 ps after the shift clock's edge at SS, 2,500 ps of it the input delay, which leaves 2,627.5 ps of the settle time (fix run 3, `make scan-enable-timing-fix`).
   - Four mutants survive sign-off (13, 15 and 28 in the partition, 98 in the top). Two are proved equivalent, one under the frame protocol, and one is out of Verilator's reach (design review, Surviving mutants).
   - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
 - `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 2), judgements at a lower priority than builds, lists every failed step in build/signoff/failed.txt, and writes its commit and exit status to build/signoff/run.txt.
