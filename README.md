@@ -38,7 +38,7 @@ What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.
 | The fix's own checks on the fix build (fix run 3) | all pass: fix-bench-old, fourstate-fix, eco-banned-check-fix, eco-floorplan-check-fix (against the first closure and top ECO 4), scan-sim-top-fix, vt-mix-fix, top-targets-routed-fix, flat timing, scan-enable timing, handoff-fix |
 | Surviving mutants (`make survivor-proofs`) | 13 and 98 proved equivalent at the outputs, 28 under the frame protocol; 15 cannot show in Verilator (design review, Surviving mutants) |
 
-Not yet run: the release run. One `make release` is estimated at about seven hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds one full detailed route of the top (a second only when the mend stage has a net to mend) and one sign-off run of the top. The fix is judged with `--release` against the record of fix run 3. A stopped run can be started again in the same clone, and keeps every stage whose inputs have not changed. A first invocation at 904e1a8 was stopped in the top's late kit ECO, after SIGNOFF PASS with the release bars on pfp_part, pfp_part_eco and pfp_top (runs/release-1.1.rst). It gave no exit status, so it is not the release run.
+Not yet run: the release run. One `make release` is estimated at about seven hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds one full detailed route of the top (a second only when the mend stage has a net to mend) and one sign-off run of the top. The fix is judged with `--release` against the record of fix run 3. A stopped run can be started again in the same clone, and keeps every stage whose inputs have not changed. A first invocation at 904e1a8 was stopped in the fix ECO, after SIGNOFF PASS with the release bars on pfp_part, pfp_part_eco and pfp_top (runs/release-1.1.rst). Its late kit ECO DEFs are byte for byte those of rebuild 6. It gave no exit status, so it is not the release run.
 
 ## Targets and measured results
 
