@@ -23,11 +23,21 @@ $(shell mkdir -p $(STAMPS) && $(ORFS) $(addprefix print-,$(CONFIG_NAMES)) 2>/dev
 include $(STAMPS)/config_values.mk
 # NUM_CORES is fixed here, so it is left out of the command line's part:
 # given there or not, it must not change a stamp.
-# The root Makefile's sign-off settings (SIGNOFF_JOBS, SIGNOFF_FLAGS) reach
-# this make through make signoff's command line and change no stage either:
-# with them in, a direct call after a make signoff built the top again from
-# synthesis (clean-checkout run 2).
-SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) $(filter-out NUM_CORES=% SIGNOFF_%,$(MAKEOVERRIDES))
+# The root Makefile's sign-off and hand-off settings (SIGNOFF_JOBS,
+# SIGNOFF_FLAGS, SIGNOFF_EXTRA, FIX_SIGNOFF_FLAGS, HANDOFF_*) reach this make
+# through make signoff's command line and change no stage either: with them
+# in, a direct call after a make signoff built the top again from synthesis
+# (clean-checkout run 2).
+# Each command-line variable is taken by name with its whole value. Filtering
+# the words of MAKEOVERRIDES split a value with spaces: SIGNOFF_EXTRA's list
+# of steps left all but its first word in the stamps, and FIX_SIGNOFF_FLAGS
+# matched no pattern, so a make release whose list of steps had changed
+# built the top again from synthesis (the second invocation of the release
+# run of 1.1).
+SETTINGS_IGNORED = NUM_CORES SIGNOFF_% FIX_SIGNOFF_% HANDOFF_%
+SETTINGS_NAMES   = $(sort $(foreach v,$(.VARIABLES),$(if $(filter command line,$(origin $(v))),$(v))))
+SETTINGS = NUM_CORES=$(NUM_CORES) DONT_USE_CELLS=$(DONT_USE) \
+           $(foreach v,$(filter-out $(SETTINGS_IGNORED),$(SETTINGS_NAMES)),$(v)=$(value $(v)))
 
 # STAGE INPUTS
 SYNTH_INPUTS     = $(TOP_VERILOG_FILES) $(PART_LIB_SLOW) $(TOP_FLOW)/config.mk $(TOP_FLOW)/synth.mk \
