@@ -25,7 +25,7 @@ include scripts/survivor_proofs.mk
 # CI
 test: ci
 
-ci: model-test vectors-check fourstate survivor-proofs eco-guards function-ci fix-ci part-check part-targets early-ci
+ci: model-test vectors-check fourstate survivor-proofs eco-guards stamp-settings function-ci fix-ci part-check part-targets early-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)

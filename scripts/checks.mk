@@ -7,7 +7,7 @@ PART_BASE       := build/flow_part/results/asap7/pfp_part/base
 TOP_BASE        := build/flow_top/results/asap7/pfp_top/base
 SRAM_MODELS     := $(sort $(wildcard rtl/sram_models/*.v))
 
-.PHONY: scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed eco-guards
+.PHONY: scan-sim-part scan-sim-top fourstate flat-timing vt-mix part-targets-routed top-targets-routed eco-guards stamp-settings
 
 # GUARDS OF THE ECO SCRIPTS
 # The footprint and added-cell guards and the slew-report reader of
@@ -18,6 +18,16 @@ eco-guards:
 	@mkdir -p $(CHECKS)
 	timeout 300 openroad -no_splash -no_init -exit tests/eco/guards.tcl > $(CHECKS)/eco_guards.log 2>&1; \
 	  status=$$?; grep '^guards:' $(CHECKS)/eco_guards.log; exit $$status
+
+# SETTINGS IN THE TOP FLOW'S STAMPS
+# The root Makefile's sign-off and hand-off settings, given as make release
+# gives them, must leave the top flow's stamps as a direct call makes them,
+# and a flow setting must change them (scripts/stamp_settings_check.sh). Seen
+# failing on the top flow Makefile of 904e1a8, whose stamps took in
+# FIX_SIGNOFF_FLAGS and all but the first word of SIGNOFF_EXTRA. Needs no
+# build.
+stamp-settings:
+	timeout 120 sh scripts/stamp_settings_check.sh
 
 # SCAN SHIFT SIMULATION
 # On the routed databases. A placed level can be given as 3_place.odb.

@@ -87,7 +87,7 @@ The test command, which CI runs, is:
 
     make test
 
-It runs the reference model's self-test, checks the committed vectors against their generator, runs `signoff` on the RTL (lock, design, bench, coverage, mutants) at both levels, proves that two of the mutants which survive sign-off cannot change an output (under the frame protocol for one of them), runs every run of release 1.1's patched bench on the fixed RTL under `signoff` and the same bench on the RTL of release 1.0, where it must fail (`make fix-ci`, about a minute), takes the partition through global placement with the flow's own checks, and runs `signoff run --early` on the placed partition.
+It runs the reference model's self-test, checks the committed vectors against their generator, runs `signoff` on the RTL (lock, design, bench, coverage, mutants) at both levels, proves that two of the mutants which survive sign-off cannot change an output (under the frame protocol for one of them), runs every run of release 1.1's patched bench on the fixed RTL under `signoff` and the same bench on the RTL of release 1.0, where it must fail (`make fix-ci`, about a minute), checks that the root Makefile's sign-off settings leave the top flow's stage stamps as a direct call makes them (`make stamp-settings`), takes the partition through global placement with the flow's own checks, and runs `signoff run --early` on the placed partition.
 
 Other entry points:
 
