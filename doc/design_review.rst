@@ -174,13 +174,18 @@ H4   serious  ``scan_en`` and ``test_mode`` are held by case  ``make scan-enable
               clock-gate test pins.                           shift period less the setup uncertainty, when   slew 220.2 ps at most;
                                                               a slew passes its limit, or when a pin is not   seen failing on a late
                                                               reached.                                        SDC and a cut pin
-H5   serious  The release run of 1.0 started at one commit    ``make signoff`` writes its commit, flags,      ``make release``
-              and finished at another, its exit status was    start, end and exit status to                   (runs/ once made)
-              not captured, and the ``--release`` runs, the   build/signoff/run.txt, and fails when the
-              hand-off folders and the layout picture were    commit moved. ``make release`` runs the
-              made by hand.                                   release bars on all five configurations, the
-                                                              hand-off views of each build and the layout
-                                                              picture in the same run.
+H5   serious  The release run of 1.0 started at one commit    ``make signoff`` writes its commit, flags,      The release run of 1.1
+              and finished at another, its exit status was    start, end and exit status to                   at 3d85d91: exit status 0,
+              not captured, and the ``--release`` runs, the   build/signoff/run.txt, and fails when the       SIGNOFF PASS with the
+              hand-off folders and the layout picture were    commit moved. ``make release`` runs the         release bars on all five,
+              made by hand.                                   release bars on all five configurations, the    every own check, the
+                                                              hand-off views of each build and the layout     hand-off folders and the
+                                                              picture in the same run.                        picture in the same run
+H6   minor    The top flow's stage stamps took in the         Each command-line variable is taken by name     ``make stamp-settings``
+              sign-off settings of make release               with its whole value, and the sign-off and      (in make ci), seen failing
+              (FIX_SIGNOFF_FLAGS, and SIGNOFF_EXTRA's steps   hand-off settings are left out, so make         on the top flow Makefile
+              after the first), so a changed list of steps    release and make signoff stamp the top as a     of 904e1a8; the release
+              built the top again from synthesis.             direct call does (3d85d91).                     run of 1.1
 ==== ======== =============================================== =============================================== ==========================
 
 Surviving mutants

@@ -57,7 +57,7 @@ Each timing-model session of the hand-off measures these arrivals at every kind 
 
 .. clock table begin
 
-From the hand-off views of the fix build, fix run 3.
+From the hand-off views of the fix build, the release run of 1.1.
 
 ============ ============ ============================= ===== ============== ============== ==============
 Level        Clock        Sinks                         Count slow (ps)      typical (ps)   fast (ps)
@@ -108,7 +108,7 @@ The tables below are made by ``make handoff-power-table`` from the sign-off fold
 
 .. power table begin
 
-From the sign-off of fix run 3: power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
+From the sign-off of the release run of 1.1: power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
 
 ============ ========== =========== ========== ============
 Level        Power (mW) Macros (mW) Clock (mW) Leakage (mW)

@@ -91,3 +91,8 @@ fix-2,pfp_top,302171e,route,,,,,0,,,make eco-fix-route on top ECO 4; 33 min at 8
 fix-3,pfp_top,6a94cfc,route,,,,,0,,,make eco-fix-changes on top ECO 4; every stage again from the cone after the chains fix; same log lines as fix-2; route 34.5 min and 18.7 GB peak at 8 threads
 fix-3,pfp_top,6a94cfc,flavour,7.5,0,9.3,,,,,5 cells changed flavour; 0 slew; mend found no pin to mend
 fix-3,pfp_top,6a94cfc,sign-off,7.5,,9.6,,0,3008.0,19703,SIGNOFF PASS pfp_top_fix 31 checks with --record; hold +17.4 SS +18.4 TT +9.6 FF; frozen 218 added 175 removed 4 resized 0 moved
+release-1.1-pfp_part,pfp_part,3d85d91,sign-off,10.0,,2.6,,0,3338.9,25182,release run of 1.1; kept stages of 904e1a8; SIGNOFF PASS --release 29 checks
+release-1.1-pfp_part_eco,pfp_part,3d85d91,sign-off,9.0,,7.7,,0,3344.5,25251,release run of 1.1; kept stages of 904e1a8; SIGNOFF PASS --release 30 checks
+release-1.1-pfp_top,pfp_top,3d85d91,sign-off,17.5,,5.6,,0,2965.3,19489,release run of 1.1; top first closure built again from synthesis; DEF equal to the first invocation; SIGNOFF PASS --release 30 checks
+release-1.1-pfp_top_eco,pfp_top,3d85d91,sign-off,8.2,,9.2,,0,2995.1,19660,release run of 1.1; late kit ECO built again; DEF equal to top ECO 4; SIGNOFF PASS --release 31 checks
+release-1.1-pfp_top_fix,pfp_top,3d85d91,sign-off,7.5,,9.6,,0,3008.0,19703,release run of 1.1; fix ECO built again; DEF equal to fix run 3; SIGNOFF PASS --release 32 checks; exit status 0

@@ -2,9 +2,9 @@
 
 Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts at 1.05 GHz (952 ps), as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`.
 
-![Routed top of the fix build (fix run 3, the functional ECO on top ECO 4 of clean-checkout rebuild 6)](doc/images/pfp_top_route.png)
+![Routed top of the fix build of release 1.1 (the release run of 1.1 at 3d85d91; the same picture as fix run 3's)](doc/images/pfp_top_route.png)
 
-This is release 1.0, which carries a known defect of the settings and status handshakes after a core reset alone (design review C7). Release 1.1 corrects it by a functional ECO of the top on its released database. The fix build reads SIGNOFF PASS on a rebuild of release 1.0 (fix run 3), and the release run of 1.1 has not finished yet (see Release 1.1 below).
+This is release 1.1. Release 1.0 carries a known defect of the settings and status handshakes after a core reset alone (design review C7); release 1.1 corrects it by a functional ECO of the top on the released database, and does not carry it. Release 1.1 comes from one `make release` at 3d85d91, which ended with exit status 0: all five configurations read SIGNOFF PASS with the release bars, and every own check passed (the release run of 1.1, runs/release-1.1.rst). That run built the top's three builds and kept, by their stamps, the partition's stages that an earlier invocation at 904e1a8 had built from the same inputs.
 
 Release 1.0 came from one `make signoff` from a clean checkout (clean-checkout run 5, runs/clean-5.rst). It built the first closure of both levels, then their late kit ECO, and ran `signoff` on all four configurations and every own check; all of them pass. `signoff run signoff/NAME.toml --release` then read SIGNOFF PASS on all four:
 
@@ -38,13 +38,26 @@ What has been run for 1.1, on a rebuild of release 1.0 at 4e9ae41 (runs/clean-6.
 | The fix's own checks on the fix build (fix run 3) | all pass: fix-bench-old, fourstate-fix, eco-banned-check-fix, eco-floorplan-check-fix (against the first closure and top ECO 4), scan-sim-top-fix, vt-mix-fix, top-targets-routed-fix, flat timing, scan-enable timing, handoff-fix |
 | Surviving mutants (`make survivor-proofs`) | 13 and 98 proved equivalent at the outputs, 28 under the frame protocol; 15 cannot show in Verilator (design review, Surviving mutants) |
 
-Not yet run: the release run. One `make release` is estimated at about seven hours on this 15-core machine: the rebuild of 1.0 alone reached top ECO 3 in 5 h 12 min beside other work, and the fix adds one full detailed route of the top (a second only when the mend stage has a net to mend) and one sign-off run of the top. The fix is judged with `--release` against the record of fix run 3. A stopped run can be started again in the same clone, and keeps every stage whose inputs have not changed. A first invocation at 904e1a8 was stopped in the fix ECO, after SIGNOFF PASS with the release bars on pfp_part, pfp_part_eco and pfp_top (runs/release-1.1.rst). Its late kit ECO DEFs are byte for byte those of rebuild 6. It gave no exit status, so it is not the release run.
+The release run of 1.1 (runs/release-1.1.rst): `make release NUM_CORES=8 SIGNOFF_JOBS=2` at 3d85d91, in a clone beside the specification's lock with an empty HOME. It started at 21:00 UTC, ended after 4 h 50 min with exit status 0, and left build/signoff/failed.txt empty.
+
+| Configuration | `--release` in the release run of 1.1 |
+| --- | --- |
+| `pfp_part`, first closure | SIGNOFF PASS, 29 checks |
+| `pfp_part_eco`, late kit ECO | SIGNOFF PASS, 30 checks |
+| `pfp_top`, first closure | SIGNOFF PASS, 30 checks |
+| `pfp_top_eco`, late kit ECO | SIGNOFF PASS, 31 checks |
+| `pfp_top_fix`, functional ECO of 1.1 | SIGNOFF PASS, 32 checks |
+
+- Kept by stamp, from a first invocation at 904e1a8 with the same inputs: the kit update, the partition's first closure, its late kit ECO and both sets of views, and the fix's synthesis.
+- Built in the run: the top's first closure from synthesis, its late kit ECO and the fix ECO. A second invocation at d7f1961 had been stopped after a minute, because the top flow's stamps held make release's sign-off settings (design review H6, fixed at 3d85d91).
+- The top's first-closure DEF, the late kit ECO's DEF and the fix build's DEF are byte for byte those of the first invocation, rebuild 6 and fix run 3. Every sign-off figure equals theirs.
+- The hand-off folders of the three builds, the integration note's tables and the layout picture were made by the same run.
 
 ## Targets and measured results
 
-All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff` from a clean checkout, started at c6e394b and moved to 88b2cd7 before any stage that reads the files changed between them had started (the RTL of 5dd8efe, frozen). They are partition run 13, top run 11, partition ECO 5 and top ECO 3; the first three have the same figures as partition run 12, top run 10 and partition ECO 4 of clean-checkout run 4. The fix build's column is from fix run 3 at 6a94cfc (runs/fix-3.rst), the functional ECO on top ECO 4 of clean-checkout rebuild 6, whose figures equal top ECO 3's. Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
+All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff` from a clean checkout, started at c6e394b and moved to 88b2cd7 before any stage that reads the files changed between them had started (the RTL of 5dd8efe, frozen). They are partition run 13, top run 11, partition ECO 5 and top ECO 3; the first three have the same figures as partition run 12, top run 10 and partition ECO 4 of clean-checkout run 4. The fix build's column is from the release run of 1.1 at 3d85d91 (runs/release-1.1.rst), whose sign-off of all five configurations gave the same figures as these runs and as fix run 3 at 6a94cfc (runs/fix-3.rst). Figures marked (typ) rest on the SRAM macros' typical-only views, derated by 10%. Cell counts are the specification's estimates, not limits.
 
-| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Top, fix build (fix run 3) | Status |
+| Target | Required | Partition, first closure | Top, first closure | Partition, post-ECO | Top, post-ECO | Top, fix build (release 1.1) | Status |
 | --- | --- | --- | --- | --- | --- | --- | --- |
 | Core clock setup, SS | 952 ps, 29 ps uncertainty, 5% OCV | +10.0 ps (typ) | +17.5 ps | +9.0 ps (typ) | +8.2 ps | +7.5 ps | met |
 | Hold, SS / TT / FF | 8 ps uncertainty | +20.3 / +12.3 / +2.6 ps (typ) | +17.3 / +18.2 / +5.6 ps | +29.1 / +16.1 / +7.7 ps (typ) | +20.0 / +18.2 / +9.2 ps | +17.4 / +18.4 / +9.6 ps | met |
@@ -66,7 +79,7 @@ All figures are from clean-checkout run 5 (runs/clean-5.rst): one `make signoff`
 | Scan shift simulation | every chain | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 4 chains, 2,824 flops | 36 chains, 26,282 flops | 36 chains, 26,282 flops | met |
 | Banned cells after the late kit update | none at any level | 22 AOI221x1 before the ECO | 14 AOI221x1 before the ECO | 0 (22 rebuilt) | 0, the partition's copies included | 0, the partition's copies included | met |
 | Post-ECO floorplan against the first closure | unchanged | | | unchanged | unchanged | unchanged, and unchanged against top ECO 4 | met |
-| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 30 | PASS, 31 checks (with `--record`); `--release` not run yet | met |
+| Sign-off | SIGNOFF PASS | PASS, 27 checks; `--release` PASS, 28 | PASS, 28 checks; `--release` PASS, 29 | PASS, 28 checks; `--release` PASS, 29 | PASS, 29 checks; `--release` PASS, 30 | PASS, 31 checks (with `--record`, fix run 3); `--release` PASS, 32 (the release run of 1.1) | met |
 
 ## RTL freeze
 
@@ -139,6 +152,7 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
 
 - Closed:
   - The first closure of both levels: SIGNOFF PASS, with `--release` too, from clean-checkout run 5.
+  - Release 1.1, the functional ECO of the top for design review C7: SIGNOFF PASS with the release bars on all five configurations and every own check passing, from one `make release` at 3d85d91 with exit status 0 (the release run of 1.1).
   - The late kit update of both levels by ECO: SIGNOFF PASS under the updated kit, with `--release` too, from the same run. Banned instances are zero at every level, the eight copies included, and the floorplan comparison passes at both levels.
   - Hand-off views of both builds, built by `make handoff-first` and `make handoff-eco` from the run's databases (both ended with their check passing: every folder complete, its Liberty and SPEF parsed).
   - DRC at both levels. The partition's macro-grid vias and a pdngen sliver caused top run 4's 2,872 markers.
@@ -148,10 +162,10 @@ The project needs the tools installed on the machine: OpenROAD and OpenROAD-flow
   - The run did not stay at one commit: the clone was moved from c6e394b to 88b2cd7 an hour in, before any stage that reads the changed files had started (runs/clean-5.rst). The release commit adds to 88b2cd7 records, documents, `make eco-rc-cost` and the clock-arrival lines of the hand-off's timing-model session, none of which `make signoff` reads; the hand-off folders of the run were made at 88b2cd7, without those lines.
   - Release 1.0's hand-off view of the top gives `core_clk` clock-tree arcs that stop at the partitions' clock pins, not at the top's own registers. The cause is traced and the views of later builds carry the measured latency (design review, H1).
   - Margins are thin: hold at FF is +2.6 ps in the partition (on the SRAMs' typical-only views) and +5.6 ps in the first-closure top, and the post-ECO top's worst data slew is 317.8 ps at SS (gen_bank[4] part_data[2]/D) against 320.
-  - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it. Its fix build reads SIGNOFF PASS on a rebuild (fix run 3), and its release run has not finished.
+  - Release 1.0 carries design review C7: after a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock. Release 1.1 fixes it: its release run reads SIGNOFF PASS on all five configurations, with every own check passing.
   - The fix needs the register reset to last 16 `core_clk` cycles as well as 4 `apb_pclk` cycles (integration note, Clocks and resets). In release 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks: at the ports, the patched bench fails 1.0 through the register-reset case at a slow core clock.
   - Each route of the fix ECO is a full detailed route on the first guides (35 min and 18.7 GB at 8 threads in fix run 3), and two such routes beside each other ran the machine out of memory, so `make signoff` runs two steps at a time.
-  - The scan enable is a serial chain of placement buffers through the top into each partition, not a balanced tree. In the fix build it reaches its last pin (in u_part4) 7,343.5 ps after the shift clock's edge at SS, 2,500 ps of it the input delay, which leaves 2,627.5 ps of the settle time (fix run 3, `make scan-enable-timing-fix`).
+  - The scan enable is a serial chain of placement buffers through the top into each partition, not a balanced tree. In the fix build it reaches its last pin (in u_part4) 7,343.5 ps after the shift clock's edge at SS, 2,500 ps of it the input delay, which leaves 2,627.5 ps of the settle time (the release run of 1.1 and fix run 3, `make scan-enable-timing-fix`).
   - Four mutants survive sign-off (13, 15 and 28 in the partition, 98 in the top). Two are proved equivalent, one under the frame protocol, and one is out of Verilator's reach (design review, Surviving mutants).
   - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's 24,000 and 12,000. The size check is therefore looser than the estimate.
 - `make signoff` runs independent steps side by side (SIGNOFF_JOBS, default 2), judgements at a lower priority than builds, lists every failed step in build/signoff/failed.txt, and writes its commit and exit status to build/signoff/run.txt.
