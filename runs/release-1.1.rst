@@ -106,4 +106,4 @@ Frozen against the late kit ECO's final database: 218 cells added, 9,074 nets re
 - flat-timing-fix: func setup +7.5 ps at SS and +228.2 ps at FF; func hold +17.4 ps at SS and +7.7 ps at FF; shift setup +687.1 ps at SS.
 - scan-enable-timing-fix: every one of the 3,698 and 8 x 2,867 scan-enable and clock-gate test pins settles; the least settle slack is +2,627.5 ps (u_part4 at SS), and the worst slew 214.5 ps (the top's own pins at SS).
 
-Every figure equals fix run 3's.
+The figures above equal fix run 3's.

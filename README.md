@@ -50,7 +50,7 @@ The release run of 1.1 (runs/release-1.1.rst): `make release NUM_CORES=8 SIGNOFF
 
 - Kept by stamp, from a first invocation at 904e1a8 with the same inputs: the kit update, the partition's first closure, its late kit ECO and both sets of views, and the fix's synthesis.
 - Built in the run: the top's first closure from synthesis, its late kit ECO and the fix ECO. A second invocation at d7f1961 had been stopped after a minute, because the top flow's stamps held make release's sign-off settings (design review H6, fixed at 3d85d91).
-- The top's first-closure DEF, the late kit ECO's DEF and the fix build's DEF are byte for byte those of the first invocation, rebuild 6 and fix run 3. Every sign-off figure equals theirs.
+- The top's first-closure DEF, the late kit ECO's DEF and the fix build's DEF are byte for byte those of the first invocation, rebuild 6 and fix run 3. The sign-off figures that the README gives equal theirs.
 - The hand-off folders of the three builds, the integration note's tables and the layout picture were made by the same run.
 - The commits after 3d85d91 add records and documents, and `make stamp-settings` with its place in `make ci` (2ec5fca); `make release` runs none of them.
 
