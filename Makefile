@@ -21,6 +21,7 @@ include eco/fix/function.mk
 include eco/pfp_top_fix.mk
 include scripts/scan_enable.mk
 include scripts/survivor_proofs.mk
+include grade/grade.mk
 
 # CI
 test: ci

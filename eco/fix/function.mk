@@ -23,12 +23,13 @@ FIX_ALL_RUNS   = $(shell python3 -c "import json; print(' '.join(a.replace(' ', 
 
 # SOURCES
 # A hunk that needs an offset or fuzz stops the build as well, because the
-# patches are written against the frozen files.
-define fix_patch
+# patches are written against the frozen files. Arguments: folder, patch,
+# and the step that the messages name.
+define source_patch
 	@out=$$(patch -p1 --fuzz=0 --batch --no-backup-if-mismatch -d $(1) < $(2) 2>&1); status=$$?; \
-	echo "$$out" | sed 's/^/fix-sources: /'; \
+	echo "$$out" | sed 's/^/$(3): /'; \
 	if [ $$status -ne 0 ] || echo "$$out" | grep -qi "offset\|fuzz\|failed\|reject\|reversed\|skipping"; then \
-	  echo "fix-sources: FAIL, $(2) does not apply cleanly to $(1)"; exit 1; \
+	  echo "$(3): FAIL, $(2) does not apply cleanly to $(1)"; exit 1; \
 	fi
 endef
 
@@ -41,8 +42,8 @@ fix-sources:
 	rm -rf $(fix_new)
 	mkdir -p $(fix_new)
 	cp -r rtl tb $(fix_new)/
-	$(call fix_patch,$(fix_new)/rtl,eco/fix/rtl.patch)
-	$(call fix_patch,$(fix_new)/tb,eco/fix/bench.patch)
+	$(call source_patch,$(fix_new)/rtl,eco/fix/rtl.patch,fix-sources)
+	$(call source_patch,$(fix_new)/tb,eco/fix/bench.patch,fix-sources)
 	@if [ -d $(FIX_SRC) ] && diff -r -q $(fix_new) $(FIX_SRC) > /dev/null; then \
 	  rm -rf $(fix_new); echo "fix-sources: $(FIX_SRC) is up to date"; \
 	else \

@@ -1,0 +1,109 @@
+# SPEED GRADE 1.10 GHz (release 1.2)
+# A new first closure of both levels at a core clock of 909 ps, on the
+# updated kit from synthesis on, in build folders of its own. The grade
+# builds release 1.1's RTL (the frozen RTL with eco/fix/rtl.patch, from make
+# fix-sources) and release 1.1's flow, each copied and changed by the
+# grade's patches:
+#
+#   grade/flow.patch   periods, the kit's banned cells and its files as
+#                      stage inputs, on a copy of flow/
+#   grade/rtl.patch    the grade's RTL changes, on a copy of release 1.1's
+#                      RTL (absent: none)
+#
+# Release 1.1's files are not changed by any of it. The updated kit's wire
+# estimates (setRC.tcl) and extraction rules come in through a run-time
+# platform folder, the kit's own with those two files taken from make
+# kit-update. Included from the root Makefile, so its default goal is kept.
+grade_including_goal := $(.DEFAULT_GOAL)
+
+GRADE          ?= build/grade
+GRADE_ABS       = $(abspath $(GRADE))
+GRADE_SRC       = $(GRADE)/src
+GRADE_PLATFORMS = $(GRADE_ABS)/platforms
+GRADE_KIT_DIR   = $(abspath $(KIT_UPDATE))
+GRADE_RTL_PATCH = grade/rtl.patch
+GRADE_PART_RESULTS = $(GRADE)/flow_part/results/asap7/pfp_part/base
+GRADE_TOP_RESULTS  = $(GRADE)/flow_top/results/asap7/pfp_top/base
+
+# The settings of both flows in the grade, on the flow's own command line
+GRADE_FLOW_SETTINGS = NUM_CORES=$(NUM_CORES) GRADE_KIT=$(GRADE_KIT_DIR) PLATFORM_HOME=$(GRADE_PLATFORMS)
+GRADE_PART_MAKE = $(MAKE) --no-print-directory -f $(GRADE_SRC)/flow/Makefile $(GRADE_FLOW_SETTINGS) \
+  PART_WORK=$(GRADE_ABS)/flow_part VIEWS=$(GRADE_ABS)/views
+# The top reads the grade's partition views. A trial of the top may name
+# another build's views and a work folder of its own.
+GRADE_PART_VIEWS ?= $(GRADE_ABS)/views
+GRADE_TOP_WORK   ?= $(GRADE_ABS)/flow_top
+GRADE_TOP_MAKE  = $(MAKE) --no-print-directory -f $(GRADE_SRC)/flow/pfp_top/Makefile $(GRADE_FLOW_SETTINGS) \
+  WORK=$(GRADE_TOP_WORK) PART_VIEWS=$(GRADE_PART_VIEWS)
+
+.PHONY: grade-sources grade-platform grade-designs grade-part-place grade-part-grt grade-part-check grade-part \
+  grade-top-place grade-top-grt grade-top
+
+# SOURCES
+# The copies are made in a folder of their own and take the place of the
+# last ones only when they differ, so that a stage's inputs keep their
+# content, whatever their dates.
+grade-sources: fix-sources kit-update
+	mkdir -p $(GRADE)
+	$(eval grade_new := $(GRADE)/src.$(shell echo $$$$))
+	rm -rf $(grade_new)
+	mkdir -p $(grade_new)
+	cp -r $(FIX_SRC)/rtl flow $(grade_new)/
+	$(call source_patch,$(grade_new),grade/flow.patch,grade-sources)
+	$(if $(wildcard $(GRADE_RTL_PATCH)),$(call source_patch,$(grade_new),$(GRADE_RTL_PATCH),grade-sources))
+	@if [ -d $(GRADE_SRC) ] && diff -r -q $(grade_new) $(GRADE_SRC) > /dev/null; then \
+	  rm -rf $(grade_new); echo "grade-sources: $(GRADE_SRC) is up to date"; \
+	else \
+	  rm -rf $(GRADE_SRC) && mv -T $(grade_new) $(GRADE_SRC); \
+	fi
+	$(MAKE) --no-print-directory grade-platform grade-designs
+
+# The kit's platform folder as links, with the updated kit's wire estimates
+# and extraction rules in place of the stock ones
+grade-platform: kit-update
+	rm -rf $(GRADE_PLATFORMS).new
+	mkdir -p $(GRADE_PLATFORMS).new/asap7
+	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
+	  ln -s $$entry $(GRADE_PLATFORMS).new/asap7/ || exit 1; \
+	done
+	for file in setRC.tcl rcx_patterns.rules; do \
+	  test -f $(GRADE_KIT_DIR)/$$file || { echo "grade-platform: $(GRADE_KIT_DIR)/$$file is missing"; exit 1; }; \
+	  rm $(GRADE_PLATFORMS).new/asap7/$$file && ln -s $(GRADE_KIT_DIR)/$$file $(GRADE_PLATFORMS).new/asap7/$$file || exit 1; \
+	done
+	rm -rf $(GRADE_PLATFORMS) && mv -T $(GRADE_PLATFORMS).new $(GRADE_PLATFORMS)
+
+# The grade's design files for sign-off, on the grade's RTL and at its
+# period. The partition's takes release 1.1's bench, as make fix-sources
+# gives it to the top.
+grade-designs:
+	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
+	  --out $(GRADE)/design.json
+	python3 eco/fix/design_json.py --design designs/pfp_part.json --src $(FIX_SRC) --runs $(FIX_RUNS) \
+	  --out $(GRADE)/pfp_part_fix.json
+	python3 grade/design_json.py --design $(GRADE)/pfp_part_fix.json --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
+	  --out $(GRADE)/pfp_part.json
+
+# PARTITION
+grade-part-place: grade-sources
+	$(GRADE_PART_MAKE) part-place
+
+grade-part-grt: grade-sources
+	$(GRADE_PART_MAKE) part-grt
+
+grade-part-check: grade-sources
+	$(GRADE_PART_MAKE) part-check
+
+grade-part: grade-sources
+	$(GRADE_PART_MAKE) part-views
+
+# TOP
+grade-top-place: grade-sources
+	$(GRADE_TOP_MAKE) place place_report
+
+grade-top-grt: grade-sources
+	$(GRADE_TOP_MAKE) grt grt_report
+
+grade-top: grade-part
+	$(GRADE_TOP_MAKE) final final_report
+
+.DEFAULT_GOAL := $(grade_including_goal)
