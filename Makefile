@@ -22,11 +22,12 @@ include eco/pfp_top_fix.mk
 include scripts/scan_enable.mk
 include scripts/survivor_proofs.mk
 include grade/grade.mk
+include grade/floorplan.mk
 
 # CI
 test: ci
 
-ci: model-test vectors-check fourstate survivor-proofs eco-guards stamp-settings function-ci fix-ci part-check part-targets early-ci
+ci: model-test vectors-check fourstate survivor-proofs eco-guards stamp-settings function-ci fix-ci part-check part-targets early-ci grade-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)

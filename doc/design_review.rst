@@ -186,6 +186,12 @@ H6   minor    The top flow's stage stamps took in the         Each command-line 
               (FIX_SIGNOFF_FLAGS, and SIGNOFF_EXTRA's steps   hand-off settings are left out, so make         on the top flow Makefile
               after the first), so a changed list of steps    release and make signoff stamp the top as a     of 904e1a8; the release
               built the top again from synthesis.             direct call does (3d85d91).                     run of 1.1
+H7   serious  The floorplan's hub pattern for the count       The speed grade's floorplan braces the          Speed grade trial: -106.2
+              FIFOs matched no instance: Tcl's list parsing   pattern, matches names without escapes and      ps before, -14.1 ps after
+              took its backslashes, and the names keep        stops on a pattern that matches nothing. The    at placement (merge path
+              theirs. Releases 1.0 and 1.1 placed the FIFOs   FIFOs then sit beside the merge. Releases 1.0   +31.4 ps); runs/grade-
+              beside their partitions, 250 to 300 um from     and 1.1 stay as built, since they met timing    trial.rst
+              the merge.                                      with the FIFOs where they were.
 ==== ======== =============================================== =============================================== ==========================
 
 Surviving mutants

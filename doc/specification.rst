@@ -267,3 +267,44 @@ Scan enable settles in shift mode              ``make scan-enable-timing-fix``
 ============================================== ==========================================================
 
 The counts of cells added, removed, resized and moved, and of nets routed again, come from sign-off's frozen figures and the ECO's change report (build/eco_fix/6_final_changes.rpt), and are recorded with the run.
+
+Speed grade 1.10 GHz (release 1.2)
+----------------------------------
+
+Release 1.2 is a faster grade of the same die for a faster module: ``core_clk`` at 909 ps at SS 0.63 V 100 C, so a row segment every 65.5 ns and a frame every 33.5 us (29.8 kHz, against 28.5 kHz). The function, the ports, the throughput in clocks and the test modes are release 1.1's, and the grade drops into the same module stack, so its footprint is release 1.1's too. It is a new first closure of both levels on the updated kit from synthesis on, not an ECO. Release 1.1 stays buildable as it is.
+
+- The grade builds release 1.1's RTL (the frozen RTL with the fix's patch) and release 1.1's flow, each copied to build/grade/src by ``make grade-sources`` and changed there by the grade's patches: grade/flow.patch for the flow and grade/rtl.patch for the RTL, where a report shows that implementation alone cannot close a path. The copies are used only when they differ from the last ones, so a stage is redone only when the content of its inputs changes.
+- The updated kit comes in from synthesis on. Its banned cells are in every flow's list of barred cells, and a run-time platform folder (build/grade/platforms) gives every estimate and extraction the raised capacitance.
+- The partition's port budgets follow its period: 55% of 909 ps outside (500 ps) and 45% inside. The top's port budgets stay in absolute time (``pix_`` 340 ps, ``axis_`` 430 ps, ``apb_`` 5 ns), since they describe the TSV field and the link PHY.
+- In functional mode each scan port gets a fifth of its clock's period. The clock is found by query from the registers that the port reaches, or that reach it, and not by chain number. A port that reaches registers of both clocks stops the SDC.
+- The count FIFOs are placed in the hub's north half beside the merge, as the floorplan has always intended. In releases 1.0 and 1.1 their membership pattern matched no instance (the design review, H7), so they were placed beside their partitions, 250 to 300 um from the merge.
+
+The grade has these targets, each at 909 ps.
+
+============================================== ==========================================================
+Target                                         Measured by
+============================================== ==========================================================
+Every target of release 1.1 at 909 ps: setup   signoff/pfp_part_1100.toml and signoff/pfp_top_1100.toml
+at SS with 29 ps uncertainty and 5% OCV in     (the specification's locked limits with every func clock at
+both modes, hold with 8 ps at SS, TT and FF,   0.909 ns), with ``--release``
+port-register skew at most 45.5 ps, clock pin
+slew at every pin of the tree at every corner
+and mode, data slew 320 ps, IR 0.5% and 2.0%,
+layers, DRC and LVS, 72 clocks a row
+Flat timing across the hierarchy               ``make grade-flat-timing``
+SLVT at most 28% at the top and over the die   ``make grade-vt-mix``
+No banned cell at any level, the eight copies  ``make grade-banned-check`` (0)
+included
+Floorplan as release 1.1's first closure:      ``make grade-floorplan-check`` against release 1.1's
+die, core, rows, pins and their order, macro   figures, written by grade/floorplan_reference.py from
+and partition places, keep-out, power grid     the release run of 1.1
+Partition utilization at most 60%, floorplan   ``make grade-part-targets-routed``,
+and routed targets of both levels              ``make grade-top-targets-routed``
+Scan through every flop in 36 chains at        ``make grade-scan-sim-part``, ``make grade-scan-sim-top``,
+100 MHz shift, enable settling in the shift    ``make grade-scan-enable-timing``
+period
+Four-state reset                               ``make grade-fourstate``
+Release 1.1's locked bench passes unchanged    sign-off's bench check on both configurations
+on the grade's RTL and netlists, coverage and
+mutants
+============================================== ==========================================================

@@ -106,4 +106,67 @@ grade-top-grt: grade-sources
 grade-top: grade-part
 	$(GRADE_TOP_MAKE) final final_report
 
+# CI
+# The grade's lock, design and bench, and its partition through global
+# placement with the early sign-off on it
+.PHONY: grade-ci
+grade-ci: grade-sources
+	$(SIGNOFF) run signoff/pfp_top_1100.toml --only lock,design,bench --out $(CI_OUT)/pfp_top_1100 -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_part_1100.toml --only lock,design,bench --out $(CI_OUT)/pfp_part_1100 -j $(NUM_CORES)
+	$(GRADE_PART_MAKE) part-check
+	$(SIGNOFF) run signoff/pfp_part_1100.toml --early $(GRADE_PART_RESULTS)/3_3_place_gp.odb \
+	  --out $(CI_OUT)/pfp_part_1100.early -j $(NUM_CORES)
+
+# OWN CHECKS
+# Release 1.1's checks, pointed at the grade's build, its constraints and
+# its sign-off folders
+GRADE_CHECKS       = build/checks/grade
+GRADE_SIGNOFF_PART = build/signoff/pfp_part_1100
+GRADE_SIGNOFF_TOP  = build/signoff/pfp_top_1100
+GRADE_TOP_SDC      = $(GRADE_SRC)/flow/pfp_top/constraints
+
+.PHONY: grade-fourstate grade-scan-sim-part grade-scan-sim-top grade-flat-timing grade-vt-mix \
+  grade-part-targets-routed grade-top-targets-routed grade-scan-enable-timing grade-banned-check
+
+grade-fourstate: grade-sources
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(GRADE_SRC)/rtl CHECKS=$(GRADE_CHECKS)
+
+grade-scan-sim-part:
+	$(MAKE) --no-print-directory scan-sim-part SCAN_PART_DB=$(GRADE_PART_RESULTS)/6_final.odb \
+	  SCAN_PART_CHAINS=$(GRADE_PART_RESULTS)/scan_chains.txt CHECKS=$(GRADE_CHECKS)
+
+grade-scan-sim-top:
+	$(MAKE) --no-print-directory scan-sim-top SCAN_PART_DB=$(GRADE_PART_RESULTS)/6_final.odb \
+	  SCAN_PART_CHAINS=$(GRADE_PART_RESULTS)/scan_chains.txt SCAN_TOP_DB=$(GRADE_TOP_RESULTS)/6_final.odb \
+	  SCAN_TOP_CHAINS=$(GRADE_TOP_RESULTS)/scan_chains.txt \
+	  SCAN_TOP_LOG=$(GRADE)/flow_top/logs/asap7/pfp_top/base/4_1_cts.log CHECKS=$(GRADE_CHECKS)
+
+grade-flat-timing:
+	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(GRADE_SIGNOFF_PART) SIGNOFF_TOP=$(GRADE_SIGNOFF_TOP) \
+	  FLAT_SDC_FUNC=$(GRADE_TOP_SDC)/pfp_top.sdc FLAT_SDC_SHIFT=$(GRADE_TOP_SDC)/pfp_top_shift.sdc \
+	  FLAT_REPORTS=$(GRADE_CHECKS)/flat_timing
+
+grade-vt-mix:
+	$(MAKE) --no-print-directory vt-mix VT_NETLISTS="$(GRADE_PART_RESULTS)/6_final.v $(GRADE_TOP_RESULTS)/6_final.v"
+
+# The partition's utilization follows from the released outline, at most 60%
+grade-part-targets-routed:
+	PART_UTILIZATION_LIMIT=60 $(MAKE) --no-print-directory part-targets-routed \
+	  ROUTED_PART_DB=$(GRADE_PART_RESULTS)/6_final.odb ROUTED_PART_CHAINS=$(GRADE_PART_RESULTS)/scan_chains.txt \
+	  ROUTED_PART_FLOOR_MK=$(GRADE_SRC)/flow/pfp_part/floorplan.mk CHECKS=$(GRADE_CHECKS)
+
+grade-top-targets-routed:
+	$(MAKE) --no-print-directory top-targets-routed ROUTED_TOP_DB=$(GRADE_TOP_RESULTS)/6_final.odb \
+	  ROUTED_TOP_CONFIG=$(abspath $(GRADE_SRC))/flow/pfp_top/config.mk ROUTED_TOP_SETTINGS="PLATFORM_HOME=$(GRADE_PLATFORMS)" \
+	  TOP_PART_VIEWS=$(GRADE_ABS)/views TARGETS_WORK=$(CURDIR)/$(GRADE_CHECKS)/targets
+
+grade-scan-enable-timing:
+	$(MAKE) --no-print-directory scan-enable-timing SIGNOFF_PART=$(GRADE_SIGNOFF_PART) SIGNOFF_TOP=$(GRADE_SIGNOFF_TOP) \
+	  SCAN_ENABLE_PART_SDC=$(GRADE_SRC)/flow/pfp_part/constraints.sdc SCAN_ENABLE_TOP_SDC=$(GRADE_TOP_SDC)/pfp_top_shift.sdc \
+	  SCAN_ENABLE_REPORTS=$(GRADE_CHECKS)/scan_enable
+
+grade-banned-check:
+	$(MAKE) --no-print-directory eco-banned-check ECO_PART_DB=$(GRADE_PART_RESULTS)/6_final.odb \
+	  ECO_TOP_DB=$(GRADE_TOP_RESULTS)/6_final.odb
+
 .DEFAULT_GOAL := $(grade_including_goal)

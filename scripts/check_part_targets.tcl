@@ -45,8 +45,9 @@ puts [format "outline: %.2f x %.2f um, aspect %.2f, utilization %.1f%%" $width $
 if {$aspect > 1.25} {
   fail outline [format "aspect %.2f is above 1.25" $aspect]
 }
-if {$utilization > 54.0} {
-  fail utilization [format "%.1f%% is above the 54%% target" $utilization]
+set utilization_limit [expr {[info exists ::env(PART_UTILIZATION_LIMIT)] ? $::env(PART_UTILIZATION_LIMIT) : 54.0}]
+if {$utilization > $utilization_limit} {
+  fail utilization [format "%.1f%% is above the %.0f%% target" $utilization $utilization_limit]
 }
 if {$macro_count != 4} {
   fail macro "$macro_count macros, not 4"

@@ -141,17 +141,20 @@ TOP_PART_VIEWS     ?= $(CURDIR)/build/views
 TARGETS_WORK       ?= $(CURDIR)/$(CHECKS)/targets
 FLOW_HOME          ?= /opt/orfs/flow
 
+ROUTED_PART_FLOOR_MK ?= flow/pfp_part/floorplan.mk
+ROUTED_TOP_CONFIG    ?= $(CURDIR)/flow/pfp_top/config.mk
+ROUTED_TOP_SETTINGS  ?=
 part-targets-routed:
 	mkdir -p $(CHECKS)/targets
-	PART_DB=$(ROUTED_PART_DB) PART_CHAINS=$(ROUTED_PART_CHAINS) PART_FLOOR_MK=flow/pfp_part/floorplan.mk PART_ROUTED=1 \
+	PART_DB=$(ROUTED_PART_DB) PART_CHAINS=$(ROUTED_PART_CHAINS) PART_FLOOR_MK=$(ROUTED_PART_FLOOR_MK) PART_ROUTED=1 \
 	  openroad -exit -no_init -threads 4 scripts/check_part_targets.tcl > $(CHECKS)/targets/part_routed.log 2>&1; \
 	  status=$$?; cat $(CHECKS)/targets/part_routed.log; exit $$status
 
 top-targets-routed:
 	mkdir -p $(TARGETS_WORK)
 	ODB_FILE=$(abspath $(ROUTED_TOP_DB)) TOP_ROUTED=1 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
-	  DESIGN_CONFIG=$(CURDIR)/flow/pfp_top/config.mk WORK_HOME=$(TARGETS_WORK) NUM_CORES=4 \
-	  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) \
+	  DESIGN_CONFIG=$(ROUTED_TOP_CONFIG) WORK_HOME=$(TARGETS_WORK) NUM_CORES=4 \
+	  PART_VIEWS=$(abspath $(TOP_PART_VIEWS)) $(ROUTED_TOP_SETTINGS) \
 	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/check_floorplan.tcl RUN_LOG_NAME_STEM=check_floorplan_routed
 
 .DEFAULT_GOAL := $(including_goal)
