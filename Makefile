@@ -183,8 +183,10 @@ fourstate-fix: fix-sources
 # Two at a time: a top's detailed route takes about 17 GB, and a second
 # route beside it with the judgements ran the machine out of memory.
 SIGNOFF_JOBS   ?= 2
-SIGNOFF_FAILED := $(SIGNOFF_OUT)/failed.txt
-SIGNOFF_RUN    := $(SIGNOFF_OUT)/run.txt
+SIGNOFF_FAILED ?= $(SIGNOFF_OUT)/failed.txt
+SIGNOFF_RUN    ?= $(SIGNOFF_OUT)/run.txt
+SIGNOFF_GOAL   ?= so-all
+SIGNOFF_DONE   ?= both levels, all three builds and every own check passed
 SUBMAKE        := $(MAKE) -j1 --no-print-directory
 
 .PHONY: so-all so-part so-top so-kit so-eco-part so-eco-top so-fix-sources so-fix-synth so-fix
@@ -260,12 +262,12 @@ signoff:
 	   echo "flags: NUM_CORES=$(NUM_CORES) SIGNOFF_JOBS=$(SIGNOFF_JOBS) SIGNOFF_FLAGS=$(SIGNOFF_FLAGS) FIX_SIGNOFF_FLAGS=$(FIX_SIGNOFF_FLAGS)"; \
 	   echo "extra steps: $(SIGNOFF_EXTRA)"; \
 	   echo "started $$(date -u +%FT%TZ)"; } > $(SIGNOFF_RUN)
-	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) so-all || true
+	@$(MAKE) --no-print-directory -k -j $(SIGNOFF_JOBS) $(SIGNOFF_GOAL) || true
 	@grep -q "^commit $$(git rev-parse HEAD 2>/dev/null || echo none)$$" $(SIGNOFF_RUN) || echo commit-moved >> $(SIGNOFF_FAILED)
 	@status=0; [ -s $(SIGNOFF_FAILED) ] && status=1; \
 	  { echo "ended $$(date -u +%FT%TZ)"; echo "failed: $$(cat $(SIGNOFF_FAILED) | tr '\n' ' ')"; echo "exit status $$status"; } >> $(SIGNOFF_RUN); \
 	  if [ $$status -ne 0 ]; then echo "signoff: FAIL in" $$(cat $(SIGNOFF_FAILED)); exit 1; fi
-	@echo "signoff: both levels, all three builds and every own check passed"
+	@echo "signoff: $(SIGNOFF_DONE)"
 
 # RELEASE
 # make signoff with the release bars, which compare the figures with
@@ -299,3 +301,5 @@ layout-image:
 	  WORK_HOME=$(CURDIR)/build/image/work NUM_CORES=4 PART_VIEWS=$(CURDIR)/build/views_eco \
 	  run RUN_SCRIPT=$(CURDIR)/flow/pfp_top/image.tcl RUN_LOG_NAME_STEM=route_image
 	cp build/image/pfp_top_route.png doc/images/pfp_top_route.png
+
+include grade/signoff.mk

@@ -57,7 +57,12 @@ handoff_pfp_top_shift_sdc  := $(CURDIR)/flow/pfp_top/constraints/pfp_top_shift.s
 
 # Arguments: build, level
 handoff_views_libs = $(foreach corner,$(HANDOFF_CORNERS),$(handoff_$(1)_views)/pfp_part_$(corner).lib)
-handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/$(2)/config.mk \
+# A build may name a flow folder of its own (handoff_BUILD_flow), settings
+# of its own (handoff_BUILD_settings) and SDCs of its own
+# (handoff_BUILD_LEVEL_MODE_sdc).
+handoff_sdc = $(or $(handoff_$(1)_$(2)_$(3)_sdc),$(handoff_$(2)_$(3)_sdc))
+handoff_orfs = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(or $(handoff_$(1)_flow),$(CURDIR)/flow)/$(2)/config.mk $(handoff_$(1)_settings) \
   WORK_HOME=$(HANDOFF)/work/$(1)/$(2) PART_VIEWS=$(handoff_$(1)_views) \
   HANDOFF_DB=$(handoff_$(1)_$(2)).odb HANDOFF_OUT=$(HANDOFF)/$(1)/$(2)
 
@@ -111,9 +116,9 @@ define handoff_mode
 handoff-$(1)-$(2)-$(3): handoff-$(1)-$(2)-views
 	$(HANDOFF_STAGE) --name handoff-$(1)-$(2)-$(3) --stamp $(HANDOFF)/stamps/$(1)-$(2)-$(3) \
 	  --after $(HANDOFF)/stamps/$(1)-$(2)-views \
-	  --inputs $(handoff_$(2)_$(3)_sdc) $(HANDOFF_SCRIPTS)/constraints.tcl /opt/signoff/sdc.tcl \
+	  --inputs $(call handoff_sdc,$(1),$(2),$(3)) $(HANDOFF_SCRIPTS)/constraints.tcl /opt/signoff/sdc.tcl \
 	  --outputs $(HANDOFF)/$(1)/$(2)/$(2)_$(3).sdc -- \
-	  $(call handoff_orfs,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SDC=$(handoff_$(2)_$(3)_sdc) \
+	  $(call handoff_orfs,$(1),$(2)) HANDOFF_MODE=$(3) HANDOFF_SDC=$(call handoff_sdc,$(1),$(2),$(3)) \
 	    run RUN_SCRIPT=$(HANDOFF_SCRIPTS)/constraints.tcl RUN_LOG_NAME_STEM=sdc_$(3)
 endef
 

@@ -106,6 +106,40 @@ grade-top-grt: grade-sources
 grade-top: grade-part
 	$(GRADE_TOP_MAKE) final final_report
 
+# HAND-OFF VIEWS
+# The hand-off of flow/handoff.mk for the grade's build, with the grade's
+# flow, platform and constraints
+handoff_grade_pfp_part := $(GRADE_ABS)/flow_part/results/asap7/pfp_part/base/6_final
+handoff_grade_pfp_top  := $(GRADE_ABS)/flow_top/results/asap7/pfp_top/base/6_final
+handoff_grade_views    := $(GRADE_ABS)/views
+handoff_grade_rules    := $(GRADE_KIT_DIR)/rcx_patterns.rules
+handoff_grade_title    := speed grade
+handoff_grade_flow     := $(abspath $(GRADE_SRC))/flow
+handoff_grade_settings := PLATFORM_HOME=$(GRADE_PLATFORMS)
+handoff_grade_signoff_pfp_part := pfp_part_1100
+handoff_grade_signoff_pfp_top  := pfp_top_1100
+handoff_grade_pfp_part_func_sdc  := $(handoff_grade_flow)/pfp_part/constraints.sdc
+handoff_grade_pfp_part_shift_sdc := $(handoff_grade_flow)/pfp_part/constraints.sdc
+handoff_grade_pfp_top_func_sdc   := $(handoff_grade_flow)/pfp_top/constraints/pfp_top.sdc
+handoff_grade_pfp_top_shift_sdc  := $(handoff_grade_flow)/pfp_top/constraints/pfp_top_shift.sdc
+
+$(eval $(call handoff_inputs,grade))
+$(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,grade,$(level))))
+
+.PHONY: grade-handoff grade-layout-image
+grade-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-grade-$(level))
+	$(call handoff_check,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/grade/$(level)))
+
+# The grade's routed top, as the README shows it
+grade-layout-image:
+	mkdir -p $(GRADE)/image
+	QT_QPA_PLATFORM=offscreen ODB_FILE=$(GRADE_ABS)/flow_top/results/asap7/pfp_top/base/6_final.odb \
+	  IMAGE=$(GRADE_ABS)/image/pfp_top_1100_route.png IMAGE_RESOLUTION=0.5 $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+	  DESIGN_CONFIG=$(handoff_grade_flow)/pfp_top/config.mk PLATFORM_HOME=$(GRADE_PLATFORMS) \
+	  WORK_HOME=$(GRADE_ABS)/image/work NUM_CORES=4 PART_VIEWS=$(GRADE_ABS)/views \
+	  run RUN_SCRIPT=$(handoff_grade_flow)/pfp_top/image.tcl RUN_LOG_NAME_STEM=route_image
+	cp $(GRADE)/image/pfp_top_1100_route.png doc/images/pfp_top_1100_route.png
+
 # CI
 # The grade's lock, design and bench, and its partition through global
 # placement with the early sign-off on it
