@@ -196,3 +196,29 @@ Physical
 - The TSV keep-out (x = 100.656 to 201.312 um, y = 0 to 62.91 um of the 503.28 x 251.64 um die) carries no cell and no metal on any layer.
 - Signals use M1 to M7. M8 and M9 carry power only, from the M9 bump array of 40 um pitch per rail.
 - Static IR drop inside the die is budgeted at 2.5% per rail, so the supply network outside the die must hold its own drop apart from that.
+
+Speed grade 1.10 GHz (release 1.2)
+----------------------------------
+
+The grade runs ``core_clk`` at 909 ps and drops into the same module stack. Its footprint is release 1.1's: die and core outlines, TSV keep-out, pin sides, positions and order, bump grid, partition and macro places and the power grid (``make grade-floorplan-check`` compares them with release 1.1's first closure). Its hand-off folders are ``build/handoff/grade/pfp_part`` and ``build/handoff/grade/pfp_top`` (``make grade-handoff``), with the same files as above.
+
+What changes for integration is the clock and the budgets that follow it:
+
+- ``core_clk`` at 909 ps at SS, so a row segment every 65.5 ns and a frame every 33.5 us (29.8 kHz).
+- In ``func``, the scan ports on ``core_clk`` have 182 ps, and ``core_rst_n`` and the paths between the clocks are bounded to 909 ps. A scan port's clock is that of the registers it reaches, which gives release 1.1's assignment (chains 0 to 34 on ``core_clk``, chain 35 on ``apb_pclk``).
+- The partition's data ports have 500 ps outside (55% of the period).
+- The ``pix_``, ``axis_`` and ``apb_`` budgets are unchanged, since they describe the TSV field and the link PHY.
+
+The grade's clock arrivals and power come from its own build, written by ``make grade-handoff-note``.
+
+.. grade clock table begin
+
+The grade's clock table has not been written yet.
+
+.. grade clock table end
+
+.. grade power table begin
+
+The grade's power table has not been written yet.
+
+.. grade power table end

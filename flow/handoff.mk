@@ -196,11 +196,12 @@ handoff-fix: $(foreach level,$(HANDOFF_LEVELS),handoff-fix-$(level))
 HANDOFF_TABLE_BUILD ?= first
 HANDOFF_NOTE        ?= $(CURDIR)/doc/integration.rst
 HANDOFF_CLOCK_RUN   ?= the $(handoff_$(HANDOFF_TABLE_BUILD)_title)
+HANDOFF_CLOCK_MARK  ?= clock table
 
 .PHONY: handoff-clock-table
 handoff-clock-table:
 	python3 $(HANDOFF_SCRIPTS)/clock_table.py $(HANDOFF)/$(HANDOFF_TABLE_BUILD) --run "$(HANDOFF_CLOCK_RUN)" \
-	  --out $(HANDOFF)/$(HANDOFF_TABLE_BUILD)/clock_arrivals.rst $(if $(HANDOFF_NOTE),--note $(HANDOFF_NOTE))
+	  --out $(HANDOFF)/$(HANDOFF_TABLE_BUILD)/clock_arrivals.rst $(if $(HANDOFF_NOTE),--note $(HANDOFF_NOTE) --mark "$(HANDOFF_CLOCK_MARK)")
 
 # POWER TABLE
 # The note's power and supply tables, from each level's sign-off folder of
@@ -208,12 +209,13 @@ handoff-clock-table:
 # feed points. HANDOFF_POWER_RUN names the run in the note.
 HANDOFF_SIGNOFF   ?= $(CURDIR)/build/signoff
 HANDOFF_POWER_RUN ?= the $(handoff_$(HANDOFF_TABLE_BUILD)_title)
+HANDOFF_POWER_MARK ?= power table
 
 .PHONY: handoff-power-table
 handoff-power-table:
 	python3 $(CURDIR)/scripts/handoff_power/power_table.py \
 	  $(foreach level,$(HANDOFF_LEVELS),--level $(level)=$(HANDOFF_SIGNOFF)/$(handoff_$(HANDOFF_TABLE_BUILD)_signoff_$(level)),$(HANDOFF)/$(HANDOFF_TABLE_BUILD)/$(level)/$(level).lef) \
 	  --sources $(CURDIR)/signoff/$(handoff_$(HANDOFF_TABLE_BUILD)_signoff_pfp_top).toml --run "$(HANDOFF_POWER_RUN)" \
-	  --out $(HANDOFF)/$(HANDOFF_TABLE_BUILD)/power.rst $(if $(HANDOFF_NOTE),--note $(HANDOFF_NOTE))
+	  --out $(HANDOFF)/$(HANDOFF_TABLE_BUILD)/power.rst $(if $(HANDOFF_NOTE),--note $(HANDOFF_NOTE) --mark "$(HANDOFF_POWER_MARK)")
 
 .DEFAULT_GOAL := $(handoff_including_goal)

@@ -130,6 +130,15 @@ $(foreach level,$(HANDOFF_LEVELS),$(eval $(call handoff_level,grade,$(level))))
 grade-handoff: $(foreach level,$(HANDOFF_LEVELS),handoff-grade-$(level))
 	$(call handoff_check,$(foreach level,$(HANDOFF_LEVELS),$(HANDOFF)/grade/$(level)))
 
+# The integration note's clock and power tables of the grade, between marks
+# of their own
+GRADE_NOTE_RUN ?= the grade's build
+.PHONY: grade-handoff-note
+grade-handoff-note:
+	$(MAKE) --no-print-directory handoff-clock-table handoff-power-table HANDOFF_TABLE_BUILD=grade \
+	  HANDOFF_CLOCK_MARK="grade clock table" HANDOFF_POWER_MARK="grade power table" \
+	  HANDOFF_CLOCK_RUN="$(GRADE_NOTE_RUN)" HANDOFF_POWER_RUN="$(GRADE_NOTE_RUN)"
+
 # The grade's routed top, as the README shows it
 grade-layout-image:
 	mkdir -p $(GRADE)/image

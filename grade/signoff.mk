@@ -2,8 +2,9 @@
 grade_signoff_goal := $(.DEFAULT_GOAL)
 
 # RELEASE
-GRADE_RELEASE_STEPS := grade-handoff grade-layout-image
+GRADE_RELEASE_STEPS := grade-handoff grade-handoff-note grade-layout-image
 $(eval $(call judge,grade-handoff,so-grade-top))
+$(eval $(call judge,grade-handoff-note,so-grade-handoff so-signoff-part-1100 so-signoff-top-1100))
 $(eval $(call judge,grade-layout-image,so-grade-top))
 
 # SIGN-OFF

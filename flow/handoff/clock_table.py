@@ -11,8 +11,7 @@ LEVELS = ("pfp_part", "pfp_top")
 CORNERS = ("slow", "typical", "fast")
 COLUMNS = ("clock", "sinks", "count", "earliest_ps", "latest_ps", "earliest_fall_ps", "latest_fall_ps")
 BLOCKS = {"pfp_part": "SRAM", "pfp_top": "partition"}
-BEGIN = ".. clock table begin"
-END = ".. clock table end"
+MARK = "clock table"
 
 
 class TableError(Exception):
@@ -101,13 +100,14 @@ def render(rows):
     return "\n".join([rule, line(header), rule, *(line(row) for row in cells), rule]) + "\n"
 
 
-def replace_in_note(note, table):
+def replace_in_note(note, table, mark=MARK):
+    begin, end = f".. {mark} begin", f".. {mark} end"
     text = note.read_text()
-    pattern = re.compile(rf"^{re.escape(BEGIN)}\n(.*?)^{re.escape(END)}\n", re.M | re.S)
+    pattern = re.compile(rf"^{re.escape(begin)}\n(.*?)^{re.escape(end)}\n", re.M | re.S)
     found = pattern.findall(text)
     if len(found) != 1:
-        raise TableError(f"{note}: expected one block between '{BEGIN}' and '{END}', found {len(found)}")
-    note.write_text(pattern.sub(lambda match: f"{BEGIN}\n\n{table}\n{END}\n", text))
+        raise TableError(f"{note}: expected one block between '{begin}' and '{end}', found {len(found)}")
+    note.write_text(pattern.sub(lambda match: f"{begin}\n\n{table}\n{end}\n", text))
 
 
 def main():
@@ -115,6 +115,7 @@ def main():
     parser.add_argument("folder", type=pathlib.Path, help="one build's hand-off folder, such as build/handoff/first")
     parser.add_argument("--out", type=pathlib.Path, required=True, help="RST table to write")
     parser.add_argument("--note", type=pathlib.Path, help="note whose marked table is replaced")
+    parser.add_argument("--mark", default=MARK, help="name of the note's marks, '.. NAME begin' and '.. NAME end'")
     parser.add_argument("--run", required=True, help="the build and run of the views, as the note names them")
     args = parser.parse_args()
     try:
@@ -124,7 +125,7 @@ def main():
         table = f"From the hand-off views of {args.run}.\n\n" + render(rows)
         args.out.write_text(table)
         if args.note:
-            replace_in_note(args.note, table)
+            replace_in_note(args.note, table, args.mark)
     except TableError as error:
         sys.exit(f"clock_table: {error}")
     print(f"clock_table: {len(rows)} rows written to {args.out}" + (f" and {args.note}" if args.note else ""))

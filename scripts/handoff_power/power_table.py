@@ -8,8 +8,7 @@ import re
 import sys
 import tomllib
 
-BEGIN = ".. power table begin"
-END = ".. power table end"
+MARK = "power table"
 RAILS = ("VDD", "VSS")
 
 
@@ -224,12 +223,13 @@ def render(levels, pins, bumps, run):
     return "\n".join(parts)
 
 
-def replace_in_note(note, table):
+def replace_in_note(note, table, mark=MARK):
+    begin, end = f".. {mark} begin", f".. {mark} end"
     text = note.read_text()
-    pattern = re.compile(rf"^{re.escape(BEGIN)}\n(.*?)^{re.escape(END)}\n", re.M | re.S)
+    pattern = re.compile(rf"^{re.escape(begin)}\n(.*?)^{re.escape(end)}\n", re.M | re.S)
     if len(pattern.findall(text)) != 1:
-        raise TableError(f"{note}: expected one block between '{BEGIN}' and '{END}'")
-    note.write_text(pattern.sub(lambda match: f"{BEGIN}\n\n{table}\n{END}\n", text))
+        raise TableError(f"{note}: expected one block between '{begin}' and '{end}'")
+    note.write_text(pattern.sub(lambda match: f"{begin}\n\n{table}\n{end}\n", text))
 
 
 def main():
@@ -241,6 +241,7 @@ def main():
     parser.add_argument("--run", required=True, help="the run that the figures come from, as the note names it")
     parser.add_argument("--out", type=pathlib.Path, required=True)
     parser.add_argument("--note", type=pathlib.Path, help="note whose marked power tables are replaced")
+    parser.add_argument("--mark", default=MARK, help="name of the note's marks, '.. NAME begin' and '.. NAME end'")
     args = parser.parse_args()
     try:
         levels = {}
@@ -253,7 +254,7 @@ def main():
         table = render(levels, pins, read_bumps(args.sources), args.run)
         args.out.write_text(table)
         if args.note:
-            replace_in_note(args.note, table)
+            replace_in_note(args.note, table, args.mark)
     except (TableError, OSError, ValueError, KeyError, TypeError, tomllib.TOMLDecodeError) as error:
         sys.exit(f"power_table: {error}")
     print(f"power_table: {', '.join(levels)} written to {args.out}" + (f" and {args.note}" if args.note else ""))
