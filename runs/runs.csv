@@ -96,3 +96,10 @@ release-1.1-pfp_part_eco,pfp_part,3d85d91,sign-off,9.0,,7.7,,0,3344.5,25251,rele
 release-1.1-pfp_top,pfp_top,3d85d91,sign-off,17.5,,5.6,,0,2965.3,19489,release run of 1.1; top first closure built again from synthesis; DEF equal to the first invocation; SIGNOFF PASS --release 30 checks
 release-1.1-pfp_top_eco,pfp_top,3d85d91,sign-off,8.2,,9.2,,0,2995.1,19660,release run of 1.1; late kit ECO built again; DEF equal to top ECO 4; SIGNOFF PASS --release 31 checks
 release-1.1-pfp_top_fix,pfp_top,3d85d91,sign-off,7.5,,9.6,,0,3008.0,19703,release run of 1.1; fix ECO built again; DEF equal to fix run 3; SIGNOFF PASS --release 32 checks; exit status 0
+grade-trial,pfp_part,dd262bc,detailed placement,2.5,0,-12.2,,,3056.4,22386,909 ps on the updated kit; hold with ideal clocks
+grade-trial,pfp_part,dd262bc,global route,-3.2,-5.2,10.0,0,,3373.1,25550,fanout split at 50; nine pins of one net at 327 to 337 ps of slew
+grade-trial,pfp_top,dd262bc,detailed placement,-106.2,-1850.1,-34.1,,,2558.5,17099,release 1.1 post-ECO partition views; count FIFOs outside the hub; fast-corner hold with ideal clocks
+grade-trial,pfp_top,9e9c343,detailed placement,-14.1,-29.2,-34.1,,,2538.0,16970,FIFOs in the hub (design review H7); fast-corner hold with ideal clocks
+grade-trial,pfp_top,9e9c343,global route,-193.3,-743.9,-26.2,0,,2946.8,19459,release 1.1 post-ECO partition views; scan_in[19] to u_part4 at 1342 ps of slew
+grade-1,pfp_part,9e9c343,global route,-1.4,-2.8,10.0,0,,3386.5,25714,fanout split at 32; no slew or capacitance violation
+grade-1,pfp_part,9e9c343,sign-off,10.7,0,5.7,0,0,3386.5,25714,SIGNOFF PASS pfp_part_1100 28 checks with --record; route 0 violations in 27:55
