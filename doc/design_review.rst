@@ -192,6 +192,15 @@ H7   serious  The floorplan's hub pattern for the count       The speed grade's 
               theirs. Releases 1.0 and 1.1 placed the FIFOs   FIFOs then sit beside the merge. Releases 1.0   +31.4 ps); runs/grade-
               beside their partitions, 250 to 300 um from     and 1.1 stay as built, since they met timing    trial.rst
               the merge.                                      with the FIFOs where they were.
+H8   serious  The top's mend stage looked up a slew pin's     The grade's copy takes the net from the timer   Grade run 1: the stage
+              net in the database by the timer's name, which  by sta::sta_to_db_net and stops on a pin name   stopped on
+              has no escapes, so a pin in a generate block    that matches no pin or several.                 gen_bank[4].u_bank/
+              (gen_bank[4].u_bank/wire8011/A) stopped the                                                     wire8011/A, then mended
+              session with "invalid command name NULL".                                                       its three slew pins
+H9   minor    The flavour swaps look up cells the same way,   Not changed in the grade's flow so far; the     Read in
+              so cells of generate blocks (banks, FIFOs)      fix (sta::sta_to_db_inst) reruns every ECO      flow/scripts/
+              are skipped without a message. Release 1.1 met  stage of the top.                               flavour_swap.tcl, not run
+              its targets without them.
 ==== ======== =============================================== =============================================== ==========================
 
 Surviving mutants

@@ -21,6 +21,7 @@ def main():
     parser.add_argument("--design", required=True)
     parser.add_argument("--rtl", required=True, help="the grade's RTL folder")
     parser.add_argument("--period-ns", type=float, required=True)
+    parser.add_argument("--add", nargs="*", default=[], help="units that the grade adds, read ahead of the top")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -32,6 +33,15 @@ def main():
     bench = design["bench"]
     bench["files"] = [moved(p, args.rtl) for p in bench["files"]]
     bench["inc"] = [moved(p, args.rtl) for p in bench["inc"]]
+
+    for unit in args.add:
+        path = os.path.join(args.rtl, unit)
+        for files in (design["files"], bench["files"]):
+            tops = [i for i, p in enumerate(files) if os.path.basename(p) == f"{design['top']}.sv"]
+            if path not in files and tops:
+                files.insert(tops[0], path)
+        if path not in design["files"]:
+            sys.exit(f"design_json: {design['top']}.sv is not in {args.design}, so {unit} has no place")
 
     core = [c for c in design["clocks"] if abs(c["period_ns"] - RELEASE_CORE_PERIOD_NS) < 1e-9]
     if len(core) != 1:

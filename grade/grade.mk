@@ -22,6 +22,8 @@ GRADE_SRC       = $(GRADE)/src
 GRADE_PLATFORMS = $(GRADE_ABS)/platforms
 GRADE_KIT_DIR   = $(abspath $(KIT_UPDATE))
 GRADE_RTL_PATCH = grade/rtl.patch
+# Units that the RTL patch adds, ahead of the top in the design files
+GRADE_ADDED_UNITS = pfp_cfg_stage.sv
 GRADE_PART_RESULTS = $(GRADE)/flow_part/results/asap7/pfp_part/base
 GRADE_TOP_RESULTS  = $(GRADE)/flow_top/results/asap7/pfp_top/base
 
@@ -50,7 +52,12 @@ grade-sources: fix-sources kit-update
 	mkdir -p $(grade_new)
 	cp -r $(FIX_SRC)/rtl flow $(grade_new)/
 	$(call source_patch,$(grade_new),grade/flow.patch,grade-sources)
-	$(if $(wildcard $(GRADE_RTL_PATCH)),$(call source_patch,$(grade_new),$(GRADE_RTL_PATCH),grade-sources))
+	cp -r $(grade_new)/rtl $(grade_new)/rtl_top
+	$(call source_patch,$(grade_new)/rtl_top,$(GRADE_RTL_PATCH),grade-sources)
+	@for file in $(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pfp_part.json'))['files']))")); do \
+	  cmp -s $(grade_new)/rtl/$$file $(grade_new)/rtl_top/$$file || \
+	    { echo "grade-sources: FAIL, $(GRADE_RTL_PATCH) changes $$file, a unit of the partition"; exit 1; }; \
+	done
 	@if [ -d $(GRADE_SRC) ] && diff -r -q $(grade_new) $(GRADE_SRC) > /dev/null; then \
 	  rm -rf $(grade_new); echo "grade-sources: $(GRADE_SRC) is up to date"; \
 	else \
@@ -76,8 +83,8 @@ grade-platform: kit-update
 # period. The partition's takes release 1.1's bench, as make fix-sources
 # gives it to the top.
 grade-designs:
-	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
-	  --out $(GRADE)/design.json
+	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl_top --period-ns 0.909 \
+	  --add $(GRADE_ADDED_UNITS) --out $(GRADE)/design.json
 	python3 eco/fix/design_json.py --design designs/pfp_part.json --src $(FIX_SRC) --runs $(FIX_RUNS) \
 	  --out $(GRADE)/pfp_part_fix.json
 	python3 grade/design_json.py --design $(GRADE)/pfp_part_fix.json --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
@@ -172,7 +179,7 @@ GRADE_TOP_SDC      = $(GRADE_SRC)/flow/pfp_top/constraints
   grade-part-targets-routed grade-top-targets-routed grade-scan-enable-timing grade-banned-check
 
 grade-fourstate: grade-sources
-	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(GRADE_SRC)/rtl CHECKS=$(GRADE_CHECKS)
+	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(GRADE_SRC)/rtl_top CHECKS=$(GRADE_CHECKS)
 
 grade-scan-sim-part:
 	$(MAKE) --no-print-directory scan-sim-part SCAN_PART_DB=$(GRADE_PART_RESULTS)/6_final.odb \
