@@ -197,10 +197,10 @@ H8   serious  The top's mend stage looked up a slew pin's     The grade's copy t
               has no escapes, so a pin in a generate block    that matches no pin or several.                 gen_bank[4].u_bank/
               (gen_bank[4].u_bank/wire8011/A) stopped the                                                     wire8011/A, then mended
               session with "invalid command name NULL".                                                       its three slew pins
-H9   minor    The flavour swaps look up cells the same way,   Not changed in the grade's flow so far; the     Read in
-              so cells of generate blocks (banks, FIFOs)      fix (sta::sta_to_db_inst) reruns every ECO      flow/scripts/
-              are skipped without a message. Release 1.1 met  stage of the top.                               flavour_swap.tcl, not run
-              its targets without them.
+H9   minor    The flavour swaps look up cells the same way,   The grade's copy takes cells by                 Grade run 2 (runs/grade-
+              so cells of generate blocks (banks, FIFOs)      sta::sta_to_db_inst. Release 1.1 stays as       1.rst); a bank cell's
+              are skipped without a message. Release 1.1 met  built.                                          name read back in one
+              its targets without them.                                                                       session
 ==== ======== =============================================== =============================================== ==========================
 
 Surviving mutants

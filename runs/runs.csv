@@ -103,3 +103,6 @@ grade-trial,pfp_top,9e9c343,detailed placement,-14.1,-29.2,-34.1,,,2538.0,16970,
 grade-trial,pfp_top,9e9c343,global route,-193.3,-743.9,-26.2,0,,2946.8,19459,release 1.1 post-ECO partition views; scan_in[19] to u_part4 at 1342 ps of slew
 grade-1,pfp_part,9e9c343,global route,-1.4,-2.8,10.0,0,,3386.5,25714,fanout split at 32; no slew or capacitance violation
 grade-1,pfp_part,9e9c343,sign-off,10.7,0,5.7,0,0,3386.5,25714,SIGNOFF PASS pfp_part_1100 28 checks with --record; route 0 violations in 27:55
+grade-1,pfp_top,9e9c343,global route,-82.6,-154.0,10.1,0,,,,repair log; two endpoints, scan inputs of u_part4
+grade-1,pfp_top,9e9c343,detailed route,-65.8,-164.1,0.0,0,0,,,after the ECO's repair and route, extracted
+grade-1,pfp_top,9e9c343,final,-23.2,-105.1,-0.6,0,0,2950.6,19319,mend stage run again with the fix of H8; six endpoints failing
