@@ -203,6 +203,47 @@ H9   minor    The flavour swaps look up cells the same way,   The grade's copy t
               its targets without them.                                                                       session
 ==== ======== =============================================== =============================================== ==========================
 
+Settings bus stage (release 1.2)
+--------------------------------
+
+One reviewer read only the specification and grade/rtl.patch, with the unpatched files that it touches, and ran a reduced bench in Icarus: the real ``pfp_settings_xfer``, ``pfp_frame_ctrl``, ``pfp_part_settings`` and the patch's stage, with its own models of the clock gate, the synchronizer and the reset pipe, and ``pix_apply`` taken as one pin register in the partition.
+
+==== ======== =============================================== =============================================== ==========================
+Id   Severity Finding                                         Fix or answer                                   Covered by
+==== ======== =============================================== =============================================== ==========================
+G1   serious  Eight stages with the same inputs, clock and    The top is synthesized with its hierarchy       Grade run 2's netlist: 8
+              reset merge into one when a synthesis           kept, so each instance becomes a module of its  modules of 20 flops
+              flattens the top (yosys ``synth -flatten`` kept own.                                            (runs/grade-1.rst)
+              20 flops of 160).
+G2   minor    Nothing in the RTL places the stages, and the   Placement puts each stage between the hub and   Grade run 2's placement
+              generate block is named ``g_cfg`` where the     its partition on its own. The name stays.
+              file uses ``gen_``.
+G3   minor    The patch names no report.                      The report is grade run 1's routed top,         runs/grade-1.rst
+                                                              ``cfg_data[1]`` to ``u_part7`` at -21.7 ps.
+G4   minor    The margin comes from the three registers of    The specification's grade section gives the     Specification, Speed grade
+              the apply path, not from the two idle steps,    margin and the one clock of added latency.      1.10 GHz (release 1.2)
+              and the last write is still in a partition's
+              pin register when the frame controller takes
+              the apply.
+G5   note     With 0 to 3 stages every field loads the new    None needed. One stage leaves 2 clocks of       The reviewer's reduced
+              set; with 4 the first pass took a stale         slack, against 3 before.                        bench
+              ``MIN_COUNT``.
+G6   note     The stage's valid register resets with          None needed. A mutant that removes its reset    The reviewer's reduced
+              ``core_rst_sync_n``, like ``cfg_valid``; its    would survive.                                  bench (core reset in a
+              reset cannot be seen from outside.                                                              broadcast)
+G7   serious  Existing in release 1.1, not caused by the      Open. Not yet reproduced on the project's own   The reviewer's reduced
+              stage: a partition that loads a set at once     bench, which has no run of this order.          bench only
+              while idle clears ``pending`` but keeps its
+              apply flag, so a later commit rewrites the
+              shadow registers before any frame applies
+              them, and the next row loads the new set into
+              the first pass while the second pass keeps the
+              old one (first pass ``hit`` of set 2, second
+              pass ``cluster`` of set 1).
+==== ======== =============================================== =============================================== ==========================
+
+The reviewer also checked the wiring of all eight stages, the order of the writes, the spacing of commits, the clock domain (core only) and lint of the stage, and found no problem. Register reset alone and scan shift were read, not run.
+
 Surviving mutants
 -----------------
 
