@@ -88,3 +88,24 @@ Count FIFO ``fill`` into the merge and back                  above 0       -45.7
 The worst is a slew failure, not logic: ``u_part4/scan_in[3]`` reads 1,342 ps of slew. Its last repeater (a BUFx24) stands at x = 400 um in the middle channel and drives 450 um of wire to the partition's north edge at x = 46 um, where release 1.1's route had repeaters along the north strip at x = 475, 353 and 137 um. The top's route and ECO stages repair slew and setup on extracted wires. In release 1.1 they took the top from -45.7 ps at global route to +7.5 ps after the ECO.
 
 What was not run in the trial: detailed routing of the top, its ECO stages, and any sign-off of either level.
+
+Scan port feeds (trial after grade run 1)
+-----------------------------------------
+
+Grade run 1's worst top path was a scan input into ``u_part4`` routed at 0.8 ps a micron through placement buffers that wandered over the partitions (runs/grade-1.rst), and run 2's global route read -184.5 ps on the same class. The grade's copy of the top flow now builds a chain of repeaters on every net between a scan port and a partition pin after global placement (flow/pfp_top/port_feeds.tcl): it removes the buffers that timing-driven placement left on the net, then puts a BUFx12f at most every 70 um along the middle channel, up the plain channel east of a north-row partition and along the north strip. It reads each chain back from its driver and stops unless the stages run in order.
+
+The first version built the chains the wrong way round. A buffer that ``insert_buffer -net`` adds goes in front of the net's loads, so a chain built from the load's end runs back and forth across the die: ``scan_out[17]`` read -814.9 ps at global route with its last repeater 450 um from the port. The read-back check was added then and stopped on that order (``runs through 5 4 3 2 1 0, not 0 1 2 3 4 5``). Built from the driver's end, the trial on the grade's run 1 partition views placed 240 repeaters on 64 nets and removed 208 placement buffers. At global route, against run 2's global route without feeds:
+
+========================================================== ============= ==============
+Class                                                      With feeds    Run 2 (no feeds)
+========================================================== ============= ==============
+Repair's worst endpoint after global route (flow log)      -19.9 ps      -184.5 ps
+``scan_in[19]`` into ``u_part4``                           -19.8 ps      (worst class)
+Frame controller ``part_row[8]`` to ``u_part3/pix_row[8]`` -135.9 ps     not read
+``scan_in[32]`` to the first flop of the top's chain 32    -83.9 ps      not read
+(``g_cfg[4].u_stage``)
+``gen_bank[3]`` ``row_start`` to ``row_forward[2]``        -44.7 ps      not read
+FIFO ``cnt_ready`` to ``u_part7/cnt_ready``                -25.0 ps      not read
+========================================================== ============= ==============
+
+The trial's own classes come from one OpenSTA session on its global route (the report session routes again, and ``u_part1/pix_row[8]`` read 605 ps of slew there). The frame controller's row number and events reach the eight partitions as one broadcast, the top's chain 32 starts at a settings stage far from its port, and the FIFOs' ``cnt_ready`` now crosses from the hub to the far partitions. None of these has a fix yet. The trial was not routed.
