@@ -23,7 +23,7 @@ GRADE_PLATFORMS = $(GRADE_ABS)/platforms
 GRADE_KIT_DIR   = $(abspath $(KIT_UPDATE))
 GRADE_RTL_PATCH = grade/rtl.patch
 # Units that the RTL patch adds, ahead of the top in the design files
-GRADE_ADDED_UNITS = pfp_cfg_stage.sv
+GRADE_ADDED_UNITS = pfp_cfg_stage.sv pfp_event_stage.sv
 GRADE_PART_RESULTS = $(GRADE)/flow_part/results/asap7/pfp_part/base
 GRADE_TOP_RESULTS  = $(GRADE)/flow_top/results/asap7/pfp_top/base
 
