@@ -244,6 +244,28 @@ G7   serious  Existing in release 1.1, not caused by the      Open. Not yet repr
 
 The reviewer also checked the wiring of all eight stages, the order of the writes, the spacing of commits, the clock domain (core only) and lint of the stage, and found no problem. Register reset alone and scan shift were read, not run.
 
+Frame event stage (release 1.2)
+-------------------------------
+
+A second fresh reviewer read the specification and the frame event part of grade/rtl.patch, with the unpatched files that it touches, and compared every partition pin of release 1.1's top and the patched top clock by clock in Verilator (16 seeds, skewed, late and missing row starts, short and long frames, four commits, a core reset alone and a reset under ``test_mode``) and once in Icarus. The traces matched bit for bit, and a mutant with one stage register left out was caught by the comparison.
+
+==== ======== =============================================== =============================================== ==========================
+Id   Severity Finding                                         Fix or answer                                   Covered by
+==== ======== =============================================== =============================================== ==========================
+E1   serious  A flattening synthesis folds the eight stages   The top keeps its hierarchy, so each instance   The grade trial's netlist
+              into one (yosys ``synth -flatten``), which      is a module of its own.                         at 0342df1: 8 modules of
+              brings back the one broadcast register.                                                         17 flops
+E2   minor    The specification's apply path named two        Now names the controller's register and the     Specification, Speed grade
+              controller registers.                           partition's event stage.                        1.10 GHz (release 1.2)
+E3   note     The gain rests on each stage landing near its   Placement decides, as for the settings stages.  Not yet placed
+              partition.
+E4   note     ``row_number`` and ``frame_tag`` now drive      None. The long hop gets a full period in place  Not yet timed
+              eight stages and the controller's own logic.    of the 55% outside budget.
+E5   note     The same merge applies to the settings stages.  As G1.                                          G1
+E6   note     119 more flops, reset gates for 28 more bits    None. They join the top's four chains.          Not yet measured
+              and 119 more clock sinks.
+==== ======== =============================================== =============================================== ==========================
+
 Surviving mutants
 -----------------
 

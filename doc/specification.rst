@@ -277,7 +277,7 @@ Release 1.2 is a faster grade of the same die for a faster module: ``core_clk`` 
 - The updated kit comes in from synthesis on. Its banned cells are in every flow's list of barred cells, and a run-time platform folder (build/grade/platforms) gives every estimate and extraction the raised capacitance.
 - The partition's port budgets follow its period: 55% of 909 ps outside (500 ps) and 45% inside. The top's port budgets stay in absolute time (``pix_`` 340 ps, ``axis_`` 430 ps, ``apb_`` 5 ns), since they describe the TSV field and the link PHY.
 - In functional mode each scan port gets a fifth of its clock's period. The clock is found by query from the registers that the port reaches, or that reach it, and not by chain number. A port that reaches registers of both clocks stops the SDC.
-- The ``cfg`` bus reaches each partition through one register stage of its own (``pfp_cfg_stage``, in grade/rtl.patch), because at 909 ps it does not cross from the hub to the far partitions in one clock (grade run 1). A write lands in a partition one clock later than in release 1.1. The apply flag is still armed 2 clocks after the last write leaves the top, and reaches a partition's pin register through the frame controller's two registers, so the last write is in the shadow registers two clocks before the partition acts on ``pix_apply``, against three in release 1.1. That margin comes from the apply path's three registers, not from the idle steps. The frame controller can take the apply while the last write is still in a partition's pin register, so the rule that no frame takes the apply flag during the broadcast holds at the hub. The patch changes top units only. The top reads the patched copy (build/grade/src/rtl_top), the partition the unpatched one, and ``make grade-sources`` stops if the patch touches a unit of the partition.
+- The ``cfg`` bus reaches each partition through one register stage of its own (``pfp_cfg_stage``, in grade/rtl.patch), because at 909 ps it does not cross from the hub to the far partitions in one clock (grade run 1). A write lands in a partition one clock later than in release 1.1. The apply flag is still armed 2 clocks after the last write leaves the top, and reaches a partition's pin register through the frame controller's register and the partition's event stage, so the last write is in the shadow registers two clocks before the partition acts on ``pix_apply``, against three in release 1.1. That margin comes from the apply path's three registers, not from the idle steps. The frame controller can take the apply while the last write is still in a partition's pin register, so the rule that no frame takes the apply flag during the broadcast holds at the hub. The patch changes top units only. The top reads the patched copy (build/grade/src/rtl_top), the partition the unpatched one, and ``make grade-sources`` stops if the patch touches a unit of the partition.
 - The frame controller's events (``pix_sof``, ``pix_apply``, ``pix_cut``, ``pix_eof``, ``pix_frame``, ``pix_row``) reach each partition through a register of their own (``pfp_event_stage``, in grade/rtl.patch), which takes the place of the controller's last output register, so their latency is release 1.1's. One broadcast register for all eight partitions read -135.9 ps at the grade trial's global route (``part_row[8]`` to ``u_part3``).
 - The count FIFOs are placed in the hub's north half beside the merge, as the floorplan has always intended. In releases 1.0 and 1.1 their membership pattern matched no instance (the design review, H7), so they were placed beside their partitions, 250 to 300 um from the merge.
 
