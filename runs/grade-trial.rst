@@ -109,3 +109,24 @@ FIFO ``cnt_ready`` to ``u_part7/cnt_ready``                -25.0 ps      not rea
 ========================================================== ============= ==============
 
 The trial's own classes come from one OpenSTA session on its global route (the report session routes again, and ``u_part1/pix_row[8]`` read 605 ps of slew there). The frame controller's row number and events reach the eight partitions as one broadcast, the top's chain 32 starts at a settings stage far from its port, and the FIFOs' ``cnt_ready`` now crosses from the hub to the far partitions. None of these has a fix yet. The trial was not routed.
+
+Frame event stages (trial at 0342df1)
+-------------------------------------
+
+The same trial with the frame event stages of grade/rtl.patch as well (the top synthesized again, 8 ``pfp_event_stage`` modules of 17 flops in its netlist) placed 240 repeaters on the 64 scan nets again. The repair after global routing left two endpoints at -16.8 ps (scan inputs of ``u_part4``, flow log). One OpenSTA session that routes the trial again gave, by class:
+
+========================================================== =============
+Class                                                      Slack (ps)
+========================================================== =============
+``scan_in[17]`` into ``u_part4/scan_in[1]``                -235.4
+``scan_in[32]`` to the first flop of chain 32              -89.7
+(``g_cfg[4].u_stage``)
+``gen_bank[7]`` ``row_start`` to ``row_forward[3]``        -74.1
+``scan_in[16]`` into ``u_part4/scan_in[0]``                -35.7
+``axis_tready`` into the output skid buffer                -11.1
+Frame events to the partitions (worst ``pix_*`` path)      above +17
+FIFO ``cnt_ready`` to ``u_part3/cnt_ready``                +15.9
+Settings bus                                               above +17
+========================================================== =============
+
+The frame events and the settings bus no longer fail. The scan inputs of ``u_part4`` read 200 ps apart between the flow's repair and the session's second global route, so one of the two routes did not follow the feed chain; which one was not looked at. The top's own chains start and end wherever the stitch order cuts them, up to 350 um from their east-edge ports, and the frame controller's admission still gathers the eight banks' row starts in one clock. These three classes are what the next run has to fix. The trial was not routed.
