@@ -106,3 +106,7 @@ grade-1,pfp_part,9e9c343,sign-off,10.7,0,5.7,0,0,3386.5,25714,SIGNOFF PASS pfp_p
 grade-1,pfp_top,9e9c343,global route,-82.6,-154.0,10.1,0,,,,repair log; two endpoints, scan inputs of u_part4
 grade-1,pfp_top,9e9c343,detailed route,-65.8,-164.1,0.0,0,0,,,after the ECO's repair and route, extracted
 grade-1,pfp_top,9e9c343,final,-23.2,-105.1,-0.6,0,0,2950.6,19319,mend stage run again with the fix of H8; six endpoints failing
+grade-2,pfp_top,8a03d64,global route,-184.5,-456.0,10.0,0,,,,repair log; four endpoints, scan inputs of u_part4
+grade-2,pfp_top,8a03d64,detailed route,-89.0,,0.0,0,0,,,after the ECO's repair and route, extracted; only three scan inputs of u_part4 fail
+grade-trial,pfp_top,d5131c9,global route,-19.9,-37.3,10.0,0,,3042.9,19779,scan port feeds; repair log, two endpoints
+grade-trial,pfp_top,0342df1,global route,-16.8,-18.4,10.0,0,,3083.6,19816,feeds and frame event stages; repair log, two endpoints

@@ -12,7 +12,7 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 | --- | --- | --- | --- | --- |
 | 1.0 | 952 ps | c6e394b, moved to 88b2cd7, released at 4e9ae41 | clean-checkout run 5, runs/clean-5.rst | SIGNOFF PASS with `--release` on all four configurations |
 | 1.1 | 952 ps | 3d85d91 | the release run of 1.1, runs/release-1.1.rst | SIGNOFF PASS with `--release` on all five configurations |
-| 1.2 | 909 ps | not released | grade run 1 (runs/grade-1.rst) | partition SIGNOFF PASS (pfp_part_1100); top not closed |
+| 1.2 | 909 ps | not released | grade runs 1 and 2 (runs/grade-1.rst, runs/grade-2.rst) | partition SIGNOFF PASS (pfp_part_1100); top not closed |
 
 ## Targets and measured results
 
@@ -76,7 +76,7 @@ The repository is laid out as follows.
 ## Status
 
 - Release 1.1 is closed. Its `make release` at 3d85d91 ended with exit status 0, with SIGNOFF PASS on all five configurations and every own check passing. It contains the first closure of both levels, their late kit ECO and the top's functional ECO for design review C7. signoff/pending is empty.
-- Release 1.2 is in progress and not signed off. Its partition signs off at 909 ps (grade run 1, setup +10.7 ps, hold +5.7 ps). Its top missed setup by 23.2 ps on six endpoints in run 1: scan inputs into `u_part4`, the settings bus to `u_part7`, a bank's row start into the frame controller, and the frame controller's row number to `u_part3` (runs/grade-1.rst). Run 2 adds a register stage on the settings bus (grade/rtl.patch). No release run of the grade has been made, and the grade's hand-off views, flat timing, SLVT, floorplan and banned-cell checks have not run on its top.
+- Release 1.2 is in progress and not signed off. Its partition signs off at 909 ps (grade run 1, setup +10.7 ps, hold +5.7 ps). Its top has not closed. Run 1 missed setup by 23.2 ps on six endpoints (runs/grade-1.rst). Run 2 added the settings bus stages, and on its routed top only three scan inputs of `u_part4` fail, by up to 89 ps (runs/grade-2.rst). The scan port feeds and the frame event stages that followed were run only to global route (runs/grade-trial.rst). No release run of the grade has been made, and its hand-off views, flat timing, SLVT, floorplan and banned-cell checks have not run on its top. Design review G7 (a possible mix of two settings sets, in release 1.1 too) is open.
 - Known weaknesses:
   - Release 1.0 carries design review C7. After a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock.
   - Release 1.1's fix needs the register reset to last 16 `core_clk` and 4 `apb_pclk` cycles (integration note, Clocks and resets). On 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks, and at the ports the patched bench fails 1.0 through the register-reset case at a slow core clock.
