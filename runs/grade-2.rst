@@ -13,6 +13,7 @@ Clock trim                   -55.5         -27.2        17
 Repair (on estimates)        -51.2         +10.0        0              13.5
 Routed again                 -79.0         0.0          1              18.2
 Mend (on estimates)          -52.1                      0              18.2
+Mend routed, final           -52.3         -3.8         0              18.8
 ============================ ============= ============ ============== ================
 
 The repair changed 1,428 instances and routed 4,727 nets again. It could not reach its margin, because the failing endpoints are the scan inputs of ``u_part4``, whose nets run 570 um through placement buffers.
@@ -32,4 +33,4 @@ Path                                                                       Slack
 
 Against run 1, the settings bus (-21.7 ps), the frame controller's ``part_row`` to ``u_part3`` (-12.7 ps) and the banks' row starts into the frame controller (-21.3 ps) now meet. The scan feeds of d5131c9 are the fix for what is left. At the trial's global route they took the repair's worst endpoint from -184.5 to -19.9 ps (runs/grade-trial.rst), but no routed top has them yet.
 
-Not run on the top of run 2: sign-off and the own checks. The final stage had not ended when this record was written.
+The final stage's report (reports/6_final_timing.rpt) had not been written when this record was, and the final classes were not read. Not run on the top of run 2: sign-off and the own checks.

@@ -110,3 +110,4 @@ grade-2,pfp_top,8a03d64,global route,-184.5,-456.0,10.0,0,,,,repair log; four en
 grade-2,pfp_top,8a03d64,detailed route,-89.0,,0.0,0,0,,,after the ECO's repair and route, extracted; only three scan inputs of u_part4 fail
 grade-trial,pfp_top,d5131c9,global route,-19.9,-37.3,10.0,0,,3042.9,19779,scan port feeds; repair log, two endpoints
 grade-trial,pfp_top,0342df1,global route,-16.8,-18.4,10.0,0,,3083.6,19816,feeds and frame event stages; repair log, two endpoints
+grade-2,pfp_top,8a03d64,eco,-52.3,,-3.8,0,0,,,ECO's last session after the mend route
