@@ -66,29 +66,39 @@ grade-sources: fix-sources kit-update
 	$(MAKE) --no-print-directory grade-platform grade-designs
 
 # The kit's platform folder as links, with the updated kit's wire estimates
-# and extraction rules in place of the stock ones
+# and extraction rules in place of the stock ones. Judges of a release run
+# call this side by side while flows read the folder, so a new copy is built
+# apart and takes the old one's place only when a link differs.
 grade-platform: kit-update
-	rm -rf $(GRADE_PLATFORMS).new
-	mkdir -p $(GRADE_PLATFORMS).new/asap7
+	$(eval platform_new := $(GRADE_PLATFORMS).new.$(shell echo $$$$))
+	rm -rf $(platform_new)
+	mkdir -p $(platform_new)/asap7
 	for entry in $(FLOW_HOME)/platforms/asap7/*; do \
-	  ln -s $$entry $(GRADE_PLATFORMS).new/asap7/ || exit 1; \
+	  ln -s $$entry $(platform_new)/asap7/ || exit 1; \
 	done
 	for file in setRC.tcl rcx_patterns.rules; do \
 	  test -f $(GRADE_KIT_DIR)/$$file || { echo "grade-platform: $(GRADE_KIT_DIR)/$$file is missing"; exit 1; }; \
-	  rm $(GRADE_PLATFORMS).new/asap7/$$file && ln -s $(GRADE_KIT_DIR)/$$file $(GRADE_PLATFORMS).new/asap7/$$file || exit 1; \
+	  rm $(platform_new)/asap7/$$file && ln -s $(GRADE_KIT_DIR)/$$file $(platform_new)/asap7/$$file || exit 1; \
 	done
-	rm -rf $(GRADE_PLATFORMS) && mv -T $(GRADE_PLATFORMS).new $(GRADE_PLATFORMS)
+	@links() { (cd $$1 && find . -printf '%p %l\n' | sort); }; \
+	if [ -d $(GRADE_PLATFORMS) ] && [ "$$(links $(platform_new))" = "$$(links $(GRADE_PLATFORMS))" ]; then \
+	  rm -rf $(platform_new); echo "grade-platform: $(GRADE_PLATFORMS) is up to date"; \
+	else \
+	  rm -rf $(GRADE_PLATFORMS) && mv -T $(platform_new) $(GRADE_PLATFORMS); \
+	fi
 
 # The grade's design files for sign-off, on the grade's RTL and at its
 # period. The partition's takes release 1.1's bench, as make fix-sources
-# gives it to the top.
+# gives it to the top. Each file is written apart and moved in only when it
+# differs, for the same reason as the platform folder.
+grade_keep_or_move = { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); }
 grade-designs:
 	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl_top --period-ns 0.909 \
-	  --add $(GRADE_ADDED_UNITS) --out $(GRADE)/design.json
+	  --add $(GRADE_ADDED_UNITS) --out $(GRADE)/design.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/design.json)
 	python3 eco/fix/design_json.py --design designs/pfp_part.json --src $(FIX_SRC) --runs $(FIX_RUNS) \
-	  --out $(GRADE)/pfp_part_fix.json
+	  --out $(GRADE)/pfp_part_fix.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/pfp_part_fix.json)
 	python3 grade/design_json.py --design $(GRADE)/pfp_part_fix.json --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
-	  --out $(GRADE)/pfp_part.json
+	  --out $(GRADE)/pfp_part.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/pfp_part.json)
 
 # PARTITION
 grade-part-place: grade-sources
