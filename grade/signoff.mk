@@ -46,9 +46,11 @@ GRADE_STEPS := grade-fourstate signoff-part-1100 grade-scan-sim-part grade-part-
   grade-flat-timing grade-scan-enable-timing
 so-grade-all: $(addprefix so-,$(GRADE_STEPS) $(SIGNOFF_EXTRA))
 
+# ORFS passes command-line values on inside single quotes, so none may
+# hold an apostrophe (the first release run's floorplan stopped on one).
 grade-signoff:
 	@$(MAKE) --no-print-directory signoff SIGNOFF_GOAL=so-grade-all SIGNOFF_RUN=build/signoff/grade_run.txt \
-	  SIGNOFF_FAILED=build/signoff/grade_failed.txt SIGNOFF_DONE="the grade's two levels and every own check passed"
+	  SIGNOFF_FAILED=build/signoff/grade_failed.txt SIGNOFF_DONE="both levels of the grade and every own check passed"
 
 grade-release:
 	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS=--release SIGNOFF_EXTRA="$(GRADE_RELEASE_STEPS)"
