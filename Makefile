@@ -303,3 +303,4 @@ layout-image:
 	cp build/image/pfp_top_route.png doc/images/pfp_top_route.png
 
 include grade/signoff.mk
+include tests/settings/settings.mk

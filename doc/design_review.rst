@@ -231,15 +231,17 @@ G5   note     With 0 to 3 stages every field loads the new    None needed. One s
 G6   note     The stage's valid register resets with          None needed. A mutant that removes its reset    The reviewer's reduced
               ``core_rst_sync_n``, like ``cfg_valid``; its    would survive.                                  bench (core reset in a
               reset cannot be seen from outside.                                                              broadcast)
-G7   serious  Existing in release 1.1, not caused by the      Open. Not yet reproduced on the project's own   The reviewer's reduced
-              stage: a partition that loads a set at once     bench, which has no run of this order.          bench only
-              while idle clears ``pending`` but keeps its
-              apply flag, so a later commit rewrites the
-              shadow registers before any frame applies
-              them, and the next row loads the new set into
-              the first pass while the second pass keeps the
-              old one (first pass ``hit`` of set 2, second
-              pass ``cluster`` of set 1).
+G7   serious  Existing in release 1.1, not caused by the      Open, and reproduced at 1.1's RTL. ``make       tests/settings (unit and
+              stage: a partition that loads a set at once     settings-probe`` fails it on the unit and from  top testbenches)
+              while idle clears ``pending`` but keeps its     the top's ports. A stream that is silent or
+              apply flag, so a later commit rewrites the      late beyond the skew bound at the applying
+              shadow registers before any frame applies them, frame, and back after row 2, gets its first
+              and the next row loads the new set into the     pass from set 2 and its second from set 1
+              first pass while the second pass keeps the old  (``u_part7`` rows 5 to 7). A host that polls
+              one (first pass ``hit`` of set 2, second pass   COMMIT is not protected. The grade's RTL fails
+              ``cluster`` of set 1).                          the same way. The fix changes
+                                                              ``pfp_part_settings``, a partition unit, and is
+                                                              not made in either release.
 ==== ======== =============================================== =============================================== ==========================
 
 The reviewer also checked the wiring of all eight stages, the order of the writes, the spacing of commits, the clock domain (core only) and lint of the stage, and found no problem. Register reset alone and scan shift were read, not run.
