@@ -76,7 +76,8 @@ The repository is laid out as follows.
 ## Status
 
 - Release 1.1 is closed. Its `make release` at 3d85d91 ended with exit status 0, with SIGNOFF PASS on all five configurations and every own check passing. It contains the first closure of both levels, their late kit ECO and the top's functional ECO for design review C7. signoff/pending is empty.
-- Release 1.2 is in progress and not signed off. Its partition signs off at 909 ps (grade run 1, setup +10.7 ps, hold +5.7 ps). Its top has not closed. Run 1 missed setup by 23.2 ps on six endpoints (runs/grade-1.rst). Run 2 added the settings bus stages, and on its routed top only three scan inputs of `u_part4` fail, by up to 89 ps (runs/grade-2.rst). The scan port feeds and the frame event stages that followed were run only to global route (runs/grade-trial.rst). No release run of the grade has been made, and its hand-off views, flat timing, SLVT, floorplan and banned-cell checks have not run on its top. Design review G7 (a possible mix of two settings sets, in release 1.1 too) is open.
+- Release 1.2 is in progress and not signed off. Its first release run (runs/grade-release-1.rst, e547c00, 3 h 12 min) gave SIGNOFF PASS on pfp_part_1100 with `--release`, and on the top setup met at +35.2 ps, but pfp_top_1100 fails: hold -17.0 ps on `pix_sof[3]`, one clock pin at 65.0 ps, four `scan_out` ports without a port buffer, and 5.92% static IR drop. The top's floorplan check against release 1.1 and flat timing fail too.
+- Design review G7 is reproduced in release 1.1 and in the grade (`make settings-probe`, which fails): a stream that is late or silent at the frame that applies a set can process rows with its first pass from the next set and its second pass from the old one.
 - Known weaknesses:
   - Release 1.0 carries design review C7. After a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock.
   - Release 1.1's fix needs the register reset to last 16 `core_clk` and 4 `apb_pclk` cycles (integration note, Clocks and resets). On 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks, and at the ports the patched bench fails 1.0 through the register-reset case at a slow core clock.
