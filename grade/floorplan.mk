@@ -9,6 +9,9 @@ GRADE_TOP_FLOOR_DB  ?= build/grade/flow_top/results/asap7/pfp_top/base/6_final.o
 GRADE_FLOOR_BAD_DB  ?= $(GRADE_PART_FLOOR_DB)
 GRADE_PART_FLOOR_REFERENCE = grade/reference/pfp_part.floorplan.json
 GRADE_TOP_FLOOR_REFERENCE  = grade/reference/pfp_top.floorplan.json
+# Changes from release 1.1's top floorplan that a report calls for, each with
+# its cause (grade/floorplan_reference.py, NAMED CHANGES)
+GRADE_TOP_FLOOR_CHANGES    = grade/reference/pfp_top.changes.json
 
 .PHONY: grade-floorplan-check grade-floorplan-bad grade-floorplan-reference
 
@@ -19,12 +22,13 @@ grade-floorplan-check:
 	@failed=""; \
 	for level in $(GRADE_FLOOR_LEVELS); do \
 	  case $$level in \
-	    part) db=$(GRADE_PART_FLOOR_DB); reference=$(GRADE_PART_FLOOR_REFERENCE) ;; \
-	    top)  db=$(GRADE_TOP_FLOOR_DB);  reference=$(GRADE_TOP_FLOOR_REFERENCE) ;; \
+	    part) db=$(GRADE_PART_FLOOR_DB); reference=$(GRADE_PART_FLOOR_REFERENCE); changes="" ;; \
+	    top)  db=$(GRADE_TOP_FLOOR_DB);  reference=$(GRADE_TOP_FLOOR_REFERENCE); \
+	          changes="--changes $(GRADE_TOP_FLOOR_CHANGES)" ;; \
 	    *)    echo "grade-floorplan-check: unknown level $$level"; exit 2 ;; \
 	  esac; \
 	  timeout $(GRADE_FLOOR_TIMEOUT) openroad -python -exit grade/floorplan_reference.py check \
-	    --level $$level --reference $$reference --db $$db || failed="$$failed $$level"; \
+	    --level $$level --reference $$reference --db $$db $$changes || failed="$$failed $$level"; \
 	done; \
 	if [ -n "$$failed" ]; then echo "grade-floorplan-check: FAIL in$$failed"; exit 1; fi
 

@@ -107,6 +107,14 @@ def layers(shapes):
     return {pin: sorted({box[0] for box in value["shapes"]}) for pin, value in shapes.items()}
 
 
+def geometry(shapes):
+    return {pin: sorted(tuple(box[:5]) for box in value["shapes"]) for pin, value in shapes.items()}
+
+
+def statuses(shapes):
+    return {pin: tuple(sorted({box[5] for box in value["shapes"]})) for pin, value in shapes.items()}
+
+
 def order_details(start, final):
     details = [f"position {index}: {before} at start, {after} now"
                for index, (before, after) in enumerate(zip(start, final)) if before != after]
@@ -115,15 +123,45 @@ def order_details(start, final):
     return details
 
 
+# NAMED CHANGES
+# A change from release 1.1's floorplan that a report calls for is named in
+# a file of its own, with its cause, and added to the reference before the
+# comparison: the database must then hold release 1.1's items and the named
+# ones exactly. Only entries added to the counted items can be named.
+NAMEABLE = ("placement_blockages",)
+
+
+def apply_changes(figures, path, level):
+    if not path:
+        return []
+    with open(path) as handle:
+        changes = json.load(handle)
+    if changes.get("level") != level:
+        raise ValueError(f"{path} names changes of level {changes.get('level')}, not {level}")
+    lines = []
+    for change in changes["changes"]:
+        field = change["item"]
+        if field not in NAMEABLE or not change.get("cause") or not change.get("add"):
+            raise ValueError(f"{path}: a change needs an item of {NAMEABLE}, entries to add and a cause")
+        for entry in change["add"]:
+            figures[field].append([entry, 1])
+        lines.append(f"NAMED {field.replace('_', ' ')}: {len(change['add'])} added to the reference, "
+                     f"because {change['cause']}")
+    return lines
+
+
 def check(args):
     with open(args.reference) as handle:
         document = json.load(handle)
+    named = apply_changes(document["figures"], args.changes, args.level)
     start = frozen(document["figures"])
     source = document.get("made_from", document["database"])
     print(f"{args.level}: {args.db} against {args.reference} (start: {source}, {document['database']})")
     block = load(args.db)
     final = frozen(figures(block))
     report = Report(args.details)
+    for line in named:
+        print(line)
 
     # A reference of the other level, or an empty one, would pass nothing real.
     report.item("reference", document["generated_by"] == GENERATOR and document["level"] == args.level
@@ -140,9 +178,19 @@ def check(args):
     report.counters("rows", counter(start["rows"]), counter(final["rows"]), "rows")
 
     # PINS
-    for name, field in (("pin names and directions", "direction"), ("pin shapes", "shapes")):
-        report.mapping(name, {pin: value[field] for pin, value in start["pins"].items()},
-                       {pin: value[field] for pin, value in final["pins"].items()}, "pins")
+    # Shapes are compared on layer and box. The placement status is an item
+    # of its own: a pin now FIRM where it was PLACED at start is the same
+    # footprint, fixed (the grade places its pins from the reference); any
+    # other change of status fails.
+    report.mapping("pin names and directions", {pin: value["direction"] for pin, value in start["pins"].items()},
+                   {pin: value["direction"] for pin, value in final["pins"].items()}, "pins")
+    report.mapping("pin shapes", geometry(start["pins"]), geometry(final["pins"]), "pins")
+    before, now = statuses(start["pins"]), statuses(final["pins"])
+    changed = [f"{pin}: {before.get(pin)} at start, {now.get(pin)} now" for pin in sorted(set(before) | set(now))
+               if before.get(pin) != now.get(pin) and not (now.get(pin) == ("FIRM",) and before.get(pin) == ("PLACED",))]
+    fixed = sum(1 for pin in now if now[pin] == ("FIRM",) and before.get(pin) == ("PLACED",))
+    report.item("pin placement status", not changed,
+                f"{len(before)} pins at start, {len(now)} now, {fixed} PLACED at start and FIRM now", changed)
     report.mapping("pin layers", layers(start["pins"]), layers(final["pins"]), "pins")
     for edge in EDGES:
         before = start["pin_order"][edge]
@@ -197,6 +245,7 @@ def main():
     checker.add_argument("--reference", required=True)
     checker.add_argument("--db", required=True)
     checker.add_argument("--details", type=int, default=12, help="differences printed per item")
+    checker.add_argument("--changes", help="named changes from the reference, with their causes")
     args = parser.parse_args()
     return write(args) if args.command == "write" else check(args)
 

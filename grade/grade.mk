@@ -52,6 +52,7 @@ grade-sources: fix-sources kit-update
 	mkdir -p $(grade_new)
 	cp -r $(FIX_SRC)/rtl flow $(grade_new)/
 	$(call source_patch,$(grade_new),grade/flow.patch,grade-sources)
+	cp $(GRADE_PART_FLOOR_REFERENCE) $(grade_new)/flow/pfp_part/released_floorplan.json
 	cp -r $(grade_new)/rtl $(grade_new)/rtl_top
 	$(call source_patch,$(grade_new)/rtl_top,$(GRADE_RTL_PATCH),grade-sources)
 	@for file in $(notdir $(shell python3 -c "import json; print(' '.join(json.load(open('designs/pfp_part.json'))['files']))")); do \
