@@ -13,18 +13,18 @@ pfp_part,synth_cells,22691
 pfp_part,timed_endpoints,12084
 pfp_part,wire_length_um,102503
 pfp_part_1100,bench_row_cycles,72
-pfp_part_1100,cell_area_um2,3386.48
+pfp_part_1100,cell_area_um2,3370.14
 pfp_part_1100,core_area_um2,9871.24
 pfp_part_1100,die_area_um2,10087.9
 pfp_part_1100,excepted_endpoints,0
 pfp_part_1100,exceptions,4
-pfp_part_1100,hold_slack_ns,0.005665
+pfp_part_1100,hold_slack_ns,0.004185
 pfp_part_1100,period_ns,0.909
-pfp_part_1100,power_mw,36.8127
-pfp_part_1100,setup_slack_ns,0.010736
+pfp_part_1100,power_mw,36.7855
+pfp_part_1100,setup_slack_ns,0.013278
 pfp_part_1100,synth_cells,22729
 pfp_part_1100,timed_endpoints,12084
-pfp_part_1100,wire_length_um,105552
+pfp_part_1100,wire_length_um,104960
 pfp_part_eco,bench_row_cycles,72
 pfp_part_eco,cell_area_um2,3344.55
 pfp_part_eco,core_area_um2,9871.24
