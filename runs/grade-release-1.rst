@@ -28,6 +28,6 @@ ir                         5.92% static drop on VDD (limit 2%), at ``clkbuf_leaf
 record                     no recorded row for pfp_top_1100 yet
 ========================== ====================================================================
 
-grade-flat-timing fails on the same hold endpoint (-17.0 ps at FF). grade-floorplan-check fails on the top: pin shapes, pin order, the south edge and the grid wires and vias of VDD and VSS differ from release 1.1's first closure; the partition's floorplan matches. grade-handoff-note failed because the top's sign-off folder is incomplete for its tables. The causes of the IR and floorplan differences were not read before the stop; they point to the grade's top floorplan or grid differing from release 1.1's, which the grade must not do.
+grade-flat-timing fails on the same hold endpoint (-17.0 ps at FF). grade-floorplan-check fails on both levels: on the partition, 84 pin shapes and the pin order of the south and north edges differ from release 1.1's first closure; on the top, the pin shapes and order of the south edge and the grid wires and vias of VDD and VSS. (This record first said that the partition's floorplan matched; the run's log shows that it failed. Causes, read after the run, are in runs/grade-release-2.rst.) grade-handoff-note failed because the top's sign-off folder is incomplete for its tables. The causes of the IR and floorplan differences were not read before the stop; they point to the grade's top floorplan or grid differing from release 1.1's, which the grade must not do.
 
 Not signed off. What was not looked at: the failing steps' full logs beyond the lines above, the hand-off views, the layout picture.
