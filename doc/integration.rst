@@ -213,12 +213,74 @@ The grade's clock arrivals and power come from its own build, written by ``make 
 
 .. grade clock table begin
 
-The grade's clock table has not been written yet.
+From the hand-off views of grade release run 2 (make grade-release at f0e5fb1, runs/grade-release-2.rst).
+
+============ ============ ============================= ===== ============== ============== ==============
+Level        Clock        Sinks                         Count slow (ps)      typical (ps)   fast (ps)
+============ ============ ============================= ===== ============== ============== ==============
+``pfp_part`` ``core_clk`` registers                     2,824 221.2 to 271.3 166.7 to 204.6 135.4 to 167.4
+``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 221.2 to 271.3 166.7 to 204.6 135.4 to 167.4
+``pfp_part`` ``core_clk`` clock gates                   43    83.6 to 190.9  65.1 to 144.8  54.4 to 119.2
+``pfp_part`` ``core_clk`` SRAM clock pins               4     258.4 to 286.1 194.0 to 215.3 157.5 to 175.5
+``pfp_part`` ``core_clk`` view arcs                           221.2 to 286.1 166.7 to 215.3 135.4 to 175.5
+``pfp_top``  ``core_clk`` registers                     3,661 702.2 to 757.0 545.0 to 581.5 442.6 to 485.7
+``pfp_top``  ``core_clk`` registers behind a clock gate 77    720.6 to 742.7 550.0 to 567.2 452.5 to 466.5
+``pfp_top``  ``core_clk`` clock gates                   1     642.1 to 654.6 492.4 to 502.2 406.8 to 414.6
+``pfp_top``  ``core_clk`` partition clock pins          8     458.7 to 479.1 353.9 to 377.7 290.3 to 318.6
+``pfp_top``  ``core_clk`` partition registers                 680.0 to 765.2 520.6 to 593.0 425.8 to 494.0
+``pfp_top``  ``core_clk`` view arcs                           680.0 to 765.2 520.6 to 593.0 425.8 to 494.0
+``pfp_top``  ``apb_pclk`` registers                     320   269.5 to 298.8 219.3 to 242.1 191.5 to 210.1
+``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   271.4 to 298.8 221.0 to 242.1 192.9 to 210.1
+``pfp_top``  ``apb_pclk`` clock gates                   7     202.6 to 211.0 170.5 to 177.2 152.7 to 158.6
+``pfp_top``  ``apb_pclk`` view arcs                           269.5 to 298.8 219.3 to 242.1 191.5 to 210.1
+============ ============ ============================= ===== ============== ============== ==============
 
 .. grade clock table end
 
 .. grade power table begin
 
-The grade's power table has not been written yet.
+From the sign-off of grade release run 2 (make grade-release at f0e5fb1), with the top's figures from its sign-off run with --record on the same build (runs/grade-release-2.rst): power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
+
+============ ========== =========== ========== ============
+Level        Power (mW) Macros (mW) Clock (mW) Leakage (mW)
+============ ========== =========== ========== ============
+``pfp_part`` 36.79      30.29       2.62       0.59
+``pfp_top``  307.43     294.28      5.79       0.08
+============ ========== =========== ========== ============
+
+============ ======= ============ ==================== ================ ===== ============== ======================
+Level        Rail    Current (mA) Largest segment (mA) Static drop (mV) Share Worst at (um)  Supply in the analysis
+============ ======= ============ ==================== ================ ===== ============== ======================
+``pfp_part`` ``VDD`` 52.6         1.16                 2.28 (0.33%)     0.5%  (80.4, 107.7)  40 pin shapes on M6
+``pfp_part`` ``VSS`` 52.6         0.90                 2.03 (0.29%)     0.5%  (80.4, 107.5)  41 pin shapes on M6
+``pfp_top``  ``VDD`` 439.2        3.19                 9.13 (1.30%)     2.0%  (352.2, 185.8) 444 bump feed points
+``pfp_top``  ``VSS`` 439.2        2.96                 9.73 (1.39%)     2.0%  (50.2, 65.0)   414 bump feed points
+============ ======= ============ ==================== ================ ===== ============== ======================
+
+============ ======= ====== ==========================================================================================
+Abstract     Pin     Use    Pin shapes
+============ ======= ====== ==========================================================================================
+``pfp_part`` ``VDD`` power  40 on M6
+``pfp_part`` ``VSS`` ground 41 on M6
+``pfp_top``  ``VDD`` power  2,265 on M1, 2,265 on M2, 11,772 on M3, 237 on M5, 227 on M6, 51 on M7, 39 on M8, 62 on M9
+``pfp_top``  ``VSS`` ground 2,266 on M1, 2,266 on M2, 11,865 on M3, 237 on M5, 227 on M6, 50 on M7, 39 on M8, 63 on M9
+============ ======= ====== ==========================================================================================
+
+======= ====== ===== ===================================================================================================
+Rail    y (um) Bumps x of each bump's feed points, centre (um)
+======= ====== ===== ===================================================================================================
+``VDD`` 15.82  11    11.08, 51.08, 91.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 55.82  11    11.08, 51.08, 91.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 95.82  13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 135.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 175.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VDD`` 215.82 13    11.08, 51.08, 91.08, 131.08, 171.08, 211.08, 251.08, 291.08, 331.08, 371.08, 411.08, 451.08, 491.08
+``VSS`` 35.82  9     31.08, 71.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 75.82  12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 115.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 155.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 195.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+``VSS`` 235.82 12    31.08, 71.08, 111.08, 151.08, 191.08, 231.08, 271.08, 311.08, 351.08, 391.08, 431.08, 471.08
+======= ====== ===== ===================================================================================================
 
 .. grade power table end

@@ -111,3 +111,5 @@ grade-2,pfp_top,8a03d64,detailed route,-89.0,,0.0,0,0,,,after the ECO's repair a
 grade-trial,pfp_top,d5131c9,global route,-19.9,-37.3,10.0,0,,3042.9,19779,scan port feeds; repair log, two endpoints
 grade-trial,pfp_top,0342df1,global route,-16.8,-18.4,10.0,0,,3083.6,19816,feeds and frame event stages; repair log, two endpoints
 grade-2,pfp_top,8a03d64,eco,-52.3,,-3.8,0,0,,,ECO's last session after the mend route
+grade-release-2,pfp_part,f0e5fb1,signoff,13.3,0,4.2,,0,3370.1,25580,SIGNOFF PASS with --release
+grade-release-2,pfp_top,f0e5fb1,signoff,28.2,0,4.4,,0,3101.1,19820,29 checks passed; record failed (no row before the run)

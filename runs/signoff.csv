@@ -52,6 +52,20 @@ pfp_top,setup_slack_ns,0.017532
 pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
 pfp_top,wire_length_um,274504
+pfp_top_1100,bench_row_cycles,72
+pfp_top_1100,cell_area_um2,3101.11
+pfp_top_1100,core_area_um2,125019
+pfp_top_1100,die_area_um2,126645
+pfp_top_1100,excepted_endpoints,798
+pfp_top_1100,exceptions,14
+pfp_top_1100,hold_slack_ns,0.004408
+pfp_top_1100,max_delays_ns,0.909
+pfp_top_1100,period_ns,0.909
+pfp_top_1100,power_mw,307.428
+pfp_top_1100,setup_slack_ns,0.028166
+pfp_top_1100,synth_cells,16257
+pfp_top_1100,timed_endpoints,17547
+pfp_top_1100,wire_length_um,275343
 pfp_top_eco,bench_row_cycles,72
 pfp_top_eco,cell_area_um2,2995.13
 pfp_top_eco,core_area_um2,125019

@@ -1,6 +1,6 @@
 # Augite-PFP
 
-Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`. Release 1.1 is the 1.05 GHz (952 ps) part. Release 1.2 is a 1.10 GHz speed grade of the same die and footprint (`core_clk` at 909 ps at SS, 0.63 V, 100 C) on the updated kit. It is not signed off yet.
+Augite-PFP is the photon-counting frame processor on the back-end die of one XFEL detector module. It takes the 512 x 1024 frame as eight 32-bit pixel streams, removes the common-mode offset and baseline drift of every 64-column readout group, finds photon clusters in 3x3 windows, and sends an 8-bit photon count for every pixel on one 128-bit AXI4-Stream. It is built on ASAP7 with OpenROAD-flow-scripts as eight copies of the hardened partition `pfp_part` (four SRAM macros each) under the top `pfp_top`. Release 1.1 is the 1.05 GHz (952 ps) part. Release 1.2 is a 1.10 GHz speed grade of the same die and footprint (`core_clk` at 909 ps at SS, 0.63 V, 100 C) on the updated kit. It is not signed off yet: its last release run closed both levels, and the top's sign-off failed only on its missing record row.
 
 ![Routed top of release 1.1](doc/images/pfp_top_route.png)
 
@@ -12,34 +12,34 @@ Augite-PFP is the photon-counting frame processor on the back-end die of one XFE
 | --- | --- | --- | --- | --- |
 | 1.0 | 952 ps | c6e394b, moved to 88b2cd7, released at 4e9ae41 | clean-checkout run 5, runs/clean-5.rst | SIGNOFF PASS with `--release` on all four configurations |
 | 1.1 | 952 ps | 3d85d91 | the release run of 1.1, runs/release-1.1.rst | SIGNOFF PASS with `--release` on all five configurations |
-| 1.2 | 909 ps | not released | grade runs 1 and 2 (runs/grade-1.rst, runs/grade-2.rst) | partition SIGNOFF PASS (pfp_part_1100); top not closed |
+| 1.2 | 909 ps | not released; last release run at f0e5fb1 | grade release run 2, runs/grade-release-2.rst | `--release`: pfp_part_1100 SIGNOFF PASS; pfp_top_1100 FAIL on record only (29 checks passed) |
 
 ## Targets and measured results
 
-Release 1.1's figures are from its release run at 3d85d91 (runs/release-1.1.rst), and its partition figures equal partition ECO 5's in clean-checkout run 5. Figures marked typ rest on the SRAM macros' typical-only views, derated by 10%, and are estimates. The history of every release and run is in runs/history.rst. Release 1.2's figures are from grade run 1 at 9e9c343 (runs/grade-1.rst): the partition's from its sign-off, the top's from its flow's own reports, since the top has not closed.
+Release 1.1's figures are from its release run at 3d85d91 (runs/release-1.1.rst), and its partition figures equal partition ECO 5's in clean-checkout run 5. Release 1.2's figures are from grade release run 2 at f0e5fb1 (runs/grade-release-2.rst), whose top sign-off failed on its record row alone. Figures marked typ rest on the SRAM macros' typical-only views, derated by 10%, and are estimates. The history of every release and run is in runs/history.rst.
 
 | Target | Limit | Release 1.1 | Release 1.2 (909 ps) |
 | --- | --- | --- | --- |
-| Setup, func, SS / FF | 952 / 909 ps clock, 29 ps uncertainty, 5% OCV | +7.5 / +228.2 ps (partition +9.0 ps at SS, typ) | partition +10.7 / +203.2 ps (typ); top not closed, -23.2 ps at SS in grade run 1 |
-| Hold, SS / TT / FF | 8 ps uncertainty | +17.4 / +18.4 / +9.6 ps (partition +29.1 / +16.1 / +7.7 ps, typ) | partition +28.7 / +14.9 / +5.7 ps (typ); top run 1 -0.6 ps at FF |
-| Setup, shift, SS | 10 ns shift clock | +687.1 ps (partition +4,112 ps) | partition +4,124 ps; top not signed off |
-| Throughput | 72 clocks a row | 72 | 72 (bench on the grade's RTL) |
-| Placed cells, partition / top / die | about 24,000 / 12,000 / 204,000 (estimates) | 25,251 / 19,703 / 221,711 | 25,714 / 19,319 (run 1) / not final |
-| Utilization, partition | 54% / at most 60% | 53.7% | 54.1% (limit 60% for the grade) |
-| SLVT share | at most 28% of cells | 21.0% top, 18.9% die | not measured |
-| Static IR drop, partition / top | 0.5% / 2.0% | 0.33% / 1.35% | 0.30% / not measured |
-| Port-register skew | 47.6 / 45.5 ps (5% of the period) | 18.2 ps | partition 15.9 ps; top 19.8 ps in run 1's ECO |
-| Clock pin slew, TT | 60 ps | 37.2 ps (partition 25.2 ps) | partition 24.6 ps; top not signed off |
-| Data slew | 320 ps | 317.7 ps at SS | partition met; top run 1 0 misses in the flow |
-| Routing layers, partition / top | M1 to M6 / M1 to M7 | M2 to M6 / M2 to M7 | M2 to M6 / not signed off |
-| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS pass | partition 0 judged markers, LVS pass; top not signed off |
-| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 (patched bench), 99.6% / 98.9% | 16 of 16 on the grade's RTL; partition 99.2% / 98.7% |
-| Mutants | 85% of 30, 70% of 20 control | 100% / 95% | partition 86.7% / 95.0% |
-| Flat timing | both corners and modes | func setup +7.5 ps SS, hold +17.4 ps SS and +7.7 ps FF, shift met | not run |
-| Scan shift simulation | every chain | 36 chains, 26,282 flops | partition 4 chains, 2,824 flops; top not run |
-| Banned cells, updated kit | none at any level | 0 at every level | barred from synthesis; check not run on the grade |
-| Floorplan against release 1.1 | unchanged | unchanged | not run on the grade |
-| Sign-off | SIGNOFF PASS | `--release` PASS on all five configurations | SIGNOFF PASS on pfp_part_1100 (grade run 1); top not signed off |
+| Setup, func, SS / FF | 952 / 909 ps clock, 29 ps uncertainty, 5% OCV | +7.5 / +228.2 ps (partition +9.0 ps at SS, typ) | +28.2 / +215.6 ps (partition +13.3 / +188.6 ps, typ) |
+| Hold, SS / TT / FF | 8 ps uncertainty | +17.4 / +18.4 / +9.6 ps (partition +29.1 / +16.1 / +7.7 ps, typ) | +29.0 / +14.8 / +4.4 ps (partition +24.1 / +12.6 / +4.2 ps, typ) |
+| Setup, shift, SS | 10 ns shift clock | +687.1 ps (partition +4,112 ps) | +626.2 ps (partition +4,108 ps) |
+| Throughput | 72 clocks a row | 72 | 72 |
+| Placed cells, partition / top / die | about 24,000 / 12,000 / 204,000 (estimates) | 25,251 / 19,703 / 221,711 | 25,580 / 19,820 / 224,460 |
+| Utilization, partition | 54% / at most 60% | 53.7% | 54.0% |
+| SLVT share | at most 28% of cells | 21.0% top, 18.9% die | 22.3% top, 18.9% die |
+| Static IR drop, partition / top | 0.5% / 2.0% | 0.33% / 1.35% | 0.33% / 1.39% |
+| Port-register skew | 47.6 / 45.5 ps (5% of the period) | 18.2 ps | 21.8 ps (partition 15.5 ps) |
+| Clock pin slew, TT | 60 ps | 37.2 ps (partition 25.2 ps) | 42.5 ps (partition 20.9 ps) |
+| Data slew | 320 ps | 317.7 ps at SS | 310.5 ps at SS |
+| Routing layers, partition / top | M1 to M6 / M1 to M7 | M2 to M6 / M2 to M7 | M2 to M6 / M2 to M7 |
+| DRC, LVS | no class beyond a stock block's | 0 judged markers, LVS pass | 0 judged markers, LVS pass |
+| Bench, coverage | every run passes, 90% lines and branches | 16 of 16 (patched bench), 99.6% / 98.9% | every run passes; 99.6% / 98.9% (partition 99.2% / 98.7%) |
+| Mutants | 85% of 30, 70% of 20 control | 100% / 95% | 100% / 95% (partition 86.7% / 95.0%) |
+| Flat timing | both corners and modes | func setup +7.5 ps SS, hold +17.4 ps SS and +7.7 ps FF, shift met | func setup +13.3 ps SS, hold +24.1 ps SS and +0.8 ps FF, shift met |
+| Scan shift simulation | every chain | 36 chains, 26,282 flops | 36 chains, 26,561 flops |
+| Banned cells, updated kit | none at any level | 0 at every level | 0 at every level |
+| Floorplan against release 1.1 | unchanged | unchanged | unchanged but one named placement blockage (the row above the keep-out, for IR) |
+| Sign-off | SIGNOFF PASS | `--release` PASS on all five configurations | `--release`: pfp_part_1100 PASS; pfp_top_1100 FAIL on record only |
 
 ## Using the repository
 
@@ -76,12 +76,12 @@ The repository is laid out as follows.
 ## Status
 
 - Release 1.1 is closed. Its `make release` at 3d85d91 ended with exit status 0, with SIGNOFF PASS on all five configurations and every own check passing. It contains the first closure of both levels, their late kit ECO and the top's functional ECO for design review C7. signoff/pending is empty.
-- Release 1.2 is in progress and not signed off. Its first release run (runs/grade-release-1.rst, e547c00, 3 h 12 min) gave SIGNOFF PASS on pfp_part_1100 with `--release`, and on the top setup met at +35.2 ps, but pfp_top_1100 fails: hold -17.0 ps on `pix_sof[3]`, one clock pin at 65.0 ps, four `scan_out` ports without a port buffer, and 5.92% static IR drop. The top's floorplan check against release 1.1 and flat timing fail too.
+- Release 1.2 is in progress and not signed off. Its second release run (runs/grade-release-2.rst, f0e5fb1, 3 h 9 min, from an empty build folder) gave SIGNOFF PASS on pfp_part_1100 with `--release`, and every own check passed, the floorplan comparison with release 1.1 included. pfp_top_1100 passed 29 checks (setup +28.2 ps, hold +4.4 ps, clock pin slew 42.5 ps, IR 1.39%, DRC and LVS) and failed only `record`, since the top had no recorded row before that run. A sign-off run with `--record` on the same build then read SIGNOFF PASS and wrote the row, and the integration note's grade tables come from that build. A release run with the recorded row is still to be made.
 - Design review G7 is reproduced in release 1.1 and in the grade (`make settings-probe`, which fails): a stream that is late or silent at the frame that applies a set can process rows with its first pass from the next set and its second pass from the old one.
 - Known weaknesses:
   - Release 1.0 carries design review C7. After a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock.
   - Release 1.1's fix needs the register reset to last 16 `core_clk` and 4 `apb_pclk` cycles (integration note, Clocks and resets). On 1.0 the core-reset case of C7 shows only in the bench's internal crossing checks, and at the ports the patched bench fails 1.0 through the register-reset case at a slow core clock.
-  - Margins are thin. Hold at FF is +2.6 ps (typ) in the first-closure partition and +5.6 ps in the first-closure top. The worst data slew at SS is 317.8 ps in release 1.0's post-ECO top (gen_bank[4] part_data[2]/D) and 317.7 ps in release 1.1, against 320 ps.
+  - Margins are thin. Hold at FF is +2.6 ps (typ) in the first-closure partition and +5.6 ps in the first-closure top. In the grade's release run 2, flat timing read hold +0.8 ps at FF, sign-off +4.4 ps at the top and +4.2 ps in the partition, and the top flow's own final report -0.6 ps at one endpoint, a difference that was not traced. The worst data slew at SS is 317.8 ps in release 1.0's post-ECO top (gen_bank[4] part_data[2]/D) and 317.7 ps in release 1.1, against 320 ps.
   - The scan enable is a serial chain of placement buffers, not a balanced tree. In release 1.1 it reaches its last pin (in u_part4) 7,343.5 ps after the shift clock edge at SS, 2,500 ps of it input delay, so 2,627.5 ps of settle time is left.
   - Four mutants survive sign-off. Mutants 13 and 98 are proved equivalent at the outputs, 28 under the frame protocol, and 15 cannot show in Verilator (design review, Surviving mutants).
   - The specification's size limits (48,000 cells in the partition, 24,000 in the top) are twice the estimates, so the size check is looser than the estimate.
