@@ -172,6 +172,7 @@ Clocks and resets
 
 - ``core_clk`` must be 952 ps or slower and ``apb_pclk`` 10 ns or slower. The two are asynchronous and may start in either order, and any ratio of the two is allowed: ``core_clk`` may also be slower than ``apb_pclk``, because both crossings are handshakes that wait for each side (the specification, Clock-domain crossings). The testbench runs ``core_clk`` from 952 ps to 27.3 ns.
 - Assert ``core_rst_n`` for at least 16 ``core_clk`` cycles, and ``apb_presetn`` for at least 4 ``apb_pclk`` cycles and at least 16 ``core_clk`` cycles, with both clocks running. Either can be asserted alone.
+- Either clock may stop between resets. ``COMMIT`` and the status copies then wait for it.
 - After a core reset alone the settings must be committed again, because the core's active settings return to their reset values while the register port keeps its staging registers.
 
 Bring-up sequence

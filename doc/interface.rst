@@ -58,10 +58,13 @@ Port                Dir  Width Description
 ``pix_apply``       in   1     With ``pix_sof``: this frame takes the committed settings
 ``pix_cut``         in   1     With ``pix_sof``: the previous admitted frame was cut
 ``pix_eof``         in   1     Frame end event (one clock): no further row of the open
-                               frame follows
+                               frame follows. With ``pix_sof`` on the same clock, it
+                               ends the frame opened before.
 ``cnt_data``        out  16    Counts of columns 2j (bits 7:0) and 2j+1 (bits 15:8)
 ``cnt_valid``       out  1     Count beat valid
-``cnt_ready``       in   1     Count beat accepted when high with ``cnt_valid``
+``cnt_ready``       in   1     Count beat accepted when high with ``cnt_valid``. While
+                               ``cnt_valid`` is high and ``cnt_ready`` low, the beat and
+                               its fields hold.
 ``cnt_last``        out  1     Beat 63 of the row
 ``cnt_first``       out  1     Row 0 of a frame
 ``cnt_flag``        out  1     Row malformed, or row 0 of a frame that follows a cut frame

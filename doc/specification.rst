@@ -38,7 +38,7 @@ First pass
 The first pass runs once for each admitted row, on both lanes in parallel. For pixel x at beat i of lane L, with the baseline b4 of the segment that holds it:
 
 - The pixel is a hit when 16x - b4 > 16 ``HIT_THRESHOLD``.
-- A beat with ``pix_valid`` low inside a row reads as x = 0, is never a hit, is excluded from the sum and the count, and marks the row malformed.
+- A beat with ``pix_valid`` low inside a row reads as x = 0 in both passes, is never a hit, is excluded from the sum and the count, and marks the row malformed.
 - The dilated mask of beat i is the OR of the hits at beats i-1, i and i+1 of this row and of the row above, in the same lane. Beats below 0 or above 63 are absent. The row above is present only when the partition's previous admitted row has the same frame tag and the row number one lower. Otherwise it reads as no hits.
 - Every pixel outside the mask is photon-free. The segment's sum is the sum of its photon-free pixels, and its count is their number.
 
@@ -106,10 +106,11 @@ Each stream is registered in an input bank beside its pins. The frame controller
 
 - Row windows. The first ``pix_sol`` of any stream while no window is open opens the window of a row. A stream whose ``pix_sol`` arrives in the window (on the opening clock or one of the next ``SKEW_MAX`` clocks) takes that row. A ``pix_sol`` that arrives later than ``SKEW_MAX`` clocks after the window opened and less than 72 - ``SKEW_MAX`` clocks after, is outside the skew bound: the row is not forwarded, and the stream is flagged in status.
 - Frames. A window opened by a ``pix_sof`` opens a frame: the frame tag (4 bits) advances and the row number is 0. Every later window of the frame takes the next row number. After the window of row ``FRAME_ROWS`` - 1 closes, or when a ``pix_sof`` opens a window inside a frame (a short frame, counted in status), the frame ends and ``pix_eof`` is sent to every partition.
-- Format. A stream's ``pix_sol`` less than 72 clocks after its previous one, a ``pix_sol`` without ``pix_sof`` while no frame is open, and a ``pix_sof`` that joins a window opened by a plain ``pix_sol`` (or the reverse) are format errors. The row is not forwarded, and the error is counted. A row whose beats are not all valid is forwarded and marked malformed by the partition. ``pix_valid`` outside a row is ignored.
+- Format. A stream's ``pix_sol`` less than 72 clocks after its previous one, a ``pix_sol`` without ``pix_sof`` while no frame is open, and a ``pix_sof`` that joins a window opened by a plain ``pix_sol`` (or the reverse) are format errors. The row is not forwarded, and the error is counted. If the stream's previous row is still being forwarded, it keeps the beat of the new ``pix_sol``, and its later beats read as not valid, so it is malformed. A row whose beats are not all valid is forwarded and marked malformed by the partition. ``pix_valid`` outside a row is ignored.
+- From 5 to 67 clocks after a window opened, a row start that keeps the 72-clock spacing is a skew error, whatever its kind and whether a frame is open, and one that breaks it is a format error. Each rejected row is counted once.
 - Admission. At each window, the row is admitted only when the frame is admitted and not cut, and every partition's row buffer holds fewer than ``HIGH_MARK`` = 12 rows. A frame is admitted at its opening window only when enable is set and every row buffer holds at most ``OPEN_MARK`` = 4 rows. Otherwise the whole frame is dropped and counted, nothing of it is sent, and no ``pix_eof`` follows.
 - Cut. When an admitted frame's row is refused by ``HIGH_MARK``, the frame is cut from that row on: its later rows are dropped in every strip, ``pix_eof`` is sent at once, and the cut is counted. The next admitted frame carries ``pix_cut``, so its row 0 is flagged in ``axis_tuser[1]``. Because the decision is made when the window opens, no stream has started the first dropped row, and every strip ends at the same row.
-- A ``pix_sol`` starts a row even when ``pix_valid`` is low on that beat, which only makes the row malformed. The 72-clock spacing counts from the stream's previous ``pix_sol``, rejected or not. When several streams start on one clock, the lowest-numbered stream sets the window kind. A plain ``pix_sol`` with no frame open, or one that fails the spacing, never opens a window.
+- A ``pix_sol`` starts a row even when ``pix_valid`` is low on that beat, which only makes the row malformed. The 72-clock spacing counts from the stream's previous ``pix_sol``, rejected or not. When several streams start on one clock, the lowest-numbered stream that can open a window sets its kind. A plain ``pix_sol`` with no frame open, or one that fails the spacing, never opens a window.
 - The frame tag advances only for admitted frames, so that the merge's modulo-16 order holds across dropped frames. A dropped frame is still tracked for its row numbers, its end and short-frame detection.
 - Admission reads ``sts_rows`` about two clocks old, and refuses until the first sample after reset.
 - The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 4 clocks or less after its window opened. The controller registers its decision, and the banks hold the beats one clock for it, because a bank and the controller can be 400 um apart.
@@ -123,7 +124,7 @@ Each partition's count rows pass through a FIFO at the top. The merge sends one 
 - A strip whose head is older is stale and its row is discarded. A strip whose head is newer has no slice for this row. A strip with an empty FIFO is waited for until 72 clocks after the output row was chosen, then it has no slice, and it is marked absent. An absent strip is not waited for again until its FIFO holds a slice.
 - The merge never sends a (frame, row) twice. A head that is not newer than the last row sent is discarded, so output rows always move forward. The timeout applies only to a strip with no head, and once a strip's slice has started the merge waits for all its beats.
 - Each slice FIFO holds 8 beats, and ``cnt_ready`` is high while it holds at most 5, which covers the round trip to the partition.
-- A strip with no slice reads as counts of zero, and the row gets ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
+- A strip with no slice reads as counts of zero, and every beat of the row has ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
 - Beat j is the concatenation of beat j of every strip. ``axis_tlast`` marks beat 63 and ``axis_tuser[0]`` every beat of row 0. ``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` hold while ``axis_tvalid`` is high and ``axis_tready`` is low.
 - A two-entry skid buffer drives the output, so ``axis_tready`` goes to a register first. At full input rate the output is busy 64 of 72 clocks.
 
@@ -134,8 +135,8 @@ The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD
 
 - A write of 1 to ``COMMIT`` bit 0 copies the staging registers into a transfer register and starts one request-acknowledge handshake to the core. ``COMMIT`` reads bit 0 (busy) as 1 from that write until the acknowledge returns. A commit written while busy is ignored and answered with ``apb_pslverr``.
 - On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The core then copies the transfer register, writes the settings to every partition's shadow registers over the ``cfg`` bus, holds the top's own fields for the next frame, and raises the acknowledge.
-- The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. A set that no frame has applied yet is replaced by a later commit.
-- In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into the second pass at once, so a dead stream never blocks a commit.
+- The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. Otherwise the next admitted frame carries it. A set that no frame has applied yet is replaced by a later commit.
+- In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into the second pass at once, or as soon as it holds no row, so a dead stream never blocks a commit.
 - The ``cfg`` writes go to addresses 0 to 4 on consecutive clocks, and the apply flag is armed 2 clocks after the last one. No frame takes the apply flag during the broadcast. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
 
 Status and counters

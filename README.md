@@ -43,7 +43,7 @@ Release 1.1's figures are from its release run at 3d85d91 (runs/release-1.1.rst)
 
 ## Using the repository
 
-CI runs `make test` (`make ci`). It checks the model and vectors, runs `signoff` on the RTL of both levels (lock, design, bench, coverage, mutants), the proofs of the surviving mutants, `make fix-ci` (release 1.1's patched bench on the fixed RTL and on the RTL of 1.0, where it must fail) and `make stamp-settings`, then takes the partition through global placement and runs `signoff run --early` on it. `make grade-ci` does the same for the speed grade: its lock, design and bench on both configurations, and its partition through global placement with the early sign-off.
+CI runs `make test` (`make ci`). It checks the model and vectors, runs `signoff` on the RTL of both levels (lock, design, bench and mutants, and coverage on the top, whose run takes in the partition's RTL), the proofs of the surviving mutants, `make fix-ci` (release 1.1's patched bench on the fixed RTL and on the RTL of 1.0, where it must fail) and `make stamp-settings`, then takes the partition through global placement and runs `signoff run --early` on it. `make grade-ci` does the same for the speed grade: its lock, design and bench on both configurations, and its partition through global placement with the early sign-off.
 
 | Command | What it does |
 | --- | --- |
