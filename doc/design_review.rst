@@ -13,9 +13,10 @@ R1   serious  Settings and enable applied at each partition's Frame controller n
               own start of frame. A stream one clock late     all eight streams, inside a skew bound of 4
               starts its strip a frame apart from the others, clocks, and sends one frame tag and apply flag.
               and the offset never clears.                    Count rows carry frame tag, row and first flag.
-R2   serious  Merge paired slices by arrival order, so a dead Merge builds each row by (frame, row) tag,      ``faults``
-              stream stops the output and a lost row shifts   drops stale slices, zero-fills a strip that is
-              a strip for good.                               72 clocks late and sets ``axis_tuser[1]``.
+R2   serious  Merge paired slices by arrival order, so a dead Merge builds each row by (frame, row) tag in    ``faults``
+              stream stops the output and a lost row shifts   the order the rows were admitted, waits for
+              a strip for good.                               every strip that had the row, zero-fills the
+                                                              others and sets ``axis_tuser[1]``.
 R3   serious  A dropped row was still sent as zeros, so one   A high-water mark drops the rest of the frame   ``stall``  
               frame of back-pressure left eight frames of     in every strip. Nothing is sent for dropped
               drain.                                          rows, and the cut is counted and flagged.
@@ -52,12 +53,13 @@ Case Severity Failing case                                    Fix               
 2    serious  A second commit overwrites the shadow settings  The core holds a commit until no applied set is ``commits`` 
               before the second pass has taken the first set. pending in any partition. ``COMMIT`` reads busy
                                                               meanwhile, and a second write gets pslverr.
-3    serious  One dead stream makes every row wait 72 clocks, After one timeout the strip is marked absent    ``faults``
-              so the merge falls below the row rate and every and not waited for until a slice arrives.
-              frame is cut.
+3    serious  One dead stream makes every row wait 72 clocks, The merge counts the rows forwarded to each     ``faults``
+              so the merge falls below the row rate and every strip and never waits for a strip with none
+              frame is cut.                                   pending, so a dead stream costs no time.
 4    serious  A stream that loses a row is numbered one low   The frame controller gives every row a common   ``faults``
-              for the rest of the frame.                      number. A missing row is absent in both windows
-                                                              and zero-filled by the merge.
+              for the rest of the frame.                      number. The merge zero-fills only the strips
+                                                              that missed the row and waits for a slice that
+                                                              a later row or the frame end releases.
 5    minor    Skewed streams can drop from different rows     The drop decision is made when a row's window   ``stall``  
               when a frame is cut.                            opens, before any stream has started that row.
 ==== ======== =============================================== =============================================== ==========================
@@ -231,17 +233,17 @@ G5   note     With 0 to 3 stages every field loads the new    None needed. One s
 G6   note     The stage's valid register resets with          None needed. A mutant that removes its reset    The reviewer's reduced
               ``core_rst_sync_n``, like ``cfg_valid``; its    would survive.                                  bench (core reset in a
               reset cannot be seen from outside.                                                              broadcast)
-G7   serious  Existing in release 1.1, not caused by the      Open, and reproduced at 1.1's RTL. ``make       tests/settings (unit and
-              stage: a partition that loads a set at once     settings-probe`` fails it on the unit and from  top testbenches)
-              while idle clears ``pending`` but keeps its     the top's ports. A stream that is silent or
-              apply flag, so a later commit rewrites the      late beyond the skew bound at the applying
-              shadow registers before any frame applies them, frame, and back after row 2, gets its first
-              and the next row loads the new set into the     pass from set 2 and its second from set 1
-              first pass while the second pass keeps the old  (``u_part7`` rows 5 to 7). A host that polls
-              one (first pass ``hit`` of set 2, second pass   COMMIT is not protected. The grade's RTL fails
-              ``cluster`` of set 1).                          the same way. The fix changes
-                                                              ``pfp_part_settings``, a partition unit, and is
-                                                              not made in either release.
+G7   serious  Existing in release 1.1, not caused by the      Fixed. A partition that holds no row loads the  tests/settings (unit and
+              stage: a partition that loads a set at once     set into both passes at once, so once           top testbenches)
+              while idle clears ``pending`` but keeps its     ``pending`` falls neither pass loads the shadow
+              apply flag, so a later commit rewrites the      registers again before the next apply. ``make
+              shadow registers before any frame applies them, settings-probe`` passes on the unit and from
+              and the next row loads the new set into the     the top's ports, with a stream that is silent
+              first pass while the second pass keeps the old  or late beyond the skew bound at the applying
+              one (first pass ``hit`` of set 2, second pass   frame and back after row 2, and with a host
+              ``cluster`` of set 1).                          that polls COMMIT. Release 1.1's RTL fails it   and the ``settings``
+                                                              (first pass from set 2, second pass from set 1, run (idle apply case)
+                                                              ``u_part7`` rows 5 to 7).
 ==== ======== =============================================== =============================================== ==========================
 
 The reviewer also checked the wiring of all eight stages, the order of the writes, the spacing of commits, the clock domain (core only) and lint of the stage, and found no problem. Register reset alone and scan shift were read, not run.

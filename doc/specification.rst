@@ -39,7 +39,7 @@ The first pass runs once for each admitted row, on both lanes in parallel. For p
 
 - The pixel is a hit when 16x - b4 > 16 ``HIT_THRESHOLD``.
 - A beat with ``pix_valid`` low inside a row reads as x = 0 in both passes, is never a hit, is excluded from the sum and the count, and marks the row malformed.
-- The dilated mask of beat i is the OR of the hits at beats i-1, i and i+1 of this row and of the row above, in the same lane. Beats below 0 or above 63 are absent. The row above is present only when the partition's previous admitted row has the same frame tag and the row number one lower. Otherwise it reads as no hits.
+- The dilated mask of beat i is the OR of the hits at beats i-1, i and i+1 of this row and of the row above, in the same lane. Beats below 0 or above 63 are absent. The row above is present only when the partition's previous admitted row is of the same frame (no ``pix_sof`` came between the two) and has the row number one lower. Otherwise it reads as no hits.
 - Every pixel outside the mask is photon-free. The segment's sum is the sum of its photon-free pixels, and its count is their number.
 
 Segments and baseline units
@@ -67,13 +67,13 @@ Second pass
 
 The second pass corrects each stored row and forms the counts. A corrected pixel is y = sat16(x - sub), where sub is the subtrahend of the pixel's segment in that row. The window is the whole 128-column strip, so columns 63 and 64 are neighbours.
 
-For centre pixel (r, c) with value v, the neighbours are the eight pixels at rows r-1 to r+1 and columns c-1 to c+1. A neighbour is absent when its column is outside 0 to 127, or its row is not present. Row r-1 is present when it was stored before row r in the same frame. Row r+1 is present when the next row stored after r has the same frame tag and the number r+1.
+For centre pixel (r, c) with value v, the neighbours are the eight pixels at rows r-1 to r+1 and columns c-1 to c+1. A neighbour is absent when its column is outside 0 to 127, or its row is not present. Row r-1 is present when it was stored before row r in the same frame. Row r+1 is present when the next row stored after r is row r+1 of the same frame. A frame tag repeats every 16 admitted frames, so the second pass tells frames apart by the flush pass that ends each one, not by the tag alone.
 
 - (r, c) is a local maximum when v > y for every present neighbour before it in raster order ((r-1, c-1), (r-1, c), (r-1, c+1), (r, c-1)), v >= y for every present neighbour after it ((r, c+1), (r+1, c-1), (r+1, c), (r+1, c+1)), and v >= ``CLUSTER_THRESHOLD``.
 - At a local maximum, S is the sum of v and its present neighbours, and the count is (S x ``ENERGY_RECIP`` + 32768) >>> 16, saturated to 0 to 255.
 - Every other pixel gets count 0.
 
-Each stored row gives exactly one output row, in the order stored. The pass that reads and corrects row n+1 also writes it into the window memory and produces the output of row n. The first row after a flush is a load-only pass with no output, and the end of a frame (``pix_eof``) adds a flush pass behind the last stored row, in which row r+1 is absent. A pass takes 64 clocks.
+Each stored row gives exactly one output row, in the order stored. The pass that reads and corrects row n+1 also writes it into the window memory and produces the output of row n. The first row after a flush is a load-only pass with no output and has no row r-1. The end of a frame (``pix_eof``) adds a flush pass behind the last stored row, in which row r+1 is absent. A pass takes 64 clocks.
 
 Partition buffers
 -----------------
@@ -111,7 +111,8 @@ Each stream is registered in an input bank beside its pins. The frame controller
 - Admission. At each window, the row is admitted only when the frame is admitted and not cut, and every partition's row buffer holds fewer than ``HIGH_MARK`` = 12 rows. A frame is admitted at its opening window only when enable is set and every row buffer holds at most ``OPEN_MARK`` = 4 rows. Otherwise the whole frame is dropped and counted, nothing of it is sent, and no ``pix_eof`` follows.
 - Cut. When an admitted frame's row is refused by ``HIGH_MARK``, the frame is cut from that row on: its later rows are dropped in every strip, ``pix_eof`` is sent at once, and the cut is counted. The next admitted frame carries ``pix_cut``, so its row 0 is flagged in ``axis_tuser[1]``. Because the decision is made when the window opens, no stream has started the first dropped row, and every strip ends at the same row.
 - A ``pix_sol`` starts a row even when ``pix_valid`` is low on that beat, which only makes the row malformed. The 72-clock spacing counts from the stream's previous ``pix_sol``, rejected or not. When several streams start on one clock, the lowest-numbered stream that can open a window sets its kind. A plain ``pix_sol`` with no frame open, or one that fails the spacing, never opens a window.
-- The frame tag advances only for admitted frames, so that the merge's modulo-16 order holds across dropped frames. A dropped frame is still tracked for its row numbers, its end and short-frame detection.
+- The frame tag advances only for admitted frames, so a tag counts admitted frames modulo 16. A dropped frame is still tracked for its row numbers, its end and short-frame detection.
+- For every admitted row, the controller tells the merge which streams it was forwarded to, with the row's tag and number, and it tells the merge of every frame end.
 - Admission reads ``sts_rows`` about two clocks old, and refuses until the first sample after reset.
 - The partitions get ``pix_sof`` (with tag, ``pix_apply`` and ``pix_cut``) and ``pix_eof`` on the same clock. A forwarded row reaches its partition with its tag and number, ``SKEW_MAX`` + 4 clocks or less after its window opened. The controller registers its decision, and the banks hold the beats one clock for it, because a bank and the controller can be 400 um apart.
 
@@ -120,9 +121,10 @@ Top level: merge
 
 Each partition's count rows pass through a FIFO at the top. The merge sends one output row at a time, as 64 beats.
 
-- The next output row is the oldest (frame, row) among the FIFO heads, frame tags compared modulo 16 (a tag up to 7 ahead is newer).
-- A strip whose head is older is stale and its row is discarded. A strip whose head is newer has no slice for this row. A strip with an empty FIFO is waited for until 72 clocks after the output row was chosen, then it has no slice, and it is marked absent. An absent strip is not waited for again until its FIFO holds a slice.
-- The merge never sends a (frame, row) twice. A head that is not newer than the last row sent is discarded, so output rows always move forward. The timeout applies only to a strip with no head, and once a strip's slice has started the merge waits for all its beats.
+- Each admitted row gives one output row, in the order of admission, and no row is sent twice. For each strip the merge counts the rows forwarded to it and not yet sent. It also knows the tag and number of the oldest of them when the strip had none pending before that row, or when only one is left.
+- The next output row is the oldest among the FIFO heads and the known oldest rows. The merge chooses only when every strip with a pending row shows its head or knows its oldest row. A choice from a known row without a head also waits until every stream of the newest row window has joined. Tags are ordered by their distance from the tag of the last row chosen, so rows up to 15 admitted frames ahead of it are ordered right. With one-row frames and an output stall, the rows that one partition holds span at most 14 admitted frames (8 count rows, its centre row and the ``OPEN_MARK`` + 1 rows that a frame can find in its row buffer).
+- A strip whose oldest pending row is the chosen row is waited for until its slice arrives. A partition sends row n with its next stored row, or with the flush at the end of the frame, so when a stream misses row n+1 its slice of row n comes one row window later or more. A strip with no pending row, or whose oldest pending row is a later one, has no slice for this row.
+- A strip's only pending row is given up when 12 more rows of the same frame have been admitted without that stream's row and the slice has not arrived. The strip has no slice for that row, and its slice is discarded when the next row or the frame end releases it. A stream that stops in the middle of a frame therefore holds the output for 12 rows, not until the frame ends, and the backlog stays below ``HIGH_MARK``. A row whose every slice was given up is sent with zeros in every strip.
 - Each slice FIFO holds 8 beats, and ``cnt_ready`` is high while it holds at most 5, which covers the round trip to the partition.
 - A strip with no slice reads as counts of zero, and every beat of the row has ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
 - Beat j is the concatenation of beat j of every strip. ``axis_tlast`` marks beat 63 and ``axis_tuser[0]`` every beat of row 0. ``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` hold while ``axis_tvalid`` is high and ``axis_tready`` is low.
@@ -136,8 +138,8 @@ The settings (``ENABLE``, ``FRAME_ROWS``, ``HIT_THRESHOLD``, ``CLUSTER_THRESHOLD
 - A write of 1 to ``COMMIT`` bit 0 copies the staging registers into a transfer register and starts one request-acknowledge handshake to the core. ``COMMIT`` reads bit 0 (busy) as 1 from that write until the acknowledge returns. A commit written while busy is ignored and answered with ``apb_pslverr``.
 - On the core side, the request waits until no earlier applied set is still pending in any partition (``sts_pending`` low everywhere for 8 clocks). The core then copies the transfer register, writes the settings to every partition's shadow registers over the ``cfg`` bus, holds the top's own fields for the next frame, and raises the acknowledge.
 - The next frame-opening window loads ``ENABLE`` and ``FRAME_ROWS`` into the frame controller. If that frame is admitted, it carries ``pix_apply``. Otherwise the next admitted frame carries it. A set that no frame has applied yet is replaced by a later commit.
-- In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into the second pass at once, or as soon as it holds no row, so a dead stream never blocks a commit.
-- The ``cfg`` writes go to addresses 0 to 4 on consecutive clocks, and the apply flag is armed 2 clocks after the last one. No frame takes the apply flag during the broadcast. ``sts_pending`` is high from ``pix_apply`` until the second pass has loaded the set. ``COMMIT`` bit 1 reads this pending state (through the status path), so no row is ever processed with a mix of two sets.
+- In each partition, the first pass and the baseline units load the shadow registers with the next row received after ``pix_apply``, and the second pass with the next row stored. A partition that holds no row at all (nothing stored, waiting or in flight) loads them into both passes at once, or as soon as it holds no row, so a dead stream never blocks a commit.
+- The ``cfg`` writes go to addresses 0 to 4 on consecutive clocks, and the apply flag is armed 2 clocks after the last one. No frame takes the apply flag during the broadcast. ``sts_pending`` is high from ``pix_apply`` until both passes have loaded the set, and neither pass loads the shadow registers again before the next ``pix_apply``, so no row is ever processed with a mix of two sets. ``COMMIT`` bit 1 reads this pending state (through the status path).
 
 Status and counters
 -------------------

@@ -12,6 +12,7 @@ from pfp_model import BEATS, COLUMNS, STRIPS, Settings, StreamRow, Commit  # noq
 # FILE LAYOUT
 MAGIC = 0x50465056
 POOL_FILE = "pool.hex"
+CASES_FILE = "cases.txt"
 SCENE_ROWS = 64
 CLEAN_ROWS = 32
 POOL_ROWS = SCENE_ROWS + CLEAN_ROWS
@@ -53,7 +54,7 @@ PASS_BOUND_FRAMES = 1000
 PASS_BOUND_SLACK = 3
 APB_CLOCKS = 10.5042  # core cycles in one apb_pclk cycle, for scheduling only
 SETUP_END = 900       # first pixel row of a run
-LATE_PERIOD = 100     # row period that makes a strip held back by a lost row come after the merge's wait
+LATE_PERIOD = 100     # row period that holds a strip back by two rows after a lost row
 LIFTED_LEVEL = 8200   # pixel offset under a hit threshold of 8192 ADU or more
 
 
@@ -166,6 +167,7 @@ class Run:
         self.flags = 0
         self.watchdog = 0
         self.notes = []
+        self.cases = []
 
     # stimulus
     def add_row(self, start, stream, sof, pool_row, pool_strip, offsets=(0, 0), valid=None, overrides=()):
@@ -516,7 +518,8 @@ def run_settings(pool):
     check_hold(run, commits, result)
     exact_frames(run, result, loop=found)
     quiet_reads(run, last + 2500, result)
-    end_run(run, last + 3000)
+    run.op(OP_FINALIZE, last + 3000, 400)
+    end_run(run, case_idle_apply(run, last + 4000))
     return run
 
 
@@ -648,12 +651,18 @@ def run_faults(pool):
         run.write(clear_time + 400, name, 0x1234)
     run.read_counters(clear_time + 1200, result.counters(start=clear_time, end=clear_time + 1200))
     quiet_reads(run, last + 2500, result, start=clear_time)
-    end_run(run, last + 3000)
+    run.op(OP_FINALIZE, last + 3000, 400)
+    time = last + 4000
+    for case in (case_tag_wrap, case_single_strips, case_overtaking_strip, case_late_slice, case_absent_late,
+                 case_stalled_return):
+        time = case(run, time)
+    end_run(run, time)
     missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
     run.notes.append(f"zero-filled rows: {missing}")
     late = [row for row in result.rows if row["frame"] == late_frame and 1 not in row["present"]]
-    if [row["row"] for row in late] != [5, 6]:
-        raise model.ModelError(f"faults run: strip 1 of the slow frame is missing from rows {late}")
+    if [row["row"] for row in late] != [6]:
+        raise model.ModelError(f"faults run: strip 1 of the slow frame is missing from rows "
+                               f"{[row['row'] for row in late]}")
     return run
 
 
@@ -1232,6 +1241,250 @@ def transfer_run(pool, name, seed, kind, offsets):
     return run
 
 
+# CASES AFTER A CORE RESET
+# Each case starts its own epoch with a core reset, so that a failure in one
+# case leaves the matcher of the next one alone. A case returns the cycle at
+# which the next may start, and records its cycle span for the bench targets.
+CASE_SETTLE = 1500    # reset, commit and first row of a case
+
+
+def case_start(run, time, settings, name):
+    run.op(OP_CORE_RESET, time, CORE_RESET_CYCLES)
+    run.new_epoch()
+    run.commit(time + CORE_RESET_CYCLES, settings)
+    run.cases.append([name, time, None])
+    return time + CASE_SETTLE
+
+
+def case_end(run, time, result=None):
+    """Waits for the output to drain, then reads the counters, exactly or as the output shows them."""
+    run.op(OP_FINALIZE, time, 400)
+    if result is None:
+        run.read_derived_counters(time + 100)
+        run.read(time + 100, "ROWS_REJECTED", 0, 0xFFFF)
+    else:
+        quiet_reads(run, time + 100, result)
+    run.cases[-1][2] = time + 1500
+    return time + 1500
+
+
+def case_frames(run, result, may_drop=()):
+    """The model's frames, the frames in may_drop also as dropped, since their admission is left open."""
+    rows_by_frame = {}
+    for row in result.rows:
+        rows_by_frame.setdefault(row["frame"], []).append(row_record(row))
+    for record in result.frames:
+        frame = run.frame(record.open_time)
+        frame.alternatives.append((0, rows_by_frame.get(record.index, []), 0))
+        if record.index in may_drop:
+            frame.flags |= FRAME_MAY_DROP
+            frame.alternatives.append((ANY_LABEL, [], ALT_DROP))
+
+
+def case_rows(run, open_time, frame_rows, period, pool_base, levels, skip=(), skew=None, pool_row_of=None):
+    """One frame of plain rows; skip holds (stream, row) pairs that are not sent."""
+    for number in range(frame_rows):
+        for stream in range(STRIPS):
+            if (stream, number) in skip:
+                continue
+            late = skew(stream, number) if skew else 0
+            pool_row = pool_row_of(stream, number) if pool_row_of else pool_base + number
+            run.add_row(open_time + number * period + late, stream, number == 0, pool_row, stream + pool_base,
+                        tuple(levels[stream]))
+
+
+def strip_counts(row, strip):
+    return row["counts"][strip * COLUMNS:(strip + 1) * COLUMNS]
+
+
+def case_idle_apply(run, time):
+    """A commit lands while one partition, idle at the apply, has not yet taken a row of the frame."""
+    shared = dict(enable=1, frame_rows=8)
+    set_a = settings_of(hit_threshold=60, cluster_threshold=30, energy_recip=0x4000, shift=2, clamp=40,
+                        min_count=16, **shared)
+    set_b = settings_of(hit_threshold=84, cluster_threshold=44, energy_recip=0x6800, shift=1, clamp=12,
+                        min_count=60, **shared)
+    start = case_start(run, time, set_a, "idle apply")
+    run.write_settings(start - 600, set_b)
+    levels = [[30 + 3 * stream, 24 - 2 * stream] for stream in range(STRIPS)]
+    frame_time = 676
+    opens = [start + index * frame_time for index in range(3)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = {(6, number) for number in range(5)} if index == 0 else ()
+        case_rows(run, open_time, 8, 72, 8 * index, levels, skip)
+    rows = run.stream_rows(run.stim[first:])
+    run.write(start + 150, "COMMIT", 1)
+    run.poll(start + 150, "COMMIT", 0, 1)
+
+    # B lands at the second frame, or at the third when the apply of A holds the commit back
+    early = model.run_top(rows, [Commit(0, set_a), Commit(start + 400, set_b)])
+    late = model.run_top(rows, [Commit(0, set_a), Commit(opens[1] + 100, set_b)])
+    frames = [[row for row in result.rows if row["frame"] == index] for result in (early, late)
+              for index in range(3)]
+    if frames[0] != frames[3]:
+        raise model.ModelError("idle apply: the first frame depends on the landing of B")
+    for index, open_time in enumerate(opens):
+        frame = run.frame(open_time)
+        if index < 2:
+            frame.alternatives.append((1, [row_record(row) for row in frames[3 + index]], 0))
+        if index > 0:
+            frame.alternatives.append((2, [row_record(row) for row in frames[index]], 0))
+
+    # strip 6 with B's first pass and A's second pass
+    partition = model.Partition(6)
+    partition.start_frame(0, set_a, False)
+    for row in rows:
+        if row.stream == 6 and row.time < opens[1]:
+            partition.settings = set_b
+            partition.take_row(row.time, 0, (row.time - start) // 72, row.pixels, row.valid)
+            if partition.waiting is not None:
+                partition.waiting.settings = set_a
+    partition.end_frame(opens[0] + 8 * 72)
+    mixed = [item.counts for item in partition.slices]
+    whole = [strip_counts(row, 6) for row in frames[0] if row["row"] >= 5]
+    differ = sum(a != b for a, b in zip(mixed, whole))
+    run.notes.append(f"idle apply: {differ} of strip 6's {len(whole)} rows differ with B in the first pass")
+    if differ == 0:
+        raise model.ModelError("idle apply: a mixed set does not show")
+    return case_end(run, opens[-1] + 8 * 72 + 1000, early if frames[1] == frames[4] else None)
+
+
+def case_tag_wrap(run, time):
+    """Stream 6 sends row 0 of one frame and row 1 of the frame 16 admitted frames later.
+
+    Its two rows are adjacent scene rows (13 and 14), which share clusters.
+    """
+    settings = settings_of(enable=1, frame_rows=2, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "tag wrap")
+    levels = [[12 - stream, 5 + stream] for stream in range(STRIPS)]
+    opens = [start + index * 404 for index in range(17)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = set()
+        if index == 0:
+            skip = {(6, 1)}
+        elif index == 16:
+            skip = {(6, 0)}
+        elif index < 16:
+            skip = {(6, 0), (6, 1)}
+        case_rows(run, open_time, 2, 152, 2 * index, levels, skip,
+                  pool_row_of=lambda stream, number, index=index: (13 if stream == 6 else 2 * index) + number)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+
+    # strip 6 with row 0 of the first frame above row 1 of the last, in either pass
+    stored = result.partitions[6].rows
+    upper, lower = stored[0], stored[1]
+    hits_above = model.first_pass(upper["pixels"], upper["valid"], upper["b4_before"], None, settings, 2)[0]
+    upper_corrected = model.correct(upper["pixels"], upper["subs"], 2)
+
+    def counts_of(above_hits, above_row):
+        _, _, sums, counts = model.first_pass(lower["pixels"], lower["valid"], lower["b4_before"], above_hits,
+                                              settings, 2)
+        subs = [model.baseline_update(lower["b4_before"][unit], sums[unit], counts[unit], settings)[1]
+                for unit in range(2)]
+        return model.second_pass(above_row, model.correct(lower["pixels"], subs, 2), None, settings)
+
+    whole = counts_of(None, None)
+    if whole != result.partitions[6].slices[-1].counts:
+        raise model.ModelError("tag wrap: strip 6's last row is not the model's")
+    first_pass_only = sum(a != b for a, b in zip(counts_of(hits_above, None), whole))
+    second_pass_only = sum(a != b for a, b in zip(counts_of(None, upper_corrected), whole))
+    run.notes.append(f"tag wrap: a stale row above changes {first_pass_only} counts in the first pass, "
+                     f"{second_pass_only} in the second")
+    if not first_pass_only or not second_pass_only:
+        raise model.ModelError("tag wrap: a stale row above does not show in both passes")
+    return case_end(run, opens[-1] + 152 + 1000, result)
+
+
+def case_single_strips(run, time):
+    """Row 3 comes from stream 6 alone and row 4 from stream 1 alone, and both are late in row 5."""
+    settings = settings_of(enable=1, frame_rows=6, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "single strips")
+    levels = [[-8 + 2 * stream, 9 - stream] for stream in range(STRIPS)]
+    first = len(run.stim)
+    skip = {(stream, 3) for stream in range(STRIPS) if stream != 6}
+    skip |= {(stream, 4) for stream in range(STRIPS) if stream != 1}
+    late = {(1, 5): 2, (6, 5): model.SKEW_MAX}
+    case_rows(run, start, 6, 152, 40, levels, skip, skew=lambda stream, number: late.get((stream, number), 0))
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+    if [row["missing"] for row in result.rows] != [0, 0, 0, 7, 7, 0]:
+        raise model.ModelError("single strips: rows 3 and 4 are not single slices")
+    return case_end(run, start + 6 * 152 + 1000, result)
+
+
+def case_overtaking_strip(run, time):
+    """One-row frames faster than two passes, with stream 6 missing two frames and so running ahead."""
+    settings = settings_of(enable=1, frame_rows=1, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x0100, shift=3, clamp=0, min_count=16)
+    start = case_start(run, time, settings, "overtaking strip")
+    levels = [[0, 0] for _ in range(STRIPS)]
+    opens = [start + index * 80 for index in range(10)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = {(6, 0)} if index in (2, 4) else ()
+        case_rows(run, open_time, 1, 80, SCENE_ROWS + index, levels, skip)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    # The row buffers reach OPEN_MARK near the end, so the last two frames may be dropped.
+    case_frames(run, result, may_drop=(8, 9))
+    return case_end(run, opens[-1] + 2000)
+
+
+def case_late_slice(run, time):
+    """Stream 6 loses row 2 of rows 152 clocks apart, so its row 1 comes out with its row 3."""
+    settings = settings_of(enable=1, frame_rows=5, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "late slice")
+    levels = [[6 - stream, 2 * stream - 7] for stream in range(STRIPS)]
+    first = len(run.stim)
+    case_rows(run, start, 5, 152, 20, levels, {(6, 2)})
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+    if [row["missing"] for row in result.rows] != [0, 0, 1, 0, 0]:
+        raise model.ModelError("late slice: only row 2 may miss strip 6")
+    return case_end(run, start + 5 * 152 + 1000, result)
+
+
+def case_absent_late(run, time):
+    """Stream 3 loses the last row of a frame, then runs 3 clocks late through the next."""
+    settings = settings_of(enable=1, frame_rows=4, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "absent late")
+    levels = [[3 * stream - 10, 4 - stream] for stream in range(STRIPS)]
+    opens = [start + index * 388 for index in range(3)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = {(3, 3)} if index == 0 else ()
+        case_rows(run, open_time, 4, 72, 28 + 4 * index, levels, skip,
+                  skew=lambda stream, number, index=index: 3 if index == 1 and stream == 3 else 0)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+    return case_end(run, opens[-1] + 4 * 72 + 1000, result)
+
+
+def case_stalled_return(run, time):
+    """Stream 4 returns during an output stall, 12 admitted frames ahead of the other heads."""
+    settings = settings_of(enable=1, frame_rows=1, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x0100, shift=3, clamp=0, min_count=16)
+    start = case_start(run, time, settings, "stalled return")
+    levels = [[0, 0] for _ in range(STRIPS)]
+    opens = [start + index * 152 for index in range(16)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = {(4, 0)} if index < 12 else ()
+        case_rows(run, open_time, 1, 152, SCENE_ROWS + 2 * index, levels, skip)
+    run.set_ready(opens[0] - 200, 0)
+    run.set_ready(opens[-1] + 300, 1)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    # The partitions fill during the stall, and the last two frames are dropped at OPEN_MARK.
+    case_frames(run, result, may_drop=(14, 15))
+    return case_end(run, opens[-1] + 300 + 2000)
+
+
 # OUTPUT
 def run_words(run):
     header = [MAGIC, run.watchdog, 0, 0, 0, 0, run.flags, 0]
@@ -1302,6 +1555,7 @@ def main(argv=None):
     args = parser.parse_args(argv)
     os.makedirs(args.out, exist_ok=True)
     pool = make_pool()
+    cases = []
     write_hex(os.path.join(args.out, POOL_FILE), pool_words(pool),
               "generated by model/gen_vectors.py: pixel pool")
     for name, builder in RUNS:
@@ -1312,6 +1566,12 @@ def main(argv=None):
                   f"generated by model/gen_vectors.py: run {name}")
         for note in run.notes:
             print(f"{name}: {note}")
+        for case, first, last in run.cases:
+            cases.append(f"{name} {first} {last} {case.replace(' ', '_')}")
+    if cases and not args.only:
+        with open(os.path.join(args.out, CASES_FILE), "w") as handle:
+            handle.write("# run, first cycle, last cycle, case\n")
+            handle.write("\n".join(cases) + "\n")
     return 0
 
 

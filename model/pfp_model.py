@@ -15,15 +15,6 @@ OPEN_MARK = 4
 TAGS = 16
 ID_VALUE = 0x50465031
 
-# The merge waits this long for a late strip, counted from the choice of the
-# row. Slices are placed by their ready times, so only the differences
-# between them and the merge's own timing enter the model.
-MERGE_WAIT = ROW_PERIOD
-# Clocks from the first head, or from the end of the previous row's send, to
-# the choice of the next row. The specification leaves them open, so the
-# model refuses a slice that comes within SKEW_MAX of a wait bound.
-CHOOSE_CLOCKS = 3
-
 
 class ModelError(Exception):
     pass
@@ -545,113 +536,32 @@ class FrameControl:
 
 
 # MERGE
-class MergeStrip:
-    """One slice FIFO: its slices in arrival order and the time its head frees."""
-
-    def __init__(self, slices):
-        self.slices = slices
-        self.position = 0
-        self.free = 0
-        self.absent = False
-
-    def head(self):
-        if self.position == len(self.slices):
-            return None, None
-        item = self.slices[self.position]
-        return item, max(item.ready_time, self.free)
-
-    def advance(self, free):
-        self.position += 1
-        self.free = free
-
-
 def merge(partitions, events, frame_order):
     """Output rows in the order the merge sends them, with zero fill and tuser.
 
-    The merge is busy while it waits and sends, so a row is chosen no earlier
-    than the end of the previous row's send, and its wait starts there.
-    Output stalls are not modelled: the runs that stall the output lose no slice.
+    Each row that some partition stored gives exactly one output row, and a
+    strip reads as zero only when its partition stored no slice of the row.
+    The merge waits for a late slice however long its partition takes, so
+    only the row's send time follows the slice timing: once the last slice
+    is ready and the previous row has left. Output stalls are not modelled.
     """
     held_by_row = {}
     for partition in partitions:
         for time, frame, row, count in partition.held:
             held_by_row[(frame, row)] = held_by_row.get((frame, row), 0) + count
-    strips = [MergeStrip(list(partition.slices)) for partition in sorted(partitions, key=lambda p: p.index)]
-
-    def order(item):
-        return (frame_order[item.frame], item.row)
-
-    def check_bound(strip, key, time, bound, what):
-        if abs(time - bound) < SKEW_MAX:
-            raise ModelError(f"strip {strip} of row {key} comes {time - bound} clocks from the {what}")
+    by_key = {}
+    for partition in partitions:
+        for item in partition.slices:
+            by_key.setdefault((frame_order[item.frame], item.row), {})[partition.index] = item
 
     output = []
     idle_from = 0
-    last_sent = None
-    while True:
-        heads = [(index,) + strip.head() for index, strip in enumerate(strips)]
-        heads = [(index, item, time) for index, item, time in heads if item is not None]
-        if not heads:
-            break
-
-        # CHOICE
-        sample = max(idle_from, min(time for _, _, time in heads))
-        visible = [(index, item) for index, item, time in heads if time <= sample]
-        oldest = min(order(item) for _, item in visible)
-        for index, item, time in heads:
-            if sample < time < sample + SKEW_MAX and order(item) < oldest:
-                raise ModelError(f"strip {index} brings an older row {time - sample} clocks after the choice")
-        chosen = sample + CHOOSE_CLOCKS
-        for index, item, time in heads:
-            if time <= chosen:
-                strips[index].absent = False
-
-        # STALE HEADS
-        if last_sent is not None and oldest <= last_sent:
-            for index, item in visible:
-                if order(item) == oldest:
-                    strips[index].advance(chosen + BEATS)
-            idle_from = chosen
-            continue
-
-        # SLICE RESOLUTION
-        bound = chosen + MERGE_WAIT
-        taken = {}
-        resolved = [chosen]
-        for index, strip in enumerate(strips):
-            while True:
-                item, time = strip.head()
-                if strip.absent:
-                    if item is not None:
-                        check_bound(index, oldest, time, chosen, "choice, with the strip absent")
-                    break
-                if item is not None and time <= bound:
-                    check_bound(index, oldest, time, bound, "wait bound")
-                    if order(item) == oldest:
-                        taken[index] = item
-                        resolved.append(time)
-                        break
-                    if order(item) > oldest:
-                        strip.absent = False
-                        resolved.append(time)
-                        break
-                    strip.absent = False
-                    strip.advance(max(time, chosen) + BEATS)
-                    continue
-                if item is not None:
-                    check_bound(index, oldest, time, bound, "wait bound")
-                strip.absent = True
-                resolved.append(bound)
-                break
-
-        # SEND
-        start = max(resolved)
-        end = start + BEATS
-        for index in taken:
-            strips[index].advance(end)
-        idle_from = end
-        last_sent = oldest
-        frame, row = next(iter(taken.values())).frame, next(iter(taken.values())).row
+    for key in sorted(by_key):
+        taken = by_key[key]
+        start = max([idle_from] + [item.ready_time for item in taken.values()])
+        idle_from = start + BEATS
+        first = next(iter(taken.values()))
+        frame, row = first.frame, first.row
         counts = [0] * (STRIPS * COLUMNS)
         flag = False
         for index, item in taken.items():
@@ -670,7 +580,6 @@ def merge(partitions, events, frame_order):
             "present": sorted(taken),
             "held": held_by_row.get((frame, row), 0),
             "time": start,
-            "chosen": chosen,
         })
     return output
 

@@ -226,33 +226,60 @@ def test_merge_zero_fills_a_missing_row_and_flags_it():
     assert result.counters()["STRIPS_MISSING"] == 1
 
 
-def test_dead_stream_is_zero_filled_to_the_frame_end():
-    # the last row before the stream dies waits for the end of the frame, so it is late too
+def test_dead_stream_is_zero_filled_from_its_first_lost_row():
+    # the last row before the stream dies comes with the flush, and is waited for
     settings = Settings(enable=1, frame_rows=8, cluster_threshold=20, energy_recip=0x1000, clamp=0)
     skip = {(3, row) for row in range(2, 8)}
     result = model.run_top(plain_frame(100, 8, skip=skip), [model.Commit(0, settings)])
-    assert [r["missing"] for r in result.rows] == [0, 1, 1, 1, 1, 1, 1, 1]
+    assert [r["missing"] for r in result.rows] == [0, 0, 1, 1, 1, 1, 1, 1]
     short = model.run_top(plain_frame(100, 4, skip={(3, 2), (3, 3)}), [model.Commit(0, ENABLED)])
     assert [r["missing"] for r in short.rows] == [0, 0, 1, 1]
 
 
-def test_wait_starts_when_a_behind_merge_chooses_the_row():
-    # Stream 6 dies after row 2, so row 2 waits out the timeout and the merge
-    # falls behind. Stream 1 dies after row 4: its row 4 comes with the flush
-    # pass, too late against the first slice of the row but not against the
-    # choice of the row by the merge that is still catching up.
+def test_a_slice_held_back_by_lost_rows_is_waited_for():
+    # Stream 6 dies after row 2 and stream 1 after row 4, so their last rows
+    # come with the flush pass, more than a row period after the other slices.
     settings = Settings(enable=1, frame_rows=8, cluster_threshold=20, energy_recip=0x1000, clamp=0)
     skip = {(6, row) for row in range(3, 8)} | {(1, row) for row in range(5, 8)}
     result = model.run_top(plain_frame(100, 8, skip=skip), [model.Commit(0, settings)])
     ready = {(p.index, item.row): item.ready_time for p in result.partitions for item in p.slices}
-    row4 = result.rows[4]
     first = min(time for (strip, row), time in ready.items() if row == 4)
-    assert ready[(1, 4)] - first > model.MERGE_WAIT + model.SKEW_MAX
-    assert ready[(1, 4)] - row4["chosen"] < model.MERGE_WAIT - model.SKEW_MAX
+    assert ready[(1, 4)] - first > model.ROW_PERIOD + model.SKEW_MAX
+    row4 = result.rows[4]
     assert row4["present"] == [0, 1, 2, 3, 4, 5, 7]
     assert any(row4["counts"][128:256])
-    assert [r["missing"] for r in result.rows] == [0, 0, 1, 1, 1, 2, 2, 2]
-    assert result.counters()["STRIPS_MISSING"] == 9
+    assert [r["missing"] for r in result.rows] == [0, 0, 0, 1, 1, 2, 2, 2]
+    assert result.counters()["STRIPS_MISSING"] == 8
+
+
+def test_rows_of_single_strips_come_out_in_order():
+    settings = Settings(enable=1, frame_rows=6, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    skip = {(stream, 3) for stream in range(model.STRIPS) if stream != 6}
+    skip |= {(stream, 4) for stream in range(model.STRIPS) if stream != 1}
+    result = model.run_top(plain_frame(100, 6, skip=skip), [model.Commit(0, settings)])
+    assert [(r["row"], r["present"]) for r in result.rows[3:5]] == [(3, [6]), (4, [1])]
+    assert [r["missing"] for r in result.rows] == [0, 0, 0, 7, 7, 0]
+
+
+def test_row_above_needs_the_same_frame_across_a_tag_wrap():
+    settings = Settings(enable=1, frame_rows=2, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    rows = []
+    for frame in range(17):
+        for row in range(2):
+            for stream in range(model.STRIPS):
+                if stream == 6 and not (frame, row) in ((0, 0), (16, 1)):
+                    continue
+                pixels = flat_row()
+                pixels[40] = 300
+                rows.append(StreamRow(100 + frame * 404 + row * 152, stream, row == 0, pixels))
+    result = model.run_top(rows, [model.Commit(0, settings)])
+    stored = result.partitions[6].rows
+    assert [(r["frame"], r["row"]) for r in stored] == [(0, 0), (16, 1)]
+    assert stored[1]["above_hits"] is None
+    last = result.rows[-1]
+    assert last["present"] == list(range(model.STRIPS))
+    # alone in its window, the pixel is a maximum with no row above
+    assert last["counts"][6 * 128 + 40] == model.quantize(300, settings.energy_recip)
 
 
 def test_frame_control_errors_and_short_frame():

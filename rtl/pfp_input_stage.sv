@@ -104,15 +104,17 @@ module pfp_input_stage (
   assign frame_open  = pin_sof;
   assign frame_apply = pin_apply;
   assign frame_end   = pin_eof;
-  assign above_now   = last_valid & (pin_frame == last_frame) & (pin_row == last_number + 9'd1);
+  assign above_now   = last_valid & ~pin_sof & (pin_frame == last_frame) & (pin_row == last_number + 9'd1);
 
+  // A frame open forgets the previous row, because a tag repeats every 16
+  // admitted frames. Row 0 may start on the clock of its pix_sof.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       cut_pending <= 1'b0;
       last_valid  <= 1'b0;
     end else begin
       cut_pending <= (pin_sof ? pin_cut : cut_pending) & ~row_start;
-      last_valid  <= last_valid | row_start;
+      last_valid  <= (last_valid & ~pin_sof) | row_start;
     end
   end
 

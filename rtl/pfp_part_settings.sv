@@ -105,8 +105,10 @@ module pfp_part_settings (
 
   // APPLY TRACKING
   // The first pass and the baseline units take an applied set with the next
-  // row they receive, the second pass with the next row stored. The second
-  // pass loads at once when it holds no row at all.
+  // row they receive, the second pass with the next row stored. A partition
+  // that holds no row loads both passes at once. The first pass must load
+  // then too, because pending falls and the next broadcast may overwrite
+  // the shadow registers before this partition receives a row.
   logic apply_now;
   logic apply_first;
   logic apply_store;
@@ -114,7 +116,7 @@ module pfp_part_settings (
   logic at_once;
 
   assign apply_now  = frame_open & frame_apply;
-  assign first_load = row_start & (apply_first | apply_now);
+  assign first_load = (row_start & (apply_first | apply_now)) | at_once;
   assign row_apply  = apply_store | apply_now;
   assign at_once    = apply_store & second_idle & ~row_start;
 
@@ -124,7 +126,7 @@ module pfp_part_settings (
       apply_store <= 1'b0;
       pending     <= 1'b0;
     end else begin
-      apply_first <= (apply_first | apply_now) & ~row_start;
+      apply_first <= ((apply_first & ~at_once) | apply_now) & ~row_start;
       apply_store <= apply_now ? ~row_accept : (apply_store & ~row_accept & ~at_once);
       pending     <= apply_now | (pending & ~energy_load & ~at_once);
     end

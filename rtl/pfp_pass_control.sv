@@ -127,8 +127,9 @@ module pfp_pass_control #(
         centre_valid <= 1'b1;
         upper_valid  <= centre_valid;
       end else if (flush_taken) begin
-        waiting    <= 1'b0;
-        flush_next <= 1'b0;
+        waiting      <= 1'b0;
+        flush_next   <= 1'b0;
+        centre_valid <= 1'b0;
       end
     end
   end

@@ -24,7 +24,7 @@ survivor-proofs:
 	@python3 formal/survivors/mutate.py rtl/pfp_row_buffer.sv $(SURVIVOR_MUTANTS)/pfp_row_buffer_mutant.sv \
 	  --module pfp_row_buffer_mutant --line 73 --find 'if (issued) begin' --replace "if (1'b1) begin"
 	@python3 formal/survivors/mutate.py rtl/pfp_input_stage.sv $(SURVIVOR_MUTANTS)/pfp_input_stage_mutant.sv \
-	  --module pfp_input_stage_mutant --line 114 --find '& ~row_start;' --replace "& ~1'b0;"
+	  --module pfp_input_stage_mutant --line 116 --find '& ~row_start;' --replace "& ~1'b0;"
 	@failed=0; \
 	for run in $(SURVIVOR_RUNS); do \
 	  file=$${run%%:*}; task=$${run#*:}; task=$${task%%:*}; verdict=$${run##*:}; \

@@ -1,6 +1,6 @@
-# Directed tests of the settings apply path (design review G7) on release
-# 1.1's RTL, the copy that fix-sources writes. Included at the end of the
-# root Makefile, so its default goal is kept.
+# Directed tests of the settings apply path (design review G7) on the RTL
+# with the crossing fix, the copy that fix-sources writes. Included at the
+# end of the root Makefile, so its default goal is kept.
 settings_including_goal := $(.DEFAULT_GOAL)
 
 SETTINGS_WORK  := build/settings_probe
