@@ -91,7 +91,11 @@ grade-platform: kit-update
 # The grade's design files for sign-off, on the grade's RTL and at its
 # period. The partition's takes release 1.1's bench, as make fix-sources
 # gives it to the top. Each file is written apart and moved in only when it
-# differs, for the same reason as the platform folder.
+# differs, for the same reason as the platform folder. The same die is also
+# judged at 952 ps against release 1.1's limits (signoff/pfp_*_1050.toml),
+# with design files at that period. Of the constraints, only the top's
+# functional ones differ from release 1.1's beyond the period, so they are
+# copied with the period changed.
 grade_keep_or_move = { cmp -s $(1).$$$$ $(1) && rm $(1).$$$$ || mv $(1).$$$$ $(1); }
 grade-designs:
 	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl_top --period-ns 0.909 \
@@ -100,6 +104,16 @@ grade-designs:
 	  --out $(GRADE)/pfp_part_fix.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/pfp_part_fix.json)
 	python3 grade/design_json.py --design $(GRADE)/pfp_part_fix.json --rtl $(GRADE_SRC)/rtl --period-ns 0.909 \
 	  --out $(GRADE)/pfp_part.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/pfp_part.json)
+	python3 grade/design_json.py --design $(FIX_DESIGN) --rtl $(GRADE_SRC)/rtl_top --period-ns 0.952 \
+	  --add $(GRADE_ADDED_UNITS) --out $(GRADE)/design_1050.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/design_1050.json)
+	python3 grade/design_json.py --design $(GRADE)/pfp_part_fix.json --rtl $(GRADE_SRC)/rtl --period-ns 0.952 \
+	  --out $(GRADE)/pfp_part_1050.json.$$$$ && $(call grade_keep_or_move,$(GRADE)/pfp_part_1050.json)
+	mkdir -p $(GRADE)/sdc_1050
+	sed 's/^set core_period 909$$/set core_period 952/' $(GRADE_SRC)/flow/pfp_top/constraints/pfp_top.sdc \
+	  > $(GRADE)/sdc_1050/pfp_top.sdc.$$$$ && \
+	test "$$(diff $(GRADE_SRC)/flow/pfp_top/constraints/pfp_top.sdc $(GRADE)/sdc_1050/pfp_top.sdc.$$$$ | grep -c '^>')" = 1 || \
+	  { echo "grade-designs: FAIL, the top's constraints do not set core_period 909 on one line"; exit 1; }; \
+	$(call grade_keep_or_move,$(GRADE)/sdc_1050/pfp_top.sdc)
 
 # PARTITION
 grade-part-place: grade-sources
@@ -168,12 +182,15 @@ grade-layout-image:
 	cp $(GRADE)/image/pfp_top_1100_route.png doc/images/pfp_top_1100_route.png
 
 # CI
-# The grade's lock, design and bench, and its partition through global
-# placement with the early sign-off on it
+# The grade's lock, design and bench, the lock and design of its
+# configurations at 952 ps, and its partition through global placement with
+# the early sign-off on it
 .PHONY: grade-ci
 grade-ci: grade-sources
 	$(SIGNOFF) run signoff/pfp_top_1100.toml --only lock,design,bench --out $(CI_OUT)/pfp_top_1100 -j $(NUM_CORES)
 	$(SIGNOFF) run signoff/pfp_part_1100.toml --only lock,design,bench --out $(CI_OUT)/pfp_part_1100 -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_top_1050.toml --only lock,design --out $(CI_OUT)/pfp_top_1050 -j $(NUM_CORES)
+	$(SIGNOFF) run signoff/pfp_part_1050.toml --only lock,design --out $(CI_OUT)/pfp_part_1050 -j $(NUM_CORES)
 	$(GRADE_PART_MAKE) part-check
 	$(SIGNOFF) run signoff/pfp_part_1100.toml --early $(GRADE_PART_RESULTS)/3_3_place_gp.odb \
 	  --out $(CI_OUT)/pfp_part_1100.early -j $(NUM_CORES)

@@ -12,7 +12,7 @@ $(eval $(call judge,grade-layout-image,so-grade-top))
 # failures of their own, so that release 1.1's records stay as they are.
 # Extra steps (make grade-release) come in SIGNOFF_EXTRA, which the flows'
 # stamps leave out.
-.PHONY: signoff-part-1100 signoff-top-1100 grade-signoff grade-release so-grade-all \
+.PHONY: signoff-part-1100 signoff-top-1100 signoff-part-1050 signoff-top-1050 grade-signoff grade-release so-grade-all \
   so-grade-sources so-grade-part so-grade-top
 
 signoff-part-1100:
@@ -20,6 +20,13 @@ signoff-part-1100:
 
 signoff-top-1100:
 	$(SIGNOFF) run signoff/pfp_top_1100.toml --out $(GRADE_SIGNOFF_TOP) -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+# The same die at 952 ps against release 1.1's limits
+signoff-part-1050:
+	$(SIGNOFF) run signoff/pfp_part_1050.toml --out build/signoff/pfp_part_1050 -j $(NUM_CORES) $(SIGNOFF_FLAGS)
+
+signoff-top-1050:
+	$(SIGNOFF) run signoff/pfp_top_1050.toml --out build/signoff/pfp_top_1050 -j $(NUM_CORES) $(SIGNOFF_FLAGS)
 
 so-grade-sources:
 	$(SUBMAKE) grade-sources || { echo grade-sources >> $(SIGNOFF_FAILED); exit 1; }
@@ -33,6 +40,8 @@ $(eval $(call judge,signoff-part-1100,so-grade-part))
 $(eval $(call judge,grade-scan-sim-part,so-grade-part))
 $(eval $(call judge,grade-part-targets-routed,so-grade-part))
 $(eval $(call judge,signoff-top-1100,so-grade-top so-signoff-part-1100))
+$(eval $(call judge,signoff-part-1050,so-grade-part))
+$(eval $(call judge,signoff-top-1050,so-grade-top so-signoff-part-1050))
 $(eval $(call judge,grade-scan-sim-top,so-grade-top))
 $(eval $(call judge,grade-vt-mix,so-grade-top))
 $(eval $(call judge,grade-top-targets-routed,so-grade-top))
@@ -42,6 +51,7 @@ $(eval $(call judge,grade-flat-timing,so-signoff-part-1100 so-signoff-top-1100))
 $(eval $(call judge,grade-scan-enable-timing,so-signoff-part-1100 so-signoff-top-1100))
 
 GRADE_STEPS := grade-fourstate signoff-part-1100 grade-scan-sim-part grade-part-targets-routed signoff-top-1100 \
+  signoff-part-1050 signoff-top-1050 \
   grade-scan-sim-top grade-vt-mix grade-top-targets-routed grade-banned-check grade-floorplan-check \
   grade-flat-timing grade-scan-enable-timing
 so-grade-all: $(addprefix so-,$(GRADE_STEPS) $(SIGNOFF_EXTRA))

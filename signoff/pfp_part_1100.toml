@@ -2,8 +2,9 @@ include = "signoff/pfp_part_1100.limits.toml"
 design = "build/grade/pfp_part.json"
 patience = 4
 
-# The speed grade at 909 ps: release 1.1's RTL and bench on the grade's
-# copies (make grade-sources), built by the grade's flow (make grade-part).
+# The speed grade at 909 ps: the RTL and bench of make fix-sources on the
+# grade's copies (make grade-sources), built by the grade's flow (make
+# grade-part).
 [files]
 synth = "build/grade/flow_part/results/asap7/pfp_part/base/1_2_yosys.v"
 odb = "build/grade/flow_part/results/asap7/pfp_part/base/6_final.odb"

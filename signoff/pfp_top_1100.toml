@@ -2,9 +2,9 @@ include = "signoff/pfp_top_1100.limits.toml"
 design = "build/grade/design.json"
 patience = 6
 
-# The speed grade at 909 ps: release 1.1's RTL and bench on the grade's
-# copies (make grade-sources), built by the grade's flow (make grade-top)
-# on the grade's partition views.
+# The speed grade at 909 ps: the RTL and bench of make fix-sources on the
+# grade's copies (make grade-sources), built by the grade's flow (make
+# grade-top) on the grade's partition views.
 [files]
 synth = "build/grade/flow_top/results/asap7/pfp_top/base/1_2_yosys.v"
 odb = "build/grade/flow_top/results/asap7/pfp_top/base/6_final.odb"
