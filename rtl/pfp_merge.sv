@@ -190,12 +190,15 @@ module pfp_merge (
 
   assign keyed = ~visible & known;
 
+  logic [12:0] offer_pick;
+
   always_comb begin
     for (int k = 0; k < 8; k++) begin
+      offer_pick = visible[k] ? head_key[k] : first_key[k];
       offer_valid[k] = visible[k] | known[k];
-      offer_key[k] = visible[k] ? head_key[k] : first_key[k];
-      offer_distance[k] = offer_key[k][12:9] - chosen_key[12:9];
-      offer_first[k] = (offer_key[k][8:0] == 9'd0);
+      offer_key[k] = offer_pick;
+      offer_distance[k] = offer_pick[12:9] - chosen_key[12:9];
+      offer_first[k] = (offer_pick[8:0] == 9'd0);
     end
   end
 
