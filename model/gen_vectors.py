@@ -654,7 +654,7 @@ def run_faults(pool):
     run.op(OP_FINALIZE, last + 3000, 400)
     time = last + 4000
     for case in (case_tag_wrap, case_single_strips, case_overtaking_strip, case_late_slice, case_absent_late,
-                 case_stalled_return):
+                 case_stalled_return, case_give_up):
         time = case(run, time)
     end_run(run, time)
     missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
@@ -1483,6 +1483,39 @@ def case_stalled_return(run, time):
     # The partitions fill during the stall, and the last two frames are dropped at OPEN_MARK.
     case_frames(run, result, may_drop=(14, 15))
     return case_end(run, opens[-1] + 300 + 2000)
+
+
+def case_give_up(run, time):
+    """Stream 1 stops after row 4 of a 20-row frame, sends the next frame whole, and stops after row 8 of the third.
+
+    Fifteen rows follow row 4 without stream 1, so strip 1 gives row 4 up
+    and discards its slice when the flush brings it. Eleven rows follow row
+    8, one short of GIVE_UP_ROWS, so that slice is waited for.
+    """
+    settings = settings_of(enable=1, frame_rows=20, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "give up")
+    levels = [[5 - 2 * stream, stream - 3] for stream in range(STRIPS)]
+    stops = {0: 4, 2: 8}
+    frame_time = 20 * 72 + 1000
+    opens = [start + index * frame_time for index in range(3)]
+    first = len(run.stim)
+    for index, open_time in enumerate(opens):
+        skip = {(1, number) for number in range(stops[index] + 1, 20)} if index in stops else ()
+        case_rows(run, open_time, 20, 72, 4 + 20 * index, levels, skip)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+
+    frames = [[row for row in result.rows if row["frame"] == index] for index in range(3)]
+    expected = [[0] * 4 + [1] * 16, [0] * 20, [0] * 9 + [1] * 11]
+    if [[row["missing"] for row in rows] for rows in frames] != expected:
+        raise model.ModelError("give up: strip 1 is not missing from the rows after its stops")
+    if [(row["frame"], row["row"], row["given_up"]) for row in result.rows if row["given_up"]] != [(0, 4, [1])]:
+        raise model.ModelError("give up: only row 4 of the first frame may be given up")
+    slices = {(item.frame, item.row): item.counts for item in result.partitions[1].slices}
+    if not any(slices[(0, 4)]) or not any(strip_counts(frames[2][8], 1)):
+        raise model.ModelError("give up: a zero-filled strip 1 would not show in rows 4 and 8")
+    return case_end(run, opens[-1] + 20 * 72 + 1200, result)
 
 
 # OUTPUT

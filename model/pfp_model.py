@@ -12,6 +12,8 @@ ROW_PERIOD = 72
 SKEW_MAX = 4
 HIGH_MARK = 12
 OPEN_MARK = 4
+GIVE_UP_ROWS = 12
+GIVE_UP_MARGIN = 2 * ROW_PERIOD
 TAGS = 16
 ID_VALUE = 0x50465031
 
@@ -432,6 +434,8 @@ class FrameControl:
         self.cut_pending = False
         self.last_sol = [None] * STRIPS
         self.frames = []
+        self.windows = []
+        self.ends = []
 
     def _load_commits(self, time):
         while self.commit_index < len(self.commits) and self.commits[self.commit_index].time <= time:
@@ -448,6 +452,9 @@ class FrameControl:
         if frame.admitted and frame.cut_at is None:
             if self.admission(frame.index, window["row"], window["open"]):
                 frame.forwarded.append(window["row"])
+                joins = {stream: row.time for stream, row in window["members"]}
+                self.windows.append({"open": window["open"], "frame": frame.index, "row": window["row"],
+                                     "joins": joins, "settled": max(joins.values()) + SKEW_MAX + 1})
                 for stream, row in window["members"]:
                     self.partitions[stream].take_row(row.time, frame.index, window["row"], row.pixels, row.valid)
             else:
@@ -455,6 +462,7 @@ class FrameControl:
                 self.events.add(window["open"], "FRAMES_CUT")
                 self.events.add(window["open"], "CUT")
                 self.cut_pending = True
+                self.ends.append(window["open"])
                 for partition in self.partitions:
                     partition.end_frame(window["open"])
         if frame.rows_seen >= frame.settings.frame_rows:
@@ -463,6 +471,7 @@ class FrameControl:
     def _end_frame(self, time):
         frame = self.frame
         if frame.admitted and frame.cut_at is None:
+            self.ends.append(time)
             for partition in self.partitions:
                 partition.end_frame(time)
         self.frame = None
@@ -536,14 +545,58 @@ class FrameControl:
 
 
 # MERGE
-def merge(partitions, events, frame_order):
+def give_up_candidates(windows, ends):
+    """Rows that a strip may give up, as {(frame, row): {strip: (ready, reset)}}.
+
+    The count of a strip starts at its own forwarded row and grows by one
+    for every later admitted window of the frame without the stream. Once it
+    reaches GIVE_UP_ROWS, the strip's row may be given up from the clock on
+    which that window settles (ready) until the stream's next row or the
+    frame end resets the count (reset, None when nothing does). Times are
+    those of the stream rows, on which a window settles SKEW_MAX + 1 clocks
+    after its last stream joined and a frame closes SKEW_MAX + 1 clocks
+    after its last window opened.
+    """
+    events = sorted([(time, 0, None) for time in ends] + [(window["open"], 1, window) for window in windows],
+                    key=lambda event: event[:2])
+    last = [None] * STRIPS
+    missed = [0] * STRIPS
+    waiting = {}
+    found = {}
+
+    def reset(strip, time):
+        if strip in waiting:
+            key, ready = waiting.pop(strip)
+            found.setdefault(key, {})[strip] = (ready, time)
+
+    for time, kind, window in events:
+        for strip in range(STRIPS):
+            if window is None:
+                reset(strip, time)
+                last[strip] = None
+            elif strip in window["joins"]:
+                reset(strip, window["joins"][strip])
+                last[strip] = (window["frame"], window["row"])
+                missed[strip] = 0
+            elif last[strip] is not None:
+                missed[strip] += 1
+                if missed[strip] == GIVE_UP_ROWS:
+                    waiting[strip] = (last[strip], window["settled"])
+    for strip in list(waiting):
+        reset(strip, None)
+    return found
+
+
+def merge(partitions, events, frame_order, windows=(), ends=()):
     """Output rows in the order the merge sends them, with zero fill and tuser.
 
-    Each row that some partition stored gives exactly one output row, and a
-    strip reads as zero only when its partition stored no slice of the row.
-    The merge waits for a late slice however long its partition takes, so
-    only the row's send time follows the slice timing: once the last slice
-    is ready and the previous row has left. Output stalls are not modelled.
+    Each row that some partition stored gives exactly one output row. A
+    strip reads as zero when its partition stored no slice of the row, or
+    when the strip gave the row up. Otherwise the merge waits for a late
+    slice however long its partition takes. A row is sent once its last
+    slice is ready, or its strips have given it up, and the previous row
+    has left. Output stalls are not modelled, so a give-up that the send
+    times decide is taken only when it falls clear of the reset.
     """
     held_by_row = {}
     for partition in partitions:
@@ -553,20 +606,51 @@ def merge(partitions, events, frame_order):
     for partition in partitions:
         for item in partition.slices:
             by_key.setdefault((frame_order[item.frame], item.row), {})[partition.index] = item
+    candidates = give_up_candidates(windows, ends)
+    names = {(frame_order[frame], row): (frame, row) for frame, row in candidates}
+    for key, taken in by_key.items():
+        item = next(iter(taken.values()))
+        names[key] = (item.frame, item.row)
 
     output = []
     idle_from = 0
-    for key in sorted(by_key):
-        taken = by_key[key]
-        start = max([idle_from] + [item.ready_time for item in taken.values()])
+    strip_done = [0] * STRIPS    # last row that took the strip has left
+    owed_until = [0] * STRIPS    # slice given up earlier has been discarded
+    for key in sorted(names):
+        frame, row = names[key]
+        slices = by_key.get(key, {})
+        taken = dict(slices)
+        given_up = []
+        start = idle_from
+        for strip, (ready, reset) in sorted(candidates.get((frame, row), {}).items()):
+            item = slices.get(strip)
+            deadline = min([time for time in (reset, item.ready_time if item else None) if time is not None],
+                           default=None)
+            give_time = max(ready, strip_done[strip], owed_until[strip])
+            # A give-up on the clock of the frame end is taken by the top but
+            # not by the speed grade, whose frame end reaches the merge a
+            # clock earlier, so the model refuses the tie.
+            if deadline is not None:
+                close = 0 if give_time == ready else GIVE_UP_MARGIN
+                if abs(give_time - deadline) <= close:
+                    raise ModelError(f"give-up of frame {frame} row {row} in strip {strip} at {give_time} "
+                                     f"is too close to its reset at {deadline}")
+                if give_time > deadline:
+                    continue
+            taken.pop(strip, None)
+            given_up.append(strip)
+            start = max(start, give_time)
+            owed_until[strip] = item.ready_time + BEATS if item else float("inf")
+        if not taken and not given_up:
+            continue
+        start = max([start] + [item.ready_time for item in taken.values()])
         idle_from = start + BEATS
-        first = next(iter(taken.values()))
-        frame, row = first.frame, first.row
         counts = [0] * (STRIPS * COLUMNS)
         flag = False
         for index, item in taken.items():
             counts[index * COLUMNS:(index + 1) * COLUMNS] = item.counts
             flag = flag or item.flag
+            strip_done[index] = idle_from
         missing = STRIPS - len(taken)
         if missing:
             events.add(start, "STRIPS_MISSING", missing)
@@ -578,6 +662,7 @@ def merge(partitions, events, frame_order):
             "tuser": (1 if row == 0 else 0) | (2 if (missing or flag) else 0),
             "missing": missing,
             "present": sorted(taken),
+            "given_up": given_up,
             "held": held_by_row.get((frame, row), 0),
             "time": start,
         })
@@ -617,7 +702,7 @@ def run_top(stream_rows, commits=(), units=2, admission=None, start_settings=Non
                 events.add(time, "SEGMENTS_HELD", count)
                 events.add(time, "HELD")
     order = {frame.index: frame.index for frame in control.frames}
-    rows = merge(partitions, events, order)
+    rows = merge(partitions, events, order, control.windows, control.ends)
     return Result(rows, control.frames, events, partitions)
 
 

@@ -252,6 +252,72 @@ def test_a_slice_held_back_by_lost_rows_is_waited_for():
     assert result.counters()["STRIPS_MISSING"] == 8
 
 
+def test_a_stopped_stream_is_given_up_after_twelve_rows():
+    # Stream 1 stops after row 4 of a 20-row frame, and after row 6 of the
+    # next, which leaves 15 and then 13 rows without it. Stream 2 stops after
+    # row 8, one row short.
+    settings = Settings(enable=1, frame_rows=20, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    skip = {(1, row) for row in range(5, 20)} | {(2, row) for row in range(9, 20)}
+    second = {(1, row) for row in range(7, 20)}
+    rows = plain_frame(100, 20, skip=skip) + plain_frame(100 + 25 * 72, 20, skip=second)
+    result = model.run_top(rows, [model.Commit(0, settings)])
+    first = result.rows[:20]
+    assert [r["missing"] for r in first] == [0] * 4 + [1] * 5 + [2] * 11
+    given = [(r["frame"], r["row"], r["given_up"]) for r in result.rows if r["given_up"]]
+    assert given == [(0, 4, [1]), (1, 6, [1])]
+    assert not any(first[4]["counts"][128:256])
+    assert any(first[8]["counts"][256:384])
+    assert first[4]["tuser"] == 2 and first[4]["present"] == [0, 2, 3, 4, 5, 6, 7]
+
+    # the slice still comes with the flush, and is discarded
+    slices = {(item.frame, item.row) for item in result.partitions[1].slices}
+    assert {(0, 4), (1, 6)} <= slices
+    ready = {(item.frame, item.row): item.ready_time for item in result.partitions[1].slices}
+    assert first[4]["time"] < ready[(0, 4)]
+    assert result.rows[20]["present"] == list(range(model.STRIPS))
+    assert result.counters()["STRIPS_MISSING"] == (5 + 2 * 11) + (1 + 13)
+
+
+def test_give_up_counts_rejected_rows_and_needs_a_pending_row_of_the_frame():
+    settings = Settings(enable=1, frame_rows=16, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    # rows rejected for skew are rows without the stream
+    rows = plain_frame(100, 16)
+    rows = [r for r in rows if not (r.stream == 3 and r.time >= 100 + 3 * 72)]
+    rows += [StreamRow(100 + row * 72 + 20, 3, False, flat_row()) for row in range(3, 16)]
+    rows += plain_frame(100 + 17 * 72, 16, skip={(3, row) for row in range(16)})
+    result = model.run_top(rows, [model.Commit(0, settings)])
+    assert result.counters()["ROWS_REJECTED"] == 13
+    assert [r["missing"] for r in result.rows[:16]] == [0, 0, 1] + [1] * 13
+    # the frame end resets the count, and the next frame has no row of stream 3
+    assert [(r["frame"], r["row"]) for r in result.rows if r["given_up"]] == [(0, 2)]
+
+    # a stream absent for a whole frame has nothing pending there
+    skip = {(5, row) for row in range(16)}
+    result = model.run_top(plain_frame(100, 4) + plain_frame(100 + 6 * 72, 16, skip=skip),
+                           [model.Commit(0, settings)])
+    assert not any(r["given_up"] for r in result.rows)
+
+
+def test_give_up_racing_the_frame_end_is_refused():
+    # 12 rows after row 7 close the frame, and the last window settles on the
+    # clock of the frame end
+    settings = Settings(enable=1, frame_rows=20, cluster_threshold=20, energy_recip=0x1000, clamp=0)
+    rows = plain_frame(100, 20, skip={(1, row) for row in range(8, 20)})
+    try:
+        model.run_top(rows, [model.Commit(0, settings)])
+    except model.ModelError as error:
+        assert "too close" in str(error)
+    else:
+        raise AssertionError("a give-up on the clock of the frame end was not refused")
+    # one clock of skew in the last window settles it after the frame end
+    skews = [0] * 7 + [1]
+    late = [r for r in rows if r.time < 100 + 19 * 72]
+    late += [r for r in plain_frame(100, 20, skews=skews) if r.time >= 100 + 19 * 72 and r.stream != 1]
+    result = model.run_top(late, [model.Commit(0, settings)])
+    assert not any(r["given_up"] for r in result.rows)
+    assert 1 in result.rows[7]["present"]
+
+
 def test_rows_of_single_strips_come_out_in_order():
     settings = Settings(enable=1, frame_rows=6, cluster_threshold=20, energy_recip=0x1000, clamp=0)
     skip = {(stream, 3) for stream in range(model.STRIPS) if stream != 6}
