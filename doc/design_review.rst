@@ -270,10 +270,36 @@ E6   note     119 more flops, reset gates for 28 more bits    None. They join th
               and 119 more clock sinks.
 ==== ======== =============================================== =============================================== ==========================
 
+Count mends (release 1.2)
+-------------------------
+
+These points came up while the partition's settings apply, both passes' row above and the merge were mended, from the RTL, the bench cases and the grade's build.
+
+==== ======== =============================================== =============================================== ==========================
+Id   Severity Finding                                         Fix or answer                                   Covered by
+==== ======== =============================================== =============================================== ==========================
+M1   minor    When a frame ends on the clock that the twelfth Open. Both send every row once. The model       ``test_model.py`` (the tie
+              window without a stream settles, the top at     refuses the case rather than pick one, so no    is refused)
+              952 ps gives that strip's row up, and the       bench case has it.
+              grade, whose frame end reaches the merge a
+              clock earlier, waits for the slice.
+M2   serious  The merge's ledger rests on every forwarded row None in the RTL. Admission at ``HIGH_MARK``     Argued from the RTL, not
+              being stored by its partition. A row forwarded  keeps a row buffer from overflowing, and no     proved
+              and not stored would leave a strip with two     other path drops a forwarded row.
+              pending rows and no head, and the merge would
+              wait for it without end.
+M3   minor    Tags are ordered up to 15 admitted frames ahead One partition holds at most 14 (specification,  The ``stalled_return``
+              of the last row chosen.                         Top level: merge).                              case of ``faults``
+M4   minor    On the mended netlist the grade partition's     Placement density 0.55 in place of 0.60.        Grade run 3
+              global route overflowed one vertical track in
+              a datapath column after repair and stopped
+              (GRT-0232).
+==== ======== =============================================== =============================================== ==========================
+
 Surviving mutants
 -----------------
 
-Sign-off of clean-checkout rebuild 6 and of the fix build leaves the same mutants alive: 13, 15 and 28 of the partition's draw (27 of 30 and 20 of 20 caught) and 98 of the top's (30 of 30 and 19 of 20), all within the mutant bars. Each was run again on scratch copies of the benches that trace every port, and no output of the partition or the top differed in any cycle of any bench run. No bench change can catch them, for the reasons below. ``make survivor-proofs`` runs the SymbiYosys proofs for 13, 98 and 28 in CI. Each mutant is written from the frozen RTL at run time, and each proof also runs without its assumptions, where it must give a counterexample.
+Sign-off of clean-checkout rebuild 6 and of the fix build leaves the same mutants alive: 13, 15 and 28 of the partition's draw (27 of 30 and 20 of 20 caught) and 98 of the top's (30 of 30 and 19 of 20), all within the mutant bars. Release 1.2 (grade run 3) leaves 13 and 15 of the partition's draw (28 of 30 and 20 of 20) and 98 of the top's (30 of 30 and 19 of 20). Its merge first left mutant 4 of the top's draw alive (``cnt_last`` stuck at 0 in ``u_part1``), which the give-up case of ``faults`` now catches. Each was run again on scratch copies of the benches that trace every port, and no output of the partition or the top differed in any cycle of any bench run. No bench change can catch them, for the reasons below. ``make survivor-proofs`` runs the SymbiYosys proofs for 13, 98 and 28 in CI. Each mutant is written from the frozen RTL at run time, and each proof also runs without its assumptions, where it must give a counterexample.
 
 ====== ============================== =============================================== ============================
 Id     Change                         Why no test catches it                          Covered by

@@ -201,7 +201,7 @@ Physical
 Speed grade 1.10 GHz (release 1.2)
 ----------------------------------
 
-The grade runs ``core_clk`` at 909 ps and drops into the same module stack. Its footprint is release 1.1's: die and core outlines, TSV keep-out, pin sides, positions and order, bump grid, partition and macro places and the power grid (``make grade-floorplan-check`` compares them with release 1.1's first closure). Its hand-off folders are ``build/handoff/grade/pfp_part`` and ``build/handoff/grade/pfp_top`` (``make grade-handoff``), with the same files as above.
+The grade runs ``core_clk`` at 909 ps and drops into the same module stack. The same die also runs at 952 ps in a 1.05 GHz module, with release 1.1's budgets, and is signed off there too. Its footprint is release 1.1's: die and core outlines, TSV keep-out, pin sides, positions and order, bump grid, partition and macro places and the power grid (``make grade-floorplan-check`` compares them with release 1.1's first closure). Its hand-off folders are ``build/handoff/grade/pfp_part`` and ``build/handoff/grade/pfp_top`` (``make grade-handoff``), with the same files as above.
 
 What changes for integration is the clock and the budgets that follow it:
 

@@ -274,9 +274,9 @@ The counts of cells added, removed, resized and moved, and of nets routed again,
 Speed grade 1.10 GHz (release 1.2)
 ----------------------------------
 
-Release 1.2 is a faster grade of the same die for a faster module: ``core_clk`` at 909 ps at SS 0.63 V 100 C, so a row segment every 65.5 ns and a frame every 33.5 us (29.8 kHz, against 28.5 kHz). The function, the ports, the throughput in clocks and the test modes are release 1.1's, and the grade drops into the same module stack, so its footprint is release 1.1's too. It is a new first closure of both levels on the updated kit from synthesis on, not an ECO. Release 1.1 stays buildable as it is.
+Release 1.2 is a faster grade of the same die for a faster module: ``core_clk`` at 909 ps at SS 0.63 V 100 C, so a row segment every 65.5 ns and a frame every 33.5 us (29.8 kHz, against 28.5 kHz). The ports, the throughput in clocks and the test modes are release 1.1's, and the grade drops into the same module stack, so its footprint is release 1.1's too. The function is release 1.1's with the settings apply and the merge's row order mended, as this specification states them (Settings, commit and apply, First pass, Second pass, Top level: merge). It is a new first closure of both levels on the updated kit from synthesis on, not an ECO. The same die is also judged at 952 ps against release 1.1's limits, so it serves the 1.05 GHz module too. Release 1.1 is built at 26d4385, before the mends.
 
-- The grade builds release 1.1's RTL (the frozen RTL with the fix's patch) and release 1.1's flow, each copied to build/grade/src by ``make grade-sources`` and changed there by the grade's patches: grade/flow.patch for the flow and grade/rtl.patch for the RTL, where a report shows that implementation alone cannot close a path. The copies are used only when they differ from the last ones, so a stage is redone only when the content of its inputs changes.
+- The grade builds the RTL with the fix's patch (as ``make fix-sources`` writes it) and release 1.1's flow, each copied to build/grade/src by ``make grade-sources`` and changed there by the grade's patches: grade/flow.patch for the flow and grade/rtl.patch for the RTL, where a report shows that implementation alone cannot close a path. The copies are used only when they differ from the last ones, so a stage is redone only when the content of its inputs changes.
 - The updated kit comes in from synthesis on. Its banned cells are in every flow's list of barred cells, and a run-time platform folder (build/grade/platforms) gives every estimate and extraction the raised capacitance.
 - The partition's port budgets follow its period: 55% of 909 ps outside (500 ps) and 45% inside. The top's port budgets stay in absolute time (``pix_`` 340 ps, ``axis_`` 430 ps, ``apb_`` 5 ns), since they describe the TSV field and the link PHY.
 - In functional mode each scan port gets a fifth of its clock's period. The clock is found by query from the registers that the port reaches, or that reach it, and not by chain number. A port that reaches registers of both clocks stops the SDC.
@@ -296,6 +296,8 @@ port-register skew at most 45.5 ps, clock pin
 slew at every pin of the tree at every corner
 and mode, data slew 320 ps, IR 0.5% and 2.0%,
 layers, DRC and LVS, 72 clocks a row
+Every target of release 1.1 at 952 ps on the   signoff/pfp_part_1050.toml and signoff/pfp_top_1050.toml
+same die                                       (release 1.1's locked limits), with ``--release``
 Flat timing across the hierarchy               ``make grade-flat-timing``
 SLVT at most 28% at the top and over the die   ``make grade-vt-mix``
 No banned cell at any level, the eight copies  ``make grade-banned-check`` (0)

@@ -205,3 +205,8 @@ Known weaknesses at release 1.1
 - The scan enable is a serial chain of placement buffers through the top into each partition, not a balanced tree. In the fix build it reaches its last pin (in u_part4) 7,343.5 ps after the shift clock's edge at SS, 2,500 ps of it the input delay, which leaves 2,627.5 ps of the settle time (the release run of 1.1 and fix run 3, ``make scan-enable-timing-fix``).
 - Four mutants survive sign-off (13, 15 and 28 in the partition, 98 in the top). Mutants 13 and 98 are proved equivalent at the outputs and 28 under the frame protocol, and 15 is out of Verilator's reach (design review, Surviving mutants).
 - The specification's size limits name 48,000 cells for the partition and 24,000 for the top, twice the statement of work's estimates of 24,000 and 12,000, so the size check is looser than the estimate.
+
+Release 1.2
+-----------
+
+Release 1.2 is a new layout of both levels on the updated kit, by release 1.1's flow with grade/flow.patch, from the RTL with the fix's patch and grade/rtl.patch. Since 8cdb4e0 that RTL also mends the settings apply (design review G7) and the merge's row order (design review, Count mends), which release 1.1 lacks, so release 1.1's chain (``make signoff``, ``make release``, eco/pfp_part, eco/pfp_top, eco/pfp_top_fix) reproduces release 1.1 only at 26d4385. Grade release runs 1 and 2 (runs/grade-release-1.rst, runs/grade-release-2.rst) built the grade before the mends. Grade run 3 (runs/grade-3.rst, dbe9fa6) built it after them and read SIGNOFF PASS with ``--record`` on all four configurations, at 909 ps and, on the same die, at 952 ps against release 1.1's limits. The top's floorplan comparison failed on its power grid's geometry, and no ``--release`` run has been made.

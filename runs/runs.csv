@@ -113,3 +113,7 @@ grade-trial,pfp_top,0342df1,global route,-16.8,-18.4,10.0,0,,3083.6,19816,feeds 
 grade-2,pfp_top,8a03d64,eco,-52.3,,-3.8,0,0,,,ECO's last session after the mend route
 grade-release-2,pfp_part,f0e5fb1,signoff,13.3,0,4.2,,0,3370.1,25580,SIGNOFF PASS with --release
 grade-release-2,pfp_top,f0e5fb1,signoff,28.2,0,4.4,,0,3101.1,19820,29 checks passed; record failed (no row before the run)
+grade-3,pfp_part,dbe9fa6,signoff,14.6,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --record at 909 ps
+grade-3,pfp_top,dbe9fa6,signoff,29.4,0,10.2,,0,3395.7,21689,SIGNOFF PASS with --record at 909 ps; grade-floorplan-check failed on the top grid
+grade-3,pfp_part,dbe9fa6,signoff,45.8,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --record at 952 ps, same die
+grade-3,pfp_top,dbe9fa6,signoff,72.4,0,10.2,,0,3395.7,21689,SIGNOFF PASS with --record at 952 ps, same die

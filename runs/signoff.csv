@@ -12,19 +12,32 @@ pfp_part,setup_slack_ns,0.010042
 pfp_part,synth_cells,22691
 pfp_part,timed_endpoints,12084
 pfp_part,wire_length_um,102503
+pfp_part_1050,bench_row_cycles,72
+pfp_part_1050,cell_area_um2,3397.77
+pfp_part_1050,core_area_um2,9871.24
+pfp_part_1050,die_area_um2,10087.9
+pfp_part_1050,excepted_endpoints,0
+pfp_part_1050,exceptions,4
+pfp_part_1050,hold_slack_ns,0.005326
+pfp_part_1050,period_ns,0.952
+pfp_part_1050,power_mw,35.7466
+pfp_part_1050,setup_slack_ns,0.045778
+pfp_part_1050,synth_cells,22602
+pfp_part_1050,timed_endpoints,12080
+pfp_part_1050,wire_length_um,107078
 pfp_part_1100,bench_row_cycles,72
-pfp_part_1100,cell_area_um2,3370.14
+pfp_part_1100,cell_area_um2,3397.77
 pfp_part_1100,core_area_um2,9871.24
 pfp_part_1100,die_area_um2,10087.9
 pfp_part_1100,excepted_endpoints,0
 pfp_part_1100,exceptions,4
-pfp_part_1100,hold_slack_ns,0.004185
+pfp_part_1100,hold_slack_ns,0.005326
 pfp_part_1100,period_ns,0.909
-pfp_part_1100,power_mw,36.7855
-pfp_part_1100,setup_slack_ns,0.013278
-pfp_part_1100,synth_cells,22729
-pfp_part_1100,timed_endpoints,12084
-pfp_part_1100,wire_length_um,104960
+pfp_part_1100,power_mw,36.8158
+pfp_part_1100,setup_slack_ns,0.014633
+pfp_part_1100,synth_cells,22602
+pfp_part_1100,timed_endpoints,12080
+pfp_part_1100,wire_length_um,107078
 pfp_part_eco,bench_row_cycles,72
 pfp_part_eco,cell_area_um2,3344.55
 pfp_part_eco,core_area_um2,9871.24
@@ -52,20 +65,34 @@ pfp_top,setup_slack_ns,0.017532
 pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
 pfp_top,wire_length_um,274504
+pfp_top_1050,bench_row_cycles,72
+pfp_top_1050,cell_area_um2,3395.7
+pfp_top_1050,core_area_um2,125019
+pfp_top_1050,die_area_um2,126645
+pfp_top_1050,excepted_endpoints,798
+pfp_top_1050,exceptions,14
+pfp_top_1050,hold_slack_ns,0.010158
+pfp_top_1050,max_delays_ns,0.952
+pfp_top_1050,period_ns,0.952
+pfp_top_1050,power_mw,299.048
+pfp_top_1050,setup_slack_ns,0.072375
+pfp_top_1050,synth_cells,18217
+pfp_top_1050,timed_endpoints,18867
+pfp_top_1050,wire_length_um,281001
 pfp_top_1100,bench_row_cycles,72
-pfp_top_1100,cell_area_um2,3101.11
+pfp_top_1100,cell_area_um2,3395.7
 pfp_top_1100,core_area_um2,125019
 pfp_top_1100,die_area_um2,126645
 pfp_top_1100,excepted_endpoints,798
 pfp_top_1100,exceptions,14
-pfp_top_1100,hold_slack_ns,0.004408
+pfp_top_1100,hold_slack_ns,0.010158
 pfp_top_1100,max_delays_ns,0.909
 pfp_top_1100,period_ns,0.909
-pfp_top_1100,power_mw,307.428
-pfp_top_1100,setup_slack_ns,0.028166
-pfp_top_1100,synth_cells,16257
-pfp_top_1100,timed_endpoints,17547
-pfp_top_1100,wire_length_um,275343
+pfp_top_1100,power_mw,308.198
+pfp_top_1100,setup_slack_ns,0.029375
+pfp_top_1100,synth_cells,18217
+pfp_top_1100,timed_endpoints,18867
+pfp_top_1100,wire_length_um,281001
 pfp_top_eco,bench_row_cycles,72
 pfp_top_eco,cell_area_um2,2995.13
 pfp_top_eco,core_area_um2,125019
