@@ -78,8 +78,8 @@ The repository is laid out as follows.
 
 ## Status
 
-- Release 1.1 is closed. Its `make release` at 3d85d91 ended with exit status 0, with SIGNOFF PASS on all five configurations and every own check passing. It contains the first closure of both levels, their late kit ECO and the top's functional ECO for design review C7. signoff/pending is empty.
-- Release 1.2 is a new layout of both levels from the mended RTL, and is not released. Grade run 3 (runs/grade-3.rst, `make grade-signoff SIGNOFF_FLAGS=--record` at dbe9fa6, 3 h 35 min, from an empty build folder) read SIGNOFF PASS on pfp_part_1100, pfp_top_1100, pfp_part_1050 and pfp_top_1050 and recorded their rows. Every own check passed except grade-floorplan-check at the top, which fails on the power grid's geometry (the same counts of shapes and vias as release 1.1, different positions; not yet read). No `--release` run has been made, and the integration note's grade tables and the hand-off views are still those of grade release run 2, before the mends.
+- Release 1.1 is closed. Its `make release` at 3d85d91 ended with exit status 0, with SIGNOFF PASS on all five configurations and every own check passing. It contains the first closure of both levels, their late kit ECO and the top's functional ECO for design review C7. signoff/pending was empty at that release.
+- Release 1.2 is a new layout of both levels from the mended RTL, and is not released. Grade run 3 (runs/grade-3.rst, `make grade-signoff SIGNOFF_FLAGS=--record` at dbe9fa6, 3 h 35 min, from an empty build folder) read SIGNOFF PASS on pfp_part_1100, pfp_top_1100, pfp_part_1050 and pfp_top_1050 and recorded their rows. Every own check passed except grade-floorplan-check at the top, which fails on the power grid's geometry (the same counts of shapes and vias as release 1.1, different positions; not yet read), and that miss stands in signoff/pending. No `--release` run has been made, and the integration note's grade tables and the hand-off views are still those of grade release run 2, before the mends.
 - Release 1.1 carries design review G7 and the count losses that the specification's merge rules now exclude (a row processed with two settings sets, a row of a frame 16 admitted frames older taken as the row above, slices discarded by the merge after a late arrival, a short wait or a tag more than 7 frames ahead). `make mend-bench-old` shows each case failing on its RTL. Release 1.2 has the mends: `make settings-probe` passes and is in CI.
 - Known weaknesses:
   - Release 1.0 carries design review C7. After a core reset alone, the settings handshake can copy the transfer register again on a stale request after `commit_busy` has fallen, and the status handshake can copy a snapshot that the core rewrites in the same register clock.
