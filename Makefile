@@ -27,7 +27,7 @@ include grade/floorplan.mk
 # CI
 test: ci
 
-ci: model-test vectors-check mend-bench-old fourstate survivor-proofs eco-guards stamp-settings settings-probe function-ci fix-ci part-check part-targets early-ci grade-ci
+ci: model-test vectors-check mend-bench-old mend-bench-give-up fourstate survivor-proofs eco-guards stamp-settings settings-probe function-ci fix-ci part-check part-targets early-ci grade-ci
 
 function-ci:
 	$(SIGNOFF) run signoff/pfp_top.toml --only lock,design,bench,coverage,mutants --out $(CI_OUT)/pfp_top -j $(NUM_CORES)

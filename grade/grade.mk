@@ -204,7 +204,8 @@ GRADE_SIGNOFF_TOP  = build/signoff/pfp_top_1100
 GRADE_TOP_SDC      = $(GRADE_SRC)/flow/pfp_top/constraints
 
 .PHONY: grade-fourstate grade-scan-sim-part grade-scan-sim-top grade-flat-timing grade-vt-mix \
-  grade-part-targets-routed grade-top-targets-routed grade-scan-enable-timing grade-banned-check
+  grade-part-targets-routed grade-top-targets-routed grade-scan-enable-timing grade-banned-check \
+  grade-flat-timing-1050 grade-scan-enable-timing-1050
 
 grade-fourstate: grade-sources
 	$(MAKE) --no-print-directory fourstate FOURSTATE_RTL=$(GRADE_SRC)/rtl_top CHECKS=$(GRADE_CHECKS)
@@ -223,6 +224,19 @@ grade-flat-timing:
 	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=$(GRADE_SIGNOFF_PART) SIGNOFF_TOP=$(GRADE_SIGNOFF_TOP) \
 	  FLAT_SDC_FUNC=$(GRADE_TOP_SDC)/pfp_top.sdc FLAT_SDC_SHIFT=$(GRADE_TOP_SDC)/pfp_top_shift.sdc \
 	  FLAT_REPORTS=$(GRADE_CHECKS)/flat_timing
+
+# The same checks at 952 ps, on the sign-off folders of pfp_part_1050 and
+# pfp_top_1050 and with the constraints that those read
+grade-flat-timing-1050:
+	$(MAKE) --no-print-directory flat-timing SIGNOFF_PART=build/signoff/pfp_part_1050 \
+	  SIGNOFF_TOP=build/signoff/pfp_top_1050 FLAT_SDC_FUNC=$(GRADE)/sdc_1050/pfp_top.sdc \
+	  FLAT_SDC_SHIFT=flow/pfp_top/constraints/pfp_top_shift.sdc FLAT_REPORTS=$(GRADE_CHECKS)/flat_timing_1050
+
+grade-scan-enable-timing-1050:
+	$(MAKE) --no-print-directory scan-enable-timing SIGNOFF_PART=build/signoff/pfp_part_1050 \
+	  SIGNOFF_TOP=build/signoff/pfp_top_1050 SCAN_ENABLE_PART_SDC=flow/pfp_part/constraints.sdc \
+	  SCAN_ENABLE_TOP_SDC=flow/pfp_top/constraints/pfp_top_shift.sdc \
+	  SCAN_ENABLE_REPORTS=$(GRADE_CHECKS)/scan_enable_1050
 
 grade-vt-mix:
 	$(MAKE) --no-print-directory vt-mix VT_NETLISTS="$(GRADE_PART_RESULTS)/6_final.v $(GRADE_TOP_RESULTS)/6_final.v"

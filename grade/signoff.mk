@@ -49,11 +49,13 @@ $(eval $(call judge,grade-banned-check,so-grade-top))
 $(eval $(call judge,grade-floorplan-check,so-grade-top))
 $(eval $(call judge,grade-flat-timing,so-signoff-part-1100 so-signoff-top-1100))
 $(eval $(call judge,grade-scan-enable-timing,so-signoff-part-1100 so-signoff-top-1100))
+$(eval $(call judge,grade-flat-timing-1050,so-signoff-part-1050 so-signoff-top-1050))
+$(eval $(call judge,grade-scan-enable-timing-1050,so-signoff-part-1050 so-signoff-top-1050))
 
 GRADE_STEPS := grade-fourstate signoff-part-1100 grade-scan-sim-part grade-part-targets-routed signoff-top-1100 \
   signoff-part-1050 signoff-top-1050 \
   grade-scan-sim-top grade-vt-mix grade-top-targets-routed grade-banned-check grade-floorplan-check \
-  grade-flat-timing grade-scan-enable-timing
+  grade-flat-timing grade-scan-enable-timing grade-flat-timing-1050 grade-scan-enable-timing-1050
 so-grade-all: $(addprefix so-,$(GRADE_STEPS) $(SIGNOFF_EXTRA))
 
 # ORFS passes command-line values on inside single quotes, so none may
@@ -63,6 +65,6 @@ grade-signoff:
 	  SIGNOFF_FAILED=build/signoff/grade_failed.txt SIGNOFF_DONE="both levels of the grade and every own check passed"
 
 grade-release:
-	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS=--release SIGNOFF_EXTRA="$(GRADE_RELEASE_STEPS)"
+	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_EXTRA="$(GRADE_RELEASE_STEPS)"
 
 .DEFAULT_GOAL := $(grade_signoff_goal)

@@ -654,7 +654,7 @@ def run_faults(pool):
     run.op(OP_FINALIZE, last + 3000, 400)
     time = last + 4000
     for case in (case_tag_wrap, case_single_strips, case_overtaking_strip, case_late_slice, case_absent_late,
-                 case_stalled_return, case_give_up):
+                 case_stalled_return, case_give_up, case_stalled_give_up):
         time = case(run, time)
     end_run(run, time)
     missing = [(row["frame"], row["row"], row["missing"]) for row in result.rows if row["missing"]]
@@ -1516,6 +1516,39 @@ def case_give_up(run, time):
     if not any(slices[(0, 4)]) or not any(strip_counts(frames[2][8], 1)):
         raise model.ModelError("give up: a zero-filled strip 1 would not show in rows 4 and 8")
     return case_end(run, opens[-1] + 20 * 72 + 1200, result)
+
+
+def case_stalled_give_up(run, time):
+    """Row 9 of a 32-row frame comes from stream 7 alone, and an output stall ends only after strip 7 could give it up.
+
+    The stall holds the merge at row 5 while twelve rows pass without
+    stream 7, so the give-up waits until the merge has chosen row 9. Row 9
+    must still come out between rows 8 and 10, with zeros and
+    axis_tuser[1]. Strip 7's slice comes with the flush at the frame end and
+    is discarded.
+    """
+    settings = settings_of(enable=1, frame_rows=32, hit_threshold=64, cluster_threshold=32,
+                           energy_recip=0x2000, shift=3, clamp=64, min_count=16)
+    start = case_start(run, time, settings, "stalled give up")
+    levels = [[3 - stream, 2 * stream - 7] for stream in range(STRIPS)]
+    period = 100
+    skip = {(stream, 9) for stream in range(7)} | {(7, number) for number in range(32) if number != 9}
+    first = len(run.stim)
+    case_rows(run, start, 32, period, 8, levels, skip)
+    run.set_ready(start + 8 * period, 0)
+    run.set_ready(start + 23 * period + 150, 1)
+    result = model.run_top(run.stream_rows(run.stim[first:]), [Commit(0, settings)])
+    case_frames(run, result)
+
+    rows = [row for row in result.rows if row["frame"] == 0]
+    if [row["row"] for row in rows] != list(range(32)):
+        raise model.ModelError("stalled give up: the frame does not give rows 0 to 31 in order")
+    if rows[9]["given_up"] != [7] or rows[9]["present"] or any(rows[9]["counts"]) or not rows[9]["tuser"] & 2:
+        raise model.ModelError("stalled give up: row 9 is not a given-up row of zeros with axis_tuser[1]")
+    slices = {(item.frame, item.row): item.counts for item in result.partitions[7].slices}
+    if not any(slices[(0, 9)]):
+        raise model.ModelError("stalled give up: strip 7's slice of row 9 holds no counts to discard")
+    return case_end(run, start + 32 * period + 2500, result)
 
 
 # OUTPUT

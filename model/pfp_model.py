@@ -595,8 +595,9 @@ def merge(partitions, events, frame_order, windows=(), ends=()):
     when the strip gave the row up. Otherwise the merge waits for a late
     slice however long its partition takes. A row is sent once its last
     slice is ready, or its strips have given it up, and the previous row
-    has left. Output stalls are not modelled, so a give-up that the send
-    times decide is taken only when it falls clear of the reset.
+    has left. A strip gives a row up only once the previous row has left.
+    Output stalls are not modelled, so a give-up that the send times decide
+    is taken only when it falls clear of the reset.
     """
     held_by_row = {}
     for partition in partitions:
@@ -614,7 +615,6 @@ def merge(partitions, events, frame_order, windows=(), ends=()):
 
     output = []
     idle_from = 0
-    strip_done = [0] * STRIPS    # last row that took the strip has left
     owed_until = [0] * STRIPS    # slice given up earlier has been discarded
     for key in sorted(names):
         frame, row = names[key]
@@ -626,7 +626,8 @@ def merge(partitions, events, frame_order, windows=(), ends=()):
             item = slices.get(strip)
             deadline = min([time for time in (reset, item.ready_time if item else None) if time is not None],
                            default=None)
-            give_time = max(ready, strip_done[strip], owed_until[strip])
+            # The strip gives the row up only once the merge has chosen it.
+            give_time = max(ready, idle_from, owed_until[strip])
             # A give-up on the clock of the frame end is taken by the top but
             # not by the speed grade, whose frame end reaches the merge a
             # clock earlier, so the model refuses the tie.
@@ -650,7 +651,6 @@ def merge(partitions, events, frame_order, windows=(), ends=()):
         for index, item in taken.items():
             counts[index * COLUMNS:(index + 1) * COLUMNS] = item.counts
             flag = flag or item.flag
-            strip_done[index] = idle_from
         missing = STRIPS - len(taken)
         if missing:
             events.add(start, "STRIPS_MISSING", missing)

@@ -99,9 +99,11 @@ module pfp_merge (
   // had none before it, or when one is left (the newest forwarded), and the
   // merge then need not see the slice to order it. A partition sends row n
   // only with its next stored row or a flush, so a single pending row may
-  // wait on the stream. It is given up after GIVE_UP_ROWS admitted rows of
-  // the same frame without the stream, and its slice is discarded when it
-  // comes.
+  // wait on the stream. Once GIVE_UP_ROWS admitted rows of the same frame
+  // have passed without the stream, it is given up, and its slice is
+  // discarded when it comes. The give-up waits until the merge has chosen
+  // the row and waits for the strip, because the merge learns of a row only
+  // from the ledgers.
   logic [7:0][4:0]  pending;
   logic [7:0][12:0] last_key;   // newest row forwarded
   logic [7:0][12:0] first_key;  // oldest pending row, when known
@@ -113,6 +115,7 @@ module pfp_merge (
   logic [7:0]       single;
   logic [7:0]       consumed;
   logic [7:0]       discarded;
+  logic [7:0]       awaited;    // oldest pending row is chosen, strip unresolved
   logic [7:0]       give_up;
   logic [7:0]       leave;      // oldest pending row sent or given up
 
@@ -124,7 +127,9 @@ module pfp_merge (
       single[k] = (pending[k] == 5'd1);
       consumed[k] = take[k] & issue & (beat == 6'(ROW_BEATS - 1)) & ~idle[k];
       discarded[k] = owed[k] & head_valid[k] & head_last[k];
-      give_up[k] = settled & ~(|forward) & (missed[k] == 4'(GIVE_UP_ROWS)) & single[k] & ~owed[k] & ~head_valid[k];
+      awaited[k] = (state == SEND) & ~take[k] & ~none[k] & (first_key[k] == chosen_key);
+      give_up[k] = settled & ~(|forward) & (missed[k] == 4'(GIVE_UP_ROWS)) & single[k] & ~owed[k] & ~head_valid[k]
+                   & awaited[k];
       leave[k] = consumed[k] | give_up[k];
     end
   end
