@@ -294,6 +294,19 @@ M4   minor    On the mended netlist the grade partition's     Placement density 
               global route overflowed one vertical track in
               a datapath column after repair and stopped
               (GRT-0232).
+M5   serious  A strip gave its only pending row up once       The give-up now waits until the merge has       The ``stalled_give_up``
+              twelve rows had passed without its stream,      chosen the row and waits for the strip          case of ``faults``, and
+              whether or not the merge had reached that row.  (specification, Top level: merge).              ``make mend-bench-give-up``
+              The row then left every ledger, so a row that
+              only that strip had was never sent when the
+              output stalled or the merge was still behind.
+M6   minor    The grade top's channel straps (M5 pairs beside The grade's grid script makes VDD and VSS past  ``grade-floorplan-check``
+              the keep-out and the core edges) took VDD and   every id in use, VDD first, and stops if VDD's
+              VSS in either order, because pdngen orders      id is not the lower.
+              those nets by database id and the supply nets
+              took ids that deleted nets had freed. The
+              mended netlist swapped them, so the grid no
+              longer matched release 1.1's.
 ==== ======== =============================================== =============================================== ==========================
 
 Surviving mutants

@@ -65,6 +65,6 @@ grade-signoff:
 	  SIGNOFF_FAILED=build/signoff/grade_failed.txt SIGNOFF_DONE="both levels of the grade and every own check passed"
 
 grade-release:
-	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS="--release --record" SIGNOFF_EXTRA="$(GRADE_RELEASE_STEPS)"
+	@$(MAKE) --no-print-directory grade-signoff SIGNOFF_FLAGS=--release SIGNOFF_EXTRA="$(GRADE_RELEASE_STEPS)"
 
 .DEFAULT_GOAL := $(grade_signoff_goal)

@@ -43,13 +43,13 @@ Release 1.1's figures are from its release run at 3d85d91 (runs/release-1.1.rst)
 
 ## Using the repository
 
-CI runs `make test` (`make ci`). It checks the model and vectors, runs the bench's mended cases on the RTL before the mends, where each must fail (`make mend-bench-old`), and the settings apply probes (`make settings-probe`). It runs `signoff` on the RTL of both levels (lock, design, bench and mutants, and coverage on the top, whose run takes in the partition's RTL), the proofs of the surviving mutants, `make fix-ci` (the patched bench on the fixed RTL and on the RTL without eco/fix's patch, where it must fail) and `make stamp-settings`, then takes the partition through global placement and runs `signoff run --early` on it. `make grade-ci` does the same for release 1.2: the lock, design and bench of its two configurations at 909 ps, the lock and design of its two at 952 ps, and its partition through global placement with the early sign-off.
+CI runs `make test` (`make ci`). It checks the model and vectors, runs the bench's mended cases on the RTL before the mends, where each must fail (`make mend-bench-old`, and `make mend-bench-give-up` for the merge's give-up), and the settings apply probes (`make settings-probe`). It runs `signoff` on the RTL of both levels (lock, design, bench and mutants, and coverage on the top, whose run takes in the partition's RTL), the proofs of the surviving mutants, `make fix-ci` (the patched bench on the fixed RTL and on the RTL without eco/fix's patch, where it must fail) and `make stamp-settings`, then takes the partition through global placement and runs `signoff run --early` on it. `make grade-ci` does the same for release 1.2: the lock, design and bench of its two configurations at 909 ps, the lock and design of its two at 952 ps, and its partition through global placement with the early sign-off.
 
 | Command | What it does |
 | --- | --- |
 | `make grade-signoff` | builds release 1.2 in build/grade, then runs `signoff` on its four configurations (pfp_part_1100, pfp_top_1100 at 909 ps, pfp_part_1050, pfp_top_1050 at 952 ps) and every own check (`SIGNOFF_FLAGS=--record` records the figures) |
-| `make grade-release` | `make grade-signoff` with the release bars, the hand-off views, the integration note's grade tables and the layout picture |
-| `make mend-bench-old`, `make settings-probe` | the bench's mended cases on the RTL before the mends (tests/faults/unmended.patch), where each must fail, and the settings apply probes |
+| `make grade-release` | `make grade-signoff` with the release bars, the hand-off views, the integration note's grade tables and the layout picture. The release bars compare the figures with runs/signoff.csv, so the build's rows are recorded first, in a run of their own (`signoff run ... --record`) |
+| `make mend-bench-old`, `make mend-bench-give-up`, `make settings-probe` | the bench's mended cases on the RTL before the mends (tests/faults/unmended.patch), where each must fail, the stalled give-up case on the merge before its give-up waited for the chosen row (tests/faults/early_give_up.patch), and the settings apply probes |
 | `make signoff` | release 1.1: the first closure of both levels, their late kit ECO and the fix, then `signoff` on its five configurations and every own check. It reproduces release 1.1 at 26d4385. From 8cdb4e0 on, the RTL carries the mends, which release 1.1's frozen databases do not have, and this chain has not been run on it |
 | `make release` | `make signoff` with the release bars, the hand-off views and the layout picture, for release 1.1 at 26d4385 |
 | `make fix-sources`, `make eco-fix` | the frozen RTL and bench patched from eco/fix, and the top's functional ECO on top ECO 3 |
