@@ -124,7 +124,7 @@ Each partition's count rows pass through a FIFO at the top. The merge sends one 
 - Each admitted row gives one output row, in the order of admission, and no row is sent twice. For each strip the merge counts the rows forwarded to it and not yet sent. It also knows the tag and number of the oldest of them when the strip had none pending before that row, or when only one is left.
 - The next output row is the oldest among the FIFO heads and the known oldest rows. The merge chooses only when every strip with a pending row shows its head or knows its oldest row. A choice from a known row without a head also waits until every stream of the newest row window has joined. Tags are ordered by their distance from the tag of the last row chosen, so rows up to 15 admitted frames ahead of it are ordered right. With one-row frames and an output stall, the rows that one partition holds span at most 14 admitted frames (8 count rows, its centre row and the ``OPEN_MARK`` + 1 rows that a frame can find in its row buffer).
 - A strip whose oldest pending row is the chosen row is waited for until its slice arrives. A partition sends row n with its next stored row, or with the flush at the end of the frame, so when a stream misses row n+1 its slice of row n comes one row window later or more. A strip with no pending row, or whose oldest pending row is a later one, has no slice for this row.
-- A strip's only pending row is given up when 12 more rows of the same frame have been admitted without that stream's row, the slice has not arrived, and the merge has chosen that row and waits for the strip. The give-up therefore never comes before the rows ahead of it have been sent, whatever the output stalls. The strip has no slice for that row, and its slice is discarded when the next row or the frame end releases it. A stream that stops in the middle of a frame therefore holds the output for 12 rows, not until the frame ends, and the backlog stays below ``HIGH_MARK``. A row whose every slice was given up is sent with zeros in every strip.
+- A strip's only pending row is given up when, before its frame ends, 12 more rows of the same frame have been admitted without that stream's row, the slice has not arrived, and the merge has chosen that row and waits for the strip. The give-up therefore never comes before the rows ahead of it have been sent, whatever the output stalls. The strip has no slice for that row, and its slice is discarded when the next row or the frame end releases it. A stream that stops in the middle of a frame therefore holds the output for 12 rows, not until the frame ends, and the backlog stays below ``HIGH_MARK``. A row whose every slice was given up is sent with zeros in every strip.
 - Each slice FIFO holds 8 beats, and ``cnt_ready`` is high while it holds at most 5, which covers the round trip to the partition.
 - A strip with no slice reads as counts of zero, and every beat of the row has ``axis_tuser[1]``. ``axis_tuser[1]`` is also set when any slice carries ``cnt_flag``.
 - Beat j is the concatenation of beat j of every strip. ``axis_tlast`` marks beat 63 and ``axis_tuser[0]`` every beat of row 0. ``axis_tdata``, ``axis_tlast`` and ``axis_tuser`` hold while ``axis_tvalid`` is high and ``axis_tready`` is low.
