@@ -66,33 +66,33 @@ pfp_top,synth_cells,15733
 pfp_top,timed_endpoints,16431
 pfp_top,wire_length_um,274504
 pfp_top_1050,bench_row_cycles,72
-pfp_top_1050,cell_area_um2,3395.7
+pfp_top_1050,cell_area_um2,3390.78
 pfp_top_1050,core_area_um2,125019
 pfp_top_1050,die_area_um2,126645
 pfp_top_1050,excepted_endpoints,798
 pfp_top_1050,exceptions,14
-pfp_top_1050,hold_slack_ns,0.010158
+pfp_top_1050,hold_slack_ns,0.008718
 pfp_top_1050,max_delays_ns,0.952
 pfp_top_1050,period_ns,0.952
-pfp_top_1050,power_mw,299.048
-pfp_top_1050,setup_slack_ns,0.072375
-pfp_top_1050,synth_cells,18217
+pfp_top_1050,power_mw,299.172
+pfp_top_1050,setup_slack_ns,0.05747
+pfp_top_1050,synth_cells,18165
 pfp_top_1050,timed_endpoints,18867
-pfp_top_1050,wire_length_um,281001
+pfp_top_1050,wire_length_um,280617
 pfp_top_1100,bench_row_cycles,72
-pfp_top_1100,cell_area_um2,3395.7
+pfp_top_1100,cell_area_um2,3390.78
 pfp_top_1100,core_area_um2,125019
 pfp_top_1100,die_area_um2,126645
 pfp_top_1100,excepted_endpoints,798
 pfp_top_1100,exceptions,14
-pfp_top_1100,hold_slack_ns,0.010158
+pfp_top_1100,hold_slack_ns,0.008718
 pfp_top_1100,max_delays_ns,0.909
 pfp_top_1100,period_ns,0.909
-pfp_top_1100,power_mw,308.198
-pfp_top_1100,setup_slack_ns,0.029375
-pfp_top_1100,synth_cells,18217
+pfp_top_1100,power_mw,308.328
+pfp_top_1100,setup_slack_ns,0.02347
+pfp_top_1100,synth_cells,18165
 pfp_top_1100,timed_endpoints,18867
-pfp_top_1100,wire_length_um,281001
+pfp_top_1100,wire_length_um,280617
 pfp_top_eco,bench_row_cycles,72
 pfp_top_eco,cell_area_um2,2995.13
 pfp_top_eco,core_area_um2,125019
