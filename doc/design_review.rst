@@ -312,7 +312,7 @@ M6   minor    The grade top's channel straps (M5 pairs beside The grade's grid s
 Surviving mutants
 -----------------
 
-Sign-off of clean-checkout rebuild 6 and of the fix build leaves the same mutants alive: 13, 15 and 28 of the partition's draw (27 of 30 and 20 of 20 caught) and 98 of the top's (30 of 30 and 19 of 20), all within the mutant bars. Release 1.2 (grade run 3) leaves 13 and 15 of the partition's draw (28 of 30 and 20 of 20) and 98 of the top's (30 of 30 and 19 of 20). Its merge first left mutant 4 of the top's draw alive (``cnt_last`` stuck at 0 in ``u_part1``), which the give-up case of ``faults`` now catches. Each was run again on scratch copies of the benches that trace every port, and no output of the partition or the top differed in any cycle of any bench run. No bench change can catch them, for the reasons below. ``make survivor-proofs`` runs the SymbiYosys proofs for 13, 98 and 28 in CI. Each mutant is written from the frozen RTL at run time, and each proof also runs without its assumptions, where it must give a counterexample.
+Sign-off of clean-checkout rebuild 6 and of the fix build leaves the same mutants alive: 13, 15 and 28 of the partition's draw (27 of 30 and 20 of 20 caught) and 98 of the top's (30 of 30 and 19 of 20), all within the mutant bars. Release 1.2 (grade runs 3 and 4) leaves 13 and 15 of the partition's draw (28 of 30 and 20 of 20) and 98 of the top's (30 of 30 and 19 of 20). With the release bars, which count the design's own bench alone, release 1.2's partition draw also leaves 14, 29 and 95 (26 of 30 and 19 of 20, grade run 4); the partition's own bench catches those three, and no test of the top's bench does. Its merge first left mutant 4 of the top's draw alive (``cnt_last`` stuck at 0 in ``u_part1``), which the give-up case of ``faults`` now catches. Each was run again on scratch copies of the benches that trace every port, and no output of the partition or the top differed in any cycle of any bench run. No bench change can catch them, for the reasons below. ``make survivor-proofs`` runs the SymbiYosys proofs for 13, 98 and 28 in CI. Each mutant is written from the frozen RTL at run time, and each proof also runs without its assumptions, where it must give a counterexample.
 
 ====== ============================== =============================================== ============================
 Id     Change                         Why no test catches it                          Covered by

@@ -214,48 +214,48 @@ The grade's clock arrivals and power come from its own build, written by ``make 
 
 .. grade clock table begin
 
-From the hand-off views of grade release run 2 (make grade-release at f0e5fb1, runs/grade-release-2.rst).
+From the hand-off views of grade run 4 (make grade-release at d3154fb, runs/grade-4.rst).
 
 ============ ============ ============================= ===== ============== ============== ==============
 Level        Clock        Sinks                         Count slow (ps)      typical (ps)   fast (ps)
 ============ ============ ============================= ===== ============== ============== ==============
-``pfp_part`` ``core_clk`` registers                     2,824 221.2 to 271.3 166.7 to 204.6 135.4 to 167.4
-``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 221.2 to 271.3 166.7 to 204.6 135.4 to 167.4
-``pfp_part`` ``core_clk`` clock gates                   43    83.6 to 190.9  65.1 to 144.8  54.4 to 119.2
-``pfp_part`` ``core_clk`` SRAM clock pins               4     258.4 to 286.1 194.0 to 215.3 157.5 to 175.5
-``pfp_part`` ``core_clk`` view arcs                           221.2 to 286.1 166.7 to 215.3 135.4 to 175.5
-``pfp_top``  ``core_clk`` registers                     3,661 702.2 to 757.0 545.0 to 581.5 442.6 to 485.7
-``pfp_top``  ``core_clk`` registers behind a clock gate 77    720.6 to 742.7 550.0 to 567.2 452.5 to 466.5
-``pfp_top``  ``core_clk`` clock gates                   1     642.1 to 654.6 492.4 to 502.2 406.8 to 414.6
-``pfp_top``  ``core_clk`` partition clock pins          8     458.7 to 479.1 353.9 to 377.7 290.3 to 318.6
-``pfp_top``  ``core_clk`` partition registers                 680.0 to 765.2 520.6 to 593.0 425.8 to 494.0
-``pfp_top``  ``core_clk`` view arcs                           680.0 to 765.2 520.6 to 593.0 425.8 to 494.0
-``pfp_top``  ``apb_pclk`` registers                     320   269.5 to 298.8 219.3 to 242.1 191.5 to 210.1
-``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   271.4 to 298.8 221.0 to 242.1 192.9 to 210.1
-``pfp_top``  ``apb_pclk`` clock gates                   7     202.6 to 211.0 170.5 to 177.2 152.7 to 158.6
-``pfp_top``  ``apb_pclk`` view arcs                           269.5 to 298.8 219.3 to 242.1 191.5 to 210.1
+``pfp_part`` ``core_clk`` registers                     2,823 221.2 to 269.3 167.0 to 203.7 136.0 to 167.4
+``pfp_part`` ``core_clk`` registers behind a clock gate 1,799 221.2 to 269.3 167.0 to 202.6 136.0 to 165.7
+``pfp_part`` ``core_clk`` clock gates                   43    83.2 to 189.3  64.8 to 144.6  54.3 to 119.3
+``pfp_part`` ``core_clk`` SRAM clock pins               4     260.0 to 285.3 194.8 to 214.0 158.1 to 174.0
+``pfp_part`` ``core_clk`` view arcs                           221.2 to 285.3 167.0 to 214.0 136.0 to 174.0
+``pfp_top``  ``core_clk`` registers                     3,991 694.0 to 752.6 537.5 to 576.9 439.0 to 476.7
+``pfp_top``  ``core_clk`` registers behind a clock gate 77    713.7 to 734.9 542.8 to 559.3 445.0 to 458.5
+``pfp_top``  ``core_clk`` clock gates                   1     635.4 to 647.2 485.4 to 494.7 399.5 to 407.1
+``pfp_top``  ``core_clk`` partition clock pins          8     445.3 to 476.2 342.3 to 375.8 282.6 to 318.1
+``pfp_top``  ``core_clk`` partition registers                 666.5 to 761.5 509.3 to 589.8 418.6 to 492.1
+``pfp_top``  ``core_clk`` view arcs                           666.5 to 761.5 509.3 to 589.8 418.6 to 492.1
+``pfp_top``  ``apb_pclk`` registers                     320   250.8 to 278.6 202.6 to 223.6 175.9 to 192.7
+``pfp_top``  ``apb_pclk`` registers behind a clock gate 154   250.8 to 278.6 202.6 to 223.6 175.9 to 192.7
+``pfp_top``  ``apb_pclk`` clock gates                   7     184.2 to 191.6 153.8 to 160.1 137.0 to 142.5
+``pfp_top``  ``apb_pclk`` view arcs                           250.8 to 278.6 202.6 to 223.6 175.9 to 192.7
 ============ ============ ============================= ===== ============== ============== ==============
 
 .. grade clock table end
 
 .. grade power table begin
 
-From the sign-off of grade release run 2 (make grade-release at f0e5fb1), with the top's figures from its sign-off run with --record on the same build (runs/grade-release-2.rst): power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
+From the sign-off of grade run 4 (make grade-release at d3154fb, runs/grade-4.rst): power at corner TT (0.70 V), mode ``func``, on the bench run ``test=workload``, and static IR drop at that power.
 
 ============ ========== =========== ========== ============
 Level        Power (mW) Macros (mW) Clock (mW) Leakage (mW)
 ============ ========== =========== ========== ============
-``pfp_part`` 36.79      30.29       2.62       0.59
-``pfp_top``  307.43     294.28      5.79       0.08
+``pfp_part`` 36.82      30.29       2.63       0.58
+``pfp_top``  308.33     294.53      6.04       0.09
 ============ ========== =========== ========== ============
 
 ============ ======= ============ ==================== ================ ===== ============== ======================
 Level        Rail    Current (mA) Largest segment (mA) Static drop (mV) Share Worst at (um)  Supply in the analysis
 ============ ======= ============ ==================== ================ ===== ============== ======================
-``pfp_part`` ``VDD`` 52.6         1.16                 2.28 (0.33%)     0.5%  (80.4, 107.7)  40 pin shapes on M6
-``pfp_part`` ``VSS`` 52.6         0.90                 2.03 (0.29%)     0.5%  (80.4, 107.5)  41 pin shapes on M6
-``pfp_top``  ``VDD`` 439.2        3.19                 9.13 (1.30%)     2.0%  (352.2, 185.8) 444 bump feed points
-``pfp_top``  ``VSS`` 439.2        2.96                 9.73 (1.39%)     2.0%  (50.2, 65.0)   414 bump feed points
+``pfp_part`` ``VDD`` 52.6         1.16                 1.84 (0.26%)     0.5%  (80.4, 73.2)   40 pin shapes on M6
+``pfp_part`` ``VSS`` 52.6         0.90                 1.82 (0.26%)     0.5%  (80.4, 72.9)   41 pin shapes on M6
+``pfp_top``  ``VDD`` 440.5        3.19                 9.14 (1.31%)     2.0%  (352.2, 185.8) 444 bump feed points
+``pfp_top``  ``VSS`` 440.5        2.96                 9.72 (1.39%)     2.0%  (50.2, 65.0)   414 bump feed points
 ============ ======= ============ ==================== ================ ===== ============== ======================
 
 ============ ======= ====== ==========================================================================================

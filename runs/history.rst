@@ -1,7 +1,7 @@
 Release history
 ===============
 
-Augite-PFP has two releases at 1.05 GHz (952 ps). Release 1.0 is the first closure of both levels and their late kit ECO. Release 1.1 adds a functional ECO of the top on release 1.0's database, which corrects the settings and status handshakes after a core reset alone (design review C7). Release 1.2, the 1.10 GHz speed grade at 909 ps, has no run yet. Each figure below names the run that made it, and every run named here has its record in runs/.
+Augite-PFP has two releases at 1.05 GHz (952 ps) and one speed grade. Release 1.0 is the first closure of both levels and their late kit ECO. Release 1.1 adds a functional ECO of the top on release 1.0's database, which corrects the settings and status handshakes after a core reset alone (design review C7). Release 1.2 is the 1.10 GHz speed grade at 909 ps, a new layout of both levels signed off at 909 ps and, on the same die, at 952 ps. Each figure below names the run that made it, and every run named here has its record in runs/.
 
 RTL freeze
 ----------
@@ -209,4 +209,6 @@ Known weaknesses at release 1.1
 Release 1.2
 -----------
 
-Release 1.2 is a new layout of both levels on the updated kit, by release 1.1's flow with grade/flow.patch, from the RTL with the fix's patch and grade/rtl.patch. Since 8cdb4e0 that RTL also mends the settings apply (design review G7) and the merge's row order (design review, Count mends), which release 1.1 lacks, so release 1.1's chain (``make signoff``, ``make release``, eco/pfp_part, eco/pfp_top, eco/pfp_top_fix) reproduces release 1.1 only at 26d4385. Grade release runs 1 and 2 (runs/grade-release-1.rst, runs/grade-release-2.rst) built the grade before the mends. Grade run 3 (runs/grade-3.rst, dbe9fa6) built it after them and read SIGNOFF PASS with ``--record`` on all four configurations, at 909 ps and, on the same die, at 952 ps against release 1.1's limits. The top's floorplan comparison failed on its power grid's geometry, and no ``--release`` run has been made.
+Release 1.2 is a new layout of both levels on the updated kit, by release 1.1's flow with grade/flow.patch, from the RTL with the fix's patch and grade/rtl.patch. Since 8cdb4e0 that RTL also mends the settings apply (design review G7) and the merge's row order (design review, Count mends), which release 1.1 lacks, so release 1.1's chain (``make signoff``, ``make release``, eco/pfp_part, eco/pfp_top, eco/pfp_top_fix) reproduces release 1.1 only at 26d4385. Grade release runs 1 and 2 (runs/grade-release-1.rst, runs/grade-release-2.rst) built the grade before the mends. Grade run 3 (runs/grade-3.rst, dbe9fa6) built it after them and read SIGNOFF PASS with ``--record`` on all four configurations, at 909 ps and, on the same die, at 952 ps against release 1.1's limits. The top's floorplan comparison failed on its power grid's geometry.
+
+Grade run 4 (runs/grade-4.rst) laid out the top again after the merge's give-up was mended (design review M5) and the grid's net order fixed (M6), with a mend stage that puts a delay cell ahead of top registers fed straight from a partition's pin (376643b). Its ``make grade-release`` at d3154fb ended with exit status 0: SIGNOFF PASS with ``--release`` on pfp_part_1100, pfp_top_1100, pfp_part_1050 and pfp_top_1050, and every own check passing at both clocks, the floorplan comparison with release 1.1 included. Release 1.2 stands at d3154fb.

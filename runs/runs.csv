@@ -117,3 +117,7 @@ grade-3,pfp_part,dbe9fa6,signoff,14.6,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --
 grade-3,pfp_top,dbe9fa6,signoff,29.4,0,10.2,,0,3395.7,21689,SIGNOFF PASS with --record at 909 ps; grade-floorplan-check failed on the top grid
 grade-3,pfp_part,dbe9fa6,signoff,45.8,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --record at 952 ps, same die
 grade-3,pfp_top,dbe9fa6,signoff,72.4,0,10.2,,0,3395.7,21689,SIGNOFF PASS with --record at 952 ps, same die
+grade-4,pfp_part,d3154fb,signoff,14.6,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --release at 909 ps
+grade-4,pfp_top,d3154fb,signoff,23.5,0,8.7,,0,3390.8,21675,SIGNOFF PASS with --release at 909 ps; every own check passed
+grade-4,pfp_part,d3154fb,signoff,45.8,0,5.3,,0,3397.8,25797,SIGNOFF PASS with --release at 952 ps, same die
+grade-4,pfp_top,d3154fb,signoff,57.5,0,8.7,,0,3390.8,21675,SIGNOFF PASS with --release at 952 ps, same die; every own check passed
